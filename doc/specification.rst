@@ -1,0 +1,533 @@
+Midleton-CAL specification
+==========================
+
+Midleton-CAL is the background mismatch calibrator of a split, two-phase time-interleaved 14-bit ADC. Each phase of
+the converter is built from two half converters that sample the same input with opposite dither. The block aligns
+the four code streams, corrects each half with a gain term and a short FIR, averages the two halves of each phase into
+a 16-bit sample, and learns the corrections in the background by sign-LMS on the difference of the corrected halves.
+Configuration and coefficients are reached over an 8-bit daisy-chained register ring on its own clock.
+
+One RTL is hardened twice, as a flat block without macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Sample clock
+     - Planned size
+   * - ``midleton_cal_asap7``
+     - ASAP7
+     - 1.125 GHz (889 ps)
+     - about 45,000 placed cells
+   * - ``midleton_cal_sg13g2``
+     - IHP SG13G2
+     - 183 MHz (5.46 ns)
+     - about 30,000 placed cells
+
+The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``p0a`` and ``p1a``, half b is
+``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
+The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 3.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Sample clock.
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Sample-domain reset, active low, asserted asynchronously.
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - Qualifies all four codes of the cycle.
+   * - ``adc_range``
+     - in
+     - 2
+     - clk
+     - Front-end input range of the cycle's codes (the range tag).
+   * - ``adc_p0a``, ``adc_p0b``, ``adc_p1a``, ``adc_p1b``
+     - in
+     - 14 each
+     - clk
+     - Two's complement codes.
+   * - ``dither_p0a``, ``dither_p0b``, ``dither_p1a``, ``dither_p1b``
+     - out
+     - 6 each
+     - clk
+     - Two's complement dither codes. Half b gets the negated code of half a.
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Qualifies both output samples.
+   * - ``out_p0``, ``out_p1``
+     - out
+     - 16 each
+     - clk
+     - Corrected phase 0 and phase 1 samples, two's complement, LSB 1/4 of a code LSB.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 50 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - Ring-domain reset, active low, asserted asynchronously.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - Bytes from the previous ring node.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - Bytes to the next ring node.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate. Held low in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - ring_clk (bit 0), clk (bits 1 to 19)
+     - Scan chains. ``scan_out`` is driven low in the RTL and connected when the chains are stitched.
+
+Every output is driven from a register. There is no backpressure.
+
+Number formats and rounding
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Code ``c``
+     - 14-bit two's complement, -8192 to 8191
+     - code LSB
+   * - Dither ``d``
+     - 6-bit two's complement, -31 to +31
+     - code LSB
+   * - Dither-removed code ``x = c - d``
+     - 15-bit two's complement
+     - code LSB
+   * - Coefficient (gain ``g`` or tap ``t``)
+     - 12-bit two's complement
+     - 2^-15
+   * - Working accumulator and bank word
+     - 24-bit two's complement; a coefficient is bits 23 to 12
+     - 2^-27
+   * - Kernel output ``y``
+     - 17-bit two's complement, saturated
+     - 1/8 code LSB
+   * - Output sample
+     - 16-bit two's complement, saturated
+     - 1/4 code LSB
+   * - Error ``e = ya - yb``
+     - 18-bit two's complement
+     - 1/8 code LSB
+   * - Error centre ``o``
+     - 24-bit two's complement
+     - 1/512 code LSB
+
+``rnd(v, k)`` rounds ``v / 2^k`` to the nearest integer with ties away from zero:
+``rnd(v, k) = sign(v) * floor((|v| + 2^(k-1)) / 2^k)`` for ``k > 0``, and ``rnd(v, 0) = v``.
+``satN(v)`` clamps ``v`` to the range of an N-bit two's complement number.
+``sign(v)`` is +1, 0 or -1.
+
+Cycle numbering
+---------------
+
+Edge ``t`` is a rising edge of ``clk``. A register's value "at t" is its value after edge ``t``, held until edge
+``t+1``. The input registers capture the ports at every edge. The aligned cycle ``u`` is the cycle whose codes the
+input registers capture at edge ``u``; it carries the aligned samples ``n = 2u`` (lane 0) and ``n = 2u + 1``
+(lane 1). Configuration fields are named as in the register map and read "at t" like any register.
+
+Dither
+------
+
+Each phase ``p`` has a 23-bit Fibonacci LFSR with the polynomial x^23 + x^18 + 1. One step shifts the state left by
+one bit and inserts ``s[22] xor s[17]`` as bit 0. The LFSR takes six steps at every edge and never stops, dither
+enabled or not. Its reset state is 23'h000001 for phase 0 and 23'h2AAAAA for phase 1. The dither code of a state is
+its bits 5 to 0 read as a signed number, with -32 replaced by 0.
+
+The dither output register of phase ``p`` loads at edge ``t`` the dither code of the LFSR state at ``t`` when
+``DITHER_EN`` is 1 at ``t-1``, and zero otherwise. Its value at ``t`` is ``D_p(t)``. ``dither_p*a`` drives
+``D_p`` and ``dither_p*b`` drives ``-D_p``. In reset all dither ports drive zero.
+
+The dither latency ``L_h`` of half ``h`` is the number of cycles from the edge that changes the dither port to the edge
+that registers the code converted with it, 1 to 8. A code of half ``h`` and phase ``p`` captured at edge ``t`` carries
+``d = D_p(t - L_h)`` for half a and ``d = -D_p(t - L_h)`` for half b, with ``L_h`` taken from ``DLAT`` at ``t``.
+Each half has its own latency, because its codes may reach the block in a different cycle.
+
+Alignment
+---------
+
+``DELAY`` is a signed delay ``k`` of half b against half a, in samples of the stream, with an effect clamped to -2 to
++2. Half a is delayed by ``ka = max(-k, 0)`` samples and half b by ``kb = max(k, 0)``. Stream sample ``m`` of half
+``h`` is its phase ``m mod 2`` code captured at edge ``floor(m / 2)``, with that cycle's ``adc_valid`` as its valid
+bit ``v`` and ``adc_range`` as its tag. The aligned sample ``n`` of half ``h`` is stream sample ``n - k_h``, with its
+code ``c_h(n)``, dither ``d_h(n)``, valid bit ``v_h(n)`` and tag. ``k`` is taken from ``DELAY`` at edge ``u`` for
+the aligned cycle ``u``. A code therefore waits at most one extra cycle, and the later code of every pair is captured
+at edge ``u``.
+
+Pair ``n`` is valid (``P(n)``) when ``v_a(n)`` and ``v_b(n)`` are set and both tags are equal; its tag ``T(n)`` is
+that tag. Both valid pairs of one aligned cycle always carry the range of cycle ``u``.
+
+``out_valid`` is set for the aligned cycle ``u`` only when ``P(2u)`` and ``P(2u+1)`` are both set. A burst of ``N``
+valid cycles at a delay ``k`` gives ``N - ceil(|k| / 2)`` valid output cycles (``N`` at ``k = 0``, ``N - 1`` at
+``|k| = 1`` or ``2``).
+
+Correction kernels
+------------------
+
+Each half has a kernel with one lane per phase, and lane ``p`` of half ``h`` has its own gain ``g`` and taps
+``t[0]`` to ``t[TAPS-1]``. Tap ``i`` acts on the neighbour at stream offset ``off[i]``, with ``off = (-1, +1, -2,
++2)``. A neighbour ``m = n + off[i]`` is ``x_h(m) = c_h(m) - d_h(m)`` when ``v_h(m)`` is set and zero otherwise,
+whatever its tag. Neighbours are taken in cycle order, so the +1 neighbour of lane 1 comes from the next aligned cycle.
+
+With ``CORR_EN`` at edge ``u`` set::
+
+    y_h(n) = sat17( 8 c + rnd(g c, 12) + sum over i of rnd(t[i] x_h(n + off[i]), 12) - 8 d )
+
+and with it clear, ``y_h(n) = sat17(8 c - 8 d)``, where ``c = c_h(n)`` and ``d = d_h(n)``. The gain term acts on the
+code with its dither still in it, and the dither is removed after it. This gives the learner an absolute gain
+reference (the error holds a term in ``d`` whenever the corrected gains are not both one).
+
+The coefficients used for the aligned cycle ``u`` are the tap registers at ``u + 2``.
+
+Output stage
+------------
+
+For each phase ``p`` and ``n = 2u + p``::
+
+    out_p = sat16( rnd(ya(n) + yb(n), 2) )
+    e(n)  = ya(n) - yb(n)
+
+``out_valid``, ``out_p0`` and ``out_p1`` are registered at edge ``u + 8``. The output registers load only with
+``out_valid`` set and otherwise hold their value. The latency from the edge that captures the later code of a pair to
+``out_valid`` is therefore 8 cycles in every register setting, and the earlier code has been in the block for at most
+9 cycles.
+
+Pair ``n`` is clipped when either raw code is -8192 or 8191, or either ``y`` saturated. A clipped pair never updates
+the learner, because a clipped half leaves an error that drives both gains the same way.
+
+Learner
+-------
+
+The working set ``W`` holds the coefficients of the active range set as 24-bit accumulators, together with one error
+centre per phase. Each half keeps a history of the last 16 samples of its aligned stream for the regressors.
+
+``RUN`` is a register that loads ``CORR_EN and LEARN_EN and DITHER_EN`` at every edge. The learner runs only with all
+three set, because with correction off its loop is open and with dither off it has no gain reference.
+
+For a valid pair ``n`` of phase ``p`` and aligned cycle ``u``, the learner forms the sign::
+
+    s = sign( 64 e(n) - o_p )
+
+with the centre ``o_p`` as it stands in ``W`` at ``u + 6``. At edge ``u + 10`` it updates every entry below for which
+all of these hold:
+
+* ``P(n)`` is set and the pair is not clipped.
+* ``RUN`` is 1 at every edge from ``u - 1`` to ``u + 9``.
+* ``T(n)`` equals the active set ``ACT`` at ``u + 9``, and edge ``u + 10`` is not a range switch.
+* The entry's regressor sample, where it has one, has its valid bit set and carries the tag ``T(n)``.
+* No ring write to the same entry lands at edge ``u + 10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Regressor ``r``
+     - Update at ``u + 10``
+   * - gain of lane ``p``, half a
+     - ``c_a(n)``
+     - ``sat24(w - s rnd(r, MU))``
+   * - tap ``i`` of lane ``p``, half a
+     - ``x_a(n + off[i])``
+     - ``sat24(w - s rnd(r, MU))``
+   * - gain of lane ``p``, half b
+     - ``c_b(n)``
+     - ``sat24(w + s rnd(r, MU))``
+   * - tap ``i`` of lane ``p``, half b
+     - ``x_b(n + off[i])``
+     - ``sat24(w + s rnd(r, MU))``
+   * - centre ``o_p``
+     - none
+     - ``sat24(w + 16 s)``
+
+``MU`` is taken at ``u + 8``. The increment rounds to nearest with ties away from zero, because a floor would bias
+the loop whenever ``s`` has a nonzero mean. The centre tracks the median of the error, so that an offset between the
+halves does not fix the sign and stop the gain from learning.
+
+The tap registers copy the top 12 bits of every coefficient of ``W`` one cycle later: the tap register at ``t``
+holds bits 23 to 12 of ``W`` at ``t - 1``, except at a range switch. Every write of ``W`` (update, ring write or
+switch) therefore reaches the kernel, whether the learner runs or not.
+
+With ``RUN`` clear the learner stops its history, sign, increments and updates. Range switches and ring writes still
+load ``W``, and the kernel keeps correcting with the frozen coefficients.
+
+Range sets and banks
+--------------------
+
+There are four coefficient sets, one per range tag, each of ``4 (1 + TAPS)`` coefficients and two centres. The set
+named by ``ACT`` is in ``W``. The other three are in three bank slots, and a map gives the slot of each stored set.
+After reset ``ACT`` is 0, set ``s`` is in slot ``s - 1``, and every word is zero.
+
+At edge ``u + 2`` a range switch takes place when ``P(2u)`` or ``P(2u+1)`` is set with a tag ``T`` other than ``ACT``
+at ``u + 1``. At that edge ``W`` loads the slot of set ``T``, that slot loads ``W``, the map gives that slot to the
+old active set, ``ACT`` becomes ``T``, and the tap registers load the top bits of set ``T`` directly, so that the
+samples of cycle ``u`` are corrected with their own set. A learner update due at a switch edge is dropped.
+
+A ring write to a coefficient or centre lands at an edge without a switch. If its edge is a switch edge it is held
+and lands at the first following edge without one, in the place that its set has then. A write to the active set
+writes ``W`` (and reaches the tap register one cycle later), and a write to a stored set writes its slot. When a ring
+write and a learner update meet on one entry at one edge, the ring write wins and that entry's update is dropped.
+
+Register ring
+-------------
+
+Each node forwards every byte one ``ring_clk`` cycle after it arrives. A frame is four bytes on consecutive cycles
+with ``ring_in_valid`` high, and frames are separated by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0, header
+     - hop count in bits 7 to 4, command in bits 3 to 0 (1 write, 2 read)
+   * - 1, address
+     - register address
+   * - 2, data
+     - write data, or the read answer as the frame leaves the executing node
+   * - 3, status
+     - the executing node's status, sent as 0 by the ring master
+
+Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count of
+zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
+restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
+fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
+its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
+an idle cycle on ``ring_in_valid``. The ring master therefore sends at least one idle cycle after releasing the ring
+reset, and a frame that starts in the first cycle after the release is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x01 ``OK``
+     - ring register access done, sample-domain write accepted, or fetch started
+   * - 0x02 ``BUSY``
+     - a sample-domain request is still in flight, and the access was not made
+   * - 0x03 ``IN_RESET``
+     - the sample domain is in reset, and the access was not made
+   * - 0x04 ``ERROR``
+     - unmapped address or unknown command
+
+Register map
+------------
+
+Registers 0x00 to 0x06 live in the ring domain and are answered at once. Registers from 0x10 live in the sample
+domain and are reached through a four-phase request and acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4D
+     - block identifier
+   * - 0x01
+     - ``STATUS``
+     - R, W1C
+     - 0x00
+     - bit 0 ``BUSY`` (a request is in flight), bit 1 ``DONE`` (the last request completed; cleared when a request
+       starts), bit 2 ``DROPPED`` (a request was dropped by a sample reset; write 1 to clear), bit 3 ``SAMPLE_RESET``
+       (the sample domain is in reset)
+   * - 0x02
+     - ``STAGE_LO``
+     - RW
+     - 0x00
+     - bits 7 to 0 of the next coefficient write
+   * - 0x03
+     - ``STAGE_MID``
+     - RW
+     - 0x00
+     - bits 15 to 8 of the next coefficient write
+   * - 0x04, 0x05, 0x06
+     - ``HOLD_LO``, ``HOLD_MID``, ``HOLD_HI``
+     - R
+     - 0x00
+     - the last fetched word, bits 7 to 0, 15 to 8 and 23 to 16
+   * - 0x10
+     - ``CTRL``
+     - RW
+     - 0x00
+     - bit 0 ``CORR_EN``, bit 1 ``LEARN_EN``, bit 2 ``DITHER_EN``
+   * - 0x11
+     - ``DELAY``
+     - RW
+     - 0x00
+     - bits 2 to 0, signed delay of half b against half a in samples; values beyond -2 and +2 act as -2 and +2
+   * - 0x12
+     - ``DLAT``
+     - RW
+     - 0x00
+     - bits 2 to 0 ``L_a - 1``, bits 6 to 4 ``L_b - 1``
+   * - 0x13
+     - ``MU``
+     - RW
+     - 0x08
+     - bits 3 to 0, the increment shift
+   * - 0x14
+     - ``STATE``
+     - R
+     - 0x00
+     - bits 1 to 0 ``ACT``, bit 4 ``RUN``
+   * - 0x80 to 0xFF
+     - coefficients
+     - RW
+     - 0
+     - bits 6 and 5 the set, bits 4 to 0 the entry (below)
+
+Unwritten bits of a register read as zero. Every other address, and the unused entries, answer ``ERROR``.
+Entry ``5 l + j`` is coefficient ``j`` of lane ``l = 2 h + p`` (``h`` 0 for half a and 1 for half b), where ``j = 0``
+is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21 are the centres ``o_0`` and
+``o_1``. At ``TAPS = 3`` entries 4, 9, 14, 19 and 22 to 31 are unused.
+
+**Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
+register starts a request with the address and data; a coefficient write carries the 24-bit word
+``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
+coefficient. Writes to ``STATE`` answer ``ERROR``.
+
+**Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
+and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
+``HOLD``. A second frame collects ``HOLD_LO`` (and ``HOLD_MID``, ``HOLD_HI`` for a coefficient) once ``DONE`` is set.
+
+**Handshake timing.** The request register rises at the ``ring_clk`` edge ``R`` at which the status byte arrives.
+The sample side passes it through a two-flop synchronizer and acts at the third ``clk`` edge after ``R``: a write
+lands there (or later, held by a range switch), and a fetch captures the value that the register holds before that
+edge. The acknowledge rises at the same edge. The ring side takes the acknowledge through a two-flop synchronizer and,
+at the third ``ring_clk`` edge after the acknowledge rises, lowers the request, sets ``DONE`` and, for a fetch, loads
+``HOLD``. The acknowledge falls at the third ``clk`` edge after the request falls, and the request is idle again at
+the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then.
+
+The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
+only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
+
+**Write spacing.** A sample-domain write frame that starts at least 8 ``ring_clk`` cycles (ASAP7) or 12 cycles
+(SG13G2) after the start of the previous sample-domain frame is never answered ``BUSY``, with range switches at most
+every other cycle.
+
+Resets
+------
+
+Each reset asserts asynchronously in its reset synchronizer and deasserts through two flops of its own clock. The sample domain's registers act for the first time at the third ``clk`` edge after ``rst_n`` rises (the first active edge), so the LFSR state after the k-th active edge is the reset state advanced by 6k steps. Every
+other flop is reset synchronously or has no reset, so the clocks must run during a reset. Every clock gate enable is
+forced on while its domain's reset is asserted, except the gates of the request and capture registers above, so that
+the synchronous reset reaches every gated register. Each reset is also synchronized into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears the sample domain: pipeline, ``out_valid`` and outputs, dither ports and LFSRs, configuration, ``W``,
+       the banks, the tap registers, ``ACT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
+       answer ``IN_RESET`` from when the ring side sees the reset until it sees the release, at most 4 ``ring_clk``
+       cycles after each edge of ``rst_n``. A request in flight is dropped and ``DROPPED`` is set. Nothing is
+       captured from the ADC ports while the reset is asserted.
+   * - ``ring_rst_n`` alone
+     - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side of the handshake. The ring
+       outputs are idle during the reset. Correction and learning go on with their configuration. A write whose request
+       the sample side has already synchronized completes intact; otherwise it is dropped. It is never corrupted.
+   * - both
+     - Both of the above. This is the power-on reset.
+
+The minimum length of each reset is 4 ``ring_clk`` cycles (80 ns). The reset synchronizer of the ring domain needs two
+``ring_clk`` edges, and the handshake logic of the ring side needs one more edge to drop a request and raise
+``SAMPLE_RESET``. The cross-domain synchronizer of the other reset needs two edges of the slower clock and one edge of
+margin for its asynchronous phase. The sample domain needs at least three ``clk`` edges of forced-on gates (90 ASAP7
+and 14 SG13G2 cycles fit into 80 ns).
+
+Clocks and scan
+---------------
+
+``clk`` and ``ring_clk`` are asynchronous. Every crossing is a two-flop synchronizer on a single bit (request,
+acknowledge, reset state) or data held stable by a handshake. In scan shift mode both clocks run at the shift rate
+(100 MHz ASAP7, 25 MHz SG13G2) and ``scan_en`` is high. Every flop except those of the reset synchronizers is on a
+scan chain, chains hold one clock domain and at most 400 flops, and no chain ends on a synchronizer's first stage.
+
+Latency table
+-------------
+
+For the aligned cycle ``u``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Contents
+   * - ``u``
+     - input
+     - codes, valid, range tag; always clocked
+   * - ``u + 1``
+     - alignment
+     - aligned ``c``, ``d``, valid and tag per half and lane; ``x = c - d``
+   * - ``u + 2``
+     - operands, range switch
+     - gain operand and neighbours; tap registers for cycle ``u``
+   * - ``u + 3``, ``u + 4``
+     - multiply
+     - products
+   * - ``u + 5``
+     - round
+     - rounded products
+   * - ``u + 6``
+     - kernel sum
+     - ``y`` per half and lane
+   * - ``u + 7``
+     - pair
+     - averages, error sign ``s``
+   * - ``u + 8``
+     - output
+     - ``out_p0``, ``out_p1``, ``out_valid``; ``MU`` sampled for the increments
+   * - ``u + 9``
+     - increment
+     - ``s rnd(r, MU)`` per entry
+   * - ``u + 10``
+     - update
+     - ``W``
+   * - ``u + 11``
+     - tap copy
+     - tap registers
