@@ -229,8 +229,10 @@ For each phase ``p`` and ``n = 2u + p``::
 ``out_valid`` is therefore 8 cycles in every register setting, and the earlier code has been in the block for at most
 9 cycles.
 
-Pair ``n`` is clipped when either raw code is -8192 or 8191, or either ``y`` saturated. A clipped pair never updates
-the learner, because a clipped half leaves an error that drives both gains the same way.
+Pair ``n`` is clipped when either of its raw codes is -8192 or 8191, when a valid neighbour code ``c_h(n + off[i])``
+that a tap of either half reads is -8192 or 8191, or when either ``y`` saturated. A clipped pair never updates the
+learner, because a clipped half leaves an error that drives both gains the same way, and a clipped neighbour drags
+the sum of the two halves' taps, which nothing else holds.
 
 Learner
 -------
@@ -278,7 +280,7 @@ all of these hold:
 
 ``MU`` is taken at ``u + 8``. The increment rounds to nearest with ties away from zero, because a floor would bias
 the loop whenever ``s`` has a nonzero mean. The centre tracks the median of the error, so that an offset between the
-halves does not fix the sign and stop the gain from learning.
+halves does not fix the sign and stop the gain from learning. Converter noise is in both the error and the gain regressor, so the gains settle low by about ``(sa^2 + sb^2) / (4 E[d^2])`` of full gain, where ``sa`` and ``sb`` are the halves' noise in code LSB (about 17 coefficient LSB, or 0.05%, at 0.5 LSB rms noise). The absolute gain is pinned only by the dither and converges in a few million samples at ``MU`` = 2.
 
 The tap registers copy the top 12 bits of every coefficient of ``W`` one cycle later: the tap register at ``t``
 holds bits 23 to 12 of ``W`` at ``t - 1``, except at a range switch. Every write of ``W`` (update, ring write or

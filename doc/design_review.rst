@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the requirements, in three directions: ordinary
+operation, limits and mode changes, and the budgets. A second reading later added the cases R2-1 to R2-5. Each row
+gives the failing case found in the plan, its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the dither removed before every product the error has no term that fixes the gain scale, and each
+       sign-LMS step shrinks the coefficients. Ideal halves with 0.5 LSB noise drift both gains to -6.25% in about
+       4.8e8 samples.
+     - high
+     - The gain term multiplies the code with its dither, the dither is removed afterwards, and the gain regressor
+       is that code. The taps act on dither-removed neighbours. The learner runs only with dither on.
+     - model checks 1 and 2 (2 over 1e8 samples per lane in ``model-long``), ``test=workload``, ``test=vectors``
+   * - DR-2
+     - Gated input registers keep a stale half b code when half b is delayed by one cycle, so the first output of a
+       burst pairs a new code with an old one, the last code is lost, and a range change mixes sets.
+     - high
+     - Input registers load every cycle. Valid bits and range tags travel with the codes. A pair needs both codes
+       valid with one tag, and ``out_valid`` needs both phases.
+     - ``test=align`` (bursts of 1 to 5, gaps of 1 to 3, every delay, range change inside a burst)
+   * - DR-3
+     - After an idle spell the first sample cannot be captured behind a gate whose enable is registered from
+       ``adc_valid``, and a stopped dither store removes the wrong dither after wake-up.
+     - high
+     - Input registers, LFSRs, dither store and dither outputs run free. Gating starts behind the input registers.
+     - ``test=align`` (50 idle cycles, bursts of 1, 2 and 8), ``test=idle``
+   * - DR-4
+     - With no traffic during reset the gated registers see no clock edge, so banks, accumulators and taps stay
+       unknown and a later range switch puts X on the outputs.
+     - high
+     - Every gate enable is forced on during its domain's reset, apart from the handshake's held registers (R2-4).
+     - four-state reset simulation, ``test=resets``
+   * - DR-5
+     - A ring reset released in the middle of back-to-back frames makes the node take a data byte for a header and
+       execute a write nobody sent.
+     - high
+     - Frames are delimited by idle cycles. A node restarts its byte count on idle, drops a frame cut short, and
+       forwards nothing after its reset until it has seen an idle cycle.
+     - ``test=ring`` (ring reset at each byte position, looped second node)
+   * - DR-6
+     - At full load a range switch always meets the update of an older sample, and a ring write can land on the same
+       edge, so the new set runs on old values or a confirmed write is lost.
+     - high
+     - The switch wins. An update due at the switch edge is dropped, and a ring write is held to the next edge
+       without a switch and lands where its set then is.
+     - ``test=ranges`` (writes swept from two cycles before to two after a switch)
+   * - DR-7
+     - With the learner frozen, a switch loads the taps and the next copy puts the frozen set back. With correction
+       off the loop is open and the gains run to their limits. After a freeze, updates pair new signs with old
+       history.
+     - medium
+     - The learner runs only with correction, learning and dither on. Learning off stops learning only. An update
+       needs the run state on over its whole window.
+     - ``test=ranges`` (freeze while the range toggles, correction off with learning on), ``test=frozen``
+   * - DR-8
+     - One byte per frame lets the kernel see a torn 24-bit coefficient between frames.
+     - medium
+     - The two lower bytes are staged on the ring side, and the top byte commits all 24 bits at one sample edge.
+     - ``test=ring`` (three changing bytes, learner running and frozen)
+   * - DR-9
+     - The write status cannot report completion, back-to-back writes are busy on SG13G2, and a reset during a
+       transfer can tear a value.
+     - medium
+     - Status values OK, BUSY, IN_RESET and ERROR, with completion and dropped transfers in ``STATUS``. The held
+       handshake registers have no reset. The write spacing is given per kit.
+     - ``test=ring``, ``test=resets`` (each reset in each cycle of a read and a write)
+   * - DR-10
+     - A floor shift in the increment biases the loop whenever the error sign has a nonzero mean.
+     - medium
+     - The increment rounds to nearest with ties away from zero.
+     - model check 3, ``test=vectors``
+   * - DR-11
+     - With a delay of two samples a code spends longer in the block than the plan counted.
+     - medium
+     - Latency is counted from the later code of a pair (8 cycles); the earlier code spends at most 9.
+     - ``FIGURE latency_cycles`` of every run that carries samples, ``test=align``
+   * - DR-12
+     - One ``TAPS`` value cannot meet both kits' planned cell counts.
+     - high
+     - Cells are counted after trial synthesis and placement on both kits, and ``TAPS`` is set by the smaller summed
+       relative error. The other count is corrected as the planned size.
+     - trial synthesis and placement, recorded in runs/
+   * - DR-13
+     - Frozen power reaches 77 to 82% of full load when freezing stops only the history and accumulators.
+     - high
+     - Freezing stops the sign, broadcast, increments, updates and history. Power is measured at three load points
+       on the placed netlist.
+     - power at full, frozen and idle load on the placed netlist
+   * - DR-14
+     - An outline sized from synthesis area lands at 72 to 86% once scan, ties, the tree and repair are in.
+     - medium
+     - The outline is sized from a trial layout.
+     - trial placement utilization, the floorplan check in CI
+   * - DR-15
+     - Density screens cannot relieve the crowded middle bands.
+     - medium
+     - Band heights follow cell area. Congestion is judged at the first global route.
+     - first global route overflow
+   * - DR-16
+     - Free-running port registers are clocked about 100 ps before gated registers, against a 30 ps window.
+     - medium
+     - The tree balances port registers against gated registers, and a script of the project measures skew.
+     - clock skew after the tree and at sign-off
+   * - DR-17
+     - The kernel sum does not close on RVT at the ASAP7 slow corner.
+     - low
+     - LVT is the main threshold, with SLVT on at most 25% of cells.
+     - placed slow-corner timing with threshold counts
+   * - DR-18
+     - Straps parallel to the rails feed only the rails under them.
+     - low
+     - The rails are fed through M9 (ASAP7) and TopMetal1 (SG13G2) via stacks.
+     - sign-off IR drop
+   * - R2-1
+     - One dither latency cannot serve two halves whose codes arrive in different cycles, and the residue drives both
+       gains to their limit.
+     - high
+     - Each half has its own dither latency, and the store is read per half before the alignment delay.
+     - model check 6, ``test=review`` (unequal latencies with a delay of two), ``test=vectors`` (case ``ranges``)
+   * - R2-2
+     - An offset between the halves of a phase fixes the error sign, so the gains stop learning.
+     - high
+     - A centre per phase and range set tracks the median of the error, and the sign is taken against it.
+     - model check 4, ``test=review``, ``test=vectors`` (case ``clip_offset``)
+   * - R2-3
+     - Clipped codes near full scale raise both gains together.
+     - medium
+     - A pair with a code at either rail, or a saturated half, makes no update.
+     - model check 5, ``test=review``
+   * - R2-4
+     - Forcing the ring gates on during a ring reset reloads the held request registers, so the sample side can
+       write wrong data to a wrong address.
+     - high
+     - The gates of the request address and data registers and of the fetch capture register are not forced on, and
+       load only while the handshake is idle.
+     - ``test=resets`` (a write in flight across a ring reset, a fetch across a sample reset)
+   * - R2-5
+     - A freeze at the edge of an update leaves the kernel on an old coefficient, because learning off stopped the
+       tap copy.
+     - medium
+     - Every write of the working set is copied to the taps one cycle later, whatever the run state.
+     - ``test=review`` (freeze after an update across a 12-bit boundary)
