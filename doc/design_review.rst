@@ -139,7 +139,7 @@ checks.
      - Clipped codes near full scale raise both gains together.
      - medium
      - A pair with a code at either rail, or a saturated half, makes no update.
-     - model check 5, ``test=review``
+     - model checks 5 and 9, ``test=review``, ``test=vectors`` (case ``clip_offset``)
    * - R2-4
      - Forcing the ring gates on during a ring reset reloads the held request registers, so the sample side can
        write wrong data to a wrong address.
