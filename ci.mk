@@ -1,0 +1,30 @@
+# CONTINUOUS INTEGRATION
+# Each check runs for both kits, side by side where it can, and ci fails if any of them fails. A
+# check that reads a placed layout waits for ci-place, and does not run when ci-place fails.
+CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-equivalence-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+CHECK_TOOL = openroad -no_init -no_splash -exit
+
+.PHONY: ci
+
+ci:
+	@$(MAKE) --no-print-directory --keep-going -j 4 $(CI_CHECKS) || { echo "CI failed"; exit 1; }
+	@echo "CI passed"
+
+# The design's files, the lock and every bench run on the RTL.
+ci-design-%:
+	signoff run signoff/midleton_cal_$*.toml --only lock,design,bench --out build/signoff/ci-midleton_cal_$*
+
+# The placed netlist against the RTL.
+ci-equivalence-%: ci-place
+	$(MAKE) --no-print-directory KIT=$* equivalence
+
+# Constraints and taps of the placed layout, in every mode and corner.
+ci-early-%: ci-place
+	signoff run signoff/midleton_cal_$*.toml --early build/$*/place.def --out build/signoff/ci-early-midleton_cal_$*
+
+# Outline, pins, routing layers and scan chains of the placed layout.
+ci-floorplan-%: ci-place
+	@echo "checks/check_floorplan.tcl on build/$*/place.def"
+	@KIT=$* PLACED_DEF=build/$*/place.def SCAN_CHAINS=build/$*/scan_chains.tsv \
+	  $(CHECK_TOOL) checks/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN)|passed,' build/$*/check_floorplan.log | sed 's/^/$*: /'; exit $$status
