@@ -42,7 +42,7 @@ checks.
        unknown and a later range switch puts X on the outputs.
      - high
      - Every gate enable is forced on during its domain's reset, apart from the handshake's held registers (R2-4).
-     - four-state reset simulation, ``test=resets``
+     - four-state reset simulation, ``test=reset``
    * - DR-5
      - A ring reset released in the middle of back-to-back frames makes the node take a data byte for a header and
        execute a write nobody sent.
@@ -56,7 +56,7 @@ checks.
      - high
      - The switch wins. An update due at the switch edge is dropped, and a ring write is held to the next edge
        without a switch and lands where its set then is.
-     - ``test=ranges`` (writes swept from two cycles before to two after a switch)
+     - ``test=switch`` (writes swept from two cycles before to two after a switch)
    * - DR-7
      - With the learner frozen, a switch loads the taps and the next copy puts the frozen set back. With correction
        off the loop is open and the gains run to their limits. After a freeze, updates pair new signs with old
@@ -64,19 +64,19 @@ checks.
      - medium
      - The learner runs only with correction, learning and dither on. Learning off stops learning only. An update
        needs the run state on over its whole window.
-     - ``test=ranges`` (freeze while the range toggles, correction off with learning on), ``test=frozen``
+     - ``test=freeze`` (freeze while the range toggles, correction off with learning on), ``test=frozen``
    * - DR-8
      - One byte per frame lets the kernel see a torn 24-bit coefficient between frames.
      - medium
      - The two lower bytes are staged on the ring side, and the top byte commits all 24 bits at one sample edge.
-     - ``test=ring`` (three changing bytes, learner running and frozen)
+     - ``test=freeze`` (three changing bytes, learner running and frozen)
    * - DR-9
      - The write status cannot report completion, back-to-back writes are busy on SG13G2, and a reset during a
        transfer can tear a value.
      - medium
      - Status values OK, BUSY, IN_RESET and ERROR, with completion and dropped transfers in ``STATUS``. The held
        handshake registers have no reset. The write spacing is given per kit.
-     - ``test=ring``, ``test=resets`` (each reset in each cycle of a read and a write)
+     - ``test=ring``, ``test=reset`` (each reset in each cycle of a read and a write)
    * - DR-10
      - A floor shift in the increment biases the loop whenever the error sign has a nonzero mean.
      - medium
@@ -129,27 +129,27 @@ checks.
        gains to their limit.
      - high
      - Each half has its own dither latency, and the store is read per half before the alignment delay.
-     - model check 6, ``test=review`` (unequal latencies with a delay of two), ``test=vectors`` (case ``ranges``)
+     - model check 6, ``test=converter`` (unequal latencies with a delay of two), ``test=vectors`` (case ``ranges``)
    * - R2-2
      - An offset between the halves of a phase fixes the error sign, so the gains stop learning.
      - high
      - A centre per phase and range set tracks the median of the error, and the sign is taken against it.
-     - model check 4, ``test=review``, ``test=vectors`` (case ``clip_offset``)
+     - model check 4, ``test=converter``, ``test=vectors`` (case ``clip_offset``)
    * - R2-3
      - Clipped codes near full scale raise both gains together.
      - medium
      - A pair with a code at either rail, or a saturated half, makes no update.
-     - model checks 5 and 9, ``test=review``, ``test=vectors`` (case ``clip_offset``)
+     - model checks 5 and 9, ``test=converter``, ``test=vectors`` (case ``clip_offset``)
    * - R2-4
      - Forcing the ring gates on during a ring reset reloads the held request registers, so the sample side can
        write wrong data to a wrong address.
      - high
      - The gates of the request address and data registers and of the fetch capture register are not forced on, and
        load only while the handshake is idle.
-     - ``test=resets`` (a write in flight across a ring reset, a fetch across a sample reset)
+     - ``test=reset`` (a write in flight across a ring reset, a fetch across a sample reset)
    * - R2-5
      - A freeze at the edge of an update leaves the kernel on an old coefficient, because learning off stopped the
        tap copy.
      - medium
      - Every write of the working set is copied to the taps one cycle later, whatever the run state.
-     - ``test=review`` (freeze after an update across a 12-bit boundary)
+     - ``test=freeze`` (freeze after an update across a 12-bit boundary)

@@ -27,7 +27,7 @@ One RTL is hardened twice, as a flat block without macros:
 
 The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``p0a`` and ``p1a``, half b is
 ``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
-The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 3.
+The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane.
 
 Ports
 -----
@@ -423,7 +423,7 @@ domain and are reached through a four-phase request and acknowledge handshake.
 Unwritten bits of a register read as zero. Every other address, and the unused entries, answer ``ERROR``.
 Entry ``5 l + j`` is coefficient ``j`` of lane ``l = 2 h + p`` (``h`` 0 for half a and 1 for half b), where ``j = 0``
 is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21 are the centres ``o_0`` and
-``o_1``. At ``TAPS = 3`` entries 4, 9, 14, 19 and 22 to 31 are unused.
+``o_1``. At ``TAPS = 2`` entries 3, 4, 8, 9, 13, 14, 18, 19 and 22 to 31 are unused.
 
 **Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
 register starts a request with the address and data; a coefficient write carries the 24-bit word
@@ -466,7 +466,7 @@ the synchronous reset reaches every gated register. Each reset is also synchroni
      - Clears the sample domain: pipeline, ``out_valid`` and outputs, dither ports and LFSRs, configuration, ``W``,
        the banks, the tap registers, ``ACT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
        answer ``IN_RESET`` from when the ring side sees the reset until it sees the release, at most 4 ``ring_clk``
-       cycles after each edge of ``rst_n``. A request in flight is dropped and ``DROPPED`` is set. Nothing is
+       cycles after each edge of ``rst_n``. A request that has not completed (``DONE`` not yet set) is dropped and ``DROPPED`` is set. A request that has completed only finishes its return to idle. Nothing is
        captured from the ADC ports while the reset is asserted.
    * - ``ring_rst_n`` alone
      - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side of the handshake. The ring

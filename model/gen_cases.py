@@ -12,7 +12,7 @@ from converter import (HISTORY_EDGES, Converter, HalfConverter, Multitone, first
 from midleton_cal_model import CODE_MAX, CODE_MIN, OFFSETS, TAPS, MidletonCal, dither_ports  # noqa: E402
 from scenario import bursts  # noqa: E402
 
-START = 6000
+START = 14000
 
 
 def coefficient_address(range_set, half, phase, coefficient):

@@ -1,6 +1,20 @@
+import os
+import re
+
 import numpy as np
 
-TAPS = 3
+
+def _package_taps():
+    # TAPS is read from the RTL package, so that model and RTL cannot differ in size.
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'cal_pkg.sv')
+    with open(package) as text:
+        match = re.search(r'localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;', text.read())
+    if match is None:
+        raise RuntimeError('TAPS not found in %s' % package)
+    return int(match.group(1))
+
+
+TAPS = _package_taps()
 OFFSETS = (-1, 1, -2, 2)
 CODE_MIN = -8192
 CODE_MAX = 8191

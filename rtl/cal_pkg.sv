@@ -2,7 +2,7 @@
 package cal_pkg;
 
   // DATA PATH
-  localparam int TAPS = 3;                       // bandwidth taps per kernel lane
+  localparam int TAPS = 2;                       // bandwidth taps per kernel lane
   localparam int COEFS = TAPS + 1;                // gain and taps of one lane
   localparam int CODE_W = 14;
   localparam int DITHER_W = 6;
