@@ -1,0 +1,1944 @@
+module midleton_cal_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam longint RING_HALF_FS = 64'd10_000_000;
+  localparam logic [7:0] ADDR_STATUS = 8'h01;
+  localparam logic [7:0] ADDR_STAGE_LO = 8'h02;
+  localparam logic [7:0] ADDR_STAGE_MID = 8'h03;
+  localparam logic [7:0] ADDR_HOLD_LO = 8'h04;
+  localparam logic [7:0] ADDR_HOLD_MID = 8'h05;
+  localparam logic [7:0] ADDR_HOLD_HI = 8'h06;
+  localparam logic [7:0] ADDR_CTRL = 8'h10;
+  localparam logic [7:0] ADDR_DELAY = 8'h11;
+  localparam logic [7:0] ADDR_DLAT = 8'h12;
+  localparam logic [7:0] ADDR_MU = 8'h13;
+  localparam logic [7:0] ADDR_STATE = 8'h14;
+  localparam logic [7:0] OK = 8'h01;
+  localparam logic [7:0] BUSY = 8'h02;
+  localparam logic [7:0] IN_RESET = 8'h03;
+  localparam logic [7:0] ERROR = 8'h04;
+  localparam int CORR = 1;
+  localparam int LEARN = 2;
+  localparam int DITHER = 4;
+  localparam int TAPS = cal_pkg::TAPS;
+
+  // CLOCKS
+  real    period_ns = 0.889;
+  longint clk_period_fs = 0;
+  longint clk_low_fs = 0;
+  longint clk_high_fs = 0;
+  longint ring_offset_fs = 0;
+  longint clk_first_rise_fs = 0;
+  longint ring_first_rise_fs = 0;
+  bit     clocks_ready = 0;
+  logic   clk = 0;
+  logic   ring_clk = 0;
+  int     clk_edges = 0;
+  int     ring_edges = 0;
+  int     write_spacing = 8;
+
+  function automatic longint gcd(input longint a, input longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // The ring clock is placed half a lattice step off the sample clock, so no edges of the two ever coincide.
+  initial begin
+    longint g;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    clk_period_fs = longint'(period_ns * 1.0e6);
+    clk_high_fs = clk_period_fs / 2;
+    clk_low_fs = clk_period_fs - clk_high_fs;
+    g = gcd(gcd(clk_high_fs, clk_low_fs), RING_HALF_FS);
+    ring_offset_fs = (clk_low_fs % g) + g / 2 + g * (64'd3_300_000 / g);
+    clk_first_rise_fs = clk_low_fs;
+    ring_first_rise_fs = ring_offset_fs + RING_HALF_FS;
+    write_spacing = (period_ns < 2.0) ? 8 : 12;
+    clocks_ready = 1;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(real'(clk_low_fs) * 1.0e-6) clk = 1;
+      #(real'(clk_high_fs) * 1.0e-6) clk = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(real'(ring_offset_fs) * 1.0e-6);
+    forever begin
+      #10 ring_clk = 1;
+      #10 ring_clk = 0;
+    end
+  end
+
+  always @(posedge clk) clk_edges++;
+
+  function automatic longint now_fs();
+    return longint'($realtime * 1.0e6);
+  endfunction
+
+  // model edge number of the third clk edge after a given ring edge
+  function automatic int third_clk_edge_after_ring(input int ring_edge);
+    longint t;
+    longint i1;
+    t = ring_first_rise_fs + longint'(ring_edge - 1) * 2 * RING_HALF_FS;
+    i1 = (t - clk_first_rise_fs) / clk_period_fs + 2;
+    return 1000 + int'(i1) + 2;
+  endfunction
+
+  // PORTS
+  logic        rst_n = 0;
+  logic        ring_rst_n = 0;
+  logic        adc_valid = 0;
+  logic [1:0]  adc_range = 0;
+  logic [13:0] adc_p0a = 0;
+  logic [13:0] adc_p0b = 0;
+  logic [13:0] adc_p1a = 0;
+  logic [13:0] adc_p1b = 0;
+  wire  [5:0]  dither_p0a;
+  wire  [5:0]  dither_p0b;
+  wire  [5:0]  dither_p1a;
+  wire  [5:0]  dither_p1b;
+  wire         out_valid;
+  wire  [15:0] out_p0;
+  wire  [15:0] out_p1;
+  logic        ring_in_valid = 0;
+  logic [7:0]  ring_in_data = 0;
+  wire         ring_out_valid;
+  wire  [7:0]  ring_out_data;
+  logic        scan_en = 0;
+  logic [19:0] scan_in = 0;
+  wire  [19:0] scan_out;
+  wire         peer_out_valid;
+  wire  [7:0]  peer_out_data;
+
+  midleton_cal dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc_valid      (adc_valid),
+    .adc_range      (adc_range),
+    .adc_p0a        (adc_p0a),
+    .adc_p0b        (adc_p0b),
+    .adc_p1a        (adc_p1a),
+    .adc_p1b        (adc_p1b),
+    .dither_p0a     (dither_p0a),
+    .dither_p0b     (dither_p0b),
+    .dither_p1a     (dither_p1a),
+    .dither_p1b     (dither_p1b),
+    .out_valid      (out_valid),
+    .out_p0         (out_p0),
+    .out_p1         (out_p1),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  wire        model_out_valid;
+  wire [15:0] model_out_p0;
+  wire [15:0] model_out_p1;
+  wire [5:0]  model_dither_p0a;
+  wire [5:0]  model_dither_p0b;
+  wire [5:0]  model_dither_p1a;
+  wire [5:0]  model_dither_p1b;
+  wire        model_ring_out_valid;
+  wire [7:0]  model_ring_out_data;
+
+  cal_ref_model model (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .adc_valid          (adc_valid),
+    .adc_range          (adc_range),
+    .adc_p0a            (adc_p0a),
+    .adc_p0b            (adc_p0b),
+    .adc_p1a            (adc_p1a),
+    .adc_p1b            (adc_p1b),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .dut_ring_out_valid (ring_out_valid),
+    .dut_ring_out_data  (ring_out_data),
+    .out_valid          (model_out_valid),
+    .out_p0             (model_out_p0),
+    .out_p1             (model_out_p1),
+    .dither_p0a         (model_dither_p0a),
+    .dither_p0b         (model_dither_p0b),
+    .dither_p1a         (model_dither_p1a),
+    .dither_p1b         (model_dither_p1b),
+    .ring_out_valid     (model_ring_out_valid),
+    .ring_out_data      (model_ring_out_data)
+  );
+
+  cal_converter converter ();
+
+  cal_ring_peer peer (
+    .ring_clk  (ring_clk),
+    .in_valid  (ring_out_valid),
+    .in_data   (ring_out_data),
+    .out_valid (peer_out_valid),
+    .out_data  (peer_out_data)
+  );
+
+  // A start value the compiler cannot see keeps the loops around the master's tasks from being unrolled.
+  int loop_base = 0;
+
+  // CHECK BOOKKEEPING
+  string test = "";
+  int    errors = 0;
+  int    checked_cycles = 0;
+  int    checked_samples = 0;
+  int    out_valid_count = 0;
+  int    min_samples = 0;
+  int    min_cycles = 0;
+  bit    carries_samples = 1;
+  bit    finished = 0;
+  bit    test_ready = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) $display("ERROR t=%0t: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(input string text);
+    $display("%s", text);
+  endfunction
+
+  // STIMULUS AND SAMPLE SCOREBOARD
+  int          traffic_mode = 0;                     // 0 idle, 1 every cycle, 2 pattern, 3 periodic switching
+  logic [1:0]  traffic_range = 0;
+  logic [1:0]  toggle_range = 1;
+  int          toggle_period = 4;
+  int          toggle_count = 0;
+  bit          plan_active = 0;
+  int          plan_edge = 0;
+  logic [1:0]  plan_range = 0;
+  logic        pattern_v [$];
+  logic [1:0]  pattern_r [$];
+  bit          codes_frozen = 0;
+  logic        driven_valid [64];
+  logic [1:0]  driven_range [64];
+  int          driven_count = 0;
+  logic        prev_out_valid = 0;
+  bit          prev_pairs = 0;
+  int          run_starts [$];
+  int          latency_min = 1000;
+  int          latency_max = -1;
+  int          latency_count = 0;
+  int          latency_by_delay_min [5];
+  int          latency_by_delay_max [5];
+  int          latency_by_delay_count [5];
+  int          resident_max = 0;
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      driven_valid[i] = 0;
+      driven_range[i] = 0;
+    end
+    for (int i = 0; i < 5; i++) begin
+      latency_by_delay_min[i] = 1000;
+      latency_by_delay_max[i] = -1;
+      latency_by_delay_count[i] = 0;
+    end
+  end
+
+  function automatic int delay_at(input int u);
+    int k;
+    k = int'($signed(model.delay_history[u % 64]));
+    return (k > 2) ? 2 : ((k < -2) ? -2 : k);
+  endfunction
+
+  function automatic bit entry_mapped(input int entry);
+    if (entry == 20 || entry == 21) return 1;
+    if (entry >= 20) return 0;
+    return (entry % 5) <= TAPS;
+  endfunction
+
+  // capture edge of the code of half h in aligned sample n
+  function automatic int source_edge(input int h, input int n, input int k);
+    int kh;
+    kh = (h == 0) ? ((k < 0) ? -k : 0) : ((k > 0) ? k : 0);
+    return (n - kh) >>> 1;
+  endfunction
+
+  function automatic bit bench_pair(input int n, input int k, output logic [1:0] tag);
+    int edge_a;
+    int edge_b;
+    edge_a = source_edge(0, n, k);
+    edge_b = source_edge(1, n, k);
+    tag = driven_range[edge_a % 64];
+    if (edge_a <= model.last_reset || edge_b <= model.last_reset) return 0;
+    return driven_valid[edge_a % 64] && driven_valid[edge_b % 64] && driven_range[edge_a % 64] == driven_range[edge_b % 64];
+  endfunction
+
+  function automatic void monitor_edge(input int t);
+    int         k;
+    int         u;
+    bit         pairs;
+    logic [1:0] tag0;
+    logic [1:0] tag1;
+
+    if (t == model.last_reset) begin
+      run_starts.delete();
+      prev_pairs = 0;
+      prev_out_valid = 0;
+      return;
+    end
+
+    // every output pair comes from valid codes of one range
+    if (out_valid === 1'b1) begin
+      u = t - 8;
+      k = delay_at(u);
+      if (!bench_pair(2 * u, k, tag0) || !bench_pair(2 * u + 1, k, tag1) || tag0 != tag1)
+        fail($sformatf("out_valid at edge %0d without valid codes of one range in cycle %0d", t, u));
+    end
+
+    // runs of valid aligned cycles, for the latency
+    k = delay_at(t);
+    pairs = bench_pair(2 * t, k, tag0) && bench_pair(2 * t + 1, k, tag1);
+    if (pairs && !prev_pairs) run_starts.push_back(t);
+    prev_pairs = pairs;
+
+    if (out_valid === 1'b1 && prev_out_valid !== 1'b1) begin
+      if (run_starts.size() == 0) begin
+        fail($sformatf("out_valid rises at edge %0d with no valid aligned cycle before it", t));
+      end else begin
+        int u1;
+        int latency;
+        int earliest;
+        int delay_u1;
+        u1 = run_starts.pop_front();
+        latency = t - u1;
+        delay_u1 = delay_at(u1);
+        earliest = u1;
+        for (int h = 0; h < 2; h++)
+          for (int p = 0; p < 2; p++)
+            if (source_edge(h, 2 * u1 + p, delay_u1) < earliest) earliest = source_edge(h, 2 * u1 + p, delay_u1);
+        if (t - earliest > resident_max) resident_max = t - earliest;
+        if (t - earliest > 12)
+          fail($sformatf("a code captured at edge %0d left at edge %0d, over 12 cycles", earliest, t));
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        latency_count++;
+        if (latency < latency_by_delay_min[delay_u1 + 2]) latency_by_delay_min[delay_u1 + 2] = latency;
+        if (latency > latency_by_delay_max[delay_u1 + 2]) latency_by_delay_max[delay_u1 + 2] = latency;
+        latency_by_delay_count[delay_u1 + 2]++;
+      end
+    end
+    if (run_starts.size() != 0 && run_starts[0] < t - 20) begin
+      fail($sformatf("aligned cycle %0d had both pairs valid but out_valid never rose", run_starts[0]));
+      void'(run_starts.pop_front());
+    end
+    prev_out_valid = out_valid;
+  endfunction
+
+  function automatic void compare_outputs();
+    checked_cycles++;
+    if (out_valid !== model_out_valid)
+      fail($sformatf("out_valid %b, expected %b at edge %0d", out_valid, model_out_valid, model.edge_number));
+    if (out_p0 !== model_out_p0 || out_p1 !== model_out_p1)
+      fail($sformatf("out_p0/out_p1 %04h/%04h, expected %04h/%04h at edge %0d", out_p0, out_p1, model_out_p0,
+                     model_out_p1, model.edge_number));
+    if (dither_p0a !== model_dither_p0a || dither_p0b !== model_dither_p0b ||
+        dither_p1a !== model_dither_p1a || dither_p1b !== model_dither_p1b)
+      fail($sformatf("dither %02h %02h %02h %02h, expected %02h %02h %02h %02h at edge %0d", dither_p0a, dither_p0b,
+                     dither_p1a, dither_p1b, model_dither_p0a, model_dither_p0b, model_dither_p1a, model_dither_p1b,
+                     model.edge_number));
+    if (dither_p0b !== 6'(-dither_p0a) || dither_p1b !== 6'(-dither_p1a))
+      fail($sformatf("half b dither is not the negated half a dither at edge %0d", model.edge_number));
+    if (model_out_valid) checked_samples += 2;
+    if (out_valid === 1'b1) out_valid_count++;
+  endfunction
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  range;
+    logic [13:0] p0a;
+    logic [13:0] p0b;
+    logic [13:0] p1a;
+    logic [13:0] p1b;
+    logic        out_valid;
+    logic [15:0] out_p0;
+    logic [15:0] out_p1;
+    logic [5:0]  dither_p0a;
+    logic [5:0]  dither_p1a;
+  } vector_t;
+
+  vector_t      vector_lines [$];
+  int           vector_base = 0;
+  bit           vector_active = 0;
+  int           vector_checked = 0;
+  int           vector_model_mismatch = 0;
+
+  always @(negedge clk) begin
+    int         next;
+    logic       v;
+    logic [1:0] r;
+    if (model.sample_ready) begin
+      compare_outputs();
+      monitor_edge(model.edge_number);
+      if (vector_active) check_vector_line();
+    end
+    converter.record_dither(model.edge_number, dither_p0a, dither_p0b, dither_p1a, dither_p1b);
+
+    next = model.edge_number + 1;
+    if (plan_active && next >= plan_edge) begin
+      traffic_range = plan_range;
+      plan_active = 0;
+    end
+    v = 0;
+    r = traffic_range;
+    case (traffic_mode)
+      1: v = 1;
+      2: if (pattern_v.size() != 0) begin
+        v = pattern_v.pop_front();
+        r = pattern_r.pop_front();
+      end
+      3: begin
+        v = 1;
+        toggle_count++;
+        if (toggle_count >= toggle_period) begin
+          logic [1:0] swap;
+          toggle_count = 0;
+          swap = traffic_range;
+          traffic_range = toggle_range;
+          toggle_range = swap;
+        end
+        r = traffic_range;
+      end
+      4: drive_vector_line(next, v, r);
+      default: v = 0;
+    endcase
+    adc_valid = v;
+    adc_range = r;
+    if (!codes_frozen && traffic_mode != 4) begin
+      adc_p0a = converter.code(0, 0, next);
+      adc_p1a = converter.code(0, 1, next);
+      adc_p0b = converter.code(1, 0, next);
+      adc_p1b = converter.code(1, 1, next);
+    end
+    driven_valid[next % 64] = v;
+    driven_range[next % 64] = r;
+    if (v) driven_count++;
+  end
+
+  task automatic cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic ring_cycles(input int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  task automatic push_pattern(input int valid_cycles, input int idle_cycles, input logic [1:0] range);
+    repeat (valid_cycles) begin
+      pattern_v.push_back(1);
+      pattern_r.push_back(range);
+    end
+    repeat (idle_cycles) begin
+      pattern_v.push_back(0);
+      pattern_r.push_back(range);
+    end
+  endtask
+
+  task automatic wait_pattern_done();
+    while (pattern_v.size() != 0) @(negedge clk);
+    cycles(14);
+  endtask
+
+  // RING MASTER
+  // Every ring transfer is a program of ring cycles, each {ring reset level, valid, byte}, run by one process.
+  logic [9:0] ring_program [$];
+  int         program_base = 0;
+  int         plan_frame_entry = -1;
+  int         plan_offset = 0;
+  logic [1:0] plan_new_range = 0;
+  int         plan_due = 0;
+  logic       returned_valid [$];
+  logic [7:0] returned_data [$];
+  int         master_requests = 0;
+  int         master_done = 0;
+  logic       peer_valid_log [1024];
+  logic [7:0] peer_data_log [1024];
+
+  initial
+    for (int i = 0; i < 1024; i++) begin
+      peer_valid_log[i] = 0;
+      peer_data_log[i] = 0;
+    end
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    peer_valid_log[ring_edges % 1024] = peer_out_valid;
+    peer_data_log[ring_edges % 1024] = peer_out_data;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      int length;
+      int limit;
+      wait (master_requests != master_done);
+      length = ring_program.size();
+      @(negedge ring_clk);
+      program_base = ring_edges + 1;
+      if (plan_frame_entry >= 0) begin
+        plan_due = third_clk_edge_after_ring(program_base + plan_frame_entry + 3);
+        plan_edge = plan_due - plan_offset - 2;
+        plan_range = plan_new_range;
+        plan_active = 1;
+        plan_frame_entry = -1;
+      end
+      for (int i = 0; i < length; i++) begin
+        ring_rst_n = ring_program[i][9];
+        ring_in_valid = ring_program[i][8];
+        ring_in_data = ring_program[i][7:0];
+        @(negedge ring_clk);
+      end
+      ring_rst_n = 1;
+      ring_in_valid = 0;
+      ring_in_data = 0;
+      limit = program_base + length + 2;
+      while (ring_edges < limit) @(posedge ring_clk);
+      #0.001;
+      returned_valid.delete();
+      returned_data.delete();
+      for (int i = 0; i < length; i++) begin
+        returned_valid.push_back(peer_valid_log[(program_base + i + 2) % 1024]);
+        returned_data.push_back(peer_data_log[(program_base + i + 2) % 1024]);
+      end
+      master_done++;
+    end
+  end
+
+  task automatic run_program();
+    master_requests++;
+    wait (master_done == master_requests);
+  endtask
+
+  function automatic void add_frame(input logic [31:0] bytes, input int idle);
+    for (int i = 0; i < 4; i++) ring_program.push_back({2'b11, bytes[31 - 8 * i -: 8]});
+    for (int i = 0; i < idle; i++) ring_program.push_back(10'h200);
+  endfunction
+
+  function automatic void add_idle(input int count);
+    for (int i = 0; i < count; i++) ring_program.push_back(10'h200);
+  endfunction
+
+  // holds the ring reset low over program entries first to first + count - 1
+  function automatic void add_ring_reset(input int first, input int count);
+    for (int i = first; i < first + count; i++) ring_program[i][9] = 1'b0;
+  endfunction
+
+  // the frame that starts at a program entry, as it came back, first byte on top
+  function automatic logic [31:0] returned_frame(input int entry, output int count);
+    logic [31:0] bytes;
+    bytes = 0;
+    count = 0;
+    for (int i = 0; i < 4; i++) begin
+      bytes[31 - 8 * i -: 8] = returned_data[entry + i];
+      if (returned_valid[entry + i] === 1'b1) count++;
+    end
+    return bytes;
+  endfunction
+
+  task automatic frame_body(input logic [3:0] hop, input logic [3:0] cmd, input logic [7:0] addr, input logic [7:0] data,
+                       output logic [7:0] answer, output logic [7:0] status);
+    int          returned;
+    logic [31:0] back;
+    ring_program.delete();
+    add_frame({hop, cmd, addr, data, 8'h00}, 1);
+    run_program();
+    back = returned_frame(0, returned);
+    if (returned != 4) fail($sformatf("frame to %02h (hop %0d) came back with %0d bytes", addr, hop, returned));
+    if (back[31:24] !== {hop - 4'd2, cmd} || back[23:16] !== addr)
+      fail($sformatf("frame header/address came back as %02h %02h", back[31:24], back[23:16]));
+    answer = back[15:8];
+    status = back[7:0];
+  endtask
+
+  task automatic expect_status(input logic [7:0] status, input logic [7:0] expected, input string what);
+    if (status !== expected) fail($sformatf("%s: status %02h, expected %02h", what, status, expected));
+  endtask
+
+  task automatic ring_write_body(input logic [7:0] addr, input logic [7:0] data, output logic [7:0] status);
+    logic [7:0] answer;
+    frame_body(4'd0, 4'd1, addr, data, answer, status);
+  endtask
+
+  task automatic ring_read_body(input logic [7:0] addr, output logic [7:0] data, output logic [7:0] status);
+    frame_body(4'd0, 4'd2, addr, 8'h00, data, status);
+  endtask
+
+  task automatic wait_handshake_idle_body();
+    int limit;
+    limit = ring_edges + 60;
+    @(posedge ring_clk);
+    #0.001;
+    while (model.handshake != 0 && ring_edges < limit) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+    if (model.handshake != 0) fail("handshake never returned to idle");
+  endtask
+
+  task automatic sample_write_body(input logic [7:0] addr, input logic [7:0] data, input logic [7:0] expected);
+    logic [7:0] status;
+    ring_write_body(addr, data, status);
+    expect_status(status, expected, $sformatf("write %02h to %02h", data, addr));
+    wait_handshake_idle_body();
+  endtask
+
+  function automatic logic [7:0] coef_addr(input int set, input int entry);
+    return {1'b1, 2'(set), 5'(entry)};
+  endfunction
+
+  task automatic stage_body(input logic [23:0] value);
+    logic [7:0] status;
+    ring_write_body(ADDR_STAGE_LO, value[7:0], status);
+    expect_status(status, OK, "STAGE_LO write");
+    ring_write_body(ADDR_STAGE_MID, value[15:8], status);
+    expect_status(status, OK, "STAGE_MID write");
+  endtask
+
+  task automatic coef_write_body(input int set, input int entry, input logic [23:0] value);
+    stage_body(value);
+    sample_write_body(coef_addr(set, entry), value[23:16], OK);
+  endtask
+
+  task automatic sample_read_body(input logic [7:0] addr, output logic [23:0] value);
+    logic [7:0] data;
+    logic [7:0] status;
+    ring_read_body(addr, data, status);
+    expect_status(status, OK, $sformatf("fetch of %02h", addr));
+    wait_handshake_idle_body();
+    value = 0;
+    ring_read_body(ADDR_HOLD_LO, data, status);
+    value[7:0] = data;
+    if (addr[7]) begin
+      ring_read_body(ADDR_HOLD_MID, data, status);
+      value[15:8] = data;
+      ring_read_body(ADDR_HOLD_HI, data, status);
+      value[23:16] = data;
+    end
+  endtask
+
+  task automatic peer_write_body(input logic [7:0] addr, input logic [7:0] data);
+    logic [7:0] answer;
+    logic [7:0] status;
+    frame_body(4'd1, 4'd1, addr, data, answer, status);
+    expect_status(status, OK, "peer write");
+  endtask
+
+  task automatic peer_read_body(input logic [7:0] addr, output logic [7:0] data);
+    logic [7:0] status;
+    frame_body(4'd1, 4'd2, addr, 8'h00, data, status);
+    expect_status(status, OK, "peer read");
+  endtask
+
+  // OPERATION SERVER
+  // Composite ring operations run in this one process; the tasks that tests call only hand them over.
+  int          op_requests = 0;
+  int          op_done = 0;
+  int          op_code = 0;
+  logic [3:0]  op_hop = 0;
+  logic [3:0]  op_cmd = 0;
+  logic [7:0]  op_addr = 0;
+  logic [7:0]  op_data = 0;
+  logic [7:0]  op_expected = 0;
+  int          op_set = 0;
+  int          op_entry = 0;
+  logic [23:0] op_value = 0;
+  logic [7:0]  op_answer = 0;
+  logic [7:0]  op_status = 0;
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      wait (op_requests != op_done);
+      case (op_code)
+        0: frame_body(op_hop, op_cmd, op_addr, op_data, op_answer, op_status);
+        1: wait_handshake_idle_body();
+        2: sample_write_body(op_addr, op_data, op_expected);
+        3: stage_body(op_value);
+        4: coef_write_body(op_set, op_entry, op_value);
+        5: sample_read_body(op_addr, op_value);
+        6: peer_write_body(op_addr, op_data);
+        7: begin
+          peer_read_body(op_addr, op_answer);
+        end
+        default: ;
+      endcase
+      op_done++;
+    end
+  end
+
+  task automatic run_op(input int code);
+    wait (op_requests == op_done);
+    op_code = code;
+    op_requests++;
+    wait (op_done == op_requests);
+  endtask
+
+  task automatic frame(input logic [3:0] hop, input logic [3:0] cmd, input logic [7:0] addr, input logic [7:0] data,
+                       output logic [7:0] answer, output logic [7:0] status);
+    op_hop = hop;
+    op_cmd = cmd;
+    op_addr = addr;
+    op_data = data;
+    run_op(0);
+    answer = op_answer;
+    status = op_status;
+  endtask
+
+  task automatic ring_write(input logic [7:0] addr, input logic [7:0] data, output logic [7:0] status);
+    logic [7:0] answer;
+    frame(4'd0, 4'd1, addr, data, answer, status);
+  endtask
+
+  task automatic ring_read(input logic [7:0] addr, output logic [7:0] data, output logic [7:0] status);
+    frame(4'd0, 4'd2, addr, 8'h00, data, status);
+  endtask
+
+  task automatic wait_handshake_idle();
+    run_op(1);
+  endtask
+
+  task automatic sample_write(input logic [7:0] addr, input logic [7:0] data, input logic [7:0] expected);
+    op_addr = addr;
+    op_data = data;
+    op_expected = expected;
+    run_op(2);
+  endtask
+
+  task automatic stage(input logic [23:0] value);
+    op_value = value;
+    run_op(3);
+  endtask
+
+  task automatic coef_write(input int set, input int entry, input logic [23:0] value);
+    op_set = set;
+    op_entry = entry;
+    op_value = value;
+    run_op(4);
+  endtask
+
+  task automatic sample_read(input logic [7:0] addr, output logic [23:0] value);
+    op_addr = addr;
+    run_op(5);
+    value = op_value;
+  endtask
+
+  task automatic peer_write(input logic [7:0] addr, input logic [7:0] data);
+    op_addr = addr;
+    op_data = data;
+    run_op(6);
+  endtask
+
+  task automatic peer_read(input logic [7:0] addr, output logic [7:0] data);
+    op_addr = addr;
+    run_op(7);
+    data = op_answer;
+  endtask
+
+  // RESETS
+  // nudges a time off the rising edges of both clocks by at least 2 ps
+  function automatic longint clear_of_edges(input longint t);
+    for (int i = 0; i < 8; i++) begin
+      longint dc;
+      longint dr;
+      dc = (t - clk_first_rise_fs) % clk_period_fs;
+      dr = (t - ring_first_rise_fs) % (2 * RING_HALF_FS);
+      if (dc < 2000 || clk_period_fs - dc < 2000 || dr < 2000 || 2 * RING_HALF_FS - dr < 2000) t += 5000;
+      else return t;
+    end
+    return t;
+  endfunction
+
+  task automatic sample_reset_pulse(input real length_ns);
+    longint release_fs;
+    @(negedge clk);
+    rst_n = 0;
+    release_fs = clear_of_edges(now_fs() + longint'(length_ns * 1.0e6));
+    #(real'(release_fs - now_fs()) * 1.0e-6);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset_pulse(input int ring_periods);
+    ring_program.delete();
+    add_idle(ring_periods + 1);
+    add_ring_reset(0, ring_periods);
+    run_program();
+  endtask
+
+  task automatic both_reset_pulse(input real length_ns);
+    fork
+      ring_reset_pulse(4);
+      sample_reset_pulse(length_ns);
+    join
+  endtask
+
+  // Both resets at their minimum length from time zero, from whatever state the simulator starts in.
+  task automatic power_on();
+    longint release_fs;
+    rst_n = 0;
+    ring_rst_n = 0;
+    release_fs = clear_of_edges(64'd80_000_000);
+    #(real'(release_fs) * 1.0e-6);
+    rst_n = 1;
+    ring_rst_n = 1;
+    ring_cycles(5);
+    cycles(4);
+  endtask
+
+  task automatic set_converter(input real gain_b, input real offset_b, input real bandwidth_b, input int skew,
+                               input int latency_a, input int latency_b);
+    converter.gain[0] = 1.0;
+    converter.gain[1] = gain_b;
+    converter.offset[0] = 0.0;
+    converter.offset[1] = offset_b;
+    converter.bandwidth[0] = 0.0;
+    converter.bandwidth[1] = bandwidth_b;
+    converter.skew = skew;
+    converter.latency[0] = latency_a;
+    converter.latency[1] = latency_b;
+  endtask
+
+  task automatic configure(input int ctrl, input int delay, input int latency_a, input int latency_b, input int mu);
+    converter.skew = delay;
+    converter.latency[0] = latency_a;
+    converter.latency[1] = latency_b;
+    sample_write(ADDR_DLAT, {1'b0, 3'(latency_b - 1), 1'b0, 3'(latency_a - 1)}, OK);
+    sample_write(ADDR_DELAY, 8'(delay), OK);
+    sample_write(ADDR_MU, 8'(mu), OK);
+    sample_write(ADDR_CTRL, 8'(ctrl), OK);
+  endtask
+
+  task automatic set_delay(input int delay);
+    converter.skew = delay;
+    sample_write(ADDR_DELAY, 8'(delay), OK);
+  endtask
+
+  task automatic set_ctrl(input int ctrl);
+    sample_write(ADDR_CTRL, 8'(ctrl), OK);
+  endtask
+
+  // reads a whole set and lets the model compare every byte
+  task automatic read_set(input int set);
+    logic [23:0] value;
+    for (int e = 0 + loop_base; e < 22; e++)
+      if (entry_mapped(e)) sample_read(coef_addr(set, e), value);
+  endtask
+
+  task automatic read_config();
+    logic [23:0] value;
+    for (logic [7:0] a = ADDR_CTRL; a <= ADDR_STATE; a++) sample_read(a, value);
+  endtask
+
+  function automatic int signed24(input logic [23:0] v);
+    return int'($signed(v));
+  endfunction
+
+  // FINISH
+  task automatic finish_run();
+    string verdict;
+    cycles(20);
+    finished = 1;
+    if (model.errors != 0) errors += model.errors;
+    if (!model.sample_ready || !model.ring_ready) fail("the resets never acted");
+    if (checked_samples < min_samples)
+      fail($sformatf("only %0d output samples checked, the run needs %0d", checked_samples, min_samples));
+    if (checked_cycles < min_cycles)
+      fail($sformatf("only %0d cycles checked, the run needs %0d", checked_cycles, min_cycles));
+    if (latency_count != 0 && latency_min != latency_max)
+      fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+    if (carries_samples && latency_count == 0) fail("no latency measured in a run that carries samples");
+    if (peer.long_frames != 0) fail($sformatf("%0d frames of more than four bytes left the design", peer.long_frames));
+    note($sformatf("run %s: %0d clk and %0d ring_clk cycles, %0d cycles and %0d output samples checked, %0d ring bytes checked, %0d learner updates",
+                   test, clk_edges, ring_edges, checked_cycles, checked_samples, model.ring_bytes_checked, model.updates_done));
+    note($sformatf("run %s: %0d range switches, %0d coefficient landings (%0d held), status OK %0d BUSY %0d IN_RESET %0d ERROR %0d, %0d open outcomes resolved",
+                   test, model.switches_done, model.landings, model.held_landings, model.status_ok, model.status_busy,
+                   model.status_in_reset, model.status_error, model.alt_resolved));
+    if (model.alt_resolved != 0)
+      note($sformatf("run %s: the design took the other allowed outcome in %0d status answers, %0d STATUS reads, %0d HOLD reads and %0d registers after a ring-reset race",
+                     test, model.other_status_answer, model.other_status_bits, model.other_hold, model.other_register));
+    if (latency_count != 0) begin
+      for (int k = -2; k <= 2; k++)
+        if (latency_by_delay_count[k + 2] != 0)
+          note($sformatf("latency at delay %0d: %0d to %0d cycles over %0d runs of valid output", k,
+                         latency_by_delay_min[k + 2], latency_by_delay_max[k + 2], latency_by_delay_count[k + 2]));
+      note($sformatf("longest stay of a code in the block: %0d cycles", resident_max));
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  // Each run has a budget of sample-clock and ring-clock cycles, about three times what it needs.
+  int clk_budget = 100000;
+  int ring_budget = 8000;
+
+  initial begin
+    wait (test_ready);
+    case (test)
+      "vectors": begin
+        clk_budget = 300000;
+        ring_budget = 40000;
+      end
+      "reset", "switch": begin
+        clk_budget = 250000;
+        ring_budget = 15000;
+      end
+      default: ;
+    endcase
+    wait (clk_edges > clk_budget || ring_edges > ring_budget);
+    if (!finished) begin
+      $display("ERROR: watchdog expired in run %s after %0d clk and %0d ring_clk cycles", test, clk_edges, ring_edges);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // RUNS
+  initial begin
+    wait (clocks_ready);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    note($sformatf("run %s at period %0.3f ns, ring clock 20 ns, ring offset %0d fs", test, period_ns, ring_offset_fs));
+    test_ready = 1;
+    if (test != "workload" && test != "frozen" && test != "idle" && test != "vectors" && test != "align" &&
+        test != "ring" && test != "switch" && test != "freeze" && test != "reset" && test != "converter") begin
+      fail($sformatf("unknown run %s", test));
+      carries_samples = 0;
+      finish_run();
+    end
+  end
+
+  // each run in a process of its own, which keeps the compiled bench small
+  initial begin
+    wait (test_ready);
+    if (test == "workload") run_workload();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "frozen") run_frozen();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "idle") run_idle();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "vectors") run_vectors();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "align") run_align();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "ring") run_ring();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "switch") run_switch();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "freeze") run_freeze();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "reset") run_reset();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "converter") run_converter();
+  end
+
+  // SUSTAINED LOAD POINTS
+  task automatic run_workload();
+    int          start_edge;
+    int          start_count;
+    int          window;
+    real         per_cycle;
+    logic [23:0] value;
+    window = 15000;
+    min_samples = 2 * window;
+    power_on();
+    set_converter(1.004, 3.0, 0.04, 1, 3, 4);
+    configure(CORR | LEARN | DITHER, 1, 3, 4, 3);
+    traffic_mode = 1;
+    cycles(200);
+    start_edge = model.edge_number;
+    start_count = out_valid_count;
+    $display("FIGURE steady_from_ns %0d", longint'($realtime));
+    cycles(window);
+    per_cycle = 2.0 * real'(out_valid_count - start_count) / real'(model.edge_number - start_edge);
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    $display("FIGURE samples_per_cycle %0.3f", per_cycle);
+    if (per_cycle < 2.0) fail($sformatf("%0.3f output samples per cycle under full load", per_cycle));
+    for (int lane = 0 + loop_base; lane < 4; lane++) sample_read(coef_addr(0, 5 * lane), value);
+    sample_read(coef_addr(0, 20), value);
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  task automatic run_frozen();
+    logic [23:0] written [8];
+    logic [7:0]  entries [8];
+    logic [23:0] value;
+    int          start_edge;
+    min_samples = 2 * 15000;
+    power_on();
+    set_converter(1.004, 3.0, 0.04, 0, 2, 2);
+    configure(CORR | DITHER, 0, 2, 2, 3);
+    entries = '{8'd10, 8'd11, 8'd12, 8'd15, 8'd16, 8'd17, 8'd20, 8'd21};
+    written = '{24'hF7CED9, 24'hFEB852, 24'h0147AE, 24'hF7CED9, 24'hFEB852, 24'h0147AE, 24'hFF4000, 24'hFF4000};
+    for (int i = 0 + loop_base; i < 8; i++) coef_write(0, entries[i], written[i]);
+    traffic_mode = 1;
+    cycles(100);
+    $display("FIGURE steady_from_ns %0d", longint'($realtime));
+    cycles(15000);
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    for (int i = 0 + loop_base; i < 8; i++) begin
+      sample_read(coef_addr(0, entries[i]), value);
+      if (value !== written[i]) fail($sformatf("frozen entry %0d moved from %06h to %06h", entries[i], written[i], value));
+    end
+    sample_read(ADDR_STATE, value);
+    if (value[4] !== 1'b0) fail("RUN set with the learner off");
+    if (model.updates_done != 0) fail("the model updated coefficients with the learner off");
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  task automatic run_idle();
+    carries_samples = 0;
+    min_cycles = 5000;
+    power_on();
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    codes_frozen = 1;
+    traffic_mode = 0;
+    cycles(50);
+    $display("FIGURE steady_from_ns %0d", longint'($realtime));
+    cycles(6000);
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    if (out_valid_count != 0) fail($sformatf("out_valid set %0d times with no valid input", out_valid_count));
+    finish_run();
+  endtask
+
+  // ALIGNMENT, BURSTS AND LATENCY
+  function automatic int outputs_of_burst(input int n, input int k);
+    int lost;
+    lost = (k == 0) ? 0 : 1;
+    return (n > lost) ? n - lost : 0;
+  endfunction
+
+  task automatic count_bursts(input int k, input int lengths [$], input int gaps [$], input logic [1:0] range,
+                              input string what);
+    int count_start;
+    int expected;
+    count_start = out_valid_count;
+    expected = 0;
+    foreach (lengths[i]) begin
+      push_pattern(lengths[i], gaps[i], range);
+      expected += outputs_of_burst(lengths[i], k);
+    end
+    wait_pattern_done();
+    if (out_valid_count - count_start != expected)
+      fail($sformatf("%s at delay %0d: %0d valid output cycles, expected %0d", what, k, out_valid_count - count_start,
+                     expected));
+  endtask
+
+  task automatic run_align();
+    int lengths [$];
+    int gaps [$];
+    min_samples = 600;
+    power_on();
+    set_converter(1.002, 1.0, 0.02, 0, 2, 3);
+    configure(CORR | LEARN | DITHER, 0, 2, 3, 4);
+    traffic_mode = 2;
+    for (int k = -2 + loop_base; k <= 2; k++) begin
+      set_delay(k);
+      push_pattern(0, 10, 0);
+      wait_pattern_done();
+
+      // long idle, then bursts of 1, 2 and 8
+      lengths = '{1, 2, 8};
+      gaps = '{50, 50, 50};
+      push_pattern(0, 50, 0);
+      count_bursts(k, lengths, gaps, 0, "bursts after idle");
+
+      // every burst length from 1 to 5 with every gap from 1 to 3
+      lengths.delete();
+      gaps.delete();
+      for (int b = 1 + loop_base; b <= 5; b++)
+        for (int g = 1 + loop_base; g <= 3; g++) begin
+          lengths.push_back(b);
+          gaps.push_back(g);
+        end
+      count_bursts(k, lengths, gaps, 0, "bursts with short gaps");
+
+      // valid on alternate cycles
+      lengths.delete();
+      gaps.delete();
+      repeat (12) begin
+        lengths.push_back(1);
+        gaps.push_back(1);
+      end
+      count_bursts(k, lengths, gaps, 0, "valid on alternate cycles");
+
+      // range change inside a burst, and back
+      push_pattern(4, 0, 0);
+      push_pattern(4, 0, 1);
+      push_pattern(3, 2, 0);
+      push_pattern(2, 0, 2);
+      push_pattern(1, 0, 3);
+      push_pattern(5, 6, 2);
+      wait_pattern_done();
+    end
+
+    // delays beyond two act as two
+    converter.skew = 2;
+    sample_write(ADDR_DELAY, 8'h03, OK);
+    lengths = '{6, 3};
+    gaps = '{4, 14};
+    count_bursts(2, lengths, gaps, 0, "delay register 3");
+    converter.skew = -2;
+    sample_write(ADDR_DELAY, 8'h04, OK);
+    count_bursts(-2, lengths, gaps, 0, "delay register -4");
+    converter.skew = -2;
+    sample_write(ADDR_DELAY, 8'h05, OK);
+    count_bursts(-2, lengths, gaps, 0, "delay register -3");
+
+    // settings changed under full load
+    traffic_mode = 1;
+    cycles(30);
+    for (int k = -2 + loop_base; k <= 2; k++) begin
+      set_delay(k);
+      cycles(17);
+    end
+    sample_write(ADDR_DLAT, 8'h52, OK);
+    converter.latency[0] = 3;
+    converter.latency[1] = 6;
+    cycles(25);
+    sample_write(ADDR_MU, 8'h01, OK);
+    cycles(25);
+    sample_write(ADDR_DLAT, 8'h07, OK);
+    cycles(25);
+    traffic_mode = 2;
+    push_pattern(0, 20, 0);
+    wait_pattern_done();
+
+    for (int k = -2 + loop_base; k <= 2; k++)
+      if (latency_by_delay_count[k + 2] == 0) fail($sformatf("no latency measured at delay %0d", k));
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // REGISTER RING
+  // ring reset of minimum length, with a frame starting on the first ring edge after the release
+  task automatic release_with_frame(input logic [31:0] bytes);
+    ring_program.delete();
+    add_idle(4);
+    add_ring_reset(0, 4);
+    add_frame(bytes, 1);
+    run_program();
+  endtask
+
+  task automatic drive_raw(input int length, input logic [7:0] first);
+    ring_program.delete();
+    for (int i = 0; i < length; i++) ring_program.push_back({2'b11, (i == 0) ? first : 8'(8'h30 + i)});
+    add_idle(1);
+    run_program();
+  endtask
+
+  // frames one idle cycle apart, and what came back of each
+  function automatic void add_stream(input logic [31:0] frames [$], input int gap, output int starts [$]);
+    ring_program.delete();
+    starts.delete();
+    foreach (frames[i]) begin
+      starts.push_back(ring_program.size());
+      add_frame(frames[i], gap);
+    end
+  endfunction
+
+  function automatic void returned_stream(input int starts [$], output logic [31:0] back [$], output int returned [$]);
+    int count;
+    back.delete();
+    returned.delete();
+    foreach (starts[i]) begin
+      back.push_back(returned_frame(starts[i], count));
+      returned.push_back(count);
+    end
+  endfunction
+
+  // peer register values the master has written, for the check that nothing else reached them
+  logic [7:0] peer_written [4][$];
+
+  function automatic void check_peer(input string what);
+    for (int a = 1 + loop_base; a < 4; a++) begin
+      bit known;
+      known = (peer.regs[a] == 8'h00);
+      foreach (peer_written[a][i]) if (peer_written[a][i] == peer.regs[a]) known = 1;
+      if (!known) fail($sformatf("%s: peer register %0d holds %02h, which nobody wrote", what, a, peer.regs[a]));
+    end
+  endfunction
+
+  task automatic spaced_writes(input int spacing, input int count, output int busy);
+    logic [31:0] frames [$];
+    int          starts [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    busy = 0;
+    for (int i = 0; i < count; i++)
+      frames.push_back((i % 2 == 0) ? {8'h01, coef_addr(0, 1), 8'(8'h10 + i), 8'h00} : {8'h01, ADDR_MU, 8'(i % 8), 8'h00});
+    add_stream(frames, spacing - 4, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    foreach (back[i]) begin
+      if (returned[i] != 4) fail("spaced write did not come back whole");
+      if (back[i][7:0] == BUSY) busy++;
+      else if (back[i][7:0] != OK) fail($sformatf("spaced write answered %02h", back[i][7:0]));
+    end
+    wait_handshake_idle();
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] frames [$];
+    int          starts [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    logic [7:0]  data;
+    logic [7:0]  status;
+    logic [23:0] value;
+    int          busy;
+    int          short_expected;
+    min_samples = 2000;
+    power_on();
+    set_converter(1.002, 1.0, 0.02, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 5);
+    traffic_mode = 1;
+    for (int a = 0 + loop_base; a < 4; a++) peer_written[a].delete();
+
+    // back-to-back frames of every kind
+    frames = '{
+      {8'h11, 8'h01, 8'h11, 8'h00},                  // peer write
+      {8'h01, ADDR_STAGE_LO, 8'hA5, 8'h00},
+      {8'h12, 8'h01, 8'h00, 8'h00},                  // peer read
+      {8'h02, 8'h00, 8'h00, 8'h00},                  // ID
+      {8'h02, ADDR_STATUS, 8'h00, 8'h00},
+      {8'h02, ADDR_STAGE_LO, 8'h00, 8'h00},
+      {8'h11, 8'h02, 8'h22, 8'h00},
+      {8'h02, ADDR_CTRL, 8'h00, 8'h00},              // fetch
+      {8'h03, ADDR_CTRL, 8'h00, 8'h00},              // unknown command
+      {8'h02, 8'h07, 8'h00, 8'h00},                  // unmapped
+      {8'h02, coef_addr(0, 4), 8'h00, 8'h00},        // unused entry
+      {8'h01, ADDR_STATE, 8'h03, 8'h00},             // read-only
+      {8'h02, 8'h15, 8'h00, 8'h00},
+      {8'h21, 8'h03, 8'h33, 8'h00},                  // passes both nodes
+      {8'h02, ADDR_HOLD_LO, 8'h00, 8'h00}
+    };
+    peer_written[1].push_back(8'h11);
+    peer_written[2].push_back(8'h22);
+    add_stream(frames, 1, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    foreach (back[i]) if (returned[i] != 4) fail($sformatf("back-to-back frame %0d came back with %0d bytes", i, returned[i]));
+    if (back[2][15:8] !== 8'h11) fail("peer read did not return the value written just before");
+    if (back[3][15:8] !== 8'h4D) fail("ID read wrong");
+    if (back[8][7:0] !== ERROR || back[9][7:0] !== ERROR || back[10][7:0] !== ERROR || back[11][7:0] !== ERROR ||
+        back[12][7:0] !== ERROR)
+      fail("an unknown command or address was not answered ERROR");
+    if (back[13][7:0] !== 8'h00 || back[13][31:24] !== 8'h01 || back[13][23:16] !== 8'h03)
+      fail("a frame for a third node was changed");
+    wait_handshake_idle();
+
+    // cut-short and over-long frames are neither executed nor forwarded in part beyond four bytes
+    short_expected = peer.short_frames;
+    drive_raw(3, 8'h01);
+    short_expected++;
+    drive_raw(6, 8'h01);
+    drive_raw(2, 8'h11);
+    short_expected++;
+    ring_cycles(4);
+    if (peer.short_frames != short_expected) fail("a cut-short frame was forwarded differently from how it arrived");
+    ring_read(ADDR_STAGE_LO, data, status);
+
+    // never busy at a spacing of 8 (ASAP7) or 12 (SG13G2) ring cycles, with switches every other cycle
+    stage(24'h00_5A_A5);
+    traffic_mode = 3;
+    traffic_range = 0;
+    toggle_range = 1;
+    toggle_period = 2;
+    spaced_writes(write_spacing, 10, busy);
+    if (busy != 0) fail($sformatf("%0d writes answered BUSY at a spacing of %0d ring cycles", busy, write_spacing));
+    spaced_writes(5, 8, busy);
+    note($sformatf("back-to-back sample-domain writes: %0d of 8 answered BUSY", busy));
+    if (busy == 0) fail("back-to-back sample-domain writes never met a busy handshake");
+    spaced_writes(6, 6, busy);
+    traffic_mode = 1;
+    traffic_range = 0;
+    cycles(20);
+
+    // ring reset released at each byte position of back-to-back frames
+    for (int position = 0 + loop_base; position < 4; position++) begin
+      frames.delete();
+      for (int f = 0 + loop_base; f < 8; f++) begin
+        frames.push_back({8'h11, 8'h03, 8'(8'h40 + 8 * position + f), 8'h00});
+        frames.push_back({8'h01, ADDR_STAGE_MID, 8'(8'h60 + 8 * position + f), 8'h00});
+        peer_written[3].push_back(8'(8'h40 + 8 * position + f));
+      end
+      // released just before the byte at this position of frame 6, after four ring cycles in reset
+      add_stream(frames, 1, starts);
+      add_ring_reset(26 + position, 4);
+      run_program();
+      ring_cycles(4);
+      check_peer($sformatf("ring reset at byte %0d", position));
+      ring_read(ADDR_STAGE_LO, data, status);
+      ring_read(ADDR_STAGE_MID, data, status);
+      ring_read(ADDR_STATUS, data, status);
+    end
+
+    // a frame in the first ring cycle after the release is dropped; one idle cycle later a frame is taken
+    begin
+      int executed;
+      executed = peer.executed;
+      release_with_frame({8'h11, 8'h01, 8'h77, 8'h00});
+      ring_cycles(4);
+      if (peer.executed != executed) fail("a frame in the first ring cycle after the reset reached the next node");
+      ring_write(ADDR_STAGE_LO, 8'h3C, status);
+      expect_status(status, OK, "first frame after the idle cycle");
+    end
+
+    // nothing unaddressed has changed
+    for (int a = 0 + loop_base; a < 4; a++) peer_read(8'(a), data);
+    check_peer("end of the ring run");
+    read_config();
+    ring_read(ADDR_HOLD_MID, data, status);
+    ring_read(ADDR_HOLD_HI, data, status);
+    ring_read(ADDR_STAGE_LO, data, status);
+    ring_read(ADDR_STAGE_MID, data, status);
+    sample_read(coef_addr(0, 1), value);
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // RANGE SWITCHES MEETING WRITES AND UPDATES
+  int switch_cases [5][2];
+
+  task automatic planned_write(input int set, input int entry, input logic [23:0] value, input int offset,
+                               input logic [1:0] new_range);
+    int          returned;
+    int          due;
+    logic [31:0] back;
+    stage(value);
+    ring_program.delete();
+    add_frame({8'h01, coef_addr(set, entry), value[23:16], 8'h00}, 1);
+    plan_frame_entry = 0;
+    plan_offset = offset;
+    plan_new_range = new_range;
+    run_program();
+    due = plan_due;
+    back = returned_frame(0, returned);
+    expect_status(back[7:0], OK, "planned coefficient write");
+    wait_handshake_idle();
+    cycles(4);
+    if (model.landing_due.size() == 0 || model.landing_due[$] != due) begin
+      fail($sformatf("coefficient write due at edge %0d was not taken then", due));
+    end else begin
+      bit found;
+      found = 0;
+      foreach (model.switch_edge[i])
+        if (model.switch_edge[i] == due - offset) begin
+          int which;
+          which = (set == model.switch_from[i]) ? 0 : 1;
+          if (set != model.switch_from[i] && set != model.switch_to[i]) which = -1;
+          if (which >= 0) switch_cases[offset + 2][which]++;
+          found = 1;
+        end
+      if (!found) fail($sformatf("no range switch at edge %0d for a write due %0d cycles after it", due - offset, offset));
+    end
+  endtask
+
+  task automatic run_switch();
+    logic [7:0]  status;
+    logic [1:0]  current;
+    logic [1:0]  other;
+    logic [23:0] value;
+    int          sets [2];
+    min_samples = 4000;
+    for (int i = 0 + loop_base; i < 5; i++) begin
+      switch_cases[i][0] = 0;
+      switch_cases[i][1] = 0;
+    end
+    power_on();
+    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 2);
+    traffic_mode = 1;
+    traffic_range = 1;
+    cycles(40);
+
+    // writes to the old and the new set, due from two cycles before to two after a switch
+    for (int offset = -2 + loop_base; offset <= 2; offset++)
+      for (int which = 0 + loop_base; which < 2; which++) begin
+        current = traffic_range;
+        other = (current == 2'd1) ? 2'd2 : 2'd1;
+        value = 24'(32'h00A5_5A00 + 32'h0001_1111 * (5 * offset + which + 11));
+        planned_write((which == 0) ? int'(current) : int'(other), 1 + 5 * which, value, offset, other);
+        cycles(30);
+      end
+    for (int i = 0; i < 5; i++)
+      for (int j = 0; j < 2; j++)
+        if (switch_cases[i][j] == 0) fail($sformatf("no write due %0d cycles from a switch to the %s set", i - 2, j ? "new" : "old"));
+
+    // switches every few cycles at full load, with writes at free timing
+    traffic_mode = 3;
+    toggle_range = 2;
+    toggle_period = 5;
+    sets = '{1, 2};
+    for (int i = 0 + loop_base; i < 10; i++) begin
+      coef_write(sets[i % 2], 5 * (i % 4) + (i % 3), 24'(32'h0012_3400 + 32'h0011_0101 * i));
+      if (i == 4) toggle_period = 3;
+    end
+    traffic_mode = 1;
+    traffic_range = 1;
+    cycles(40);
+
+    // a switch on every edge holds a write until the switching stops
+    traffic_mode = 3;
+    traffic_range = 1;
+    toggle_range = 2;
+    toggle_period = 1;
+    cycles(10);
+    stage(24'h3C_5AA5);
+    ring_write(coef_addr(2, 7), 8'h3C, status);
+    expect_status(status, OK, "write under a switch on every edge");
+    cycles(40);
+    traffic_mode = 1;
+    wait_handshake_idle();
+    cycles(20);
+    if (model.held_landings == 0) fail("no write was held by a range switch");
+
+    // every set against the model
+    for (int set = 0 + loop_base; set < 4; set++) read_set(set);
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // FREEZE, CORRECTION OFF AND TORN WRITES
+  task automatic run_freeze();
+    logic [23:0] earlier [4];
+    logic [23:0] value;
+    bit          crossed;
+    min_samples = 4000;
+    power_on();
+    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 2);
+    traffic_mode = 1;
+    traffic_range = 0;
+    cycles(800);
+
+    // learner frozen while the range toggles
+    set_ctrl(CORR | DITHER);
+    traffic_mode = 3;
+    traffic_range = 0;
+    toggle_range = 1;
+    toggle_period = 23;
+    cycles(300);
+
+    // ring writes while frozen, read back
+    coef_write(1, 6, 24'h01_2345);
+    coef_write(0, 1, 24'hFE_DCBA);
+    sample_read(coef_addr(1, 6), value);
+    if (value !== 24'h01_2345) fail("write to a stored set while frozen did not read back");
+    sample_read(coef_addr(0, 1), value);
+    if (value !== 24'hFE_DCBA) fail("write to a set while frozen did not read back");
+    traffic_mode = 1;
+    traffic_range = 0;
+    cycles(40);
+
+    // 24-bit writes whose three bytes all change, frozen and then running
+    for (int pass = 0 + loop_base; pass < 2; pass++) begin
+      if (pass == 1) set_ctrl(CORR | LEARN | DITHER);
+      coef_write(0, 0, 24'h0F_F800);
+      cycles(60);
+      coef_write(0, 0, 24'h10_0000);
+      cycles(60);
+      coef_write(0, 10, 24'hFF_FFFF);
+      cycles(60);
+      coef_write(0, 10, 24'h00_0100);
+      cycles(60);
+      coef_write(1, 15, 24'h7F_FFFF);
+      coef_write(1, 15, 24'h80_0000);
+      sample_read(coef_addr(1, 15), value);
+      if (value !== 24'h80_0000) fail("stored-set write did not read back whole");
+    end
+
+    // correction off with the learner enabled leaves every accumulator alone
+    set_ctrl(LEARN | DITHER);
+    for (int i = 0 + loop_base; i < 4; i++) sample_read(coef_addr(0, 5 * i), earlier[i]);
+    cycles(3000);
+    for (int i = 0 + loop_base; i < 4; i++) begin
+      sample_read(coef_addr(0, 5 * i), value);
+      if (value !== earlier[i]) fail($sformatf("gain %0d moved with correction off", i));
+    end
+    sample_read(ADDR_STATE, value);
+    if (value[4] !== 1'b0) fail("RUN set with correction off");
+
+    // freeze and resume in mid-stream, then correction and dither switched off and on under load
+    set_ctrl(CORR | LEARN | DITHER);
+    cycles(200);
+    set_ctrl(CORR | DITHER);
+    cycles(100);
+    set_ctrl(CORR | LEARN | DITHER);
+    cycles(300);
+    set_ctrl(LEARN | DITHER);
+    cycles(40);
+    set_ctrl(CORR | LEARN | DITHER);
+    cycles(60);
+    set_ctrl(CORR | LEARN);
+    cycles(40);
+    set_ctrl(CORR | LEARN | DITHER);
+    cycles(60);
+
+    // accumulators driven into saturation at both ends
+    sample_write(ADDR_MU, 8'd0, OK);
+    coef_write(0, 0, 24'h7F_FF00);
+    coef_write(0, 10, 24'h80_0100);
+    coef_write(0, 5, 24'h80_0080);
+    coef_write(0, 15, 24'h7F_FF80);
+    cycles(300);
+    for (int i = 0 + loop_base; i < 4; i++) sample_read(coef_addr(0, 5 * i), value);
+    if (model.saturated_updates == 0) fail("no update saturated an accumulator");
+    coef_write(0, 0, 24'h00_0000);
+    coef_write(0, 10, 24'h00_0000);
+    coef_write(0, 5, 24'h00_0000);
+    coef_write(0, 15, 24'h00_0000);
+
+    // freeze right after an update that moves a coefficient across a 12-bit boundary
+    sample_write(ADDR_MU, 8'd0, OK);
+    converter.tone_amplitude = 5000.0;
+    crossed = 0;
+    for (int attempt = 0 + loop_base; attempt < 6 && !crossed; attempt++) begin
+      set_ctrl(CORR | LEARN | DITHER);
+      cycles(40);
+      set_ctrl(CORR | DITHER);
+      cycles(20);
+      // the last update before the freeze is due on the edge after CTRL lands
+      crossed = model.last_update_edge == model.ctrl_land_edge + 1 && model.last_cross_edge == model.last_update_edge;
+      note($sformatf("freeze attempt %0d: CTRL lands at edge %0d, last update at %0d, last boundary crossing at %0d",
+                     attempt, model.ctrl_land_edge, model.last_update_edge, model.last_cross_edge));
+    end
+    if (!crossed) fail("no update crossed a 12-bit boundary on the edge before a freeze took hold");
+    cycles(200);
+    for (int i = 0 + loop_base; i < 4; i++) sample_read(coef_addr(0, 5 * i), value);
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // RESETS
+  task automatic reset_in_transfer(input bit sample_domain, input bit write, input int cycle);
+    logic [7:0]  data;
+    logic [7:0]  status;
+    logic [23:0] value;
+    ring_program.delete();
+    if (write) add_frame({8'h01, ADDR_MU, 8'(8'h03 + cycle % 4), 8'h00}, 1);
+    else add_frame({8'h02, ADDR_MU, 8'h00, 8'h00}, 1);
+    add_idle(cycle + 4);
+    if (sample_domain) begin
+      fork
+        run_program();
+        begin
+          repeat (cycle + 1) @(negedge ring_clk);
+          sample_reset_pulse(80.0);
+        end
+      join
+    end else begin
+      add_ring_reset(cycle, 4);
+      run_program();
+    end
+    ring_cycles(14);
+    ring_read(ADDR_STATUS, data, status);
+    if (data[0] !== 1'b0 || data[3] !== 1'b0)
+      fail($sformatf("STATUS %02h after a reset in cycle %0d of a transfer", data, cycle));
+    if (!write) begin
+      ring_read(ADDR_HOLD_LO, data, status);
+    end
+    ring_write(ADDR_STATUS, 8'h04, status);
+    sample_read(ADDR_MU, value);
+    if (sample_domain) set_ctrl(CORR | DITHER);
+  endtask
+
+  task automatic run_reset();
+    logic [7:0]  data;
+    logic [7:0]  status;
+    logic [23:0] value;
+    int          start;
+    min_samples = 2000;
+    power_on();
+    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    traffic_mode = 1;
+    cycles(300);
+
+    // sample reset alone in mid-traffic at its minimum length, with ring traffic through it
+    fork
+      sample_reset_pulse(80.0);
+      begin
+        peer_write(8'h01, 8'h5A);
+        ring_write(ADDR_CTRL, 8'h07, status);
+      end
+    join
+    ring_cycles(6);
+    if (peer.regs[1] !== 8'h5A) fail("the ring stopped forwarding during a sample reset");
+    read_config();
+    traffic_range = 2;
+    cycles(20);
+    sample_read(coef_addr(0, 0), value);
+    sample_read(coef_addr(1, 0), value);
+    ring_read(ADDR_STATUS, data, status);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+
+    // a longer sample reset shows SAMPLE_RESET and answers IN_RESET
+    fork
+      sample_reset_pulse(800.0);
+      begin
+        ring_cycles(6);
+        ring_read(ADDR_STATUS, data, status);
+        if (data[3] !== 1'b1) fail("SAMPLE_RESET clear during a sample reset");
+        ring_write(ADDR_MU, 8'h02, status);
+        expect_status(status, IN_RESET, "write during a sample reset");
+        ring_read(ADDR_CTRL, data, status);
+        expect_status(status, IN_RESET, "fetch during a sample reset");
+      end
+    join
+    ring_cycles(6);
+    sample_read(ADDR_MU, value);
+    if (value[7:0] !== 8'h08) fail("a write during the sample reset took effect");
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    cycles(100);
+
+    // ring reset alone in mid-traffic: correction and learning go on
+    stage(24'h12_3456);
+    ring_reset_pulse(4);
+    ring_cycles(2);
+    ring_read(ADDR_STAGE_LO, data, status);
+    if (data !== 8'h00) fail("STAGE_LO survived a ring reset");
+    sample_read(ADDR_CTRL, value);
+    if (value[7:0] !== 8'h07) fail("configuration lost in a ring reset");
+
+    // both together at the minimum length in mid-traffic
+    both_reset_pulse(80.0);
+    ring_cycles(5);
+    read_config();
+    configure(CORR | DITHER, 0, 2, 2, 3);
+
+    // each reset in each ring cycle of a write and of a fetch
+    for (int domain = 0 + loop_base; domain < 2; domain++)
+      for (int write = 0 + loop_base; write < 2; write++)
+        for (int cycle = 0 + loop_base; cycle < 12; cycle++) reset_in_transfer(domain == 0, write == 1, cycle);
+
+    // an access in the first ring cycle after each reset ends
+    // the status byte of the first frame arrives on the first ring edge after the release
+    @(negedge ring_clk);
+    fork
+      sample_reset_pulse(80.0);
+      begin
+        ring_write(ADDR_MU, 8'h05, status);
+        ring_write(ADDR_DLAT, 8'h11, status);
+      end
+    join
+    ring_cycles(10);
+    sample_read(ADDR_MU, value);
+    release_with_frame({8'h01, ADDR_STAGE_LO, 8'h99, 8'h00});
+    ring_cycles(4);
+    ring_read(ADDR_STAGE_LO, data, status);
+    if (data === 8'h99) fail("a frame in the first ring cycle after the ring reset was taken");
+
+    // a coefficient write in flight across a ring reset lands whole or not at all
+    for (int offset = -1 + loop_base; offset <= 4; offset++) begin
+      logic [23:0] written;
+      written = 24'(32'h00C3_3C00 + 32'h0010_1010 * (offset + 2));
+      stage(written);
+      ring_program.delete();
+      add_frame({8'h01, coef_addr(3, 2), written[23:16], 8'h00}, 10);
+      add_ring_reset(3 + offset, 4);
+      run_program();
+      ring_cycles(6);
+      sample_read(coef_addr(3, 2), value);
+      if (value !== written && value !== 24'(32'h00C3_3C00 + 32'h0010_1010 * (offset + 1)) && value !== 24'h0)
+        fail($sformatf("coefficient torn by a ring reset: %06h", value));
+    end
+
+    // a fetch across a sample reset returns the old or the new word, never a mix
+    for (int offset = 0 + loop_base; offset < 6; offset++) begin
+      coef_write(0, 1, 24'(32'h0055_AA00 + offset));
+      fork
+        begin
+          ring_read(coef_addr(0, 1), data, status);
+        end
+        begin
+          repeat (3 + offset) @(negedge ring_clk);
+          sample_reset_pulse(80.0);
+        end
+      join
+      ring_cycles(10);
+      ring_read(ADDR_STATUS, data, status);
+      ring_read(ADDR_HOLD_LO, data, status);
+      ring_read(ADDR_HOLD_MID, data, status);
+      ring_read(ADDR_HOLD_HI, data, status);
+      ring_write(ADDR_STATUS, 8'h04, status);
+      configure(CORR | DITHER, 0, 2, 2, 3);
+    end
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // CONVERTER CASES
+  task automatic run_converter();
+    logic [23:0] gain_a;
+    logic [23:0] gain_b;
+    logic [23:0] centre;
+    real         learned;
+    min_samples = 6000;
+    power_on();
+
+    // unequal dither latencies with half b two samples ahead
+    set_converter(1.002, 1.0, 0.02, 2, 1, 7);
+    configure(CORR | LEARN | DITHER, 2, 1, 7, 3);
+    traffic_mode = 1;
+    cycles(1500);
+    sample_read(coef_addr(0, 0), gain_a);
+    sample_read(coef_addr(0, 10), gain_b);
+
+    // half offset with a 1% gain error: the centres let the gains learn
+    traffic_mode = 0;
+    both_reset_pulse(80.0);
+    ring_cycles(5);
+    set_converter(1.01, 25.0, 0.0, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 0);
+    traffic_mode = 1;
+    cycles(3000);
+    sample_read(coef_addr(0, 0), gain_a);
+    sample_read(coef_addr(0, 10), gain_b);
+    sample_read(coef_addr(0, 20), centre);
+    learned = real'(signed24(gain_a) - signed24(gain_b)) / 134217728.0;
+    note($sformatf("offset case: gain a %0d, gain b %0d, centre %0d, learned gain difference %0.4f", signed24(gain_a),
+                   signed24(gain_b), signed24(centre), learned));
+    if (learned < 0.005) fail($sformatf("gains learned %0.4f of a 0.0100 mismatch with a half offset", learned));
+
+    // near full scale: clipped pairs never move the gains
+    traffic_mode = 0;
+    both_reset_pulse(80.0);
+    ring_cycles(5);
+    set_converter(1.0, 0.0, 0.0, 0, 2, 2);
+    converter.tone_amplitude = 7600.0;
+    converter.amplitude = 1200.0;
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 0);
+    traffic_mode = 1;
+    cycles(2500);
+    sample_read(coef_addr(0, 0), gain_a);
+    sample_read(coef_addr(0, 10), gain_b);
+    note($sformatf("full-scale case: %0d clipped pairs, gain a %0d, gain b %0d", model.clipped_pairs,
+                   signed24(gain_a), signed24(gain_b)));
+    if (model.clipped_pairs < 100) fail("the full-scale case clipped too few pairs");
+    // converter noise biases the gains low by about 70000 here
+    if (signed24(gain_a) > 150000 || signed24(gain_a) < -150000 || signed24(gain_b) > 150000 || signed24(gain_b) < -150000)
+      fail("gains drifted at full scale with matched halves");
+    traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // VECTORS FROM THE MODEL
+  function automatic bit read_vectors(input string name, output int start);
+    int          fd;
+    int          got;
+    string       word;
+    logic [31:0] f [11];
+    vector_lines.delete();
+    start = 0;
+    fd = $fopen({"tests/cases/", name, ".vec"}, "r");
+    if (fd == 0) return 0;
+    got = $fscanf(fd, "%s %d", word, start);
+    if (got != 2 || word != "START") begin
+      $fclose(fd);
+      return 0;
+    end
+    while (!$feof(fd)) begin
+      got = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9],
+                    f[10]);
+      if (got == 11)
+        vector_lines.push_back({f[0][0], f[1][1:0], f[2][13:0], f[3][13:0], f[4][13:0], f[5][13:0], f[6][0], f[7][15:0],
+                             f[8][15:0], f[9][5:0], f[10][5:0]});
+      else if (got > 0) begin
+        $fclose(fd);
+        return 0;
+      end else if (got <= 0 && !$feof(fd)) begin
+        $fclose(fd);
+        return 0;
+      end
+    end
+    $fclose(fd);
+    return vector_lines.size() != 0;
+  endfunction
+
+  // The configuration goes out as one stream: staging frames only where the staged bytes change, and
+  // sample-domain frames at the write spacing.
+  task automatic apply_config(input string name, output bit ok);
+    int          fd;
+    int          got;
+    logic [31:0] addr;
+    logic [31:0] value;
+    logic [15:0] staged;
+    int          last_sample;
+    int          starts [$];
+    logic [31:0] frames [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    ok = 0;
+    fd = $fopen({"tests/cases/", name, ".cfg"}, "r");
+    if (fd == 0) return;
+    staged = 16'h0000;
+    last_sample = -100;
+    ring_program.delete();
+    while (!$feof(fd)) begin
+      got = $fscanf(fd, "%h %h", addr, value);
+      if (got == 2) begin
+        if (addr[7]) begin
+          if (value[7:0] != staged[7:0] || ring_program.size() == 0) begin
+            starts.push_back(ring_program.size());
+            add_frame({8'h01, ADDR_STAGE_LO, value[7:0], 8'h00}, 1);
+          end
+          if (value[15:8] != staged[15:8] || ring_program.size() <= 5) begin
+            starts.push_back(ring_program.size());
+            add_frame({8'h01, ADDR_STAGE_MID, value[15:8], 8'h00}, 1);
+          end
+          staged = value[15:0];
+        end
+        if (addr[7:0] >= 8'h10) begin
+          while (ring_program.size() < last_sample + write_spacing) add_idle(1);
+          last_sample = ring_program.size();
+        end
+        starts.push_back(ring_program.size());
+        add_frame({8'h01, addr[7:0], addr[7] ? value[23:16] : value[7:0], 8'h00}, 1);
+      end else if (got != -1) begin
+        $fclose(fd);
+        return;
+      end
+    end
+    $fclose(fd);
+    run_program();
+    returned_stream(starts, back, returned);
+    foreach (back[i])
+      if (returned[i] != 4 || back[i][7:0] !== OK)
+        fail($sformatf("%s: configuration frame %0d answered %02h", name, i, back[i][7:0]));
+    wait_handshake_idle();
+    ok = 1;
+  endtask
+
+  function automatic void check_vector_line();
+    int      idx;
+    vector_t l;
+    idx = model.edge_number - vector_base;
+    if (idx < 0 || idx >= vector_lines.size()) return;
+    l = vector_lines[idx];
+    vector_checked++;
+    if (out_valid !== l.out_valid || out_p0 !== l.out_p0 || out_p1 !== l.out_p1 || dither_p0a !== l.dither_p0a ||
+        dither_p1a !== l.dither_p1a)
+      fail($sformatf("vector line %0d: design %b %04h %04h %02h %02h, file %b %04h %04h %02h %02h", idx + 1,
+                     out_valid, out_p0, out_p1, dither_p0a, dither_p1a, l.out_valid, l.out_p0, l.out_p1, l.dither_p0a,
+                     l.dither_p1a));
+    if (model_out_valid !== l.out_valid || model_out_p0 !== l.out_p0 || model_out_p1 !== l.out_p1 ||
+        model_dither_p0a !== l.dither_p0a || model_dither_p1a !== l.dither_p1a) begin
+      vector_model_mismatch++;
+      if (vector_model_mismatch <= 5) $display("ERROR: vector line %0d departs from the bench model", idx + 1);
+    end
+  endfunction
+
+  function automatic void drive_vector_line(input int next, output logic v, output logic [1:0] r);
+    int      idx;
+    vector_t l;
+    idx = next - vector_base;
+    v = 0;
+    r = 0;
+    adc_p0a = 0;
+    adc_p0b = 0;
+    adc_p1a = 0;
+    adc_p1b = 0;
+    if (idx < 0 || idx >= vector_lines.size()) return;
+    l = vector_lines[idx];
+    v = l.valid;
+    r = l.range;
+    adc_p0a = l.p0a;
+    adc_p0b = l.p0b;
+    adc_p1a = l.p1a;
+    adc_p1b = l.p1b;
+  endfunction
+
+  task automatic run_vectors();
+    string names [5];
+    int    start;
+    bit    ok;
+    names = '{"converge", "ranges", "clip_offset", "bursts", "frozen"};
+    min_samples = 1000;
+    for (int i = loop_base; i < 5; i++) begin
+      if (i != 0) begin
+        both_reset_pulse(80.0);
+        ring_cycles(5);
+      end else begin
+        power_on();
+      end
+      if (!read_vectors(names[i], start)) begin
+        fail($sformatf("tests/cases/%s.vec is missing or unreadable", names[i]));
+        continue;
+      end
+      apply_config(names[i], ok);
+      if (!ok) begin
+        fail($sformatf("tests/cases/%s.cfg is missing or unreadable", names[i]));
+        continue;
+      end
+      // line k of the file belongs to active edge START + k - 1, counted from 1 at the first active edge
+      vector_base = model.last_reset + start;
+      if (model.edge_number > vector_base - 16) begin
+        fail($sformatf("%s: its configuration has landed only by active edge %0d, after START - 16 (%0d)", names[i],
+                       model.edge_number - model.last_reset, start - 16));
+        continue;
+      end
+      vector_checked = 0;
+      vector_active = 1;
+      traffic_mode = 4;
+      while (model.edge_number < vector_base + vector_lines.size()) @(negedge clk);
+      traffic_mode = 0;
+      vector_active = 0;
+      note($sformatf("vectors %s: %0d lines checked", names[i], vector_checked));
+    end
+    if (vector_model_mismatch != 0) fail($sformatf("%0d vector lines depart from the bench model", vector_model_mismatch));
+    finish_run();
+  endtask
+
+endmodule
