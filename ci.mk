@@ -12,7 +12,7 @@ ci:
 
 # The design's files, the lock and every bench run on the RTL.
 ci-design-%:
-	signoff run signoff/midleton_cal_$*.toml --only lock,design,bench --out build/signoff/ci-midleton_cal_$*
+	signoff run signoff/midleton_cal_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-midleton_cal_$*
 
 # The placed netlist against the RTL.
 ci-equivalence-%: ci-place
