@@ -29,89 +29,12 @@ The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``
 ``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
 The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane.
 
-Ports
------
+Ports and registers
+-------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Description
-   * - ``clk``
-     - in
-     - 1
-     -
-     - Sample clock.
-   * - ``rst_n``
-     - in
-     - 1
-     -
-     - Sample-domain reset, active low, asserted asynchronously.
-   * - ``adc_valid``
-     - in
-     - 1
-     - clk
-     - Qualifies all four codes of the cycle.
-   * - ``adc_range``
-     - in
-     - 2
-     - clk
-     - Front-end input range of the cycle's codes (the range tag).
-   * - ``adc_p0a``, ``adc_p0b``, ``adc_p1a``, ``adc_p1b``
-     - in
-     - 14 each
-     - clk
-     - Two's complement codes.
-   * - ``dither_p0a``, ``dither_p0b``, ``dither_p1a``, ``dither_p1b``
-     - out
-     - 6 each
-     - clk
-     - Two's complement dither codes. Half b gets the negated code of half a.
-   * - ``out_valid``
-     - out
-     - 1
-     - clk
-     - Qualifies both output samples.
-   * - ``out_p0``, ``out_p1``
-     - out
-     - 16 each
-     - clk
-     - Corrected phase 0 and phase 1 samples, two's complement, LSB 1/4 of a code LSB.
-   * - ``ring_clk``
-     - in
-     - 1
-     -
-     - Register ring clock, 50 MHz, asynchronous to ``clk``.
-   * - ``ring_rst_n``
-     - in
-     - 1
-     -
-     - Ring-domain reset, active low, asserted asynchronously.
-   * - ``ring_in_valid``, ``ring_in_data``
-     - in
-     - 1, 8
-     - ring_clk
-     - Bytes from the previous ring node.
-   * - ``ring_out_valid``, ``ring_out_data``
-     - out
-     - 1, 8
-     - ring_clk
-     - Bytes to the next ring node.
-   * - ``scan_en``
-     - in
-     - 1
-     -
-     - Scan shift enable, also the test enable of every clock gate. Held low in functional mode.
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 20, 20
-     - ring_clk (bit 0), clk (bits 1 to 19)
-     - Scan chains. ``scan_out`` is driven low in the RTL and connected when the chains are stitched.
-
-Every output is driven from a register. There is no backpressure.
+The ports, the register ring, the register map and the outcome of every access that meets another are given in the
+interface document (sections Ports, Register ring, Register map and Collisions). This document gives the function
+behind them.
 
 Number formats and rounding
 ---------------------------
@@ -161,7 +84,7 @@ Cycle numbering
 Edge ``t`` is a rising edge of ``clk``. A register's value "at t" is its value after edge ``t``, held until edge
 ``t+1``. The input registers capture the ports at every edge. The aligned cycle ``u`` is the cycle whose codes the
 input registers capture at edge ``u``; it carries the aligned samples ``n = 2u`` (lane 0) and ``n = 2u + 1``
-(lane 1). Configuration fields are named as in the register map and read "at t" like any register.
+(lane 1). Configuration fields are named as in the interface document's register map and read "at t" like any register.
 
 Dither
 ------
@@ -306,155 +229,12 @@ and lands at the first following edge without one, in the place that its set has
 writes ``W`` (and reaches the tap register one cycle later), and a write to a stored set writes its slot. When a ring
 write and a learner update meet on one entry at one edge, the ring write wins and that entry's update is dropped.
 
-Register ring
--------------
-
-Each node forwards every byte one ``ring_clk`` cycle after it arrives. A frame is four bytes on consecutive cycles
-with ``ring_in_valid`` high, and frames are separated by at least one idle cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Byte
-     - Contents
-   * - 0, header
-     - hop count in bits 7 to 4, command in bits 3 to 0 (1 write, 2 read)
-   * - 1, address
-     - register address
-   * - 2, data
-     - write data, or the read answer as the frame leaves the executing node
-   * - 3, status
-     - the executing node's status, sent as 0 by the ring master
-
-Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count of
-zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
-restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
-fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
-its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
-an idle cycle on ``ring_in_valid``. The ring master therefore sends at least one idle cycle after releasing the ring
-reset, and a frame that starts in the first cycle after the release is dropped.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Status
-     - Meaning
-   * - 0x01 ``OK``
-     - ring register access done, sample-domain write accepted, or fetch started
-   * - 0x02 ``BUSY``
-     - a sample-domain request is still in flight, and the access was not made
-   * - 0x03 ``IN_RESET``
-     - the sample domain is in reset, and the access was not made
-   * - 0x04 ``ERROR``
-     - unmapped address or unknown command
-
-Register map
-------------
-
-Registers 0x00 to 0x06 live in the ring domain and are answered at once. Registers from 0x10 live in the sample
-domain and are reached through a four-phase request and acknowledge handshake.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x00
-     - ``ID``
-     - R
-     - 0x4D
-     - block identifier
-   * - 0x01
-     - ``STATUS``
-     - R, W1C
-     - 0x00
-     - bit 0 ``BUSY`` (a request is in flight), bit 1 ``DONE`` (the last request completed; cleared when a request
-       starts), bit 2 ``DROPPED`` (a request was dropped by a sample reset; write 1 to clear), bit 3 ``SAMPLE_RESET``
-       (the sample domain is in reset)
-   * - 0x02
-     - ``STAGE_LO``
-     - RW
-     - 0x00
-     - bits 7 to 0 of the next coefficient write
-   * - 0x03
-     - ``STAGE_MID``
-     - RW
-     - 0x00
-     - bits 15 to 8 of the next coefficient write
-   * - 0x04, 0x05, 0x06
-     - ``HOLD_LO``, ``HOLD_MID``, ``HOLD_HI``
-     - R
-     - 0x00
-     - the last fetched word, bits 7 to 0, 15 to 8 and 23 to 16
-   * - 0x10
-     - ``CTRL``
-     - RW
-     - 0x00
-     - bit 0 ``CORR_EN``, bit 1 ``LEARN_EN``, bit 2 ``DITHER_EN``
-   * - 0x11
-     - ``DELAY``
-     - RW
-     - 0x00
-     - bits 2 to 0, signed delay of half b against half a in samples; values beyond -2 and +2 act as -2 and +2
-   * - 0x12
-     - ``DLAT``
-     - RW
-     - 0x00
-     - bits 2 to 0 ``L_a - 1``, bits 6 to 4 ``L_b - 1``
-   * - 0x13
-     - ``MU``
-     - RW
-     - 0x08
-     - bits 3 to 0, the increment shift
-   * - 0x14
-     - ``STATE``
-     - R
-     - 0x00
-     - bits 1 to 0 ``ACT``, bit 4 ``RUN``
-   * - 0x80 to 0xFF
-     - coefficients
-     - RW
-     - 0
-     - bits 6 and 5 the set, bits 4 to 0 the entry (below)
-
-Unwritten bits of a register read as zero. Every other address, and the unused entries, answer ``ERROR``.
-Entry ``5 l + j`` is coefficient ``j`` of lane ``l = 2 h + p`` (``h`` 0 for half a and 1 for half b), where ``j = 0``
-is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21 are the centres ``o_0`` and
-``o_1``. At ``TAPS = 2`` entries 3, 4, 8, 9, 13, 14, 18, 19 and 22 to 31 are unused.
-
-**Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
-register starts a request with the address and data; a coefficient write carries the 24-bit word
-``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
-coefficient. Writes to ``STATE`` answer ``ERROR``.
-
-**Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
-and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
-``HOLD``. A second frame collects ``HOLD_LO`` (and ``HOLD_MID``, ``HOLD_HI`` for a coefficient) once ``DONE`` is set.
-
-**Handshake timing.** The request register rises at the ``ring_clk`` edge ``R`` at which the status byte arrives.
-The sample side passes it through a two-flop synchronizer and acts at the third ``clk`` edge after ``R``: a write
-lands there (or later, held by a range switch), and a fetch captures the value that the register holds before that
-edge. The acknowledge rises at the same edge. The ring side takes the acknowledge through a two-flop synchronizer and,
-at the third ``ring_clk`` edge after the acknowledge rises, lowers the request, sets ``DONE`` and, for a fetch, loads
-``HOLD``. The acknowledge falls at the third ``clk`` edge after the request falls, and the request is idle again at
-the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then.
-
-The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
-only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
-
-**Write spacing.** A sample-domain write frame that starts at least 8 ``ring_clk`` cycles (ASAP7) or 12 cycles
-(SG13G2) after the start of the previous sample-domain frame is never answered ``BUSY``, with range switches at most
-every other cycle.
-
 Resets
 ------
 
 Each reset asserts asynchronously in its reset synchronizer and deasserts through two flops of its own clock. The sample domain's registers act for the first time at the third ``clk`` edge after ``rst_n`` rises (the first active edge), so the LFSR state after the k-th active edge is the reset state advanced by 6k steps. Every
 other flop is reset synchronously or has no reset, so the clocks must run during a reset. Every clock gate enable is
-forced on while its domain's reset is asserted, except the gates of the request and capture registers above, so that
+forced on while its domain's reset is asserted, except the gates of the held request and fetch capture registers (interface document, Register map), so that
 the synchronous reset reaches every gated register. Each reset is also synchronized into the other domain.
 
 .. list-table::

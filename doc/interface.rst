@@ -1,0 +1,273 @@
+Midleton-CAL interface
+======================
+
+This document gives what is seen at the ports and registers of Midleton-CAL, fully enough to verify the block from
+it. The function behind the ports (number formats, alignment, kernels, learner, range sets and resets) is in the
+specification, whose cycle numbering is used here: edge ``t`` is a rising edge of ``clk``, and a register's value
+"at t" is its value after edge ``t``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Sample clock.
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Sample-domain reset, active low, asserted asynchronously.
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - Qualifies all four codes of the cycle.
+   * - ``adc_range``
+     - in
+     - 2
+     - clk
+     - Front-end input range of the cycle's codes (the range tag).
+   * - ``adc_p0a``, ``adc_p0b``, ``adc_p1a``, ``adc_p1b``
+     - in
+     - 14 each
+     - clk
+     - Two's complement codes.
+   * - ``dither_p0a``, ``dither_p0b``, ``dither_p1a``, ``dither_p1b``
+     - out
+     - 6 each
+     - clk
+     - Two's complement dither codes. Half b gets the negated code of half a.
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Qualifies both output samples.
+   * - ``out_p0``, ``out_p1``
+     - out
+     - 16 each
+     - clk
+     - Corrected phase 0 and phase 1 samples, two's complement, LSB 1/4 of a code LSB.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 50 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - Ring-domain reset, active low, asserted asynchronously.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - Bytes from the previous ring node.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - Bytes to the next ring node.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate. Held low in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - ring_clk (bit 0), clk (bits 1 to 19)
+     - Scan chains. ``scan_out`` is driven low in the RTL and connected when the chains are stitched.
+
+Every output is driven from a register. There is no backpressure.
+
+Register ring
+-------------
+
+Each node forwards every byte one ``ring_clk`` cycle after it arrives. A frame is four bytes on consecutive cycles
+with ``ring_in_valid`` high, and frames are separated by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0, header
+     - hop count in bits 7 to 4, command in bits 3 to 0 (1 write, 2 read)
+   * - 1, address
+     - register address
+   * - 2, data
+     - write data, or the read answer as the frame leaves the executing node
+   * - 3, status
+     - the executing node's status, sent as 0 by the ring master
+
+Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count of
+zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
+restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
+fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
+its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
+an idle cycle on ``ring_in_valid``. The ring master therefore sends at least one idle cycle after releasing the ring
+reset, and a frame that starts in the first cycle after the release is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x01 ``OK``
+     - ring register access done, sample-domain write accepted, or fetch started
+   * - 0x02 ``BUSY``
+     - a sample-domain request is still in flight, and the access was not made
+   * - 0x03 ``IN_RESET``
+     - the sample domain is in reset, and the access was not made
+   * - 0x04 ``ERROR``
+     - unmapped address or unknown command
+
+Register map
+------------
+
+Registers 0x00 to 0x06 live in the ring domain and are answered at once. Registers from 0x10 live in the sample
+domain and are reached through a four-phase request and acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4D
+     - block identifier
+   * - 0x01
+     - ``STATUS``
+     - R, W1C
+     - 0x00
+     - bit 0 ``BUSY`` (a request is in flight), bit 1 ``DONE`` (the last request completed; cleared when a request
+       starts), bit 2 ``DROPPED`` (a request was dropped by a sample reset; write 1 to clear), bit 3 ``SAMPLE_RESET``
+       (the sample domain is in reset)
+   * - 0x02
+     - ``STAGE_LO``
+     - RW
+     - 0x00
+     - bits 7 to 0 of the next coefficient write
+   * - 0x03
+     - ``STAGE_MID``
+     - RW
+     - 0x00
+     - bits 15 to 8 of the next coefficient write
+   * - 0x04, 0x05, 0x06
+     - ``HOLD_LO``, ``HOLD_MID``, ``HOLD_HI``
+     - R
+     - 0x00
+     - the last fetched word, bits 7 to 0, 15 to 8 and 23 to 16
+   * - 0x10
+     - ``CTRL``
+     - RW
+     - 0x00
+     - bit 0 ``CORR_EN``, bit 1 ``LEARN_EN``, bit 2 ``DITHER_EN``
+   * - 0x11
+     - ``DELAY``
+     - RW
+     - 0x00
+     - bits 2 to 0, signed delay of half b against half a in samples; values beyond -2 and +2 act as -2 and +2
+   * - 0x12
+     - ``DLAT``
+     - RW
+     - 0x00
+     - bits 2 to 0 ``L_a - 1``, bits 6 to 4 ``L_b - 1``
+   * - 0x13
+     - ``MU``
+     - RW
+     - 0x08
+     - bits 3 to 0, the increment shift
+   * - 0x14
+     - ``STATE``
+     - R
+     - 0x00
+     - bits 1 to 0 ``ACT``, bit 4 ``RUN``
+   * - 0x80 to 0xFF
+     - coefficients
+     - RW
+     - 0
+     - bits 6 and 5 the set, bits 4 to 0 the entry (below)
+
+Unwritten bits of a register read as zero. Every other address, and the unused entries, answer ``ERROR``.
+Entry ``5 l + j`` is coefficient ``j`` of lane ``l = 2 h + p`` (``h`` 0 for half a and 1 for half b), where ``j = 0``
+is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21 are the centres ``o_0`` and
+``o_1``. At ``TAPS = 2`` entries 3, 4, 8, 9, 13, 14, 18, 19 and 22 to 31 are unused.
+
+**Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
+register starts a request with the address and data; a coefficient write carries the 24-bit word
+``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
+coefficient. Writes to ``STATE`` answer ``ERROR``.
+
+**Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
+and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
+``HOLD``. A second frame collects ``HOLD_LO`` (and ``HOLD_MID``, ``HOLD_HI`` for a coefficient) once ``DONE`` is set.
+
+**Handshake timing.** The request register rises at the ``ring_clk`` edge ``R`` at which the status byte arrives.
+The sample side passes it through a two-flop synchronizer and acts at the third ``clk`` edge after ``R``: a write
+lands there (or later, held by a range switch), and a fetch captures the value that the register holds before that
+edge. The acknowledge rises at the same edge. The ring side takes the acknowledge through a two-flop synchronizer and,
+at the third ``ring_clk`` edge after the acknowledge rises, lowers the request, sets ``DONE`` and, for a fetch, loads
+``HOLD``. The acknowledge falls at the third ``clk`` edge after the request falls, and the request is idle again at
+the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then.
+
+The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
+only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
+
+**Write spacing.** A sample-domain write frame that starts at least 8 ``ring_clk`` cycles (ASAP7) or 12 cycles
+(SG13G2) after the start of the previous sample-domain frame is never answered ``BUSY``, with range switches at most
+every other cycle.
+
+Collisions
+----------
+
+Wherever two requests can meet on one register, accumulator or resource, the outcome is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A ring write and a learner update on one entry of the active set at one edge
+     - The ring write lands, and that entry's update is dropped. Other entries update as usual.
+   * - A range switch and a learner update at one edge
+     - The switch is made, and every update due at that edge is dropped.
+   * - A range switch and a ring coefficient write at one edge
+     - The switch is made. The write is held to the first following edge without a switch and lands where its set
+       is then. The acknowledge rises at the landing edge, so ``BUSY`` lasts longer.
+   * - A ring write to the active set
+     - It writes the working set, and the kernel uses the new top 12 bits from the next edge on.
+   * - A ring write to a stored set
+     - It writes that set's bank slot. The kernel sees it only after a switch to that set.
+   * - A fetch and an update or switch at the acting edge
+     - The fetch captures the value as it stood before that edge, from the place its set had then.
+   * - A sample-domain access while ``rst_n`` is asserted
+     - It answers ``IN_RESET`` and starts nothing, from when the ring side sees the reset until it sees the
+       release, at most 4 ``ring_clk`` cycles after each edge of ``rst_n``. Within those 4 cycles an access may
+       answer either way.
+   * - A sample reset while a request is in flight
+     - A request that has not completed is dropped and ``DROPPED`` is set. One that has completed returns to idle.
+   * - A ring reset while a write is in flight
+     - The write completes intact if the sample side has already synchronized its request, and is dropped
+       otherwise. It is never corrupted, because the held request registers are not reset or reloaded.
+   * - A frame that starts in the first ``ring_clk`` cycle after the ring reset is released
+     - It is neither forwarded nor executed. The node waits for an idle cycle.
+   * - A sample-domain frame while the previous request is in flight
+     - It answers ``BUSY`` and is not made. Frames spaced as the register map's write spacing says are never busy.
+   * - Two valid pairs of one aligned cycle with different tags
+     - Cannot occur. Both valid pairs of a cycle carry the range of that cycle.
