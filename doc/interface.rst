@@ -115,8 +115,9 @@ zero executes the frame. A read answer replaces the data byte as it passes, and 
 restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
 fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
 its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
-an idle cycle on ``ring_in_valid``. The ring master therefore sends at least one idle cycle after releasing the ring
-reset, and a frame that starts in the first cycle after the release is dropped.
+an idle cycle on ``ring_in_valid`` at or after its first edge out of reset. Because the release passes through the
+node's two-flop reset synchronizer, the ring master sends at least three idle cycles after ``ring_rst_n`` rises. A
+frame that starts earlier is dropped, neither forwarded nor executed.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21
 **Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
 register starts a request with the address and data; a coefficient write carries the 24-bit word
 ``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
-coefficient. Writes to ``STATE`` answer ``ERROR``.
+coefficient. Writes to ``ID``, ``HOLD_LO``, ``HOLD_MID``, ``HOLD_HI`` and ``STATE`` answer ``ERROR``. A read that answers ``ERROR`` or starts a fetch puts 0x00 in the data byte, and a write or an unknown command passes the data byte on unchanged. A fetch of an 8-bit register leaves ``HOLD_MID`` and ``HOLD_HI`` at zero.
 
 **Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
 and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
@@ -265,7 +266,7 @@ Wherever two requests can meet on one register, accumulator or resource, the out
    * - A ring reset while a write is in flight
      - The write completes intact if the sample side has already synchronized its request, and is dropped
        otherwise. It is never corrupted, because the held request registers are not reset or reloaded.
-   * - A frame that starts in the first ``ring_clk`` cycle after the ring reset is released
+   * - A frame that starts within three ``ring_clk`` cycles after ``ring_rst_n`` rises
      - It is neither forwarded nor executed. The node waits for an idle cycle.
    * - A sample-domain frame while the previous request is in flight
      - It answers ``BUSY`` and is not made. Frames spaced as the register map's write spacing says are never busy.
