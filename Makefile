@@ -1,0 +1,141 @@
+KIT ?= asap7
+KITS = asap7 sg13g2
+THREADS ?= 8
+RTL_DIR ?= rtl
+SDC = constraints/$(KIT)/func.sdc
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+BUILD_DIR = build/$(KIT)
+FLOW_DIR = flow
+KIT_DIR = $(FLOW_DIR)/$(KIT)
+SYNTH_DIR = $(BUILD_DIR)/synth
+STAMP_DIR = $(BUILD_DIR)/stamps
+LOG_DIR = $(BUILD_DIR)/logs
+VIEWER = openroad -no_init -no_splash -exit
+
+include tools/tools.mk
+include model/model.mk
+
+RTL_FILES = $(RTL_DIR)/cal_pkg.sv \
+  $(filter-out $(RTL_DIR)/cal_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
+  $(sort $(wildcard $(RTL_DIR)/$(KIT)/*.sv))
+
+export KIT THREADS SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
+
+COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl report.tcl) \
+  $(KIT_DIR)/settings.tcl $(KIT_DIR)/setup.tcl $(LAYOUT_STEPS)
+
+.PHONY: synth floorplan global_place place cts global_route route final signoff check ci-place clean FORCE
+
+synth: $(SYNTH_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.def
+global_place: $(BUILD_DIR)/global_place.def
+place: $(BUILD_DIR)/place.def $(BUILD_DIR)/place.png
+cts: $(BUILD_DIR)/cts.def
+global_route: $(BUILD_DIR)/global_route.def
+route: $(BUILD_DIR)/route.def
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+
+# STAMPS
+# A stamp holds the md5 of a stage's inputs and settings, and is rewritten only when that changes, so
+# that a stage reruns for new content and not for the new dates of a fresh checkout.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth.md5: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(KIT_DIR)/settings.tcl,$(TOOL_VERSIONS))
+
+$(STAMP_DIR)/floorplan.md5: $(SYNTH_DIR)/synth.v FORCE
+	$(call stamp,$< $(SDC_FILES) $(COMMON) $(addprefix $(FLOW_DIR)/common/,floorplan.tcl pins.tcl regions.tcl) \
+	  $(KIT_DIR)/floorplan.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/global_place.md5: $(BUILD_DIR)/floorplan.def FORCE
+	$(call stamp,$(BUILD_DIR)/floorplan.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/global_place.tcl \
+	  $(FLOW_DIR)/common/regions.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/place.md5: $(BUILD_DIR)/global_place.def FORCE
+	$(call stamp,$(BUILD_DIR)/global_place.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/place.tcl \
+	  $(FLOW_DIR)/common/regions.tcl $(KIT_DIR)/eco.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/cts.md5: $(BUILD_DIR)/place.def FORCE
+	$(call stamp,$(BUILD_DIR)/place.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/cts.tcl \
+	  $(FLOW_DIR)/common/regions.tcl $(KIT_DIR)/clock.tcl $(KIT_DIR)/eco.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/global_route.md5: $(BUILD_DIR)/cts.def FORCE
+	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/global_route.tcl \
+	  $(FLOW_DIR)/common/regions.tcl $(KIT_DIR)/eco.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/route.md5: $(BUILD_DIR)/global_route.def FORCE
+	$(call stamp,$(BUILD_DIR)/global_route.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/route.tcl \
+	  $(KIT_DIR)/eco.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(STAMP_DIR)/final.md5: $(BUILD_DIR)/route.def FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/final.tcl \
+	  $(KIT_DIR)/eco.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+# STAGES
+$(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.md5
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
+
+$(BUILD_DIR)/%.def: $(STAMP_DIR)/%.md5
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT) $(FLOW_DIR)/common/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || { tail -30 $(LOG_DIR)/$*.log; exit 1; }
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts, which stay instances of their own cells.
+PYTHON ?= $(PYTHON_EXE)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+SG13G2_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_VIEWS_asap7 = --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --gds $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_VIEWS_sg13g2 = --tech $(SG13G2_DIR)/sg13g2.lyt --map $(SG13G2_DIR)/sg13g2.map \
+  --lef $(SG13G2_DIR)/lef/sg13g2_tech.lef $(SG13G2_DIR)/lef/sg13g2_stdcell.lef \
+  --gds $(SG13G2_DIR)/gds/sg13g2_stdcell.gds
+
+$(STAMP_DIR)/gds.md5: $(BUILD_DIR)/final.def FORCE
+	$(call stamp,$< scripts/gds_merge.py,$(GDS_VIEWS_$(KIT)))
+
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds.md5
+	$(PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/final.def --top midleton_cal --output $@ $(GDS_VIEWS_$(KIT)) \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -30 $(LOG_DIR)/gds.log; exit 1; }
+
+# PICTURES
+$(STAMP_DIR)/picture_%.md5: $(BUILD_DIR)/%.def FORCE
+	$(call stamp,$< $(FLOW_DIR)/common/picture.tcl $(KIT_DIR)/settings.tcl,)
+
+$(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.md5
+	PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/common/picture.tcl \
+	  > $(LOG_DIR)/picture_$*.log 2>&1 || { tail -30 $(LOG_DIR)/picture_$*.log; exit 1; }
+
+# CHECKS
+# The placed design fails on an unconstrained endpoint, a constraint that matches nothing or a supply
+# pin without a net.
+check: $(BUILD_DIR)/place.def
+	@awk '$$1 !~ /^#/ { print "$(KIT): " $$0; if ($$2 != 0) failed = 1 } END { exit failed }' \
+	  $(BUILD_DIR)/reports/global_place.checks.txt $(BUILD_DIR)/reports/place.checks.txt
+
+ci-place:
+	@for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit place check || exit 1; done
+
+# SIGN-OFF
+# Both levels to GDS, then the sign-off command on each, one run at a time. The stamps rebuild every stage
+# whose inputs changed, and all of them in a clean checkout.
+signoff:
+	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final || exit 1; done
+	status=0; for kit in $(KITS); do \
+	  signoff run signoff/midleton_cal_$$kit.toml --out build/signoff/midleton_cal_$$kit || status=1; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# Stamps made by pattern rules are kept, so that their stage does not run again.
+.PRECIOUS: $(STAMP_DIR)/picture_%.md5
+
+include ci.mk

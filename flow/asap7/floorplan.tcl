@@ -1,0 +1,42 @@
+# OUTLINE
+# The routed trial layout at TAPS 2 holds 3,837 um2 of cells after scan, ties, the clock tree and all
+# repair, and taps take 0.4% of the core. At 62% that asks for a core of 6,230 um2: 96.822 x 64.53 um at
+# 1.5:1 (1,793 sites by 239 rows), inside 0.54 um margins.
+initialize_floorplan -site $site \
+  -die_area {0 0 97.902 65.61} \
+  -core_area {0.54 0.54 97.362 65.07}
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PINS
+place_block_pins
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# POWER GRID
+# Rails on M1 and M2 are fed by via stacks from the M9 straps, which are the supply pins. The thin rails
+# carry most of the drop, so the M9 straps stand in pairs of both nets every 7.56 um (14 rows), the
+# outer pairs the same distance inside both edges of the core. With each net's straps 24 um apart VDD
+# dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um. M9 straps wider than 0.5 um need
+# 0.5 um apart. M8 runs along the rails and joins the M9 straps across. Each M8 strap is narrow and lies
+# midway between two rails, so that the stacks pass beside it: a strap over a rail cuts the rails of the
+# other net off their stacks, and one nearer a rail breaks the cut spacing to its stack.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 5.4 -offset 4.185
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_pairs [expr {int(($core_width - 5.4) / 7.56) + 1}]
+set strap_offset [expr {($core_width - ($strap_pairs - 1) * 7.56 - 1.4) / 2}]
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.6 -pitch 7.56 -offset $strap_offset
+
+# The default cut arrays break the via spacing of the deck above M6, so the stacks take a wider pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+pdngen

@@ -1,0 +1,75 @@
+# KIT VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set rc_file $platform_dir/setRC.tcl
+
+# LVT carries the logic, RVT and SLVT are offered beside it. SLVT is held under a quarter of the cells.
+set thresholds {LVT RVT SLVT}
+set cell_lefs {}
+foreach vt $thresholds {
+  set tag [string map {VT {}} $vt]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+foreach {corner suffix} {slow SS typical TT fast FF} {
+  set liberty($corner) {}
+  foreach vt $thresholds {
+    lappend liberty($corner) \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+  }
+}
+
+# CELLS
+# Fractional drive strengths crowd the pins, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set synthesis_dont_use [concat $dont_use {SDF*_ASAP7*}]
+set clock_gate_cells {ICG*_ASAP7*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_fanout 8
+set tie_span 5.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set threshold_pattern {_ASAP7_75t_(SL|L|R)$}
+set buffer_cell BUFx4_ASAP7_75t_L
+
+# SCAN
+# Each flop takes the scan cell of the same drive and threshold. Both keep the data inverted on QN.
+set scan_twins {}
+foreach tag {L R SL} {
+  foreach {flop scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} {
+    lappend scan_twins ${flop}_ASAP7_75t_$tag ${scan}_ASAP7_75t_$tag
+  }
+}
+set scan_pins {clock CLK enable SE input SI}
+set async_reset_pins {RESETN SETN}
+set scan_outputs {QN}
+set scan_enable_fanout 16
+
+# ROUTING
+set site asap7sc7p5t
+# M1 holds the cells' pins and rails, so signals route from M2.
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Global routing keeps a quarter of each layer's tracks in hand, as the platform does.
+set routing_adjustments {M2-M7 0.25}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set rc_corner_scale {}
+# The kit's LEF gives M8 and M9 no resistance, so the drop analysis takes the extraction rules' values.
+set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set diode_cell ""
+# Plain fillers fill every row beside the taps, each gap with the threshold of its neighbours.
+set fill_cells {}
+foreach tag {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# PLACEMENT
+set place_density 0.70

@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/common/init.tcl
+source $flow_dir/common/regions.tcl
+load_stage place
+source $kit_dir/eco.tcl
+
+# CLOCK TREE
+source $kit_dir/clock.tcl
+adopt_new_cells
+detailed_placement
+
+# The constraints are read again once the tree stands, so that clocks propagate and port delays count
+# from the mean arrival at the registers.
+read_timing_scenes
+estimate_parasitics -placement
+report_port_registers cts_tree $timing_scenes $port_register_window
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup {*}$repair_timing_options
+repair_timing -hold {*}$repair_hold_options
+adopt_new_cells
+detailed_placement
+check_placement -verbose
+
+report_port_registers cts $timing_scenes $port_register_window
+
+global_connect
+write_stage_checks cts
+report_stage cts
+save_stage cts

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common/init.tcl
+source $flow_dir/common/regions.tcl
+load_stage floorplan
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# TIE CELLS
+share_tie_cells $tie_high $tie_fanout $tie_span
+share_tie_cells $tie_low $tie_fanout $tie_span
+
+# SCAN CHAINS
+stitch_scan_chains $build_dir/scan_chains.tsv
+build_scan_enable_tree scan_en $buffer_cell $scan_enable_fanout
+adopt_new_cells
+
+global_connect
+write_stage_checks global_place
+report_stage global_place
+save_stage global_place

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/common/init.tcl
+source $flow_dir/common/regions.tcl
+load_stage cts 1
+source $kit_dir/eco.tcl
+
+# GLOBAL ROUTE
+# Global routing stops with an error on any overflow, so that detailed routing never starts on a
+# congested layout.
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $report_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route_first
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design {*}$repair_design_options
+repair_timing -setup {*}$repair_timing_options
+repair_timing -hold {*}$repair_hold_options
+adopt_new_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+if {$diode_cell ne ""} {
+  repair_antennas $diode_cell -ratio_margin 10
+  check_placement -verbose
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+
+global_connect
+write_stage_checks global_route
+report_port_registers global_route $timing_scenes $port_register_window
+report_stage global_route
+save_stage global_route

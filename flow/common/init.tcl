@@ -1,0 +1,96 @@
+# SESSION
+set kit $::env(KIT)
+set flow_dir $::env(FLOW_DIR)
+set kit_dir $flow_dir/$kit
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+source $flow_dir/common/design.tcl
+source $kit_dir/setup.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/ties.tcl
+source $flow_dir/common/report.tcl
+source $::env(LAYOUT_STEPS)
+
+# Every stage after synthesis times and repairs the same way, so these follow each read of the design.
+proc apply_design_settings {} {
+  global rc_file dont_use
+  source $rc_file
+  set_dont_use $dont_use
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Stages up to placement time the functional mode at the slow corner with ideal clocks. From the clock
+# tree on, a stage times both modes at the slow and the fast corner.
+proc load_stage {name {clock_tree_built 0}} {
+  global build_dir
+  read_db $build_dir/$name.odb
+  apply_design_settings
+  set_layers
+  if {$clock_tree_built} {
+    read_timing_scenes
+  } else {
+    read_constraints
+  }
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+# A query that finds nothing is counted, so that a constraint naming nothing fails the check of the stage.
+# Without a mode the constraints of the main mode are read into the default one.
+set unmatched_constraints {}
+proc read_constraints {{clock_tree_built 0} {mode ""}} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::unchecked_QUERY {*}$args]]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched_constraints "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set ::clock_tree_built $clock_tree_built
+  try {
+    if {$mode eq ""} {
+      read_sdc $::env(SDC)
+    } else {
+      read_sdc -mode $mode [file join [file dirname $::env(SDC)] $mode.sdc]
+    }
+  } finally {
+    foreach query $queries {
+      rename ::$query {}
+      rename ::unchecked_$query ::$query
+    }
+  }
+}
+
+# Scenes of every mode at the slow corner for setup and the fast one for hold, once the tree stands. The
+# typical libraries are read too, for a scene of power at the end.
+set timing_modes {func shift}
+set timing_scenes {}
+proc read_timing_scenes {} {
+  global liberty timing_modes timing_scenes
+  foreach file [concat $liberty(fast) $liberty(typical)] {
+    read_liberty $file
+  }
+  foreach mode $timing_modes {
+    read_constraints 1 $mode
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
+      lappend timing_scenes ${mode}_$corner
+    }
+  }
+  source $::rc_file
+}

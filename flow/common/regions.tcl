@@ -1,0 +1,185 @@
+# Data flows from the converter pins on the south edge to the sample outputs in the middle of the north
+# edge. A west strip holds the ring node. East of it, bands run from south to north, and the bands that
+# belong to one half converter are cut into slices in pin order: p0a and p1a (half a), then p0b and p1b
+# (half b). Each region takes the cells whose names start with one of its prefixes, the first region in
+# this order that fits, so a module's logic goes with its registers. Cells of no region, such as ports'
+# buffers and the glue between units, take the channels between bands and the west edge above and below
+# the strip.
+# The strip spans the middle quarter of the west edge, inside the ring pins' span, so that it is wide
+# enough for its rows' taps and the ring clock's buffers.
+set west_strip {ring {u_ring_node.} {0.375 0.625}}
+
+# Each band lists its regions with their shares of the width east of the strip.
+set floorplan_bands {
+  front {
+    front {u_front.} {0.00 1.00}
+  }
+  history {
+    history_a {u_learner.g_history[0].} {0.00 0.50}
+    history_b {u_learner.g_history[1].} {0.50 1.00}
+  }
+  accumulators {
+    accumulators_p0a {u_learner.g_half[0].g_phase[0].} {0.00 0.25}
+    accumulators_p1a {u_learner.g_half[0].g_phase[1].} {0.25 0.50}
+    accumulators_p0b {u_learner.g_half[1].g_phase[0].} {0.50 0.75}
+    accumulators_p1b {u_learner.g_half[1].g_phase[1].} {0.75 1.00}
+  }
+  banks {
+    banks {u_learner. u_sample_regs.} {0.00 1.00}
+  }
+  kernels {
+    kernel_p0a {g_half[0].g_phase[0].u_kernel.} {0.00 0.25}
+    kernel_p1a {g_half[0].g_phase[1].u_kernel.} {0.25 0.50}
+    kernel_p0b {g_half[1].g_phase[0].u_kernel.} {0.50 0.75}
+    kernel_p1b {g_half[1].g_phase[1].u_kernel.} {0.75 1.00}
+  }
+  output {
+    output {u_output.} {0.25 0.75}
+  }
+}
+
+# Regions are filled to this density, and the rest of the core is left to the channels.
+set region_density 0.72
+
+proc region_members {} {
+  global west_strip floorplan_bands
+  set order [lrange $west_strip 0 1]
+  dict for {band regions} $floorplan_bands {
+    foreach {name prefixes share} $regions {
+      lappend order $name $prefixes
+    }
+  }
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach {name prefixes} $order {
+      if {[lsearch -exact [lmap prefix $prefixes { expr {[string first $prefix $inst_name] == 0} }] 1] >= 0} {
+        dict lappend members $name $inst
+        break
+      }
+    }
+  }
+  return $members
+}
+
+proc member_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  return $area
+}
+
+proc add_region {name insts x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0)}] [expr {round($y0)}] [expr {round($x1)}] [expr {round($y1)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set unit [$block getDbUnitsPerMicron]
+  puts [format "Region %s: %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $insts] \
+    [expr {($x1 - $x0) / $unit}] [expr {($y1 - $y0) / $unit}] [expr {$x0 / $unit}] [expr {$y0 / $unit}]]
+}
+
+# The strip's width and each band's height follow from the area of their cells at region_density.
+# The height left over is shared out as channels between the bands.
+proc create_placement_regions {} {
+  global west_strip floorplan_bands region_density
+  set core [[ord::get_db_block] getCoreArea]
+  set members [region_members]
+  dict for {band regions} $floorplan_bands {
+    foreach {name prefixes share} $regions {
+      if {![dict exists $members $name]} {
+        error "Region $name: no cell name starts with $prefixes"
+      }
+    }
+  }
+
+  lassign $west_strip strip_name strip_prefixes strip_share
+  lassign $strip_share strip_bottom strip_top
+  set strip_y0 [expr {[$core yMin] + $strip_bottom * [$core dy]}]
+  set strip_y1 [expr {[$core yMin] + $strip_top * [$core dy]}]
+  set strip_width [expr {[member_area [dict get $members $strip_name]] / $region_density / ($strip_y1 - $strip_y0)}]
+  set east [expr {[$core xMin] + $strip_width}]
+  set east_width [expr {[$core xMax] - $east}]
+
+  set heights {}
+  dict for {band regions} $floorplan_bands {
+    set height 0.0
+    foreach {name prefixes share} $regions {
+      lassign $share left right
+      set width [expr {($right - $left) * $east_width}]
+      set height [expr {max($height, [member_area [dict get $members $name]] / $region_density / $width)}]
+    }
+    dict set heights $band $height
+  }
+  set spare [expr {[$core dy] - [tcl::mathop::+ {*}[dict values $heights]]}]
+  if {$spare < 0} {
+    error "Regions: the bands need [expr {-$spare / [[ord::get_db_block] getDbUnitsPerMicron]}] um more than the core's height"
+  }
+  set channel [expr {$spare / ([dict size $heights] - 1)}]
+
+  add_region $strip_name [dict get $members $strip_name] [$core xMin] $strip_y0 $east $strip_y1
+  set bottom [$core yMin]
+  dict for {band regions} $floorplan_bands {
+    set top [expr {$bottom + [dict get $heights $band]}]
+    foreach {name prefixes share} $regions {
+      lassign $share left right
+      add_region $name [dict get $members $name] \
+        [expr {$east + $left * $east_width}] $bottom [expr {$east + $right * $east_width}] $top
+    }
+    set bottom [expr {$top + $channel}]
+  }
+}
+
+# Buffers and cells that repair adds join no region. Each joins the region of the cells that it is wired
+# to, where they all lie in that one and the cell stands inside it, so that legalization keeps it beside
+# them. A cell wired to the channels or to two regions stays free: it would otherwise be dragged across
+# the block into a region of one of its neighbours.
+proc inside_region {inst region} {
+  lassign [inst_center $inst] x y
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc adopt_new_cells {} {
+  set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        set group [[$other getInst] getGroup]
+        dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+      }
+    }
+    if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} {
+      continue
+    }
+    set group [lindex [dict values $groups] 0]
+    if {[inside_region $inst [$group getRegion]]} {
+      $group addInst $inst
+      incr adopted
+    }
+  }
+  puts "Regions: $adopted new cells joined the region of their neighbours"
+}

@@ -1,0 +1,34 @@
+# OUTLINE
+# The routed trial layout at TAPS 2 holds 586,107 um2 of cells after scan, shared ties, the clock tree
+# and all repair. At 62% that asks for a core of 945,300 um2: 1190.88 x 793.80 um at 1.5:1 (2,481 sites
+# by 210 rows), inside margins of about 10 um on the grid of sites and rows.
+initialize_floorplan -site $site \
+  -die_area {0 0 1211.04 816.48} \
+  -core_area {10.08 11.34 1200.96 805.14}
+
+# The platform's tracks miss the cells' pin grid, so Metal1 to Metal5 take the site pitch across and
+# the pin pitch up.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# PINS
+place_block_pins
+
+# POWER GRID
+# Rails on Metal1 are fed by via stacks from the TopMetal1 straps, which are the supply pins. Metal5 runs
+# along the rails and joins the TopMetal1 straps across. Each Metal5 strap lies in the middle of a row,
+# between two rails, so that the stacks pass beside it, and is 1 um wide: a 2 um strap cut rails off
+# their stacks, and one of 0.5 um takes no TopVia1. TopMetal2 is left to the chip.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 36.8 -pitch 75.6 -offset 20.29
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 34.8 -pitch 75.6 -offset 18.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+pdngen

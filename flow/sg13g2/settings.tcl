@@ -1,0 +1,57 @@
+# KIT VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+set rc_file $platform_dir/setRC.tcl
+set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty(typical) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# CELLS
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set synthesis_dont_use [concat $dont_use {sg13g2_sdf*}]
+set clock_gate_cells {sg13g2_*lgcp*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+# A tie serves up to the library's fanout limit within about two flop widths.
+set tie_fanout 8
+set tie_span 40.0
+set tap_cell ""
+set threshold_pattern ""
+set buffer_cell sg13g2_buf_4
+
+# SCAN
+# Every flop has a reset pin, and its scan twin keeps it. A flop without a reset has it tied high.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_pins {clock CLK enable SCE input SCD}
+set async_reset_pins {RESET_B}
+set scan_outputs {Q Q_N}
+# The library limits every fanout to eight.
+set scan_enable_fanout 8
+
+# ROUTING
+set site CoreSite
+# Metal1 holds the cells' pins and rails, so signals route from Metal2.
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Metal2 is crowded by pin access, so global routing leaves it more in hand than the upper layers.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# Sign-off extracts the slow corner with 12% more capacitance than the rules give, and the fast corner
+# with 12% less.
+set rc_corner_scale {slow 1.12 fast 0.88}
+set grid_layer_resistance {}
+set diode_cell sg13g2_antennanp
+# Decap cells break the kit's Metal1 spacing rule, so only plain fillers fill the rows.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# PLACEMENT
+set place_density 0.70
