@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each check runs for both kits, side by side where it can, and ci fails if any of them fails. A
 # check that reads a placed layout waits for ci-place, and does not run when ci-place fails.
-CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-equivalence-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-equivalence-$(kit) ci-early-$(kit) ci-floorplan-$(kit) \
+  ci-scan-$(kit) ci-reset-x-$(kit))
 CHECK_TOOL = openroad -no_init -no_splash -exit
 
 .PHONY: ci
@@ -28,3 +29,11 @@ ci-floorplan-%: ci-place
 	@KIT=$* PLACED_DEF=build/$*/place.def SCAN_CHAINS=build/$*/scan_chains.tsv \
 	  $(CHECK_TOOL) checks/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN)|passed,' build/$*/check_floorplan.log | sed 's/^/$*: /'; exit $$status
+
+# Every scan chain of the placed netlist shifts a pattern through.
+ci-scan-%: ci-place
+	$(MAKE) --no-print-directory KIT=$* check-scan
+
+# No control output is unknown after the minimum reset, on the RTL and the placed netlist.
+ci-reset-x-%: ci-place
+	$(MAKE) --no-print-directory KIT=$* check-reset-x
