@@ -1,0 +1,29 @@
+run,kit,stage,taps,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+taps_trial_T1,asap7,place,1,18047,2868.3,37.2,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T1,sg13g2,place,1,23336,424264.8,34.9,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T2,asap7,place,2,23401,3706.5,48.0,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T2,sg13g2,place,2,32886,564055.2,46.5,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T3,asap7,place,3,29821,4617.5,59.7,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T3,sg13g2,place,3,41024,693060.9,57.1,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T4,asap7,place,4,34774,5408.8,69.9,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+taps_trial_T4,sg13g2,place,4,49161,816489.1,67.2,0.0000,0.0000,,,,TAPS trial at the TAPS 3 outline; ideal clocks
+main_T2,asap7,place,2,22377,3637.3,58.6,0.0000,0.0000,,,,TAPS 2 outline at 62%; ideal clocks
+main_T2,asap7,cts,2,23026,3745.3,60.3,0.0204,0.0000,0.0059,,,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,asap7,global_route,2,23309,3767.6,60.7,0.0129,0.0000,0.0082,0,,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,asap7,route,2,23309,3767.6,60.7,0.0103,0.0000,0.0085,0,0,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,asap7,final,2,23309,3767.6,60.7,0.0103,0.0000,0.0085,0,0,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,sg13g2,place,2,31542,547567.8,57.9,0.0000,0.0000,,,,TAPS 2 outline at 62%; ideal clocks
+main_T2,sg13g2,cts,2,32625,564162.3,59.7,0.1891,0.0000,0.0321,,,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,sg13g2,global_route,2,33157,568881.5,60.2,0.1879,0.0000,0.0585,0,,"TAPS 2 outline at 62%; flow timing, worst slack over scenes"
+main_T2,sg13g2,route,2,33213,569447.6,60.2,0.3561,0.0000,0.0357,0,0,TAPS 2; nominal extraction; repair kept 0.6 ns
+main_T2,sg13g2,final,2,33213,569447.6,60.2,0.1036,0.0000,0.0340,0,0,TAPS 2; slow and fast scenes on extraction with capacitance scaled by 1.12 and 0.88
+main_T2,asap7,signoff,2,23309,3767.6,60.7,0.0160,0.0000,0.0048,0,0,sign-off slack electrical clocks placement routing: all items pass; port skew 10.1 ps
+main_T2,sg13g2,signoff,2,33213,569447.6,60.2,0.0978,0.0000,0.0114,0,0,sign-off slack electrical clocks placement routing: all items pass; port skew 134 ps
+first_route_T3,asap7,global_route,3,,,,,,,stopped,,10% of the die over capacity at the west strip (see west_strip_congestion)
+first_route_T3,sg13g2,global_route,3,,,,,,,stopped,,7% of the die over capacity in the west third (see west_strip_congestion)
+strip_T3,asap7,route,3,28969,4640.5,60.0,0.0127,0.0000,0.0065,0,832,all markers on the M8 straps and V8 (see asap7_power_grid)
+strip_T3,sg13g2,route,3,41655,705431.5,58.1,-0.1738,-0.3810,0.0577,0,0,before the repair after routing (see sg13g2_routed_setup)
+grid_T3,asap7,final,3,29033,4641.9,60.0,0.0203,0.0000,0.0087,0,0,M9 pairs every 7.56 um; drop estimate 1.10% VDD 1.32% VSS
+grid_T3,asap7,signoff,3,29033,4641.9,60.0,0.0266,0.0000,0.0081,0,0,sign-off slack electrical clocks placement routing: all items pass
+repair_T3,sg13g2,signoff,3,41804,705544.0,58.1,-0.4506,,0.0669,0,0,sign-off setup fails at the slow corner; scan_in[0] without buffer
+margin_T3,sg13g2,signoff,3,42607,710684.2,58.5,0.3293,0.0000,0.0582,0,0,repair after routing kept 0.6 ns; all items pass
