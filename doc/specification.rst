@@ -313,3 +313,62 @@ For the aligned cycle ``u``:
    * - ``u + 11``
      - tap copy
      - tap registers
+
+Clock gating and power
+----------------------
+
+The input registers, the dither generators, the dither store and the dither output registers run on the free clock,
+so that the first valid code after an idle spell is always captured. Every later register group has its own clock
+gate: each pipeline stage of each kernel lane, each lane's operand and tap registers, each half's history, each
+lane's accumulators, each bank slot, the output registers and the ring registers. Gate enables are registered one
+cycle ahead from the previous stage's valid bit, and a unit-level gate stops the whole data path once it has held no
+valid sample for its pipeline depth. Multiplier operands are held by their gates whenever the product is unused (no
+valid sample, correction off, or an invalid neighbour).
+
+Power is judged at the typical corner from three bench runs on the routed netlist: full load (``test=workload``),
+learner frozen with correction running (``test=frozen``) and idle (``test=idle``). Idle must stay at or below 15% and
+frozen at or below 70% of full load, and at least 90% of the flops must sit behind a clock gate.
+
+Floorplan
+---------
+
+Data flows from the south edge, where the converter's codes and dither ports sit, to the north edge, where the
+corrected samples leave. The ring node has a strip in the middle of the west edge, beside its pins, and the scan ports
+sit on the east edge. The core is cut into bands from south to north (input and alignment, histories and operands,
+accumulators, bank slots and tap registers, multipliers, kernel sums and the output stage) and into slices by half
+converter in the pin order ``p0a``, ``p1a``, ``p0b``, ``p1b``. The sample-side register block sits in the bank band,
+beside the words that its read multiplexer selects, because in the west strip its 1,700 inputs overflowed global
+routing (run record "Congestion at the west strip").
+
+The outline is a rectangle of 1.5:1, sized for 62% utilization from the cell area of a routed trial layout after scan,
+ties, the clock tree and all repair (run record "Outline for TAPS 2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Routed cell area
+     - Core
+     - Signal layers
+     - Grid
+   * - ASAP7
+     - 3,837 um2
+     - 96.82 um x 64.53 um
+     - M1 to M7
+     - rails on M1 and M2, M8 straps between rails, M9 strap pairs every 7.56 um as supply pins
+   * - SG13G2
+     - 586,107 um2
+     - 1190.88 um x 793.80 um
+     - Metal1 to Metal5
+     - rails on Metal1, straps on Metal5 and TopMetal1, TopMetal1 straps as supply pins; no TopMetal2
+
+The rails are fed from the top straps through via stacks, because the straps on the layer below run along the rails
+and would feed only the rails under them.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge, where it drives only the ring node.
+The tree is built through the clock gates and balances the registers on port paths (input, dither output and sample
+output registers) against the gated registers, within 5% of the period or 30 ps (ASAP7) and 2% or 300 ps (SG13G2) of
+the mean arrival, since the port budgets count from that mean.
