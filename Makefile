@@ -112,8 +112,8 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.md5
 	  > $(LOG_DIR)/picture_$*.log 2>&1 || { tail -30 $(LOG_DIR)/picture_$*.log; exit 1; }
 
 # CHECKS
-# The placed design fails on an unconstrained endpoint, a constraint that matches nothing or a supply
-# pin without a net.
+# The placed design fails on an unconstrained endpoint, a constraint that matches nothing, a supply pin
+# without a net or a name that a cell and a net share.
 check: $(BUILD_DIR)/place.def
 	@awk '$$1 !~ /^#/ { print "$(KIT): " $$0; if ($$2 != 0) failed = 1 } END { exit failed }' \
 	  $(BUILD_DIR)/reports/global_place.checks.txt $(BUILD_DIR)/reports/place.checks.txt
@@ -139,3 +139,4 @@ FORCE:
 .PRECIOUS: $(STAMP_DIR)/picture_%.md5
 
 include ci.mk
+include handoff.mk
