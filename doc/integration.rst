@@ -18,8 +18,9 @@ Supplies
 The supply pins are the straps of the top grid layer: M9 on ASAP7 and TopMetal1 on SG13G2. Every routing layer up to
 that layer is blocked over the outline. On SG13G2 TopMetal2 is left to the chip, and the chip's TopMetal2 lines must
 keep the kit's wide-line spacing among themselves. The static drop of the block alone is judged against the whole
-limit (2% on ASAP7, 3% on SG13G2) with the straps fed at their ends. A chip grid that feeds the straps through bumps
-adds its own drop, so the chip must share the limit between its grid and the block.
+limit (2% on ASAP7, 3% on SG13G2), with the straps taken as ideal feed points along their whole length. A chip grid
+that feeds the straps through bumps or a ring adds its own drop, so the chip must share the limit between its grid
+and the block.
 
 Clocks and resets
 -----------------
