@@ -61,3 +61,6 @@ with no marker.
 
 What is not checked: the estimate rests on a default activity, not on the bench's workload, which sign-off uses
 and which may draw more power in the multipliers. Sign-off's ``ir`` check was not run.
+
+The M9 straps were later narrowed to 0.64 um, because the stacks under 0.8 um straps left M7 pads wider than the
+kit allows (run record "M7 width at the ASAP7 grid stacks").

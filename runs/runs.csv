@@ -27,3 +27,7 @@ grid_T3,asap7,final,3,29033,4641.9,60.0,0.0203,0.0000,0.0087,0,0,M9 pairs every 
 grid_T3,asap7,signoff,3,29033,4641.9,60.0,0.0266,0.0000,0.0081,0,0,sign-off slack electrical clocks placement routing: all items pass
 repair_T3,sg13g2,signoff,3,41804,705544.0,58.1,-0.4506,,0.0669,0,0,sign-off setup fails at the slow corner; scan_in[0] without buffer
 margin_T3,sg13g2,signoff,3,42607,710684.2,58.5,0.3293,0.0000,0.0582,0,0,repair after routing kept 0.6 ns; all items pass
+names_m7_T2,asap7,final,2,23484,3788.9,61.0,0.0247,0.0000,0.0084,0,0,net names distinct from cells; M9 straps 0.64 um; drop estimate 0.93% VDD 1.10% VSS
+names_T2,sg13g2,final,2,33429,570792.1,60.4,0.0896,0.0000,0.0609,0,0,net names distinct from cells; slow and fast scenes on scaled extraction
+names_m7_T2,asap7,signoff,2,23484,3788.9,61.0,0.0324,0.0000,0.0068,0,0,"sign-off placement routing slack clocks electrical parasitics structure: all items pass but the pending rows of structure and parasitics; port skew 7.0 ps"
+names_T2,sg13g2,signoff,2,33429,570792.1,60.4,0.0508,0.0000,0.0626,0,0,"sign-off placement routing slack clocks electrical parasitics structure: all items pass but the pending rows of structure and parasitics; port skew 161 ps"

@@ -17,10 +17,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # Rails on M1 and M2 are fed by via stacks from the M9 straps, which are the supply pins. The thin rails
 # carry most of the drop, so the M9 straps stand in pairs of both nets every 7.56 um (14 rows), the
 # outer pairs the same distance inside both edges of the core. With each net's straps 24 um apart VDD
-# dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um. M9 straps wider than 0.5 um need
-# 0.5 um apart. M8 runs along the rails and joins the M9 straps across. Each M8 strap is narrow and lies
-# midway between two rails, so that the stacks pass beside it: a strap over a rail cuts the rails of the
-# other net off their stacks, and one nearer a rail breaks the cut spacing to its stack.
+# dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um. The M9 straps are 0.64 um wide,
+# because each stack leaves an M7 pad as wide as its cut array under the strap, and M7 allows 640 nm
+# across. M9 straps wider than 0.5 um need 0.5 um apart. M8 runs along the rails and joins the M9 straps
+# across. Each M8 strap is narrow and lies midway between two rails, so that the stacks pass beside it:
+# a strap over a rail cuts the rails of the other net off their stacks, and one nearer a rail breaks the
+# cut spacing to its stack.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -31,9 +33,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 5.4 -offset 4.185
 set core [[ord::get_db_block] getCoreArea]
 set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_width 0.64
+set strap_spacing 0.6
 set strap_pairs [expr {int(($core_width - 5.4) / 7.56) + 1}]
-set strap_offset [expr {($core_width - ($strap_pairs - 1) * 7.56 - 1.4) / 2}]
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.6 -pitch 7.56 -offset $strap_offset
+set strap_offset [expr {($core_width - ($strap_pairs - 1) * 7.56 - $strap_width - $strap_spacing) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 7.56 -offset $strap_offset
 
 # The default cut arrays break the via spacing of the deck above M6, so the stacks take a wider pitch.
 add_pdn_connect -grid core -layers {M1 M2}

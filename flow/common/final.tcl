@@ -49,6 +49,10 @@ foreach net {VDD VSS} {
 }
 
 # FINAL VIEWS
+set shared [write_stage_checks final]
+if {[llength $shared]} {
+  error "Netlist: [llength $shared] names belong to a cell and a net, such as [lrange $shared 0 4]"
+}
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 check_placement -verbose
 write_route_violations $report_dir/final.drc.rpt

@@ -120,8 +120,21 @@ proc report_stage {stage {more {}}} {
 
 # CHECKS
 
-# The three checks that fail CI: endpoints that nothing constrains, constraints that match nothing and
-# supply pins that no net reaches.
+# A name that belongs to a cell and to a net makes the written netlist unreadable, and its net loses its
+# parasitics. Every net that the flow makes therefore takes its port's name, or its cell's with "_net".
+proc shared_names {} {
+  set block [ord::get_db_block]
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      lappend shared [$inst getName]
+    }
+  }
+  return $shared
+}
+
+# The four checks that fail CI: endpoints that nothing constrains, constraints that match nothing, supply
+# pins that no net reaches and names that a cell and a net share.
 proc write_stage_checks {stage} {
   global report_dir
   check_setup -verbose -unconstrained_endpoints > $report_dir/$stage.unconstrained.txt
@@ -142,17 +155,24 @@ proc write_stage_checks {stage} {
     }
   }
 
+  set shared [shared_names]
+
   set out [open $report_dir/$stage.checks.txt w]
   puts $out "unconstrained_endpoints $unconstrained"
   puts $out "unmatched_constraints [llength $::unmatched_constraints]"
   puts $out "unconnected_supply_pins [llength $unconnected]"
+  puts $out "shared_names [llength $shared]"
   foreach line $::unmatched_constraints {
     puts $out "# unmatched: $line"
   }
   foreach pin [lrange $unconnected 0 99] {
     puts $out "# unconnected: $pin"
   }
+  foreach name [lrange $shared 0 99] {
+    puts $out "# shared: $name"
+  }
   close $out
+  return $shared
 }
 
 proc write_report {file text} {

@@ -182,7 +182,7 @@ proc scan_output_iterm {inst} {
     }
   }
   set iterm [$inst findITerm [lindex $scan_outputs 0]]
-  set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_output"]
+  set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_output_net"]
   $iterm connect $net
   return $iterm
 }
@@ -227,9 +227,12 @@ proc remove_unread_drivers {net} {
 proc port_buffer {bterm inside} {
   global buffer_cell
   set block [ord::get_db_block]
-  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-  set outer [odb::dbNet_create $block $name]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_buffer]
+  set outer [odb::dbNet_create $block [$bterm getName]]
+  if {$outer eq "NULL"} {
+    error "Scan: a connected net already holds the name of port [$bterm getName]"
+  }
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
@@ -254,10 +257,12 @@ proc port_buffer {bterm inside} {
 proc connect_scan_input {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  if {[$bterm getNet] ne "NULL"} {
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
     $bterm disconnect
+    remove_unread_drivers $old
   }
-  set inside [odb::dbNet_create $block [string map {[ _ ] {}} $port]]
+  set inside [odb::dbNet_create $block [string map {[ _ ] {}} $port]_buffer_net]
   port_buffer $bterm $inside
   return $inside
 }
@@ -397,7 +402,7 @@ proc build_scan_enable_tree {port buffer_cell max_fanout} {
     foreach group [split_groups $points $max_fanout] {
       set name scan_enable_${level}_[incr index]
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
       $buffer setLocation $x $y

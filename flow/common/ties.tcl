@@ -64,7 +64,7 @@ proc share_tie_cells {tie max_fanout max_span} {
     foreach group [tie_groups $points $max_fanout [expr {round($max_span * $unit)}]] {
       set name tie_[string tolower $pin]_[incr index]
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
       $inst setLocation $x $y
