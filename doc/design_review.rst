@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reading it against the requirements, in three directions: ordinary
 operation, limits and mode changes, and the budgets. A second reading later added the cases R2-1 to R2-5. Each row
 gives the failing case found in the plan, its severity, the fix now in the specification, and the test or run that
-covers it. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
+covers it. The changes made after the first routed trial (``TAPS`` 2, the error centres, the neighbour clip rule
+and the move of the sample-side registers) were read again in the same way, by reading the specification and the
+interface document only; that reading gives R3-1 to R3-4. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
 checks.
 
 .. list-table::
@@ -138,7 +140,7 @@ checks.
    * - R2-3
      - Clipped codes near full scale raise both gains together.
      - medium
-     - A pair with a code at either rail, or a saturated half, makes no update.
+     - A pair with a code at either rail, a valid tap neighbour at a rail, or a saturated half, makes no update.
      - model checks 5 and 9, ``test=converter``, ``test=vectors`` (case ``clip_offset``)
    * - R2-4
      - Forcing the ring gates on during a ring reset reloads the held request registers, so the sample side can
@@ -153,3 +155,30 @@ checks.
      - medium
      - Every write of the working set is copied to the taps one cycle later, whatever the run state.
      - ``test=freeze`` (freeze after an update across a 12-bit boundary)
+   * - R3-1
+     - A range excursion of 1 to 6 cycles to another set makes the sign of the pairs just before it be taken against
+       the other set's centre at ``u + 6``, while every update condition still holds at ``u + 9``. With centres of 0
+       and 5,120 and an error of 8, the sign is -1 instead of +1, so up to three updates per phase step the wrong way.
+     - low
+     - Not made yet: the update is to need ``T(n)`` equal to ``ACT`` at ``u + 6`` as well, in the specification,
+       model, RTL and bench, with a ``test=switch`` case of short excursions between sets with different centres.
+     - open (listed in signoff/pending as ``review_centre_sign``)
+   * - R3-2
+     - ``TAPS`` 2 was checked for entry numbering, the operand timing of the +1 neighbour, the history depth at a
+       delay of two and the latency; no fault. The planned ASAP7 size was left at 45,000, which no ``TAPS`` reaches.
+     - low
+     - The specification gives the trial counts and corrects the ASAP7 planned size to about 23,500 placed cells.
+     - TAPS trial run record
+   * - R3-3
+     - The neighbour clip rule was checked for invalid neighbours, one-sided validity, tags, burst ends and delays of
+       two; no fault.
+     - none
+     - None needed.
+     - model check 9, ``test=vectors`` (case ``clip_offset``)
+   * - R3-4
+     - The move of the sample-side registers into the bank band was checked against the handshake's data budget,
+       the ring clock's reach, the scan domains and the reset gating; no fault. The specification gave the
+       multiplexer width of ``TAPS`` 3.
+     - low
+     - The specification gives both widths.
+     - run record "Congestion at the west strip", sign-off routing

@@ -19,7 +19,7 @@ One RTL is hardened twice, as a flat block without macros:
    * - ``midleton_cal_asap7``
      - ASAP7
      - 1.125 GHz (889 ps)
-     - about 45,000 placed cells
+     - about 23,500 placed cells (45,000 before the ``TAPS`` trial)
    * - ``midleton_cal_sg13g2``
      - IHP SG13G2
      - 183 MHz (5.46 ns)
@@ -27,7 +27,7 @@ One RTL is hardened twice, as a flat block without macros:
 
 The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``p0a`` and ``p1a``, half b is
 ``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
-The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane.
+The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane. Placed cells at ``TAPS`` 1 to 4 were 18,047, 23,401, 29,821 and 34,774 on ASAP7 and 23,336, 32,886, 41,024 and 49,161 on SG13G2. One value cannot meet both planned sizes, so the planned size of the ASAP7 level is corrected to about 23,500 placed cells, and SG13G2 keeps about 30,000 (33,400 routed).
 
 Ports and registers
 -------------------
@@ -203,7 +203,7 @@ all of these hold:
 
 ``MU`` is taken at ``u + 8``. The increment rounds to nearest with ties away from zero, because a floor would bias
 the loop whenever ``s`` has a nonzero mean. The centre tracks the median of the error, so that an offset between the
-halves does not fix the sign and stop the gain from learning. Converter noise is in both the error and the gain regressor, so the gains settle low by about ``(sa^2 + sb^2) / (4 E[d^2])`` of full gain, where ``sa`` and ``sb`` are the halves' noise in code LSB (about 17 coefficient LSB, or 0.05%, at 0.5 LSB rms noise). The absolute gain is pinned only by the dither and converges in a few million samples at ``MU`` = 2.
+halves does not fix the sign and stop the gain from learning. Converter noise is in both the error and the gain regressor, so the gains settle low by about ``(sa^2 + sb^2) / (4 E[d^2])`` of full gain, where ``sa`` and ``sb`` are the halves' noise in code LSB, quantization (1/12 LSB squared) included, (about 17 coefficient LSB, or 0.05%, at 0.5 LSB rms noise). The absolute gain is pinned only by the dither and converges in a few million samples at ``MU`` = 2.
 
 The tap registers copy the top 12 bits of every coefficient of ``W`` one cycle later: the tap register at ``t``
 holds bits 23 to 12 of ``W`` at ``t - 1``, except at a range switch. Every write of ``W`` (update, ring write or
@@ -337,8 +337,8 @@ corrected samples leave. The ring node has a strip in the middle of the west edg
 sit on the east edge. The core is cut into bands from south to north (input and alignment, histories and operands,
 accumulators, bank slots and tap registers, multipliers, kernel sums and the output stage) and into slices by half
 converter in the pin order ``p0a``, ``p1a``, ``p0b``, ``p1b``. The sample-side register block sits in the bank band,
-beside the words that its read multiplexer selects, because in the west strip its 1,700 inputs overflowed global
-routing (run record "Congestion at the west strip").
+beside the words that its read multiplexer selects, because in the west strip its inputs (1,728 bits at ``TAPS`` = 3,
+when this was seen, and 1,344 at 2) overflowed global routing (run record "Congestion at the west strip").
 
 The outline is a rectangle of 1.5:1, sized for 62% utilization from the cell area of a routed trial layout after scan,
 ties, the clock tree and all repair (run record "Outline for TAPS 2"):
