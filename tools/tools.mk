@@ -7,3 +7,4 @@ export LAYOUT_STEPS
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1) $(shell laypnr --version 2>&1 | head -1)
 include tools/equivalence.mk
 include tools/checks_sim.mk
+include tools/checks.mk
