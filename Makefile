@@ -124,11 +124,19 @@ ci-place:
 # SIGN-OFF
 # Both levels to GDS, then the sign-off command on each, one run at a time. The stamps rebuild every stage
 # whose inputs changed, and all of them in a clean checkout.
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks
+# of what the command does not measure.
 signoff:
-	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final || exit 1; done
+	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
 	status=0; for kit in $(KITS); do \
 	  signoff run signoff/midleton_cal_$$kit.toml --out build/signoff/midleton_cal_$$kit || status=1; \
-	done; exit $$status
+	  for check in check-scan check-reset-x check-power check-gating; do \
+	    $(MAKE) --no-print-directory KIT=$$kit $$check || status=1; \
+	  done; \
+	done; \
+	python3 checks/check_vt_share.py build/asap7/final.def || status=1; \
+	$(PYTHON_EXE) checks/check_topmetal2.py build/sg13g2/final.gds || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
