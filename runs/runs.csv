@@ -31,3 +31,5 @@ names_m7_T2,asap7,final,2,23484,3788.9,61.0,0.0247,0.0000,0.0084,0,0,net names d
 names_T2,sg13g2,final,2,33429,570792.1,60.4,0.0896,0.0000,0.0609,0,0,net names distinct from cells; slow and fast scenes on scaled extraction
 names_m7_T2,asap7,signoff,2,23484,3788.9,61.0,0.0324,0.0000,0.0068,0,0,"sign-off placement routing slack clocks electrical parasitics structure: all items pass but the pending rows of structure and parasitics; port skew 7.0 ps"
 names_T2,sg13g2,signoff,2,33429,570792.1,60.4,0.0508,0.0000,0.0626,0,0,"sign-off placement routing slack clocks electrical parasitics structure: all items pass but the pending rows of structure and parasitics; port skew 161 ps"
+pass_T2,asap7,signoff,2,23484,3788.9,61.0,0.0324,0.0000,0.0068,0,0,whole sign-off: SIGNOFF PASS
+pass_T2,sg13g2,signoff,2,33429,570792.1,60.4,0.0508,0.0000,0.0626,0,0,whole sign-off: SIGNOFF PASS

@@ -25,7 +25,7 @@ fixed in the flow (run records "Net names" and "ASAP7 M7 width"), and both level
      - FAIL
      - PASS
      - FAIL
-     - see README
+     - PASS
    * - Setup slack, slow corner (ns)
      - +0.016
      - +0.032
@@ -71,6 +71,12 @@ Lines of the last ASAP7 run::
     PASS  drc          3 of 3 items passed
     PASS  ir           2 of 2 items passed
     SIGNOFF PASS midleton_cal_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+and of the last SG13G2 run::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          8 of 8 items passed
+    SIGNOFF PASS midleton_cal_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 Not checked by the command and left to the project's own scripts: the scan chains, the reset from unknown state,
 the load points of power, the gated share, the SLVT share and TopMetal2. ASAP7 has no LVS deck, so its LVS traced
