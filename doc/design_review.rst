@@ -160,9 +160,10 @@ checks.
        the other set's centre at ``u + 6``, while every update condition still holds at ``u + 9``. With centres of 0
        and 5,120 and an error of 8, the sign is -1 instead of +1, so up to three updates per phase step the wrong way.
      - low
-     - Not made yet: the update is to need ``T(n)`` equal to ``ACT`` at ``u + 6`` as well, in the specification,
-       model, RTL and bench, with a ``test=switch`` case of short excursions between sets with different centres.
-     - open (listed in signoff/pending as ``review_centre_sign``)
+     - An update also needs ``T(n)`` equal to ``ACT`` at ``u + 6``, where the sign takes its centre. The model
+       gives such a pair no sign, and the RTL no sign valid bit.
+     - ``test=switch`` (excursions of 1 to 6 cycles between sets with different centres, seen to fail on the
+       learner without the condition), ``test=vectors`` (case ``ranges``, whose vectors changed with the fix)
    * - R3-2
      - ``TAPS`` 2 was checked for entry numbering, the operand timing of the +1 neighbour, the history depth at a
        delay of two and the latency; no fault. The planned ASAP7 size was left at 45,000, which no ``TAPS`` reaches.

@@ -175,7 +175,8 @@ all of these hold:
 
 * ``P(n)`` is set and the pair is not clipped.
 * ``RUN`` is 1 at every edge from ``u - 1`` to ``u + 9``.
-* ``T(n)`` equals the active set ``ACT`` at ``u + 9``, and edge ``u + 10`` is not a range switch.
+* ``T(n)`` equals the active set ``ACT`` at ``u + 6``, whose centre the sign was taken against, and at ``u + 9``,
+  and edge ``u + 10`` is not a range switch.
 * The entry's regressor sample, where it has one, has its valid bit set and carries the tag ``T(n)``.
 * No ring write to the same entry lands at edge ``u + 10``.
 

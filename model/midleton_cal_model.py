@@ -422,10 +422,12 @@ class MidletonCal:
             self.clipped[i] = 1 if clipped else 0
 
         # error sign for cycle t - 6
+        # A pair of another set than the active one has no centre here, so it gets no sign and no update.
         for p in range(2):
             i = (2 * t - 12 + p) & 31
             difference = 64 * self.error[i] - working[CENTRE_ENTRY + p]
-            self.sign[i] = (difference > 0) - (difference < 0)
+            own_centre = self.pair_tag[i] == self.active
+            self.sign[i] = (difference > 0) - (difference < 0) if own_centre else 0
 
         # output registers for cycle t - 8
         i0 = (2 * t - 16) & 31

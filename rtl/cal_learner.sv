@@ -183,8 +183,9 @@ module cal_learner
       centre_broadcast_valid <= '0;
       centre_step_valid <= '0;
     end else begin
+      // A pair of another set than the active one would take its sign against the wrong centre.
       for (int p = 0; p < 2; p++) begin
-        sign_valid[p] <= run & sum_pair_valid[p] & ~sum_clip[p] & (difference[p] != '0);
+        sign_valid[p] <= run & sum_pair_valid[p] & ~sum_clip[p] & (difference[p] != '0) & (sum_pair_tag[p] == active_set);
       end
       centre_broadcast_valid <= sign_valid & {2{run}};
       centre_step_valid <= centre_broadcast_valid & {2{run}};

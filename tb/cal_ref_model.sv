@@ -123,6 +123,8 @@ module cal_ref_model (
   logic        switch_history    [DEPTH];
   int          tap_history   [2][2][5][DEPTH];
   int          centre_history   [2][DEPTH];
+  int          active_history   [DEPTH];             // ACT at each edge
+  int          set_centre_history [4][2][DEPTH];
 
   int          aligned_code    [2][2][DEPTH];
   int          aligned_dither    [2][2][DEPTH];
@@ -160,6 +162,8 @@ module cal_ref_model (
   int          last_cross_edge;
   logic        cross_history     [DEPTH];            // an update moved some top 12 bits at this edge
   int          clipped_pairs;
+  int          centre_stops;                         // pairs stopped only because ACT at u + 6 was another set
+  int          centre_wrong_signs;                   // of those, pairs whose sign against that centre differs
   int          saturated_updates;
   int          landing_set    [$];
   int          landing_active    [$];                // active set before the landing edge
@@ -261,6 +265,8 @@ module cal_ref_model (
     last_update_edge = 0;
     last_cross_edge = 0;
     clipped_pairs = 0;
+    centre_stops = 0;
+    centre_wrong_signs = 0;
     saturated_updates = 0;
     for (int i = 0; i < DEPTH; i++) cross_history[i] = 0;
     switches_done = 0;
@@ -351,9 +357,11 @@ module cal_ref_model (
     mu_history[i] = 4'd8;
     run_history[i] = 0;
     switch_history[i] = 0;
+    active_history[i] = 0;
     for (int p = 0; p < 2; p++) begin
       dither_history[p][i] = 0;
       centre_history[p][i] = 0;
+      for (int s = 0; s < 4; s++) set_centre_history[s][p][i] = 0;
       pair_valid[p][i] = 0;
       pair_tag[p][i] = 0;
       pair_error[p][i] = 0;
@@ -687,10 +695,23 @@ module cal_ref_model (
         int n;
         int s;
         int mu;
+        int tag;
+        int centre_edge;
+        bit eligible;
         n = 2 * u + p;
+        tag = int'(pair_tag[p][there]);
+        centre_edge = (u + 6) % DEPTH;
         if (pair_valid[p][there] && pair_clipped[p][there]) clipped_pairs++;
-        if (running && pair_valid[p][there] && !pair_clipped[p][there] && int'(pair_tag[p][there]) == active_set) begin
-          s = sgn(64 * pair_error[p][there] - centre_history[p][(u + 6) % DEPTH]);
+        eligible = running && pair_valid[p][there] && !pair_clipped[p][there] && tag == active_set;
+        s = sgn(64 * pair_error[p][there] - centre_history[p][centre_edge]);
+
+        // sign against another set's centre
+        if (eligible && tag != active_history[centre_edge]) begin
+          centre_stops++;
+          if (s != sgn(64 * pair_error[p][there] - set_centre_history[tag][p][centre_edge])) centre_wrong_signs++;
+        end
+
+        if (eligible && tag == active_history[centre_edge]) begin
           mu = int'(mu_history[(u + 8) % DEPTH]);
           for (int h = 0; h < 2; h++) begin
             int lane;
@@ -783,7 +804,11 @@ module cal_ref_model (
     mu_history[here] = mu_r;
     run_history[here] = run_r;
     switch_history[here] = switching;
-    for (int p = 0; p < 2; p++) centre_history[p][here] = working[20 + p];
+    active_history[here] = active_set;
+    for (int p = 0; p < 2; p++) begin
+      centre_history[p][here] = working[20 + p];
+      for (int s = 0; s < 4; s++) set_centre_history[s][p][here] = coef_value(s, 20 + p);
+    end
     for (int h = 0; h < 2; h++)
       for (int p = 0; p < 2; p++)
         for (int j = 0; j < 5; j++) tap_history[h][p][j][here] = (j <= TAPS) ? tap[h][p][j] : 0;

@@ -1391,15 +1391,61 @@ module midleton_cal_tb;
     logic [1:0]  other;
     logic [23:0] value;
     int          sets [2];
+    int          remaining;
+    int          stops_before;
+    int          wrong_before;
+    int          excursion_stops [7];
+    int          excursion_from;
     min_samples = 4000;
     for (int i = 0 + loop_base; i < 5; i++) begin
       switch_cases[i][0] = 0;
       switch_cases[i][1] = 0;
     end
     power_on();
-    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
+    set_converter(1.0, 0.0, 0.0, 0, 2, 2);
     configure(CORR | LEARN | DITHER, 0, 2, 2, 2);
     traffic_mode = 1;
+    traffic_range = 0;
+    cycles(40);
+
+    // short excursions from a set to one whose centres lie 10 codes either side of it
+    coef_write(0, 20, 24'(0));
+    coef_write(0, 21, 24'(0));
+    coef_write(3, 20, 24'(5120));
+    coef_write(3, 21, 24'(-5120));
+    cycles(60);
+    for (int length = 1; length <= 6; length++)
+      for (int i = 0; i < 6; i++) begin
+        push_pattern(16, 0, 2'd0);
+        push_pattern(length, 0, 2'd3);
+      end
+    push_pattern(16, 0, 2'd0);
+    remaining = pattern_v.size();
+    stops_before = model.centre_stops;
+    wrong_before = model.centre_wrong_signs;
+    excursion_from = model.edge_number;
+    traffic_mode = 2;
+
+    // The pairs that an excursion stops are updated by edge x + 9 at the latest, x being its first cycle, and those
+    // of the next excursion from x + 23 on, so each count is taken ten cycles into the next block.
+    for (int length = 1 + loop_base; length <= 6; length++) begin
+      remaining -= 6 * (16 + length);
+      while (pattern_v.size() > remaining - 10) @(negedge clk);
+      excursion_stops[length] = model.centre_stops - stops_before;
+      stops_before = model.centre_stops;
+    end
+    while (pattern_v.size() > 1) @(negedge clk);
+    traffic_mode = 1;
+    cycles(20);
+    note($sformatf("excursions of 1 to 6 cycles, edges %0d to %0d: %0d, %0d, %0d, %0d, %0d and %0d pairs stopped, %0d with the sign turned",
+                   excursion_from, model.edge_number - 20, excursion_stops[1], excursion_stops[2], excursion_stops[3],
+                   excursion_stops[4], excursion_stops[5], excursion_stops[6], model.centre_wrong_signs - wrong_before));
+    for (int length = 1; length <= 6; length++)
+      if (excursion_stops[length] == 0) fail($sformatf("excursions of %0d cycles stopped no pair", length));
+    if (model.centre_wrong_signs == wrong_before) fail("no stopped pair had its sign turned by the other set's centre");
+
+    // mismatched halves from here on
+    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
     traffic_range = 1;
     cycles(40);
 
@@ -1446,6 +1492,8 @@ module midleton_cal_tb;
 
     // every set against the model
     for (int set = 0 + loop_base; set < 4; set++) read_set(set);
+    note($sformatf("pairs stopped by the centre's set over the whole run: %0d, %0d of them with the sign turned",
+                   model.centre_stops, model.centre_wrong_signs));
     traffic_mode = 0;
     finish_run();
   endtask

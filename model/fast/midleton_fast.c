@@ -358,7 +358,8 @@ static void step(cal_model *m, int valid, int range_tag, const int16_t *codes)
     for (int p = 0; p < 2; p++) {
         int i = (2 * ti - 12 + p) & 31;
         int32_t difference = 64 * m->error[i] - m->working[CENTRE_ENTRY + p];
-        m->sign[i] = (difference > 0) - (difference < 0);
+        int own_centre = m->pair_tag[i] == m->active;
+        m->sign[i] = own_centre ? (difference > 0) - (difference < 0) : 0;
     }
 
     /* output registers for cycle t - 8 */
