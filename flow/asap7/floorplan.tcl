@@ -1,10 +1,10 @@
 # OUTLINE
-# The routed trial layout at TAPS 2 holds 3,837 um2 of cells after scan, ties, the clock tree and all
-# repair, and taps take 0.4% of the core. At 62% that asks for a core of 6,230 um2: 96.822 x 64.53 um at
-# 1.5:1 (1,793 sites by 239 rows), inside 0.54 um margins.
+# The routed layout at TAPS 2 holds 3,789 um2 of cells after scan, ties, the clock tree and all repair,
+# which filled 61.0% of the first outline sized for 62%. The core shrinks by that ratio to 6,144 um2:
+# 96.012 x 63.99 um at 1.5:1 (1,778 sites by 237 rows), inside 0.54 um margins.
 initialize_floorplan -site $site \
-  -die_area {0 0 97.902 65.61} \
-  -core_area {0.54 0.54 97.362 65.07}
+  -die_area {0 0 97.092 65.07} \
+  -core_area {0.54 0.54 96.552 64.53}
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PINS
@@ -15,14 +15,15 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # POWER GRID
 # Rails on M1 and M2 are fed by via stacks from the M9 straps, which are the supply pins. The thin rails
-# carry most of the drop, so the M9 straps stand in pairs of both nets every 7.56 um (14 rows), the
-# outer pairs the same distance inside both edges of the core. With each net's straps 24 um apart VDD
-# dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um. The M9 straps are 0.64 um wide,
-# because each stack leaves an M7 pad as wide as its cut array under the strap, and M7 allows 640 nm
-# across. M9 straps wider than 0.5 um need 0.5 um apart. M8 runs along the rails and joins the M9 straps
-# across. Each M8 strap is narrow and lies midway between two rails, so that the stacks pass beside it:
-# a strap over a rail cuts the rails of the other net off their stacks, and one nearer a rail breaks the
-# cut spacing to its stack.
+# carry most of the drop, so the M9 straps stand in pairs of both nets every 7.56 um (14 rows), as many
+# pairs as fit across the core, with the outer pairs the same distance inside both edges. With each
+# net's straps 24 um apart VDD dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um.
+# One pair fewer left 5.8 um of rail beyond the outer straps, and VSS dropped 2.3% in the flow's
+# estimate. The M9 straps are 0.64 um wide, because each stack leaves an M7 pad as wide as its cut array
+# under the strap, and M7 allows 640 nm across. M9 straps wider than 0.5 um need 0.5 um apart. M8 runs
+# along the rails and joins the M9 straps across. Each M8 strap is narrow and lies midway between two
+# rails, so that the stacks pass beside it: a strap over a rail cuts the rails of the other net off their
+# stacks, and one nearer a rail breaks the cut spacing to its stack.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -35,7 +36,7 @@ set core [[ord::get_db_block] getCoreArea]
 set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set strap_width 0.64
 set strap_spacing 0.6
-set strap_pairs [expr {int(($core_width - 5.4) / 7.56) + 1}]
+set strap_pairs [expr {int(($core_width - $strap_width - $strap_spacing) / 7.56) + 1}]
 set strap_offset [expr {($core_width - ($strap_pairs - 1) * 7.56 - $strap_width - $strap_spacing) / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 7.56 -offset $strap_offset
 

@@ -1,10 +1,11 @@
 # OUTLINE
-# The routed trial layout at TAPS 2 holds 586,107 um2 of cells after scan, shared ties, the clock tree
-# and all repair. At 62% that asks for a core of 945,300 um2: 1190.88 x 793.80 um at 1.5:1 (2,481 sites
-# by 210 rows), inside margins of about 10 um on the grid of sites and rows.
+# The routed layout at TAPS 2 holds 570,792 um2 of cells after scan, shared ties, the clock tree and all
+# repair, which filled 60.4% of the first outline sized for 62%. The core shrinks by that ratio to
+# 919,800 um2: 1175.52 x 782.46 um at 1.5:1 (2,449 sites by 207 rows), inside margins of about 10 um on
+# the grid of sites and rows.
 initialize_floorplan -site $site \
-  -die_area {0 0 1211.04 816.48} \
-  -core_area {10.08 11.34 1200.96 805.14}
+  -die_area {0 0 1195.68 805.14} \
+  -core_area {10.08 11.34 1185.60 793.80}
 
 # The platform's tracks miss the cells' pin grid, so Metal1 to Metal5 take the site pitch across and
 # the pin pitch up.
