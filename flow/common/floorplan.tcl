@@ -22,8 +22,23 @@ repair_tie_fanout -separation 1 [join $tie_high /]
 repair_tie_fanout -separation 1 [join $tie_low /]
 
 # PORT BUFFERS
-# The scan ports get theirs when the chains are stitched.
+# The scan ports get theirs when the chains are stitched. Setup repair after the tree took out the
+# buffer of ring_rst_n, whose synchronizer sits near the pin, so the input buffers are kept from repair.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  if {[llength $cell] > 0 && [get_property [lindex $cell 0] is_buffer]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # REGIONS
 create_placement_regions
