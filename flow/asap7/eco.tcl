@@ -2,8 +2,10 @@
 # Margins are in the library's unit, ps.
 set repair_design_options {-slew_margin 10 -cap_margin 10}
 set repair_timing_options {-setup_margin 0}
-set repair_hold_options {-hold_margin 5}
-set repair_routed_options {-setup_margin 0 -hold_margin 5}
+# Hold keeps 10 ps in hand, because sign-off's extraction read the input registers' hold 3 ps below the
+# flow's, and the chip's timing of four placed copies reads hold inside a block a few ps worse again.
+set repair_hold_options {-hold_margin 10}
+set repair_routed_options {-setup_margin 0 -hold_margin 10}
 
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 5% of the period (44 ps) of the mean clock arrival. The
