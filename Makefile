@@ -122,10 +122,9 @@ ci-place:
 	@for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit place check || exit 1; done
 
 # SIGN-OFF
-# Both levels to GDS, then the sign-off command on each, one run at a time. The stamps rebuild every stage
-# whose inputs changed, and all of them in a clean checkout.
-# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks
-# of what the command does not measure.
+# Both levels to GDS, then the sign-off command on each, one run at a time, and the project's own checks
+# of what the command does not measure. The stamps rebuild every stage whose inputs changed, and all of
+# them in a clean checkout.
 signoff:
 	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
 	status=0; for kit in $(KITS); do \
