@@ -27,7 +27,10 @@ One RTL is hardened twice, as a flat block without macros:
 
 The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``p0a`` and ``p1a``, half b is
 ``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
-The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane. Placed cells at ``TAPS`` 1 to 4 were 18,047, 23,401, 29,821 and 34,774 on ASAP7 and 23,336, 32,886, 41,024 and 49,161 on SG13G2. One value cannot meet both planned sizes, so the planned size of the ASAP7 level is corrected to about 23,500 placed cells, and SG13G2 keeps about 30,000 (33,400 routed).
+The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane. Placed cells at ``TAPS`` 1 to 4 were 18,047, 23,401, 29,821 and 34,774 on ASAP7 and 23,336, 32,886, 41,024 and 49,161 on SG13G2. One value cannot meet both planned sizes, so the planned size of the ASAP7 level is corrected to about 23,500 placed cells, and SG13G2 keeps about 30,000 (about 34,000 routed on the frozen outline).
+
+The RTL is frozen at ``TAPS`` 2, together with the outline given under Floorplan. A later change to the RTL needs a
+reason from a sign-off report, a design review entry or a failing test, and is recorded in the design review table.
 
 Ports and registers
 -------------------
@@ -341,25 +344,27 @@ converter in the pin order ``p0a``, ``p1a``, ``p0b``, ``p1b``. The sample-side r
 beside the words that its read multiplexer selects, because in the west strip its inputs (1,728 bits at ``TAPS`` = 3,
 when this was seen, and 1,344 at 2) overflowed global routing (run record "Congestion at the west strip").
 
-The outline is a rectangle of 1.5:1, sized for 62% utilization from the cell area of a routed trial layout after scan,
-ties, the clock tree and all repair (run record "Outline for TAPS 2"):
+The outline is a rectangle of 1.5:1, sized for 62% utilization from the cell area of a routed layout after scan,
+ties, the clock tree and all repair. It was sized twice, because a tighter core needs less repair: first from the
+trial layout at ``TAPS`` 2 (run record "Outline for TAPS 2"), and then from the routed layouts on that outline, which
+filled 61.0% and 60.4% of it (run record "Outline at RTL freeze"). The outline below is fixed from RTL freeze on.
 
 .. list-table::
    :header-rows: 1
 
    * - Kit
-     - Routed cell area
      - Core
+     - Die
      - Signal layers
      - Grid
    * - ASAP7
-     - 3,837 um2
-     - 96.82 um x 64.53 um
+     - 96.012 um x 63.99 um (1,778 sites, 237 rows)
+     - 97.092 um x 65.07 um
      - M1 to M7
      - rails on M1 and M2, M8 straps between rails, M9 strap pairs every 7.56 um as supply pins
    * - SG13G2
-     - 586,107 um2
-     - 1190.88 um x 793.80 um
+     - 1175.52 um x 782.46 um (2,449 sites, 207 rows)
+     - 1195.68 um x 805.14 um
      - Metal1 to Metal5
      - rails on Metal1, straps on Metal5 and TopMetal1, TopMetal1 straps as supply pins; no TopMetal2
 
