@@ -33,3 +33,10 @@ names_m7_T2,asap7,signoff,2,23484,3788.9,61.0,0.0324,0.0000,0.0068,0,0,"sign-off
 names_T2,sg13g2,signoff,2,33429,570792.1,60.4,0.0508,0.0000,0.0626,0,0,"sign-off placement routing slack clocks electrical parasitics structure: all items pass but the pending rows of structure and parasitics; port skew 161 ps"
 pass_T2,asap7,signoff,2,23484,3788.9,61.0,0.0324,0.0000,0.0068,0,0,whole sign-off: SIGNOFF PASS
 pass_T2,sg13g2,signoff,2,33429,570792.1,60.4,0.0508,0.0000,0.0626,0,0,whole sign-off: SIGNOFF PASS
+outline_T2,asap7,final,2,,,61.6,,,,,,frozen outline with 12 strap pairs; flow drop estimate 2.33% VSS; other figures not kept
+outline_13_T2,asap7,signoff,2,23677,,62.0,0.0196,0.0000,0.0032,0,0,sign-off layout checks only: all items pass; hold +3.2 ps on input-port paths
+outline_T2,sg13g2,final,2,33596,576289.7,62.7,0.3790,0.0000,0.0810,0,,sign-off electrical fails port_buffers: ring_rst_n; sign-off DRC not read
+freeze_T2,asap7,final,2,24089,3836.4,62.8,0.0147,0.0000,0.0102,0,0,input port buffers kept from repair; hold margin 10 ps
+freeze_T2,sg13g2,final,2,34008,576306.1,62.7,0.3880,0.0000,0.0879,0,0,input port buffers kept from repair
+freeze_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,whole sign-off with --record: SIGNOFF PASS; port skew 7.2 ps; drop 0.47%
+freeze_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,whole sign-off with --record: SIGNOFF PASS; port skew 121 ps; drop 0.30%
