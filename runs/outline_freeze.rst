@@ -97,9 +97,29 @@ The whole sign-off then ran on both levels with ``--record`` (``freeze-asap7`` a
 
 The project's own checks ran on the frozen layouts and pass: scan shift through all 20 chains of 4,601 flops on
 both kits, no unknown control output after an 80 ns reset from all X, frozen load at 57.3% and idle at 9.5% of
-full load on ASAP7 (59.4% and 9.1% on SG13G2), 93.5% of flops behind clock gates, 5.6% SLVT cells on ASAP7 and no TopMetal2 on
-SG13G2. Between the two outlines the SG13G2 setup slack moved from +0.05 to +0.38 ns with no change to the logic. We did
-not trace the cause and count on neither figure beyond its run.
+full load on ASAP7 (59.4% and 9.1% on SG13G2), 93.5% of flops behind clock gates, 5.6% SLVT cells on ASAP7 and no
+TopMetal2 on SG13G2. Between the two outlines the SG13G2 setup slack moved from +0.05 to +0.38 ns with no change to
+the logic. We did not trace the cause and count on neither figure beyond its run.
 
 The pictures ``midleton_cal_asap7_routed.png`` and ``midleton_cal_sg13g2_routed.png`` show these routed layouts,
 without the supply nets.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` then ran in a clean checkout of commit 9485643 with an empty build folder. It rebuilt both levels
+from synthesis to GDS and the hand-off views, ran the sign-off command without ``--record`` and the project's own
+checks, and ended without a failure in 23 minutes. The rebuilt layouts gave the same setup and hold slack, cell count,
+utilization, port skew, drop and power as the ``freeze-*`` runs, and the ``record`` check passed. The command found
+the lock check not applicable in that checkout. Lines from its output::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS midleton_cal_asap7: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+      PASS power: full load 14.259 mW, frozen 57.3% (limit 70%), idle 9.5% (limit 15%)
+      PASS clock gating: 93.49% of 4605 flops behind clock gates
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS midleton_cal_sg13g2: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+      PASS power: full load 64.872 mW, frozen 59.4% (limit 70%), idle 9.1% (limit 15%)
+      PASS clock gating: 93.49% of 4605 flops behind clock gates
+    PASS vt_share: SLVT 5.6% of cells, at most 25%
+    PASS topmetal2: no line wider than 5 um runs over 50 um within 5 um of another

@@ -40,3 +40,5 @@ freeze_T2,asap7,final,2,24089,3836.4,62.8,0.0147,0.0000,0.0102,0,0,input port bu
 freeze_T2,sg13g2,final,2,34008,576306.1,62.7,0.3880,0.0000,0.0879,0,0,input port buffers kept from repair
 freeze_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,whole sign-off with --record: SIGNOFF PASS; port skew 7.2 ps; drop 0.47%
 freeze_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,whole sign-off with --record: SIGNOFF PASS; port skew 121 ps; drop 0.30%
+release_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,make signoff from a clean checkout: SIGNOFF PASS; record check passes; own checks pass
+release_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,make signoff from a clean checkout: SIGNOFF PASS; record check passes; own checks pass
