@@ -262,7 +262,10 @@ Wherever two requests can meet on one register, accumulator or resource, the out
        release, at most 4 ``ring_clk`` cycles after each edge of ``rst_n``. Within those 4 cycles an access may
        answer either way.
    * - A sample reset while a request is in flight
-     - A request that has not completed is dropped and ``DROPPED`` is set. One that has completed returns to idle.
+     - A request that the sample side has not acknowledged is dropped and ``DROPPED`` is set. One that it has
+       acknowledged, but whose ``DONE`` is not yet set, either completes or is dropped, depending on whether the
+       ring side sees the acknowledge or the reset first. One that has completed (``DONE`` set) only returns to idle
+       and never sets ``DROPPED``.
    * - A ring reset while a write is in flight
      - The write completes intact if the sample side has already synchronized its request, and is dropped
        otherwise. It is never corrupted, because the held request registers are not reset or reloaded.

@@ -250,8 +250,10 @@ the synchronous reset reaches every gated register. Each reset is also synchroni
      - Clears the sample domain: pipeline, ``out_valid`` and outputs, dither ports and LFSRs, configuration, ``W``,
        the banks, the tap registers, ``ACT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
        answer ``IN_RESET`` from when the ring side sees the reset until it sees the release, at most 4 ``ring_clk``
-       cycles after each edge of ``rst_n``. A request that has not completed (``DONE`` not yet set) is dropped and ``DROPPED`` is set. A request that has completed only finishes its return to idle. Nothing is
-       captured from the ADC ports while the reset is asserted.
+       cycles after each edge of ``rst_n``. A request that has not completed (``DONE`` not yet set) is dropped and
+       ``DROPPED`` is set, unless its acknowledge reaches the ring side first, in which case it completes. A request
+       that has completed only finishes its return to idle. Nothing is captured from the ADC ports while the reset
+       is asserted.
    * - ``ring_rst_n`` alone
      - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side of the handshake. The ring
        outputs are idle during the reset. Correction and learning go on with their configuration. A write whose request
