@@ -965,9 +965,9 @@ module cal_ref_model (
     hold_before = hold;
 
     // handshake, ring side
-    dropping = sample_reset_seen && handshake_before != 0;
+    dropping = sample_reset_seen && handshake_before == 1;
     if (sample_reset_seen) begin
-      if (handshake_before != 0) status_dropped = 1;
+      if (handshake_before == 1) status_dropped = 1;
       handshake = 0;
       request = 0;
     end else if (handshake_before == 1 && acknowledge_before) begin
@@ -1157,8 +1157,8 @@ module cal_ref_model (
   endfunction
 
   // A request that the sample side has acknowledged may complete or be dropped when a sample reset arrives,
-  // depending on when the ring side sees the reset. One that it has not acknowledged is always dropped. A reset
-  // after DONE, while the acknowledge returns to zero, may or may not set DROPPED.
+  // depending on when the ring side sees the reset. One that it has not acknowledged is always dropped, and one
+  // that has completed (DONE set, the acknowledge returning to zero) only returns to idle.
   always @(negedge rst_n) begin
     if (handshake == 1 && ack) begin
       status_open = 4'b0110;
@@ -1168,8 +1168,6 @@ module cal_ref_model (
         hold_cand_b = capture;
         hold_adopt_valid = 0;
       end
-    end else if (handshake == 2) begin
-      status_open = 4'b0100;
     end
   end
 
