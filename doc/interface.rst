@@ -225,7 +225,9 @@ lands there (or later, held by a range switch), and a fetch captures the value t
 edge. The acknowledge rises at the same edge. The ring side takes the acknowledge through a two-flop synchronizer and,
 at the third ``ring_clk`` edge after the acknowledge rises, lowers the request, sets ``DONE`` and, for a fetch, loads
 ``HOLD``. The acknowledge falls at the third ``clk`` edge after the request falls, and the request is idle again at
-the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then.
+the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then. A status byte carries the value that
+``STATUS`` holds before the edge at which it leaves, so one that leaves at the edge where the request becomes idle
+still shows ``BUSY``.
 
 The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
 only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
