@@ -1396,6 +1396,7 @@ module midleton_cal_tb;
     int          wrong_before;
     int          excursion_stops [7];
     int          excursion_from;
+    int          excursion_delays [4];
     min_samples = 4000;
     for (int i = 0 + loop_base; i < 5; i++) begin
       switch_cases[i][0] = 0;
@@ -1443,6 +1444,34 @@ module midleton_cal_tb;
     for (int length = 1; length <= 6; length++)
       if (excursion_stops[length] == 0) fail($sformatf("excursions of %0d cycles stopped no pair", length));
     if (model.centre_wrong_signs == wrong_before) fail("no stopped pair had its sign turned by the other set's centre");
+
+    // the same excursions at every nonzero delay
+    // A pair across a switch then has codes of two ranges and is not valid, so only the count over a whole block
+    // must be nonzero.
+    excursion_delays = '{-2, -1, 1, 2};
+    for (int k = 0 + loop_base; k < 4; k++) begin
+      set_delay(excursion_delays[k]);
+      cycles(40);
+      for (int length = 1; length <= 6; length++)
+        for (int i = 0; i < 6; i++) begin
+          push_pattern(16, 0, 2'd0);
+          push_pattern(length, 0, 2'd3);
+        end
+      push_pattern(16, 0, 2'd0);
+      stops_before = model.centre_stops;
+      wrong_before = model.centre_wrong_signs;
+      excursion_from = model.edge_number;
+      traffic_mode = 2;
+      while (pattern_v.size() > 1) @(negedge clk);
+      traffic_mode = 1;
+      cycles(20);
+      note($sformatf("excursions of 1 to 6 cycles at delay %0d, edges %0d to %0d: %0d pairs stopped, %0d with the sign turned",
+                     excursion_delays[k], excursion_from, model.edge_number - 20, model.centre_stops - stops_before,
+                     model.centre_wrong_signs - wrong_before));
+      if (model.centre_stops == stops_before) fail($sformatf("excursions at delay %0d stopped no pair", excursion_delays[k]));
+    end
+    set_delay(0);
+    cycles(40);
 
     // mismatched halves from here on
     set_converter(1.003, 2.0, 0.03, 0, 2, 2);
