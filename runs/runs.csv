@@ -42,3 +42,5 @@ freeze_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,whole sign-
 freeze_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,whole sign-off with --record: SIGNOFF PASS; port skew 121 ps; drop 0.30%
 release_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,make signoff from a clean checkout: SIGNOFF PASS; record check passes; own checks pass
 release_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,make signoff from a clean checkout: SIGNOFF PASS; record check passes; own checks pass
+tb2_T2,asap7,signoff,2,24089,3836.4,62.8,,,,,,"bench coverage mutants gatesim with the stricter bench on the freeze layout: all items pass"
+tb2_T2,sg13g2,signoff,2,34008,576306.1,62.7,,,,,,"bench coverage mutants gatesim with the stricter bench on the freeze layout: all items pass"
