@@ -455,6 +455,16 @@ module midleton_cal_tb;
     end
   endtask
 
+  // six excursions of each length from 1 to 6 cycles from set 0 to set 3, 16 cycles apart
+  task automatic push_excursions();
+    for (int length = 1; length <= 6; length++)
+      for (int i = 0; i < 6; i++) begin
+        push_pattern(16, 0, 2'd0);
+        push_pattern(length, 0, 2'd3);
+      end
+    push_pattern(16, 0, 2'd0);
+  endtask
+
   task automatic wait_pattern_done();
     while (pattern_v.size() != 0) @(negedge clk);
     cycles(14);
@@ -1415,12 +1425,7 @@ module midleton_cal_tb;
     coef_write(3, 20, 24'(5120));
     coef_write(3, 21, 24'(-5120));
     cycles(60);
-    for (int length = 1; length <= 6; length++)
-      for (int i = 0; i < 6; i++) begin
-        push_pattern(16, 0, 2'd0);
-        push_pattern(length, 0, 2'd3);
-      end
-    push_pattern(16, 0, 2'd0);
+    push_excursions();
     remaining = pattern_v.size();
     stops_before = model.centre_stops;
     wrong_before = model.centre_wrong_signs;
@@ -1452,12 +1457,7 @@ module midleton_cal_tb;
     for (int k = 0 + loop_base; k < 4; k++) begin
       set_delay(excursion_delays[k]);
       cycles(40);
-      for (int length = 1; length <= 6; length++)
-        for (int i = 0; i < 6; i++) begin
-          push_pattern(16, 0, 2'd0);
-          push_pattern(length, 0, 2'd3);
-        end
-      push_pattern(16, 0, 2'd0);
+      push_excursions();
       stops_before = model.centre_stops;
       wrong_before = model.centre_wrong_signs;
       excursion_from = model.edge_number;
