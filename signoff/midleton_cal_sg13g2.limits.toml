@@ -81,3 +81,7 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 962700.0
