@@ -253,6 +253,10 @@ Wherever two requests can meet on one register, accumulator or resource, the out
    * - A range switch and a ring coefficient write at one edge
      - The switch is made. The write is held to the first following edge without a switch and lands where its set
        is then. The acknowledge rises at the landing edge, so ``BUSY`` lasts longer.
+   * - A range switch and a ``CTRL`` write that changes ``RUN``, at one edge or a few edges apart
+     - The write lands at its own edge and is not held. ``RUN`` follows one edge later, so after a write at edge
+       ``L`` that clears it no update is due after ``L + 1``, and after one that sets it none is due before
+       ``L + 12``. The switch drops the updates due at its edge as usual.
    * - A ring write to the active set
      - It writes the working set, and the kernel uses the new top 12 bits from the next edge on.
    * - A ring write to a stored set

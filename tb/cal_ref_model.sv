@@ -28,6 +28,7 @@ module cal_ref_model (
 
   localparam int TAPS = cal_pkg::TAPS;
   localparam int DEPTH = 64;                         // history depth in cycles
+  localparam int UPDATE_LOG = 4096;                  // edges kept in the update log
   localparam int ENTRIES = 22;
   localparam int OFFSET [4] = '{-1, 1, -2, 2};
 
@@ -165,6 +166,8 @@ module cal_ref_model (
   int          centre_stops;                         // pairs stopped only because ACT at u + 6 was another set
   int          centre_wrong_signs;                   // of those, pairs whose sign against that centre differs
   int          saturated_updates;
+  bit          updated_at     [UPDATE_LOG];          // some entry of W took an update at this edge
+  int          write_wins;                           // ring writes that dropped an update due on their entry
   int          landing_set    [$];
   int          landing_active    [$];                // active set before the landing edge
   int          switch_edge [$];
@@ -268,6 +271,8 @@ module cal_ref_model (
     centre_stops = 0;
     centre_wrong_signs = 0;
     saturated_updates = 0;
+    write_wins = 0;
+    for (int i = 0; i < UPDATE_LOG; i++) updated_at[i] = 0;
     for (int i = 0; i < DEPTH; i++) cross_history[i] = 0;
     switches_done = 0;
     landings = 0;
@@ -507,6 +512,7 @@ module cal_ref_model (
       reset_edges++;
       if (reset_edges >= 2) sample_ready = 1;
       last_reset = edge_number;
+      updated_at[edge_number % UPDATE_LOG] = 0;
       clear_history(here);
       sample_state_reset();
       out_valid = 0;
@@ -749,6 +755,7 @@ module cal_ref_model (
     end
 
     // working set, banks and tap registers
+    updated_at[edge_number % UPDATE_LOG] = 0;
     if (switching) cross_history[here] = 0;
     if (switching) begin
       int slot_index;
@@ -773,7 +780,10 @@ module cal_ref_model (
       for (int h = 0; h < 2; h++)
         for (int p = 0; p < 2; p++)
           for (int j = 0; j <= TAPS; j++) tap[h][p][j] = top12(working[5 * (2 * h + p) + j]);
-      if (write_lands && write_set == active_set) update[write_entry] = 0;
+      if (write_lands && write_set == active_set && update[write_entry]) begin
+        update[write_entry] = 0;
+        write_wins++;
+      end
       cross_history[here] = 0;
       for (int e = 0; e < ENTRIES; e++)
         if (update[e]) begin
@@ -783,6 +793,7 @@ module cal_ref_model (
           end
           if (new_value[e] != working[e]) last_update_edge = edge_number;
           working[e] = new_value[e];
+          updated_at[edge_number % UPDATE_LOG] = 1;
           updates_done++;
         end
       if (write_lands) begin

@@ -911,9 +911,13 @@ module midleton_cal_tb;
         clk_budget = 300000;
         ring_budget = 40000;
       end
-      "reset", "switch": begin
+      "reset": begin
         clk_budget = 250000;
         ring_budget = 15000;
+      end
+      "switch": begin
+        clk_budget = 1600000;
+        ring_budget = 75000;
       end
       default: ;
     endcase
@@ -1360,38 +1364,167 @@ module midleton_cal_tb;
 
   // RANGE SWITCHES MEETING WRITES AND UPDATES
   int switch_cases [5][2];
+  int learn_cases [2][5];
 
-  task automatic planned_write(input int set, input int entry, input logic [23:0] value, input int offset,
-                               input logic [1:0] new_range);
+  // every word of every set, each fetch followed by the reads of its three HOLD bytes
+  // The model compares each answer byte, so only the statuses are checked here. One program per set keeps
+  // each within the 1,024 ring cycles that the return log holds.
+  task automatic read_all_sets();
+    int          starts [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    for (int set = 0 + loop_base; set < 4; set++) begin
+      ring_program.delete();
+      starts.delete();
+      for (int e = 0; e < 22; e++)
+        if (entry_mapped(e)) begin
+          starts.push_back(ring_program.size());
+          add_frame({8'h02, coef_addr(set, e), 8'h00, 8'h00}, 3);
+          for (int a = 0; a < 3; a++) begin
+            starts.push_back(ring_program.size());
+            add_frame({8'h02, 8'(ADDR_HOLD_LO + a), 8'h00, 8'h00}, 1);
+          end
+        end
+      run_program();
+      returned_stream(starts, back, returned);
+      foreach (back[i])
+        if (returned[i] != 4 || back[i][7:0] !== OK)
+          fail($sformatf("read-back of set %0d: frame %0d answered %02h", set, i, back[i][7:0]));
+    end
+    wait_handshake_idle();
+  endtask
+
+  // one frame whose request the sample side takes a given number of edges after a range switch, which the
+  // stimulus places from the edge that the handshake timing gives
+  task automatic planned_frame(input logic [31:0] bytes, input int offset, input logic [1:0] new_range, output int due);
     int          returned;
-    int          due;
     logic [31:0] back;
-    stage(value);
     ring_program.delete();
-    add_frame({8'h01, coef_addr(set, entry), value[23:16], 8'h00}, 1);
+    add_frame(bytes, 1);
     plan_frame_entry = 0;
     plan_offset = offset;
     plan_new_range = new_range;
     run_program();
     due = plan_due;
     back = returned_frame(0, returned);
-    expect_status(back[7:0], OK, "planned coefficient write");
+    expect_status(back[7:0], OK, $sformatf("planned write to %02h", bytes[23:16]));
     wait_handshake_idle();
     cycles(4);
+  endtask
+
+  // index of the model's range switch nearest to an edge, and how many others lie within 16 edges of it
+  function automatic int nearest_switch(input int at, output int others);
+    int best;
+    int best_distance;
+    best = -1;
+    best_distance = 41;
+    others = 0;
+    for (int i = model.switch_edge.size() - 1; i >= 0; i--) begin
+      int distance;
+      distance = model.switch_edge[i] - at;
+      if (distance < -60) break;
+      if (distance < 0) distance = -distance;
+      if (distance < best_distance) begin
+        best = i;
+        best_distance = distance;
+      end
+    end
+    if (best < 0) return best;
+    for (int i = model.switch_edge.size() - 1; i >= 0 && model.switch_edge[i] >= model.switch_edge[best] - 16; i--)
+      if (i != best && model.switch_edge[i] <= model.switch_edge[best] + 16) others++;
+    return best;
+  endfunction
+
+  // first and last edge in a span at which the model updated some entry, or -1
+  function automatic void updates_in(input int from, input int to, output int first, output int last);
+    first = -1;
+    last = -1;
+    for (int t = from; t <= to; t++)
+      if (model.updated_at[t % model.UPDATE_LOG]) begin
+        if (first < 0) first = t;
+        last = t;
+      end
+  endfunction
+
+  task automatic planned_write(input int set, input int entry, input logic [23:0] value, input int offset,
+                               input logic [1:0] new_range);
+    int    due;
+    int    wins;
+    int    index;
+    int    others;
+    int    which;
+    int    landing;
+    bit    in_working;
+    string place;
+    stage(value);
+    wins = model.write_wins;
+    planned_frame({8'h01, coef_addr(set, entry), value[23:16], 8'h00}, offset, new_range, due);
     if (model.landing_due.size() == 0 || model.landing_due[$] != due) begin
       fail($sformatf("coefficient write due at edge %0d was not taken then", due));
+      return;
+    end
+    index = nearest_switch(due, others);
+    if (index < 0 || model.switch_edge[index] != due - offset || others != 0) begin
+      fail($sformatf("a write due at edge %0d, planned %0d edges after a switch, found the nearest switch at %0d with %0d others",
+                     due, offset, (index < 0) ? -1 : model.switch_edge[index], others));
+      return;
+    end
+    which = (set == model.switch_from[index]) ? 0 : ((set == model.switch_to[index]) ? 1 : -1);
+    if (which >= 0) switch_cases[offset + 2][which]++;
+
+    // A write due at the switch edge is held to the next edge. Before the switch the old set is in W, after it
+    // the new one, and a write to W before the switch meets the update due on its entry.
+    landing = model.landing_edge[$];
+    in_working = model.landing_active[$] == set;
+    place = in_working ? "the working set" : "its bank slot";
+    if (model.write_wins != wins) place = {place, ", over an update"};
+    note($sformatf("write to set %0d due at edge %0d, %0d from the switch to set %0d at %0d: landed at %0d in %s", set,
+                   due, offset, model.switch_to[index], model.switch_edge[index], landing, place));
+    if (landing != due + ((offset == 0) ? 1 : 0))
+      fail($sformatf("a write due at edge %0d, %0d from the switch, landed at %0d", due, offset, landing));
+    if (in_working != ((which == 0) == (offset < 0)))
+      fail($sformatf("a write to set %0d due %0d from a switch landed in %s", set, offset, place));
+    if ((model.write_wins != wins) != (which == 0 && offset < 0))
+      fail($sformatf("a write to set %0d due %0d from a switch met %0d updates on its entry", set, offset, model.write_wins - wins));
+  endtask
+
+  // LEARN_EN cleared or set by a write that lands a given number of edges from a range switch
+  // RUN follows CTRL one edge later, so by the update condition a write landing at edge L that clears LEARN_EN
+  // leaves the last update at L + 1, and one that sets it gives the first at L + 12. The switch at S drops the
+  // updates from S to S + 7, so after a clearing write within two edges of S the last update is at S - 1.
+  task automatic planned_learn(input bit enable, input int offset, input logic [1:0] new_range);
+    int due;
+    int index;
+    int others;
+    int switch_at;
+    int first;
+    int last;
+    planned_frame({8'h01, ADDR_CTRL, 8'(enable ? (CORR | LEARN | DITHER) : (CORR | DITHER)), 8'h00}, offset, new_range,
+                  due);
+    index = nearest_switch(due, others);
+    if (model.ctrl_land_edge != due || index < 0 || model.switch_edge[index] != due - offset || others != 0 ||
+        model.switch_to[index] != int'(new_range)) begin
+      fail($sformatf("LEARN_EN write due at edge %0d landed at %0d, planned %0d from a switch, nearest switch at %0d with %0d others",
+                     due, model.ctrl_land_edge, offset, (index < 0) ? -1 : model.switch_edge[index], others));
+      return;
+    end
+    learn_cases[enable][offset + 2]++;
+    switch_at = model.switch_edge[index];
+    while (model.edge_number < due + 30) @(negedge clk);
+    if (enable) begin
+      updates_in(switch_at - 20, due + 30, first, last);
+      note($sformatf("LEARN_EN set at edge %0d, %0d from the switch to set %0d at %0d: first update at %0d", due, offset,
+                     new_range, switch_at, first));
+      if (first != due + 12)
+        fail($sformatf("LEARN_EN set at edge %0d, %0d from a switch: first update at %0d, expected %0d", due, offset,
+                       first, due + 12));
     end else begin
-      bit found;
-      found = 0;
-      foreach (model.switch_edge[i])
-        if (model.switch_edge[i] == due - offset) begin
-          int which;
-          which = (set == model.switch_from[i]) ? 0 : 1;
-          if (set != model.switch_from[i] && set != model.switch_to[i]) which = -1;
-          if (which >= 0) switch_cases[offset + 2][which]++;
-          found = 1;
-        end
-      if (!found) fail($sformatf("no range switch at edge %0d for a write due %0d cycles after it", due - offset, offset));
+      updates_in(switch_at - 2, due + 30, first, last);
+      note($sformatf("LEARN_EN cleared at edge %0d, %0d from the switch to set %0d at %0d: last update at %0d", due,
+                     offset, new_range, switch_at, last));
+      if (first != switch_at - 2 || last != switch_at - 1)
+        fail($sformatf("LEARN_EN cleared at edge %0d, %0d from a switch: updates from %0d to %0d, expected %0d and %0d",
+                       due, offset, first, last, switch_at - 2, switch_at - 1));
     end
   endtask
 
@@ -1411,6 +1544,8 @@ module midleton_cal_tb;
     for (int i = 0 + loop_base; i < 5; i++) begin
       switch_cases[i][0] = 0;
       switch_cases[i][1] = 0;
+      learn_cases[0][i] = 0;
+      learn_cases[1][i] = 0;
     end
     power_on();
     set_converter(1.0, 0.0, 0.0, 0, 2, 2);
@@ -1479,6 +1614,7 @@ module midleton_cal_tb;
     cycles(40);
 
     // writes to the old and the new set, due from two cycles before to two after a switch
+    // Every set is read back after the writes due within one cycle of the switch.
     for (int offset = -2 + loop_base; offset <= 2; offset++)
       for (int which = 0 + loop_base; which < 2; which++) begin
         current = traffic_range;
@@ -1486,10 +1622,29 @@ module midleton_cal_tb;
         value = 24'(32'h00A5_5A00 + 32'h0001_1111 * (5 * offset + which + 11));
         planned_write((which == 0) ? int'(current) : int'(other), 1 + 5 * which, value, offset, other);
         cycles(30);
+        if (offset >= -1 && offset <= 1) read_all_sets();
       end
     for (int i = 0; i < 5; i++)
       for (int j = 0; j < 2; j++)
         if (switch_cases[i][j] == 0) fail($sformatf("no write due %0d cycles from a switch to the %s set", i - 2, j ? "new" : "old"));
+
+    // LEARN_EN cleared and set by writes landing from two cycles before to two after a switch
+    for (int enable = 0 + loop_base; enable < 2; enable++)
+      for (int offset = -2 + loop_base; offset <= 2; offset++) begin
+        current = traffic_range;
+        other = (current == 2'd1) ? 2'd2 : 2'd1;
+
+        // the other setting first, long enough to settle the learner
+        set_ctrl((enable == 1) ? (CORR | DITHER) : (CORR | LEARN | DITHER));
+        cycles(30);
+        planned_learn(enable == 1, offset, other);
+        read_all_sets();
+      end
+    for (int i = 0; i < 5; i++) begin
+      if (learn_cases[0][i] == 0) fail($sformatf("no write clearing LEARN_EN landed %0d cycles from a switch", i - 2));
+      if (learn_cases[1][i] == 0) fail($sformatf("no write setting LEARN_EN landed %0d cycles from a switch", i - 2));
+    end
+    set_ctrl(CORR | LEARN | DITHER);
 
     // switches every few cycles at full load, with writes at free timing
     traffic_mode = 3;
