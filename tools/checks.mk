@@ -95,4 +95,29 @@ check-gating: $(NETLIST)
 	  echo "$(KIT) clock gating: FAIL, see $(GATING_DIR)/gating.log"; fi; \
 	exit $$status
 
+# HAND-OFF FIGURES
+# The hand-off reads both reports, and each check runs again when its inputs or tools change. A failed
+# check leaves no report or a failing one, which the hand-off refuses.
+POWER_REPORT = $(POWER_DIR)/power.txt
+GATING_REPORT = $(GATING_DIR)/gating.txt
+POWER_STAMP = $(STAMP_DIR)/power.md5
+GATING_STAMP = $(STAMP_DIR)/gating.md5
+ANALYSIS_VERSION = openroad $(strip $(shell openroad -version 2>&1 | head -1))
+POWER_VERSIONS = $(shell poppy --version 2>&1 | head -1) $(ANALYSIS_VERSION)
+POWER_MODELS = $(if $(filter asap7,$(KIT)),$(ASAP7_RVT_MODELS),$(POWER_CELL_MODELS_$(KIT)))
+
+$(POWER_STAMP): FORCE
+	$(call stamp,$(NETLIST) $(POWER_LAYOUT) $(POWER_SPEF) $(SDC_FILES) $(KIT_DIR)/settings.tcl checks/power.tcl \
+	  checks/vcd_activity.c tools/checks/activity.sh tools/checks.mk tb/files.f $(sort $(wildcard tb/*.sv)) \
+	  $(RTL_FILES) $(POWER_MODELS),$(POWER_VERSIONS) $(POWER_PERIOD_NS_$(KIT)))
+
+$(GATING_STAMP): FORCE
+	$(call stamp,$(NETLIST) $(KIT_DIR)/settings.tcl checks/gating.tcl tools/checks.mk,$(ANALYSIS_VERSION))
+
+$(POWER_REPORT): $(POWER_STAMP)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power
+
+$(GATING_REPORT): $(GATING_STAMP)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-gating
+
 .DEFAULT_GOAL := $(default_goal_before_checks)
