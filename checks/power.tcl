@@ -67,6 +67,10 @@ proc power_of {run} {
   if {$annotated == 0 || $annotated != $pins} {
     error "Power: $run gives activity to $annotated of $pins pins"
   }
+  set log [fileutil::cat $activity_dir/$run.activity.log]
+  if {![regexp -line {^activity: window ([0-9.]+) to ([0-9.]+) ns} $log -> from to]} {
+    error "Power: no window in $activity_dir/$run.activity.log"
+  }
   report_power -digits 4 > $activity_dir/$run.power.txt
   with_output_to_variable text {
     report_power -digits 6 -format json
@@ -74,7 +78,7 @@ proc power_of {run} {
   if {[catch {json::json2dict $text} groups] || ![dict exists $groups Total total]} {
     error "Power: unparsed power report for $run"
   }
-  set figures [dict create pins $annotated]
+  set figures [dict create pins $annotated all_pins $pins from $from to $to]
   foreach {group key} {Total total Clock clock Sequential sequential Combinational combinational} {
     dict set figures $key [expr {1000.0 * [dict get $groups $group total]}]
   }
@@ -127,6 +131,12 @@ foreach run $runs {
 }
 foreach run {frozen idle} {
   lappend lines [format "power_%s_share %.3f" $run [dict get $shares $run]]
+  lappend lines [format "power_%s_limit %.2f" $run [dict get $limits $run]]
+}
+foreach run $runs {
+  set figures [dict get $results $run]
+  lappend lines "activity_${run}_window_ns [dict get $figures from] [dict get $figures to]"
+  lappend lines "activity_${run}_pins [dict get $figures pins] [dict get $figures all_pins]"
 }
 set summary [format "full load %.3f mW, frozen %.1f%% (limit %.0f%%), idle %.1f%% (limit %.0f%%)" $full_load \
   [expr {100.0 * [dict get $shares frozen]}] [expr {100.0 * [dict get $limits frozen]}] \
