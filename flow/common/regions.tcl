@@ -38,8 +38,11 @@ set floorplan_bands {
   }
 }
 
-# Regions are filled to this density, and the rest of the core is left to the channels.
+# Regions are filled to this density, and the rest of the core is left to the channels. The bank band holds
+# the slot registers of every lane and the ring's fetch select, whose wires run along it across the whole
+# width, so it is filled less.
 set region_density 0.72
+set band_density {banks 0.62}
 
 proc region_members {} {
   global west_strip floorplan_bands
@@ -87,10 +90,10 @@ proc add_region {name insts x0 y0 x1 y1} {
     [expr {($x1 - $x0) / $unit}] [expr {($y1 - $y0) / $unit}] [expr {$x0 / $unit}] [expr {$y0 / $unit}]]
 }
 
-# The strip's width and each band's height follow from the area of their cells at region_density.
+# The strip's width and each band's height follow from the area of their cells at the band's density.
 # The height left over is shared out as channels between the bands.
 proc create_placement_regions {} {
-  global west_strip floorplan_bands region_density
+  global west_strip floorplan_bands region_density band_density
   set core [[ord::get_db_block] getCoreArea]
   set members [region_members]
   dict for {band regions} $floorplan_bands {
@@ -112,10 +115,11 @@ proc create_placement_regions {} {
   set heights {}
   dict for {band regions} $floorplan_bands {
     set height 0.0
+    set density [expr {[dict exists $band_density $band] ? [dict get $band_density $band] : $region_density}]
     foreach {name prefixes share} $regions {
       lassign $share left right
       set width [expr {($right - $left) * $east_width}]
-      set height [expr {max($height, [member_area [dict get $members $name]] / $region_density / $width)}]
+      set height [expr {max($height, [member_area [dict get $members $name]] / $density / $width)}]
     }
     dict set heights $band $height
   }

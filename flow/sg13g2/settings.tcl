@@ -42,8 +42,10 @@ set clock_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
-# Metal2 is crowded by pin access, so global routing leaves it more in hand than the upper layers.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+# Global routing keeps more of Metal2 and Metal3 in hand than of the upper layers, for the cells' pin access,
+# and eight times the platform's 5% on Metal2. More than that leaves the vertical tracks short across the
+# boundary between the accumulator and bank bands (run record "Global-route overflow").
+set routing_adjustments {Metal2 0.40 Metal3 0.45 Metal4-Metal5 0.15}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # Sign-off extracts the slow corner with 12% more capacitance than the rules give, and the fast corner
 # with 12% less.
