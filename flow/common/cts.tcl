@@ -4,7 +4,9 @@ load_stage place
 source $kit_dir/eco.tcl
 
 # CLOCK TREE
+set regions [lift_regions]
 source $kit_dir/clock.tcl
+restore_regions $regions
 adopt_new_cells
 detailed_placement
 

@@ -142,10 +142,10 @@ proc create_placement_regions {} {
   }
 }
 
-# Buffers and cells that repair adds join no region. Each joins the region of the cells that it is wired
-# to, where they all lie in that one and the cell stands inside it, so that legalization keeps it beside
-# them. A cell wired to the channels or to two regions stays free: it would otherwise be dragged across
-# the block into a region of one of its neighbours.
+# Buffers, clock buffers and cells that repair adds join no region. Each joins the region of the cells that
+# it drives, where they all lie in that one and the cell stands inside it, so that legalization keeps it
+# beside them and not in a channel. A tree joins from its leaves up, one level a pass. A cell that drives the
+# channels or two regions stays free: it would otherwise be dragged across the block into one of them.
 proc inside_region {inst region} {
   lassign [inst_center $inst] x y
   foreach box [$region getBoundaries] {
@@ -158,32 +158,83 @@ proc inside_region {inst region} {
 
 proc adopt_new_cells {} {
   set adopted 0
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          set group [[$other getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+      }
+      if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} {
+        continue
+      }
+      set group [lindex [dict values $groups] 0]
+      if {[inside_region $inst [$group getRegion]]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    incr adopted $joined
+    if {$joined == 0} {
+      break
+    }
+  }
+  puts "Regions: $adopted new cells joined the region of the cells that they drive"
+}
+
+# The tree builder keeps its cells out of the regions, which would leave every clock buffer in a channel,
+# up to half a band away from its registers. The regions are lifted while the tree is built and set up
+# again after it. Each new cell, and each clock gate that the builder moved, joins the region in which it
+# then stands, or stays free in a channel.
+proc lift_regions {} {
+  set lifted {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    lappend lifted [list [$region getName] [$group getInsts] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $lifted
+}
+
+proc restore_regions {lifted} {
+  foreach entry $lifted {
+    lassign $entry name insts x0 y0 x1 y1
+    set kept {}
+    foreach inst $insts {
+      lassign [inst_center $inst] x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend kept $inst
+      }
+    }
+    add_region $name $kept $x0 $y0 $x1 $y1
+  }
+  set joined 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
       continue
     }
-    set groups {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-        continue
+    foreach region [[ord::get_db_block] getRegions] {
+      if {[inside_region $inst $region]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
       }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
-          continue
-        }
-        set group [[$other getInst] getGroup]
-        dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
-      }
-    }
-    if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} {
-      continue
-    }
-    set group [lindex [dict values $groups] 0]
-    if {[inside_region $inst [$group getRegion]]} {
-      $group addInst $inst
-      incr adopted
     }
   }
-  puts "Regions: $adopted new cells joined the region of their neighbours"
+  puts "Regions: $joined cells of the clock tree joined the region in which they stand"
 }
