@@ -24,7 +24,8 @@ export KIT THREADS SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
 COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl report.tcl) \
   $(KIT_DIR)/settings.tcl $(KIT_DIR)/setup.tcl $(LAYOUT_STEPS)
 
-.PHONY: synth floorplan global_place place cts global_route route final signoff check ci-place clean FORCE
+.PHONY: synth floorplan global_place place cts global_route route final signoff release check check-exceptions \
+  ci-place clean FORCE
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.def
@@ -121,15 +122,38 @@ check: $(BUILD_DIR)/place.def
 ci-place:
 	@for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit place check || exit 1; done
 
+# EXCEPTION REACH
+# Each exception's endpoints, and no path between registers of one clock under any exception, on the final
+# netlist in each mode. Like the other checks it reads the final layout as it stands and builds nothing.
+REACH_DIR = $(BUILD_DIR)/reach
+REACH_SPEF = $(firstword $(wildcard $(BUILD_DIR)/final_slow.spef) $(BUILD_DIR)/final.spef)
+
+check-exceptions:
+	@for file in $(BUILD_DIR)/final.v $(REACH_SPEF); do \
+	  test -s $$file || { echo "$(KIT) exception reach: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(REACH_DIR)
+	@status=0; for mode in func shift; do \
+	  KIT_DIR=$(KIT_DIR) REACH_NETLIST=$(BUILD_DIR)/final.v REACH_SPEF=$(REACH_SPEF) \
+	    REACH_SDC=constraints/$(KIT)/$$mode.sdc REACH_REPORT=$(REACH_DIR)/$$mode.txt \
+	    sta -no_init -exit -threads $(THREADS) checks/exception_reach.tcl > $(REACH_DIR)/$$mode.log 2>&1 || status=1; \
+	  tail -1 $(REACH_DIR)/$$mode.txt 2>/dev/null || echo "$(KIT) exception reach $$mode: FAIL, no report"; \
+	done; exit $$status
+
 # SIGN-OFF
-# Both levels to GDS, then the sign-off command on each, one run at a time, and the project's own checks
-# of what the command does not measure. The stamps rebuild every stage whose inputs changed, and all of
-# them in a clean checkout.
+# Both levels to GDS with their hand-off views, then the sign-off command on each, one run at a time, and the
+# project's own checks of what the command does not measure. The hand-off runs the power and gating checks
+# and fails on a figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them
+# in a clean checkout. make release passes --release to the sign-off command.
+SIGNOFF_FLAGS ?=
+
+release: SIGNOFF_FLAGS = --release
+release: signoff
+
 signoff:
 	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
 	status=0; for kit in $(KITS); do \
-	  signoff run signoff/midleton_cal_$$kit.toml --out build/signoff/midleton_cal_$$kit || status=1; \
-	  for check in check-scan check-reset-x check-power check-gating; do \
+	  signoff run signoff/midleton_cal_$$kit.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$kit || status=1; \
+	  for check in check-scan check-reset-x check-exceptions; do \
 	    $(MAKE) --no-print-directory KIT=$$kit $$check || status=1; \
 	  done; \
 	done; \
