@@ -44,3 +44,5 @@ release_T2,asap7,signoff,2,24089,3836.4,62.8,0.0223,0.0000,0.0094,0,0,make signo
 release_T2,sg13g2,signoff,2,34008,576306.1,62.7,0.3754,0.0000,0.0869,0,0,make signoff from a clean checkout: SIGNOFF PASS; record check passes; own checks pass
 tb2_T2,asap7,signoff,2,24089,3836.4,62.8,,,,,,"bench coverage mutants gatesim with the stricter bench on the freeze layout: all items pass"
 tb2_T2,sg13g2,signoff,2,34008,576306.1,62.7,,,,,,"bench coverage mutants gatesim with the stricter bench on the freeze layout: all items pass"
+closure_T2,asap7,final,2,23923,3800.7,62.3,0.0240,0.0000,0.0106,84,0,"bank band at 62%, clock tree beside its registers; sign-off run closure-asap7: SIGNOFF PASS; overflow is the router's edges over the adjusted capacity"
+closure_T2,sg13g2,final,2,34383,584964.4,63.6,0.4550,0.0000,0.0731,40,0,"bank band at 62%, clock tree beside its registers; sign-off run closure-sg13g2: SIGNOFF PASS; overflow is the router's edges over the adjusted capacity"

@@ -32,6 +32,22 @@ def read_taps(rtl_dir):
     return match.group(1)
 
 
+# The global router's own figure: gcell edges over the adjusted capacity after its last call in the global
+# route stage, from the stage's log. A log without a finished global route fails.
+def read_overflow(log):
+    if not log.exists():
+        sys.exit(f"no {log}")
+    text = log.read_text()
+    finished = [match.end() for match in re.finditer(r"\] global_route: wall", text)]
+    if not finished:
+        sys.exit(f"no finished global route in {log}")
+    start = finished[-2] if len(finished) > 1 else 0
+    counts = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", text[start:finished[-1]])
+    if counts:
+        return counts[-1]
+    return "0"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
@@ -39,7 +55,7 @@ def main():
     parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--rtl", default="rtl", type=pathlib.Path)
-    parser.add_argument("--overflow", default="")
+    parser.add_argument("--overflow", help="overflow as given, in place of the global route's log")
     parser.add_argument("--note", default="")
     parser.add_argument("--append", type=pathlib.Path)
     args = parser.parse_args()
@@ -56,7 +72,7 @@ def main():
         "wns_ns": worst(figures, "setup_slack_", figures.get("setup_wns_ns", "")),
         "tns_ns": figures.get("setup_tns_ns", ""),
         "hold_ns": worst(figures, "hold_slack_", figures.get("hold_wns_ns", "")),
-        "overflow": args.overflow,
+        "overflow": args.overflow if args.overflow is not None else read_overflow(args.build / "logs" / "global_route.log"),
         "drc": figures.get("drc_markers", ""),
         "note": args.note,
     }
