@@ -112,6 +112,21 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.md5
 	PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/common/picture.tcl \
 	  > $(LOG_DIR)/picture_$*.log 2>&1 || { tail -30 $(LOG_DIR)/picture_$*.log; exit 1; }
 
+# REGIONS AND CONGESTION
+# The cells of the globally routed layout by placement region, and the same with the global route's edges
+# over the adjusted capacity.
+PICTURE_LEFS_asap7 = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURE_LEFS_sg13g2 = $(SG13G2_DIR)/lef/sg13g2_stdcell.lef
+REGION_PICTURES = $(BUILD_DIR)/regions.png $(BUILD_DIR)/congestion.png
+
+.PHONY: pictures
+pictures: $(REGION_PICTURES)
+
+$(REGION_PICTURES): $(BUILD_DIR)/global_route.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) --output $(BUILD_DIR)/regions.png
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) \
+	  --congestion $(BUILD_DIR)/reports/global_route.congestion.rpt --output $(BUILD_DIR)/congestion.png
+
 # CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that matches nothing, a supply pin
 # without a net or a name that a cell and a net share.
