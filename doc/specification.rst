@@ -373,10 +373,24 @@ filled 61.0% and 60.4% of it (run record "Outline at RTL freeze"). The outline b
 The rails are fed from the top straps through via stacks, because the straps on the layer below run along the rails
 and would feed only the rails under them.
 
+Each band is a placement region filled to 72%, except the bank band at 62%, whose slot registers and fetch select
+send their wires along the band across the whole width. Cells of no region (port buffers, repair and scan enable
+buffers, glue between units) take the channels between bands, and a cell that repair or the clock tree adds joins
+the region of the cells that it drives (run record "Global-route overflow").
+
+On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
+so LVT and SLVT go only to the paths that need them. The layout of run ``closure-asap7`` is 78.1% RVT, 15.1% LVT and
+6.8% SLVT at +24 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
+2.
+
 Clock tree
 ----------
 
 ``clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge, where it drives only the ring node.
 The tree is built through the clock gates and balances the registers on port paths (input, dither output and sample
 output registers) against the gated registers, within 5% of the period or 30 ps (ASAP7) and 2% or 300 ps (SG13G2) of
-the mean arrival, since the port budgets count from that mean.
+the mean arrival, since the port budgets count from that mean. The tree's buffers and the moved clock gates stand
+inside the placement regions, beside their registers, and not in the channels. On SG13G2 the registers of ``clk``
+then spread 187 ps at the slow corner after routing, within 5% of the period (run record "SG13G2 clock tree built
+beside its registers").
