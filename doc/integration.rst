@@ -1,59 +1,676 @@
 Integration notes
 =================
 
-These notes are for the chip that instantiates ``midleton_cal``. The ports and registers are given in the interface
-document, and the function in the specification.
+``midleton_cal`` is hardened as one flat block without macros on each kit, from the one frozen RTL. The oscilloscope
+SoC on ASAP7 places ``midleton_cal_asap7`` once per channel, four times in all, and clocks it at 1.125 GHz. The
+industrial digitizer on IHP SG13G2 places ``midleton_cal_sg13g2`` once and clocks it at 183 MHz. The chip sees a hard
+block with pins on its edges, supply straps on its top grid layer and Liberty timing views. The ports and registers
+are given in the interface document, and the function and the resets in the specification. These notes give what
+the chip needs beyond them.
+
+Every figure below names the run that made it. Timing, clock arrivals and static drop come from the sign-off runs
+``closure-asap7`` and ``closure-sg13g2`` (both ``SIGNOFF PASS``), on the layouts built from commit 67767f2. Where the
+sign-off report has no such figure, it comes from the flow's final reports of the same layout
+(``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff`` on the same layouts, and the
+scan shift simulation from ``make check-scan`` on them.
 
 Views
 -----
 
-``make handoff KIT=asap7`` (or ``KIT=sg13g2``) writes the block's views into ``build/KIT/handoff/``: the GDS, an
-abstract LEF, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at each corner and
-the SDC of each mode. Each Liberty view is written in a session with only its own corner loaded, so the fast view
-carries the fast clock-to-output delays. The views cover the functional mode.
+``make handoff KIT=asap7`` (or ``KIT=sg13g2``) writes the views of the final layout into ``build/KIT/handoff/``. It
+starts no layout stage and stops when the final layout is missing, so the views always describe the layout that was
+built last.
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the straps of the top grid layer: M9 on ASAP7 and TopMetal1 on SG13G2. Every routing layer up to
-that layer is blocked over the outline. On SG13G2 TopMetal2 is left to the chip, and the chip's TopMetal2 lines must
-keep the kit's wide-line spacing among themselves. The static drop of the block alone is judged against the whole
-limit (2% on ASAP7, 3% on SG13G2), with the straps taken as ideal feed points along their whole length. A chip grid
-that feeds the straps through bumps or a ring adds its own drop, so the chip must share the limit between its grid
-and the block.
+   * - File
+     - Contents
+   * - ``midleton_cal.gds``
+     - The layout, with the kit's cells as instances of their own cells.
+   * - ``midleton_cal.lef``
+     - The abstract: outline, signal pins, supply straps, and every routing layer up to the top grid layer blocked
+       over the whole outline. On SG13G2 each signal pin also carries its antenna areas.
+   * - ``midleton_cal_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models of the functional mode, one per corner, with the clock tree delays of ``clk`` and ``ring_clk``.
+   * - ``midleton_cal.v``
+     - The final netlist, with the scan chains stitched.
+   * - ``midleton_cal_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the routed layout at each corner.
+   * - ``midleton_cal_func.sdc``, ``midleton_cal_shift.sdc``
+     - The constraints of each mode, as read on the final netlist.
+   * - ``midleton_cal_KIT.power.txt``
+     - Power at the three load points and the share of flops behind clock gates (section Power).
+   * - ``midleton_cal_KIT.scan_chains.txt``
+     - Each scan chain with its clock, length, polarity and ports (section Scan).
 
-Clocks and resets
------------------
+The corners of the timing views and of the parasitics are those of the kits' cell libraries:
 
-``clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge. The two clocks are asynchronous,
-and both must run while either reset is asserted, because every flop but those of the reset synchronizers is reset
-synchronously. Each reset must be held for at least 80 ns (4 ``ring_clk`` cycles). The port budgets of the block
-(40% of the period at the ADC and dither ports, 50% at the sample outputs, 9 ns at the ring ports) count from the mean
-clock arrival at the port registers, whose insertion delay the Liberty views carry.
+.. list-table::
+   :header-rows: 1
 
-Register ring
--------------
+   * - Corner
+     - ASAP7
+     - SG13G2
+   * - slow
+     - SS, 0.63 V, 100 C
+     - 1.08 V, 125 C
+   * - typical
+     - TT, 0.70 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - FF, 0.77 V, 0 C
+     - 1.32 V, -40 C
 
-The ring master must send at least three idle cycles after ``ring_rst_n`` rises before the first frame, and leave at
-least one idle cycle between frames. A sample-domain write is never answered ``BUSY`` when it starts at least 8
-``ring_clk`` cycles (ASAP7) or 12 cycles (SG13G2) after the previous sample-domain frame. A sample-domain read takes
-two frames: the first starts a fetch, the second collects ``HOLD_LO`` (and ``HOLD_MID`` and ``HOLD_HI`` for a
-coefficient) once ``STATUS.DONE`` is set.
+Each Liberty view is written in a session with only its own corner loaded, so the fast view carries the fast
+clock-to-output delays. On ASAP7 the three SPEF files hold the same extraction, because the kit gives one set of
+extraction rules for every corner. On SG13G2 the slow and fast files hold the extraction with 12% more and 12% less
+capacitance than the rules give, as sign-off takes those corners.
 
-Bring-up
---------
+The port delays in the SDC files name a reference register whose clock arrival is the mean of its clock (section
+Clocks). They serve a run on the block's netlist and SPEF. A chip run on the abstract takes the port timing from the
+Liberty views instead.
 
-After reset the block averages the dither-free halves with correction, learning and dither off and every
-coefficient zero. A typical start writes ``DLAT`` and ``DELAY`` for the converter, sets ``MU`` (2 to 4 for a fast
-start, larger for a quiet steady state), and then sets ``CORR_EN``, ``DITHER_EN`` and ``LEARN_EN`` together. The
-absolute gain settles in a few million samples at ``MU`` = 2. Coefficients learned for one range set can be read back
-and written again after a reset, since every set is reachable through the register map.
+``make handoff`` reads every view back and stops on any fault:
+
+* The abstract is read beside the routed block. It must be a block of the die's size with every pin in its place,
+  layer and direction, supply pins only on the top grid layer, and every routing layer up to that layer blocked with
+  nothing outside the outline.
+* Each mode's SDC must read on the final netlist without an unmatched object or any other message.
+* Each Liberty view must hold every port in its direction, the tree delays of both clocks, setup and hold checks at
+  every data input and a clock-to-output arc at every output, at the voltage and temperature of the corner's cell
+  libraries. The longest clock-to-output delay must fall from the slow view to the fast one.
+* Every driven net must carry parasitics in each SPEF file. Drivers that have no wire in the layout (a pin alone on
+  its net, or an unread adder carry on ASAP7) are listed and not counted.
+* Each scan chain is traced in the netlist from its ``scan_in`` port to its ``scan_out`` port, and its length, flop
+  order, polarity and clock must match the flow's chain list.
+* The power file refuses figures that were not made on the final netlist and layout with extracted parasitics, and
+  any load point over its limit.
+
+All of these passed on the closure layouts. Each abstract holds 181 pins. The longest clock-to-output delay is
+413.0, 281.6 and 206.1 ps at the slow, typical and fast corners on ASAP7, and 2,652.8, 1,629.2 and 1,049.0 ps on
+SG13G2. On ASAP7, 60 drivers have no wire in each SPEF file, and on SG13G2 none.
+
+The GDS in the hand-off is the file that the sign-off command judged in ``closure-asap7`` and ``closure-sg13g2`` (the
+same SHA-256 as the run's input), and the netlist is the flow's final netlist of the same layout. Sign-off writes its
+own netlist from the layout's DEF for the checks that read one. The checks of those runs that bear on the views:
+
+* DRC: no marker judged. On ASAP7 the deck ran 258 rules on 36 of the die's 70 windows, and 51,914 markers in 20 rules
+  that stock blocks also break were not judged. On SG13G2 the kit's deck ran 862 rules, without the density rules.
+* LVS: on SG13G2, 69,992 instances, 34,472 nets and 181 ports compared without a fault. ASAP7 has no LVS deck, so its
+  metal and vias were traced to the cells' pins, with no open and no short, and no device was extracted.
+* Antennas: no net breaks a rule on SG13G2. ASAP7 has no antenna rules.
+* Equivalence: the netlist of the layout is proven equal to the RTL and to the synthesized netlist at all 66 outputs
+  and 4,605 registers, with ``scan_en`` at 0.
+* Netlist simulation: the ten runs of the testbench pass on the netlist of the layout from four start states.
+* Parasitics: every loaded net is annotated at each corner.
+* Timing and electrical rules: setup, hold, recovery and pulse width in both modes at all three corners, slew and
+  capacitance (and fanout on SG13G2) all pass.
+* Power grid: both nets are fed and nothing is cut off, and the static drop is within the limit (section Static IR
+  drop).
+
+Outline, pins and supplies
+--------------------------
+
+The outline is fixed from RTL freeze (specification, section Floorplan). The sizes below are those of the abstract
+and of sign-off's placement figures in ``closure-asap7`` and ``closure-sg13g2``, and the pin and strap positions are
+read from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ASAP7
+     - SG13G2
+   * - Outline of the abstract
+     - 97.092 um x 65.07 um
+     - 1195.68 um x 805.14 um
+   * - Core
+     - 96.012 um x 63.99 um, 0.54 um inside every edge
+     - 1175.52 um x 782.46 um, 10.08 um inside the west and east edges and 11.34 um inside the south and north edges
+   * - Signal routing
+     - M2 to M7
+     - Metal2 to Metal5
+   * - Power grid
+     - rails on M1 and M2, straps on M8 and M9
+     - rails on Metal1, straps on Metal5 and TopMetal1
+   * - Blocked over the whole outline in the abstract
+     - M1 to M9
+     - Metal1 to TopMetal1
+   * - Left to the chip above the block
+     - V9 and Pad
+     - TopVia2 and TopMetal2
+
+The pins sit on the edges in the order of the data flow. Buses run from bit 0, which is the westmost bit on the south
+and north edges and the southmost on the west and east edges. The pins of one edge are spaced evenly over the given
+share of it, and their exact places are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Share of the edge
+     - Layer, ASAP7
+     - Layer, SG13G2
+   * - South, west to east
+     - ``adc_p0a``, ``dither_p0a``, ``adc_p1a``, ``dither_p1a``, ``rst_n``, ``adc_valid``, ``clk``, ``adc_range``,
+       ``adc_p0b``, ``dither_p0b``, ``adc_p1b``, ``dither_p1b``
+     - 3% to 97%
+     - M5
+     - Metal4
+   * - North, west to east
+     - ``out_p0``, ``out_valid``, ``out_p1``
+     - 30% to 70%
+     - M5
+     - Metal4
+   * - West, south to north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - 25% to 75%
+     - M4
+     - Metal3
+   * - East, south to north
+     - ``scan_in[0]``, ``scan_out[0]``, and so on to ``scan_in[9]``, ``scan_out[9]``, then ``scan_en``, then
+       ``scan_in[10]``, ``scan_out[10]``, and so on to ``scan_in[19]``, ``scan_out[19]``
+     - 3% to 97%
+     - M4
+     - Metal3
+
+The supply pins are the straps of the top grid layer. Each strap runs the full height of the core, and the chip's
+grid reaches them from the layer above. The rails are fed from these straps through via stacks inside the block.
+Positions are the west edge of each strap in the abstract's coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ASAP7
+     - SG13G2
+   * - Layer
+     - M9, vertical
+     - TopMetal1, vertical
+   * - ``VDD`` straps
+     - 13, from x = 3.486 um to 94.206 um
+     - 15, from x = 64.38 um to 1122.78 um
+   * - ``VSS`` straps
+     - 13, from x = 2.246 um to 92.966 um
+     - 16, from x = 26.58 um to 1160.58 um
+   * - Width
+     - 0.64 um
+     - 3.0 um
+   * - Pitch of the straps of one net
+     - 7.56 um
+     - 75.6 um
+   * - Arrangement
+     - pairs, each ``VSS`` strap 0.6 um west of its ``VDD`` strap
+     - ``VDD`` and ``VSS`` alternate, 37.8 um apart
+
+On SG13G2 TopMetal2 stays with the chip, and the block draws none (``closure-sg13g2``, routing: no net above
+TopMetal1). The chip's TopMetal2 lines over the block must keep the kit's wide-line spacing (TM2.bR: 5 um between
+lines wider than 5 um that run side by side for more than 50 um), in straps and rings too.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge (x = 48.54 um on ASAP7, 598.08 um on SG13G2). ``ring_clk`` is the
+southmost pin of the west edge (y = 17.10 um on ASAP7, 211.26 um on SG13G2) and drives only the ring node. The two
+clocks are asynchronous. Every path between them ends at a two-flop synchronizer or at a register loaded by a
+synchronized handshake, and the block's constraints bound each such path to one sample period, so the chip must not
+time between the two clocks at the block. The tree of each clock is built through the clock gates and balances the
+registers on port paths against the gated registers.
+
+The insertion delay is the mean clock arrival over the registers of one clock, the 4,493 flops of ``clk`` and the 112
+of ``ring_clk``. The port budgets count from it. The chip must therefore bring its clock to each instance's ``clk``
+pin one insertion delay ahead of its own registers that exchange data with the block, and the same holds for
+``ring_clk``. Any skew that the chip leaves between its own registers and this mean comes out of the port budgets
+(section Port budgets). The Liberty views carry the tree delays of both clocks as clock tree paths, for a chip tree
+builder that takes a block's insertion delay from its timing view.
+
+.. list-table:: Clock arrival at the registers, mode ``func``
+   :header-rows: 1
+
+   * - Kit, clock
+     - Corner
+     - Mean (insertion delay)
+     - Earliest register
+     - Latest register
+     - Worst port register offset from the mean
+     - Sign-off limit
+   * - ASAP7, ``clk``
+     - slow
+     - 165.2 ps
+     - 154.3 ps
+     - 177.2 ps
+     - 9.9 ps
+     - 44.45 ps
+   * - ASAP7, ``clk``
+     - typical
+     - 120.6 ps
+     - 113.2 ps
+     - 129.8 ps
+     - 7.3 ps
+     - 44.45 ps
+   * - ASAP7, ``clk``
+     - fast
+     - 95.7 ps
+     - 89.7 ps
+     - 103.4 ps
+     - 5.7 ps
+     - 44.45 ps
+   * - ASAP7, ``ring_clk``
+     - slow
+     - 87.2 ps
+     - 82.7 ps
+     - 91.1 ps
+     - 3.9 ps
+     - 1 ns
+   * - ASAP7, ``ring_clk``
+     - typical
+     - 63.8 ps
+     - 60.1 ps
+     - 66.5 ps
+     - 3.1 ps
+     - 1 ns
+   * - ASAP7, ``ring_clk``
+     - fast
+     - 51.0 ps
+     - 47.4 ps
+     - 53.3 ps
+     - 2.9 ps
+     - 1 ns
+   * - SG13G2, ``clk``
+     - slow
+     - 1.832 ns
+     - 1.744 ns
+     - 1.945 ns
+     - 82.5 ps
+     - 300 ps
+   * - SG13G2, ``clk``
+     - typical
+     - 1.153 ns
+     - 1.095 ns
+     - 1.213 ns
+     - 57.2 ps
+     - 300 ps
+   * - SG13G2, ``clk``
+     - fast
+     - 0.765 ns
+     - 0.718 ns
+     - 0.804 ns
+     - 44.8 ps
+     - 300 ps
+   * - SG13G2, ``ring_clk``
+     - slow
+     - 0.918 ns
+     - 0.900 ns
+     - 0.931 ns
+     - 17.3 ps
+     - 400 ps
+   * - SG13G2, ``ring_clk``
+     - typical
+     - 0.581 ns
+     - 0.565 ns
+     - 0.592 ns
+     - 15.6 ps
+     - 400 ps
+   * - SG13G2, ``ring_clk``
+     - fast
+     - 0.391 ns
+     - 0.380 ns
+     - 0.398 ns
+     - 10.9 ps
+     - 400 ps
+
+The mean is sign-off's clock arrival figure (``clock_arrival_CLOCK_func_CORNER_ns``) of ``closure-asap7`` and
+``closure-sg13g2``. The earliest and latest registers are the extremes of the same arrivals, read from the register
+lists that those runs write for each corner (``timing/func/CORNER/sta.tsv``). The spread between them is 22.9 ps at
+the slow corner on ASAP7 and 201 ps on SG13G2, which is sign-off's clock skew figure. The last two columns are
+sign-off's port skew items, over the 154 port registers of ``clk`` and the 62 (ASAP7) or 61 (SG13G2) of ``ring_clk``.
+The ``shift`` mode has the same tree and the same arrivals.
+
+Port budgets
+------------
+
+Each port group gives the chip a share of its clock's period outside the block, counted from the mean arrival. An
+input may reach its pin as late as its share after the clock edge, and an output leaves the chip its share of the
+period to reach the register that takes it. The block keeps the rest of the period. The shares are set in
+``constraints/KIT/common.sdc``, and the ``shift`` mode keeps them at the shift rate, where both clocks have a period
+of 10 ns on ASAP7 and 40 ns on SG13G2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - ASAP7, ``func``
+     - SG13G2, ``func``
+     - ASAP7, ``shift``
+     - SG13G2, ``shift``
+   * - ``adc_valid``, ``adc_range``, ``adc_p0a`` to ``adc_p1b`` (in)
+     - ``clk``
+     - 40%
+     - 355.6 ps
+     - 2.184 ns
+     - 4 ns
+     - 16 ns
+   * - ``dither_p0a`` to ``dither_p1b`` (out)
+     - ``clk``
+     - 40%
+     - 355.6 ps
+     - 2.184 ns
+     - 4 ns
+     - 16 ns
+   * - ``out_valid``, ``out_p0``, ``out_p1`` (out)
+     - ``clk``
+     - 50%
+     - 444.5 ps
+     - 2.73 ns
+     - 5 ns
+     - 20 ns
+   * - ``scan_in[19:1]`` (in), ``scan_out[19:1]`` (out)
+     - ``clk``
+     - 50%
+     - 444.5 ps
+     - 2.73 ns
+     - 5 ns
+     - 20 ns
+   * - ``ring_in_valid``, ``ring_in_data`` (in), ``ring_out_valid``, ``ring_out_data`` (out)
+     - ``ring_clk``
+     - 45%
+     - 9 ns
+     - 9 ns
+     - 4.5 ns
+     - 18 ns
+   * - ``scan_in[0]`` (in), ``scan_out[0]`` (out)
+     - ``ring_clk``
+     - 50%
+     - 10 ns
+     - 10 ns
+     - 5 ns
+     - 20 ns
+   * - ``rst_n``, ``ring_rst_n`` (in)
+     - none
+     - one sample period from the pin to its synchronizer
+     - 889 ps
+     - 5.46 ns
+     - 889 ps
+     - 5.46 ns
+
+Both resets assert asynchronously and release through a two-flop synchronizer of their own clock. The constraints
+bound the wire from each reset pin to its synchronizer to one sample period and time no removal, so the chip need not
+align either release to a clock. ``scan_en`` is held constant in each mode (low in ``func``, high in ``shift``), so no
+path from it is timed in the block, and a capture cycle with ``scan_en`` low is timed as the ``func`` mode.
+
+The block was timed with these conditions at its boundary. A chip that drives an input more weakly or loads an output
+more heavily spends the slack in the table of the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ASAP7
+     - SG13G2
+   * - Driver of every input
+     - ``BUFx4_ASAP7_75t_R``
+     - ``sg13g2_buf_4``
+   * - Load on every output
+     - 10 fF
+     - 20 fF
+   * - Setup uncertainty of ``clk``, ``func``
+     - 27 ps (3%)
+     - 164 ps (3%)
+   * - Setup uncertainty of ``ring_clk``, ``func``
+     - 600 ps
+     - 0.6 ns
+   * - Setup uncertainty of both clocks, ``shift``
+     - 300 ps
+     - 1.2 ns
+   * - Hold uncertainty of both clocks
+     - 8 ps
+     - 50 ps
+   * - On-chip variation
+     - 5% on cells and wires, early and late
+     - 5% on cells and wires, early and late
+
+Minimum delays and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum delay of every port group is 0. For an input this means that the chip may change the port no earlier than
+the block's mean arrival of its clock. For an output it means that the register that takes it may need no hold time
+beyond that mean arrival. The hold slack at the fast corner is all the margin that the chip has against an earlier
+change.
+
+The ADC inputs' hold rests on that minimum input delay of 0, and on ASAP7 it leaves 14.7 ps at the fast corner. The
+ring inputs have even less there (11.4 ps). The chip's timing must check ``adc_*`` with the real minimum delay of the
+converter's digital interface and ``ring_in_*`` with that of the previous ring node, clock skew to the block included.
+
+.. list-table:: Worst slack of paths through each port group, mode ``func``
+   :header-rows: 1
+
+   * - Ports
+     - ASAP7, setup at slow
+     - ASAP7, hold at fast
+     - SG13G2, setup at slow
+     - SG13G2, hold at fast
+   * - ``adc_*`` (in)
+     - +302.4 ps
+     - +14.7 ps
+     - +1.757 ns
+     - +93.9 ps
+   * - ``dither_*`` (out)
+     - +219.9 ps
+     - +56.9 ps
+     - +2.121 ns
+     - +140.1 ps
+   * - ``out_*`` (out)
+     - +190.5 ps
+     - +58.7 ps
+     - +1.481 ns
+     - +218.4 ps
+   * - ``scan_in[19:1]`` (in)
+     - +209.3 ps
+     - +24.7 ps
+     - +1.325 ns
+     - +76.3 ps
+   * - ``scan_out[19:1]`` (out)
+     - +235.4 ps
+     - +52.5 ps
+     - +1.520 ns
+     - +143.6 ps
+   * - ``ring_in_*`` (in)
+     - +10.012 ns
+     - +11.4 ps
+     - +7.956 ns
+     - +144.4 ps
+   * - ``ring_out_*`` (out)
+     - +10.176 ns
+     - +57.2 ps
+     - +9.604 ns
+     - +163.9 ps
+   * - ``scan_in[0]`` (in)
+     - +9.243 ns
+     - +30.5 ps
+     - +8.443 ns
+     - +168.1 ps
+   * - ``scan_out[0]`` (out)
+     - +9.186 ns
+     - +95.1 ps
+     - +7.636 ns
+     - +478.4 ps
+
+The figures are the worst endpoint slacks of ``closure-asap7`` and ``closure-sg13g2`` whose path starts or ends at a
+port of the group, read from the endpoint lists that the runs write for each corner (``timing/func/CORNER/sta.tsv``).
+The worst ADC hold paths run from ``adc_p1b[0]`` (ASAP7) and ``adc_p1a[6]`` (SG13G2) into the input registers. The
+reset pins meet their bound at every corner.
+
+Power
+-----
+
+Standard-cell power at the typical corner (0.70 V on ASAP7, 1.20 V on SG13G2), from the testbench's runs of the three
+load points on the final netlist with extracted parasitics (``make handoff`` on the closure layouts,
+``midleton_cal_KIT.power.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load point
+     - Bench run
+     - ASAP7
+     - SG13G2
+     - Limit against full load
+   * - Full load
+     - ``test=workload``
+     - 13.745 mW
+     - 64.397 mW
+     -
+   * - Learner frozen, correction running
+     - ``test=frozen``
+     - 7.667 mW (55.8%)
+     - 38.309 mW (59.5%)
+     - at most 70%
+   * - Idle, no valid samples and the ring quiet
+     - ``test=idle``
+     - 1.263 mW (9.2%)
+     - 6.092 mW (9.5%)
+     - at most 15%
+
+On both kits 4,305 of the 4,605 flops (93.49%) sit behind clock gates. The activity of each run is counted over its
+steady window only, and it comes from a simulation without cell delays, so glitch power is not in these figures. The
+sign-off command's own power check on the same layouts read 13.60 mW (``closure-asap7``) and 64.10 mW
+(``closure-sg13g2``) at full load. The SoC's four ASAP7 instances draw 55.0 mW together at full load.
+
+Static IR drop
+--------------
+
+The block's drop adds to the chip's, because the chip's grid sets the voltage at the straps and the block drops
+further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) therefore covers both levels together.
+
+.. list-table:: Static drop at the typical corner
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7, ``VDD``
+     - ASAP7, ``VSS``
+     - SG13G2, ``VDD``
+     - SG13G2, ``VSS``
+   * - Block, sign-off (``closure-*``, full-load activity)
+     - 0.38% (2.66 mV)
+     - 0.36% (2.52 mV)
+     - 0.15% (1.81 mV)
+     - 0.13% (1.58 mV)
+   * - Block, flow's estimate (``final.ir_*.txt``, default activity)
+     - 1.15% (8.02 mV)
+     - 1.10% (7.69 mV)
+     - 0.41% (4.87 mV)
+     - 0.42% (5.02 mV)
+   * - Limit of the specification, both levels
+     - 2%
+     - 2%
+     - 3%
+     - 3%
+   * - Left to the chip's grid
+     - 0.85% (6.0 mV)
+     - 0.90% (6.3 mV)
+     - 2.59% (31.1 mV)
+     - 2.58% (31.0 mV)
+
+Both analyses take every strap as an ideal supply along its whole length. Sign-off's figure rests on the testbench's
+full-load activity. The flow's estimate at its final stage takes the timer's default activity (0.1 transitions a
+cycle), which draws 35.4 mW on ASAP7 and 58.4 mW on SG13G2, and reads higher on both kits. Why it reads higher on
+SG13G2 at a lower power was not traced, so we hold the block to the larger of the two figures. The chip's grid may
+then drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
+the SoC that holds at the straps of each of the four instances.
+
+Resets and bring-up
+-------------------
+
+Both clocks must run during a reset, because every flop but those of the reset synchronizers is reset synchronously,
+and the clock gates are held open while their domain's reset is asserted (all but the gates of the held request and
+fetch capture registers, which have no reset). Each reset must be held for at least 80 ns (4 ``ring_clk`` cycles).
+That length lets the ring domain's synchronizer and handshake clear, the cross-domain synchronizer of the other reset
+settle, and the sample domain see at least three ``clk`` edges with the gates open (90 cycles fit into 80 ns on ASAP7
+and 14 on SG13G2).
+
+The power-on order is:
+
+#. Start ``clk`` and ``ring_clk`` (50 MHz), with ``scan_en`` low.
+#. Assert ``rst_n`` and ``ring_rst_n`` together, and hold both for at least 80 ns with both clocks running. During the
+   reset every dither port drives zero, the outputs are cleared and nothing is captured from the ADC ports.
+#. Release both. The sample domain acts for the first time at the third ``clk`` edge after ``rst_n`` rises.
+#. The ring master sends at least three idle cycles after ``ring_rst_n`` rises before its first frame. An earlier
+   frame is neither forwarded nor executed.
+#. A sample-domain access answers ``IN_RESET`` until the ring side sees the release, at most 4 ``ring_clk`` cycles
+   after ``rst_n`` rises. ``STATUS.SAMPLE_RESET`` clears at that point.
+#. Write ``DLAT`` and ``DELAY`` for the converter and set ``MU`` (2 to 4 for a fast start, larger for a quiet steady
+   state).
+#. Set ``CORR_EN``, ``DITHER_EN`` and ``LEARN_EN`` together in one write of ``CTRL``. The learner runs only with all
+   three set.
+
+After reset the block averages the halves of each phase with correction, learning and dither off and every
+coefficient zero. The absolute gain settles in a few million samples at ``MU`` = 2. Coefficients learned for one
+range set can be read back and written again after a reset, since every set is reachable through the register map.
+
+Either reset can also be applied alone (specification, section Resets):
+
+* ``rst_n`` alone clears the sample domain, coefficients and configuration included, while the ring keeps forwarding
+  frames. A sample-domain request in flight is dropped and sets ``STATUS.DROPPED``, unless its acknowledge reaches
+  the ring side first.
+* ``ring_rst_n`` alone clears the ring node, and correction and learning go on with their configuration. The ring
+  outputs are idle during the reset. A write in flight either completes intact or is dropped, and is never
+  corrupted.
+
+The register ring needs at least one idle cycle between frames. A sample-domain write is never answered ``BUSY`` when
+it starts at least 8 ``ring_clk`` cycles (ASAP7) or 12 cycles (SG13G2) after the previous sample-domain frame. A
+sample-domain read takes two frames: the first starts a fetch, and the second collects ``HOLD_LO`` (and ``HOLD_MID``
+and ``HOLD_HI`` for a coefficient) once ``STATUS.DONE`` is set.
 
 Scan
 ----
 
-There are 20 scan chains: ``scan_in[0]`` and ``scan_out[0]`` carry the ``ring_clk`` chain, the others the ``clk``
-chains, each of at most 400 flops. ``scan_en`` is also the test enable of every clock gate. In shift mode both clocks
-run at the shift rate (100 MHz on ASAP7, 25 MHz on SG13G2). The four reset synchronizer flops are not on a chain.
-On ASAP7 the scan flops have only an inverted output, so a chain of odd length delivers the inverse of what was
-shifted in; the chain list of the flow gives each chain's length and polarity.
+The block has 20 scan chains of 4,601 flops in all. Every flop is on a chain except the four of the two reset
+synchronizers, no chain holds more than one clock domain, and chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. ``scan_en`` high selects the scan inputs and opens every clock gate. In the ``shift`` mode both
+clocks run at the shift rate, 100 MHz on ASAP7 and 25 MHz on SG13G2, with the budgets of section Port budgets.
+
+.. list-table:: Chains of ``midleton_cal_KIT.scan_chains.txt``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Polarity, ASAP7
+     - Polarity, SG13G2
+   * - 0
+     - ``ring_clk``
+     - 110
+     - non-inverting
+     - non-inverting
+   * - 1, 2, 4, 5, 7, 8, 10, 12, 13, 15, 16, 18
+     - ``clk``
+     - 236
+     - non-inverting
+     - non-inverting
+   * - 3, 6, 9, 11, 14, 17, 19
+     - ``clk``
+     - 237
+     - inverting
+     - non-inverting
+
+The ASAP7 scan flops have only an inverted output, so a chain of odd length delivers the inverse of what was shifted
+in. The longest chain needs 237 shift cycles, 2.37 us on ASAP7 and 9.48 us on SG13G2. The flops of each chain in
+shift order are in the flow's chain list (``build/KIT/scan_chains.tsv``), which the hand-off traced in the final
+netlist. The scan shift simulation (``make check-scan``) shifted through all 20 chains of each closure netlist in 759
+shifts at the shift rate and passed.
+
+Not covered
+-----------
+
+* The Liberty views model the ``func`` mode only. Timing the ``shift`` mode at the chip level needs the netlist, the
+  SPEF files and ``midleton_cal_shift.sdc``.
+* The ADC and ring inputs hold on a minimum input delay of 0 (section Minimum delays and hold). The chip must time
+  them with its real minimum delays.
+* Only the static drop was analysed, and the two drop figures of the block differ by a cause that was not traced.
+* On ASAP7 the DRC deck covered 36 of the die's 70 windows, and LVS traced the metal without extracting devices.
+* The power figures leave out glitch power.
+* The tree delays in the Liberty views were not compared with the arrivals in section Clocks.
