@@ -46,3 +46,5 @@ tb2_T2,asap7,signoff,2,24089,3836.4,62.8,,,,,,"bench coverage mutants gatesim wi
 tb2_T2,sg13g2,signoff,2,34008,576306.1,62.7,,,,,,"bench coverage mutants gatesim with the stricter bench on the freeze layout: all items pass"
 closure_T2,asap7,final,2,23923,3800.7,62.3,0.0240,0.0000,0.0106,84,0,"bank band at 62%, clock tree beside its registers; sign-off run closure-asap7: SIGNOFF PASS; overflow is the router's edges over the adjusted capacity"
 closure_T2,sg13g2,final,2,34383,584964.4,63.6,0.4550,0.0000,0.0731,40,0,"bank band at 62%, clock tree beside its registers; sign-off run closure-sg13g2: SIGNOFF PASS; overflow is the router's edges over the adjusted capacity"
+release_1_0,asap7,final,2,23923,3800.7,62.3,0.0240,0.0000,0.0106,84,0,make release in a clean clone at 70e5736: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1441 s
+release_1_0,sg13g2,final,2,34383,584964.4,63.6,0.4550,0.0000,0.0731,40,0,make release in a clean clone at 70e5736: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1441 s
