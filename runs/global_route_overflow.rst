@@ -79,6 +79,13 @@ Attempts that did not help, each judged at global route from the same synthesize
    * - A density screen of 50% over that channel
      - failed: taps under it
      - not run
+   * - The fetch select in a full-width band of its own above the bank band, with the clock tree beside its
+       registers
+     - 56
+     - 70
+   * - The same band below the bank band
+     - 253
+     - 442
 
 Result
 ------
@@ -104,8 +111,8 @@ band on both kits, where the fetch select and the learner's shared logic cluster
 ``runs/midleton_cal_asap7_congestion.png`` and ``runs/midleton_cal_sg13g2_congestion.png``, drawn over the cells
 coloured by region in ``runs/midleton_cal_KIT_regions.png``). The tightest areas need close to every real track,
 so a lower reserve alone does not clear them: ASAP7 at 20% on every layer still left 25 edges, SG13G2 at 35% on
-Metal2 left 32. The next step would be a region of its own for the fetch select in the middle of the bank band,
-which was not tried. Detailed routing closes with no marker on both kits.
+Metal2 left 32. A band of its own for the fetch select, above or below the bank band, did not clear them either.
+Detailed routing closes with no marker on both kits.
 
 The counts move by up to a factor of two between placements that differ only slightly, so each figure above is
 one placement, not an average.
