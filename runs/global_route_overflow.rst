@@ -86,6 +86,12 @@ Attempts that did not help, each judged at global route from the same synthesize
    * - The same band below the bank band
      - 253
      - 442
+   * - The fetch select's cells padded by 1, 2 and 3 sites on each side (after release 1.0, not adopted)
+     - 101, 59, 68
+     - 19, 14, 9
+   * - Padding of 2 sites and ASAP7 M9 straps of 0.40 or 0.32 um instead of 0.64 (not adopted)
+     - 101, 450
+     -
 
 Result
 ------
@@ -113,6 +119,12 @@ coloured by region in ``runs/midleton_cal_KIT_regions.png``). The tightest areas
 so a lower reserve alone does not clear them: ASAP7 at 20% on every layer still left 25 edges, SG13G2 at 35% on
 Metal2 left 32. A band of its own for the fetch select, above or below the bank band, did not clear them either.
 Detailed routing closes with no marker on both kits.
+
+Padding the fetch select's cells spreads the point where its 1,344 inputs converge, and took SG13G2 down to 9 edges
+with 3 sites a side. On ASAP7 it moved the remaining edges, 40 of 79 tracks on M2, to the columns of via stacks
+under the M9 strap pairs (x of 25, 33, 63 and 86 um), so the grid's stacks are the next cause to work on there.
+Narrower straps made it worse. These runs came after release 1.0, reach no zero on either kit, and are not in the
+flow.
 
 The counts move by up to a factor of two between placements that differ only slightly, so each figure above is
 one placement, not an average.
