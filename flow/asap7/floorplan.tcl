@@ -19,8 +19,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # pairs as fit across the core, with the outer pairs the same distance inside both edges. With each
 # net's straps 24 um apart VDD dropped 11% at the typical corner, and 1.8% with pairs every 10.8 um.
 # One pair fewer left 5.8 um of rail beyond the outer straps, and VSS dropped 2.3% in the flow's
-# estimate. The M9 straps are 0.64 um wide, because each stack leaves an M7 pad as wide as its cut array
-# under the strap, and M7 allows 640 nm across. M9 straps wider than 0.5 um need 0.5 um apart. M8 runs
+# estimate. The M9 straps are 0.64 um wide, and M9 straps wider than 0.5 um need 0.5 um apart. M8 runs
 # along the rails and joins the M9 straps across. Each M8 strap is narrow and lies midway between two
 # rails, so that the stacks pass beside it: a strap over a rail cuts the rails of the other net off their
 # stacks, and one nearer a rail breaks the cut spacing to its stack.
@@ -41,7 +40,10 @@ set strap_offset [expr {($core_width - ($strap_pairs - 1) * 7.56 - $strap_width 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 7.56 -offset $strap_offset
 
 # The default cut arrays break the via spacing of the deck above M6, so the stacks take a wider pitch.
+# Stacks as wide as the straps took a fifth of the vertical tracks on M3, M5 and M7 and left global routing
+# over its adjusted capacity where the bank band's wires cross the strap columns. Each stack is therefore
+# two cuts wide and sits on the routing tracks, which raised the flow's drop estimate from 1.1% to 1.7%.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M3 M4 M5 M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen

@@ -19,6 +19,14 @@ proc apply_design_settings {} {
   global rc_file dont_use
   source $rc_file
   set_dont_use $dont_use
+
+  # The ring's fetch select gathers every coefficient of every set into one word, and its wires
+  # converged beyond the bank band's routing tracks. Three free sites on each side spread its cells.
+  set fetch_select [get_cells -quiet u_sample_regs.*]
+  if {[llength $fetch_select] == 0} {
+    error "Padding: no cell of u_sample_regs"
+  }
+  set_placement_padding -instances $fetch_select -left 3 -right 3
 }
 
 proc set_layers {} {

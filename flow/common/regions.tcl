@@ -40,9 +40,9 @@ set floorplan_bands {
 
 # Regions are filled to this density, and the rest of the core is left to the channels. The bank band holds
 # the slot registers of every lane and the ring's fetch select, whose wires run along it across the whole
-# width, so it is filled less.
+# width, so it is filled less. Its density counts cells without the fetch select's padding.
 set region_density 0.72
-set band_density {banks 0.62}
+set band_density {banks 0.57}
 
 proc region_members {} {
   global west_strip floorplan_bands

@@ -22,6 +22,9 @@ place_block_pins
 # along the rails and joins the TopMetal1 straps across. Each Metal5 strap lies in the middle of a row,
 # between two rails, so that the stacks pass beside it, and is 1 um wide: a 2 um strap cut rails off
 # their stacks, and one of 0.5 um takes no TopVia1. TopMetal2 is left to the chip.
+# The TopMetal1 straps are of the layer's least width, and each stack is two cuts wide and sits on the
+# routing tracks, so that the stacks block few Metal2 to Metal5 tracks. Stacks as wide as 3 um straps
+# left global routing over its adjusted capacity beside them, and the drop stays far inside its limit.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -29,7 +32,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 36.8 -pitch 75.6 -offset 20.29
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 34.8 -pitch 75.6 -offset 18.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 1.64 -spacing 36.16 -pitch 75.6 -offset 18.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 pdngen
