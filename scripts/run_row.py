@@ -32,17 +32,18 @@ def read_taps(rtl_dir):
     return match.group(1)
 
 
-# The global router's own figure: gcell edges over the adjusted capacity after its last call in the global
-# route stage, from the stage's log. A log without a finished global route fails.
+# The global router's own figure: gcell edges over the adjusted capacity after the stage's last call, from
+# the stage's log. The stage routes once in full and once more after its repair, and only the full route
+# prints its run time, so the figure is the last one after that line, or 0 when the second call reports
+# none. A log without a finished global route fails.
 def read_overflow(log):
     if not log.exists():
         sys.exit(f"no {log}")
     text = log.read_text()
-    finished = [match.end() for match in re.finditer(r"\] global_route: wall", text)]
+    finished = re.search(r"\] global_route: wall", text)
     if not finished:
         sys.exit(f"no finished global route in {log}")
-    start = finished[-2] if len(finished) > 1 else 0
-    counts = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", text[start:finished[-1]])
+    counts = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", text[finished.end():])
     if counts:
         return counts[-1]
     return "0"
