@@ -5,11 +5,13 @@ source $kit_dir/eco.tcl
 
 # GLOBAL ROUTE
 # Global routing stops with an error on any overflow, so that detailed routing never starts on a
-# congested layout.
+# congested layout. Nets are routed without timing weights: weighted routes kept the bank band's nets
+# short across the strap columns and left edges there over their adjusted capacity, and setup met with
+# the same margin after the repair below.
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $report_dir/global_route.congestion.rpt
+global_route -critical_nets_percentage 0 -congestion_report_file $report_dir/global_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_first
 
