@@ -93,38 +93,122 @@ Attempts that did not help, each judged at global route from the same synthesize
      - 101, 450
      -
 
+The grid's via stacks
+---------------------
+
+After release 1.0 we routed the closure layouts' clock-tree stage again with the same placement and a changed
+power grid, so that only the grid differed between the runs. With every via stack taken out and only the rails
+left, the first global route left 3 edges over the adjusted capacity on ASAP7 instead of 199, and 4 on SG13G2
+instead of 37. The stacks were the main cause on both kits.
+
+On ASAP7 each M9 strap drops a stack to every rail of its net, and the stacks were six cuts wide, as wide as the
+strap. Their pads closed the vertical tracks of M3, M5 and M7 across each strap, a fifth of those layers, and their
+pads on M4 and M6 narrowed every horizontal crossing of a strap pair. The bank band's wires cross up to eight pairs
+on their way to the fetch select. On SG13G2 the stacks were as wide as the 3 um TopMetal1 straps and took 8% of
+Metal2 and Metal4.
+
+.. list-table:: Router's capacity in tracks, after its adjustments, and the first route's edges over the adjusted
+   capacity, on the closure layout's placement
+   :header-rows: 1
+
+   * - Grid
+     - ASAP7 M3 / M5 / M7
+     - ASAP7 edges over
+     - SG13G2 Metal2 / Metal4
+     - SG13G2 edges over
+   * - Rails only, no stacks
+     - 227,695 / 170,856 / 115,599
+     - 3
+     - 164,230 / 219,120
+     - 4
+   * - Release 1.0
+     - 185,546 / 134,922 / 92,347
+     - 199
+     - 147,335 / 200,590
+     - 37
+   * - Stacks two cuts wide on the routing tracks, SG13G2 straps 1.64 um (adopted)
+     - 215,604 / 158,652 / 106,672
+     - 16
+     - 157,472 / 212,362
+     - not run on this placement
+
+Other grids on the same placement: ASAP7 strap pairs every 11.34 um 74 edges and every 15.12 um 65, stacks on the
+tracks at full width 51, two cuts wide off the tracks 432 (their pads then straddle two horizontal tracks), one cut
+on the tracks 15, straps 0.32 um wide 520. SG13G2 TopMetal1 straps every 151.2 um 40 edges, 1.64 um wide 17. The
+flow's drop estimate on ASAP7 rose from 1.07% to 1.69% with the two-cut stacks, and to 2.76% and 3.80% with the
+wider strap pitches, so the pitch stays at 7.56 um. Sign-off reads 0.70% against the limit of 2% (run
+``route-asap7``). On SG13G2 the drop rose from 0.15% to 0.41% against 3%.
+
+Placements and the router's stop
+--------------------------------
+
+A change of a few cells moves the remaining edges, so from here each setting was judged on three placements,
+drawn with the global placer's seeds 1, 2 and 3, after the repair on global routes. The flow uses seed 1.
+
+.. list-table:: Edges over the adjusted capacity after the repair on global routes, seeds 1, 2 and 3
+   :header-rows: 1
+
+   * - Flow
+     - ASAP7
+     - SG13G2
+   * - Release 1.0
+     - 84, 108, 141
+     - 40, 48, 52
+   * - Fetch select padded by 3 sites
+     - 68, 92, 94
+     - 9, 35, 15
+   * - Stacks on the tracks, ASAP7 pairs every 11.34 um, SG13G2 straps 1.64 um, padding
+     - 23, 22, 27
+     - 3, 7, 6
+   * - Stacks two cuts wide on the tracks, pairs every 7.56 um, padding
+     - 10, 5, 11
+     - 5, 3, 2
+   * - The same with the bank band at 57% (commit f3478f3, runs ``grid-*``)
+     - 7, 4, 2
+     - 6, 0, 2
+   * - The same with global routes without timing weights (runs ``route-*``)
+     - 1, 0, 7
+     - 0, 1, 2
+
+Tried on top of the last two rows and not adopted: the bank band at 52% (ASAP7 11, 4, 13; SG13G2 572, 549, 465,
+since the other bands lose their channels) or 47% (SG13G2 failed placement); the fetch select padded by 4 sites
+(3, 5, 4 and 7, 3, 2); the learner's read select padded by 1 site (15, 7, 6 and 1, 1, 2); ASAP7 keeping 20% of M4
+to M7 in hand (1, 1, 1); SG13G2 keeping 40% of Metal3 (2, 1, 0); placement judging room for routes at the
+router's adjustments (3, 6, 1 and 4, 1, 2); ASAP7 via stacks with a one-track M6 pad (3, 9, 13). Screens of 50%
+density under the strap columns stopped detailed placement, which takes a screen as a full blockage. Global routing
+without timing weights keeps setup within 3 ps on ASAP7 and 0.03 ns on SG13G2 of the timed routes.
+
+The router ends its rounds once every gcell edge has free tracks, and at that point a few edges can still hold one
+track over the adjusted capacity. More rounds (``-congestion_iterations 200``, ``-early_end 0``) ended at the same
+round with the same edges.
+
 Result
 ------
 
-.. list-table:: After the repair on global routes, the layouts of runs ``closure-asap7`` and ``closure-sg13g2``
+.. list-table:: After the repair on global routes; before: runs ``closure-*``, after: runs ``route-*``
    :header-rows: 1
 
    * - Kit
-     - Edges over the adjusted capacity, before
-     - After
-     - Tightest area, share of what detailed routing can fill
+     - Edges over the adjusted capacity, release 1.0
+     - Now
+     - Sign-off drop, release 1.0 and now
    * - ASAP7
-     - 130
      - 84
-     - 98 to 105%
+     - 1
+     - 0.38% and 0.70%
    * - SG13G2
-     - 1,125
      - 40
-     - 114%
+     - 0
+     - 0.15% and 0.41%
 
-The goal of no edge over the adjusted capacity is not met. The remaining edges lie in the west half of the bank
-band on both kits, where the fetch select and the learner's shared logic cluster (pictures
-``runs/midleton_cal_asap7_congestion.png`` and ``runs/midleton_cal_sg13g2_congestion.png``, drawn over the cells
-coloured by region in ``runs/midleton_cal_KIT_regions.png``). The tightest areas need close to every real track,
-so a lower reserve alone does not clear them: ASAP7 at 20% on every layer still left 25 edges, SG13G2 at 35% on
-Metal2 left 32. A band of its own for the fetch select, above or below the bank band, did not clear them either.
-Detailed routing closes with no marker on both kits.
+::
 
-Padding the fetch select's cells spreads the point where its 1,344 inputs converge, and took SG13G2 down to 9 edges
-with 3 sites a side. On ASAP7 it moved the remaining edges, 40 of 79 tracks on M2, to the columns of via stacks
-under the M9 strap pairs (x of 25, 33, 63 and 86 um), so the grid's stacks are the next cause to work on there.
-Narrower straps made it worse. These runs came after release 1.0, reach no zero on either kit, and are not in the
-flow.
+   asap7  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   sg13g2 [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 3. Rerouting them with the nets
+          around the congestion, in up to 3 passes.  (no edge over the adjusted capacity after it)
 
-The counts move by up to a factor of two between placements that differ only slightly, so each figure above is
-one placement, not an average.
+SG13G2 meets the goal. ASAP7 misses it by one horizontal edge on M4 in the bank band, at x 54.7 um, beside the
+stack column of a VDD strap, with 19 tracks used of 18; the fetch select's nets cross it. Detailed routing closes
+with no marker on both kits, and both layouts pass the whole sign-off (runs ``route-asap7`` and ``route-sg13g2``).
+The seed study shows that neither kit has margin: other placements of the same flow leave up to 7 edges on ASAP7 and
+2 on SG13G2. The goal of no edge on ASAP7 stays open.
