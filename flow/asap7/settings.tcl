@@ -5,8 +5,8 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_file $platform_dir/setRC.tcl
 
 # Synthesis and repair choose each cell's threshold by slack, so LVT and SLVT go only where timing needs
-# them: the closure layout is 78% RVT, 15% LVT and 7% SLVT at +24 ps of setup, and 93% of its flops are RVT.
-# The clock script names LVT buffers for the tree. SLVT stays under a quarter of the cells.
+# them, and most cells and flops are RVT (the specification gives the mix of the signed-off layout). The
+# clock script names LVT buffers for the tree. SLVT stays under a quarter of the cells.
 set thresholds {LVT RVT SLVT}
 set cell_lefs {}
 foreach vt $thresholds {

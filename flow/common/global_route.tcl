@@ -11,11 +11,17 @@ source $kit_dir/eco.tcl
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -critical_nets_percentage 0 -congestion_report_file $report_dir/global_route.congestion.rpt
+global_route -critical_nets_percentage 0 -congestion_report_file $report_dir/global_route_first.congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_first
 
 # REPAIR ON GLOBAL ROUTES
+# A route that leaves no edge over its capacity stores no markers and would report the first route's, so
+# those are cleared.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup {*}$repair_timing_options
