@@ -9,7 +9,7 @@ are given in the interface document, and the function and the resets in the spec
 the chip needs beyond them.
 
 Every figure below names the run that made it. Timing, clock arrivals and static drop come from the sign-off runs
-``closure-asap7`` and ``closure-sg13g2`` (both ``SIGNOFF PASS``), on the layouts built from commit 67767f2. Where the
+``route-asap7`` and ``route-sg13g2`` (both ``SIGNOFF PASS``), on the layouts built from commit 398bc38. Where the
 sign-off report has no such figure, it comes from the flow's final reports of the same layout
 (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff`` on the same layouts, and the
 scan shift simulation from ``make check-scan`` on them.
@@ -87,17 +87,17 @@ Liberty views instead.
 * The power file refuses figures that were not made on the final netlist and layout with extracted parasitics, and
   any load point over its limit.
 
-All of these passed on the closure layouts. Each abstract holds 181 pins. The longest clock-to-output delay is
-413.0, 281.6 and 206.1 ps at the slow, typical and fast corners on ASAP7, and 2,652.8, 1,629.2 and 1,049.0 ps on
-SG13G2. On ASAP7, 60 drivers have no wire in each SPEF file, and on SG13G2 none.
+All of these passed on these layouts. Each abstract holds 181 pins. The longest clock-to-output delay is
+405.8, 277.7 and 204.3 ps at the slow, typical and fast corners on ASAP7, and 2,774.1, 1,680.2 and 1,069.3 ps on
+SG13G2. On ASAP7, 54 drivers have no wire in each SPEF file, and on SG13G2 none.
 
-The GDS in the hand-off is the file that the sign-off command judged in ``closure-asap7`` and ``closure-sg13g2`` (the
+The GDS in the hand-off is the file that the sign-off command judged in ``route-asap7`` and ``route-sg13g2`` (the
 same SHA-256 as the run's input), and the netlist is the flow's final netlist of the same layout. Sign-off writes its
 own netlist from the layout's DEF for the checks that read one. The checks of those runs that bear on the views:
 
-* DRC: no marker judged. On ASAP7 the deck ran 258 rules on 36 of the die's 70 windows, and 51,914 markers in 20 rules
+* DRC: no marker judged. On ASAP7 the deck ran 258 rules on 36 of the die's 70 windows, and 22,003 markers in 16 rules
   that stock blocks also break were not judged. On SG13G2 the kit's deck ran 862 rules, without the density rules.
-* LVS: on SG13G2, 69,992 instances, 34,472 nets and 181 ports compared without a fault. ASAP7 has no LVS deck, so its
+* LVS: on SG13G2, 71,652 instances, 33,962 nets and 181 ports compared without a fault. ASAP7 has no LVS deck, so its
   metal and vias were traced to the cells' pins, with no open and no short, and no device was extracted.
 * Antennas: no net breaks a rule on SG13G2. ASAP7 has no antenna rules.
 * Equivalence: the netlist of the layout is proven equal to the RTL and to the synthesized netlist at all 66 outputs
@@ -113,7 +113,7 @@ Outline, pins and supplies
 --------------------------
 
 The outline is fixed from RTL freeze (specification, section Floorplan). The sizes below are those of the abstract
-and of sign-off's placement figures in ``closure-asap7`` and ``closure-sg13g2``, and the pin and strap positions are
+and of sign-off's placement figures in ``route-asap7`` and ``route-sg13g2``, and the pin and strap positions are
 read from the abstract.
 
 .. list-table::
@@ -191,13 +191,13 @@ Positions are the west edge of each strap in the abstract's coordinates.
      - TopMetal1, vertical
    * - ``VDD`` straps
      - 13, from x = 3.486 um to 94.206 um
-     - 15, from x = 64.38 um to 1122.78 um
+     - 15, from x = 65.06 um to 1123.46 um
    * - ``VSS`` straps
      - 13, from x = 2.246 um to 92.966 um
-     - 16, from x = 26.58 um to 1160.58 um
+     - 16, from x = 27.26 um to 1161.26 um
    * - Width
      - 0.64 um
-     - 3.0 um
+     - 1.64 um
    * - Pitch of the straps of one net
      - 7.56 um
      - 75.6 um
@@ -205,7 +205,7 @@ Positions are the west edge of each strap in the abstract's coordinates.
      - pairs, each ``VSS`` strap 0.6 um west of its ``VDD`` strap
      - ``VDD`` and ``VSS`` alternate, 37.8 um apart
 
-On SG13G2 TopMetal2 stays with the chip, and the block draws none (``closure-sg13g2``, routing: no net above
+On SG13G2 TopMetal2 stays with the chip, and the block draws none (``route-sg13g2``, routing: no net above
 TopMetal1). The chip's TopMetal2 lines over the block must keep the kit's wide-line spacing (TM2.bR: 5 um between
 lines wider than 5 um that run side by side for more than 50 um), in straps and rings too.
 
@@ -238,94 +238,94 @@ builder that takes a block's insertion delay from its timing view.
      - Sign-off limit
    * - ASAP7, ``clk``
      - slow
-     - 165.2 ps
-     - 154.3 ps
-     - 177.2 ps
-     - 9.9 ps
+     - 166.8 ps
+     - 158.7 ps
+     - 178.5 ps
+     - 7.6 ps
      - 44.45 ps
    * - ASAP7, ``clk``
      - typical
-     - 120.6 ps
-     - 113.2 ps
-     - 129.8 ps
-     - 7.3 ps
+     - 122.1 ps
+     - 115.9 ps
+     - 130.4 ps
+     - 6.1 ps
      - 44.45 ps
    * - ASAP7, ``clk``
      - fast
-     - 95.7 ps
-     - 89.7 ps
-     - 103.4 ps
-     - 5.7 ps
+     - 97.5 ps
+     - 90.5 ps
+     - 105.0 ps
+     - 6.8 ps
      - 44.45 ps
    * - ASAP7, ``ring_clk``
      - slow
-     - 87.2 ps
-     - 82.7 ps
-     - 91.1 ps
-     - 3.9 ps
+     - 79.1 ps
+     - 76.9 ps
+     - 81.4 ps
+     - 2.3 ps
      - 1 ns
    * - ASAP7, ``ring_clk``
      - typical
-     - 63.8 ps
+     - 58.0 ps
+     - 56.1 ps
      - 60.1 ps
-     - 66.5 ps
-     - 3.1 ps
+     - 2.0 ps
      - 1 ns
    * - ASAP7, ``ring_clk``
      - fast
-     - 51.0 ps
-     - 47.4 ps
-     - 53.3 ps
-     - 2.9 ps
+     - 46.5 ps
+     - 44.7 ps
+     - 48.3 ps
+     - 1.8 ps
      - 1 ns
    * - SG13G2, ``clk``
      - slow
-     - 1.832 ns
-     - 1.744 ns
-     - 1.945 ns
-     - 82.5 ps
+     - 1.789 ns
+     - 1.690 ns
+     - 1.875 ns
+     - 99.3 ps
      - 300 ps
    * - SG13G2, ``clk``
      - typical
-     - 1.153 ns
-     - 1.095 ns
-     - 1.213 ns
-     - 57.2 ps
+     - 1.129 ns
+     - 1.050 ns
+     - 1.179 ns
+     - 79.3 ps
      - 300 ps
    * - SG13G2, ``clk``
      - fast
-     - 0.765 ns
-     - 0.718 ns
-     - 0.804 ns
-     - 44.8 ps
+     - 0.756 ns
+     - 0.691 ns
+     - 0.789 ns
+     - 64.0 ps
      - 300 ps
    * - SG13G2, ``ring_clk``
      - slow
-     - 0.918 ns
-     - 0.900 ns
-     - 0.931 ns
-     - 17.3 ps
+     - 0.887 ns
+     - 0.875 ns
+     - 0.907 ns
+     - 19.9 ps
      - 400 ps
    * - SG13G2, ``ring_clk``
      - typical
-     - 0.581 ns
-     - 0.565 ns
-     - 0.592 ns
-     - 15.6 ps
+     - 0.562 ns
+     - 0.549 ns
+     - 0.574 ns
+     - 13.3 ps
      - 400 ps
    * - SG13G2, ``ring_clk``
      - fast
-     - 0.391 ns
-     - 0.380 ns
-     - 0.398 ns
-     - 10.9 ps
+     - 0.379 ns
+     - 0.370 ns
+     - 0.386 ns
+     - 9.7 ps
      - 400 ps
 
-The mean is sign-off's clock arrival figure (``clock_arrival_CLOCK_func_CORNER_ns``) of ``closure-asap7`` and
-``closure-sg13g2``. The earliest and latest registers are the extremes of the same arrivals, read from the register
-lists that those runs write for each corner (``timing/func/CORNER/sta.tsv``). The spread between them is 22.9 ps at
-the slow corner on ASAP7 and 201 ps on SG13G2, which is sign-off's clock skew figure. The last two columns are
-sign-off's port skew items, over the 154 port registers of ``clk`` and the 62 (ASAP7) or 61 (SG13G2) of ``ring_clk``.
+The mean is sign-off's clock arrival figure (``clock_arrival_CLOCK_func_CORNER_ns``) of ``route-asap7`` and
+``route-sg13g2``. The earliest and latest registers are the extremes of the same arrivals, read from the register
+lists that those runs write for each corner (``timing/func/CORNER/sta.tsv``). The spread between them is 19.8 ps at
+the slow corner on ASAP7 and 185 ps on SG13G2, which is sign-off's clock skew figure. The last two columns are
+sign-off's port skew items, over the 154 port registers of ``clk`` and the 62 of ``ring_clk`` on each kit.
 The ``shift`` mode has the same tree and the same arrivals.
 
 Port budgets
@@ -441,8 +441,8 @@ the block's mean arrival of its clock. For an output it means that the register 
 beyond that mean arrival. The hold slack at the fast corner is all the margin that the chip has against an earlier
 change.
 
-The ADC inputs' hold rests on that minimum input delay of 0, and on ASAP7 it leaves 14.7 ps at the fast corner. The
-ring inputs have even less there (11.4 ps). The chip's timing must check ``adc_*`` with the real minimum delay of the
+The ADC inputs' hold rests on that minimum input delay of 0, and on ASAP7 it leaves 14.8 ps at the fast corner. The
+ring inputs have even less there (11.6 ps). The chip's timing must check ``adc_*`` with the real minimum delay of the
 converter's digital interface and ``ring_in_*`` with that of the previous ring node, clock skew to the block included.
 
 .. list-table:: Worst slack of paths through each port group, mode ``func``
@@ -454,62 +454,62 @@ converter's digital interface and ``ring_in_*`` with that of the previous ring n
      - SG13G2, setup at slow
      - SG13G2, hold at fast
    * - ``adc_*`` (in)
-     - +302.4 ps
-     - +14.7 ps
-     - +1.757 ns
-     - +93.9 ps
+     - +322.6 ps
+     - +14.8 ps
+     - +1.756 ns
+     - +106.5 ps
    * - ``dither_*`` (out)
-     - +219.9 ps
-     - +56.9 ps
-     - +2.121 ns
-     - +140.1 ps
+     - +219.1 ps
+     - +60.5 ps
+     - +1.860 ns
+     - +106.8 ps
    * - ``out_*`` (out)
-     - +190.5 ps
-     - +58.7 ps
-     - +1.481 ns
-     - +218.4 ps
+     - +177.6 ps
+     - +63.2 ps
+     - +1.426 ns
+     - +149.9 ps
    * - ``scan_in[19:1]`` (in)
-     - +209.3 ps
-     - +24.7 ps
-     - +1.325 ns
-     - +76.3 ps
+     - +202.3 ps
+     - +18.8 ps
+     - +1.274 ns
+     - +87.5 ps
    * - ``scan_out[19:1]`` (out)
-     - +235.4 ps
-     - +52.5 ps
-     - +1.520 ns
-     - +143.6 ps
+     - +225.8 ps
+     - +51.3 ps
+     - +1.499 ns
+     - +112.3 ps
    * - ``ring_in_*`` (in)
-     - +10.012 ns
-     - +11.4 ps
-     - +7.956 ns
-     - +144.4 ps
+     - +10.006 ns
+     - +11.6 ps
+     - +7.893 ns
+     - +80.1 ps
    * - ``ring_out_*`` (out)
-     - +10.176 ns
-     - +57.2 ps
-     - +9.604 ns
-     - +163.9 ps
+     - +10.182 ns
+     - +60.9 ps
+     - +9.563 ns
+     - +170.9 ps
    * - ``scan_in[0]`` (in)
-     - +9.243 ns
-     - +30.5 ps
-     - +8.443 ns
-     - +168.1 ps
+     - +9.264 ns
+     - +22.5 ps
+     - +8.566 ns
+     - +126.4 ps
    * - ``scan_out[0]`` (out)
-     - +9.186 ns
-     - +95.1 ps
-     - +7.636 ns
-     - +478.4 ps
+     - +9.167 ns
+     - +102.4 ps
+     - +8.052 ns
+     - +368.6 ps
 
-The figures are the worst endpoint slacks of ``closure-asap7`` and ``closure-sg13g2`` whose path starts or ends at a
+The figures are the worst endpoint slacks of ``route-asap7`` and ``route-sg13g2`` whose path starts or ends at a
 port of the group, read from the endpoint lists that the runs write for each corner (``timing/func/CORNER/sta.tsv``).
-The worst ADC hold paths run from ``adc_p1b[0]`` (ASAP7) and ``adc_p1a[6]`` (SG13G2) into the input registers. The
+The worst ADC hold paths run from ``adc_p0b[2]`` (ASAP7) and ``adc_p1b[3]`` (SG13G2) into the input registers. The
 reset pins meet their bound at every corner.
 
 Power
 -----
 
 Standard-cell power at the typical corner (0.70 V on ASAP7, 1.20 V on SG13G2), from the testbench's runs of the three
-load points on the final netlist with extracted parasitics (``make handoff`` on the closure layouts,
-``midleton_cal_KIT.power.txt``):
+load points on the final netlist with extracted parasitics (``make handoff`` on the layouts of ``route-asap7`` and
+``route-sg13g2``, ``midleton_cal_KIT.power.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -521,24 +521,24 @@ load points on the final netlist with extracted parasitics (``make handoff`` on 
      - Limit against full load
    * - Full load
      - ``test=workload``
-     - 13.745 mW
-     - 64.397 mW
+     - 13.632 mW
+     - 65.328 mW
      -
    * - Learner frozen, correction running
      - ``test=frozen``
-     - 7.667 mW (55.8%)
-     - 38.309 mW (59.5%)
+     - 7.619 mW (55.9%)
+     - 38.655 mW (59.2%)
      - at most 70%
    * - Idle, no valid samples and the ring quiet
      - ``test=idle``
-     - 1.263 mW (9.2%)
-     - 6.092 mW (9.5%)
+     - 1.324 mW (9.7%)
+     - 6.439 mW (9.9%)
      - at most 15%
 
 On both kits 4,305 of the 4,605 flops (93.49%) sit behind clock gates. The activity of each run is counted over its
 steady window only, and it comes from a simulation without cell delays, so glitch power is not in these figures. The
-sign-off command's own power check on the same layouts read 13.60 mW (``closure-asap7``) and 64.10 mW
-(``closure-sg13g2``) at full load. The SoC's four ASAP7 instances draw 55.0 mW together at full load.
+sign-off command's own power check on the same layouts read 13.50 mW (``route-asap7``) and 65.05 mW
+(``route-sg13g2``) at full load. The SoC's four ASAP7 instances draw 54.5 mW together at full load.
 
 Static IR drop
 --------------
@@ -554,33 +554,38 @@ further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) theref
      - ASAP7, ``VSS``
      - SG13G2, ``VDD``
      - SG13G2, ``VSS``
-   * - Block, sign-off (``closure-*``, full-load activity)
-     - 0.38% (2.66 mV)
-     - 0.36% (2.52 mV)
-     - 0.15% (1.81 mV)
-     - 0.13% (1.58 mV)
+   * - Block, sign-off (``route-*``, full-load activity)
+     - 0.70% (4.88 mV)
+     - 0.65% (4.52 mV)
+     - 0.40% (4.83 mV)
+     - 0.41% (4.90 mV)
    * - Block, flow's estimate (``final.ir_*.txt``, default activity)
-     - 1.15% (8.02 mV)
-     - 1.10% (7.69 mV)
-     - 0.41% (4.87 mV)
-     - 0.42% (5.02 mV)
+     - 1.61% (11.26 mV)
+     - 1.41% (9.86 mV)
+     - 0.54% (6.48 mV)
+     - 0.48% (5.76 mV)
    * - Limit of the specification, both levels
      - 2%
      - 2%
      - 3%
      - 3%
    * - Left to the chip's grid
-     - 0.85% (6.0 mV)
-     - 0.90% (6.3 mV)
-     - 2.59% (31.1 mV)
-     - 2.58% (31.0 mV)
+     - 0.39% (2.7 mV)
+     - 0.59% (4.1 mV)
+     - 2.46% (29.5 mV)
+     - 2.52% (30.2 mV)
 
 Both analyses take every strap as an ideal supply along its whole length. Sign-off's figure rests on the testbench's
 full-load activity. The flow's estimate at its final stage takes the timer's default activity (0.1 transitions a
-cycle), which draws 35.4 mW on ASAP7 and 58.4 mW on SG13G2, and reads higher on both kits. Why it reads higher on
+cycle), which draws 33.0 mW on ASAP7 and 58.1 mW on SG13G2, and reads higher on both kits. Why it reads higher on
 SG13G2 at a lower power was not traced, so we hold the block to the larger of the two figures. The chip's grid may
 then drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
 the SoC that holds at the straps of each of the four instances.
+
+Release 1.1 narrowed the grid's via stacks to two cuts to free signal tracks (run record "Global-route overflow").
+On ASAP7 this raised the block's drop from 0.38% to 0.70% in sign-off and from 1.15% to 1.61% in the flow's
+estimate, so the chip's share of ``VDD`` fell from 0.85% to 0.39%. Stacks three cuts wide gave 1.29% in the flow's
+estimate on the same placement, but were not taken through routing.
 
 Resets and bring-up
 -------------------
@@ -660,7 +665,7 @@ clocks run at the shift rate, 100 MHz on ASAP7 and 25 MHz on SG13G2, with the bu
 The ASAP7 scan flops have only an inverted output, so a chain of odd length delivers the inverse of what was shifted
 in. The longest chain needs 237 shift cycles, 2.37 us on ASAP7 and 9.48 us on SG13G2. The flops of each chain in
 shift order are in the flow's chain list (``build/KIT/scan_chains.tsv``), which the hand-off traced in the final
-netlist. The scan shift simulation (``make check-scan``) shifted through all 20 chains of each closure netlist in 759
+netlist. The scan shift simulation (``make check-scan``) shifted through all 20 chains of each netlist in 759
 shifts at the shift rate and passed.
 
 Not covered

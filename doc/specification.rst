@@ -368,19 +368,22 @@ filled 61.0% and 60.4% of it (run record "Outline at RTL freeze"). The outline b
      - 1175.52 um x 782.46 um (2,449 sites, 207 rows)
      - 1195.68 um x 805.14 um
      - Metal1 to Metal5
-     - rails on Metal1, straps on Metal5 and TopMetal1, TopMetal1 straps as supply pins; no TopMetal2
+     - rails on Metal1, straps on Metal5 and 1.64 um TopMetal1 straps as supply pins; no TopMetal2
 
 The rails are fed from the top straps through via stacks, because the straps on the layer below run along the rails
-and would feed only the rails under them.
+and would feed only the rails under them. Each stack is two cuts wide and sits on the routing tracks, so that it
+closes few signal tracks: stacks as wide as the straps took a fifth of the vertical tracks on ASAP7 and left global
+routing over its adjusted capacity across the strap columns (run record "Global-route overflow").
 
-Each band is a placement region filled to 72%, except the bank band at 62%, whose slot registers and fetch select
-send their wires along the band across the whole width. Cells of no region (port buffers, repair and scan enable
+Each band is a placement region filled to 72%, except the bank band at 57%, whose slot registers and fetch select
+send their wires along the band across the whole width. The fetch select's cells keep three free sites on each side,
+which the band's density does not count, because its 1,344 inputs converge on it. Cells of no region (port buffers, repair and scan enable
 buffers, glue between units) take the channels between bands, and a cell that repair or the clock tree adds joins
 the region of the cells that it drives (run record "Global-route overflow").
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
-so LVT and SLVT go only to the paths that need them. The layout of run ``closure-asap7`` is 78.1% RVT, 15.1% LVT and
-6.8% SLVT at +24 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+so LVT and SLVT go only to the paths that need them. The layout of run ``route-asap7`` is 79.7% RVT, 15.2% LVT and
+5.2% SLVT at +28 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 
@@ -392,5 +395,5 @@ The tree is built through the clock gates and balances the registers on port pat
 output registers) against the gated registers, within 5% of the period or 30 ps (ASAP7) and 2% or 300 ps (SG13G2) of
 the mean arrival, since the port budgets count from that mean. The tree's buffers and the moved clock gates stand
 inside the placement regions, beside their registers, and not in the channels. On SG13G2 the registers of ``clk``
-then spread 187 ps at the slow corner after routing, within 5% of the period (run record "SG13G2 clock tree built
-beside its registers").
+then spread 185 ps at the slow corner after routing (run ``route-sg13g2``), within 5% of the period (run record
+"SG13G2 clock tree built beside its registers").

@@ -115,7 +115,11 @@ Which figure to rely on
 * The route figure is the repair's own view on nominal wires. It read 0.18 to 0.33 ns above sign-off here, and
   its worst path need not be sign-off's.
 * The final figure lay within 0.04 ns of sign-off in all three runs (0.039, 0.011 and 0.013 ns above it), though
-  not always on the same path. It is the flow's figure to judge a layout by, with that much held back.
+  not always on the same path. It is the flow's figure to judge a layout by, with that much held back. On a later
+  layout (run ``grid-sg13g2``, before global routes lost their timing weights) it read +0.367 ns against sign-off's
+  +0.199 ns, whose worst path is a ring write-data crossing from ``u_ring_node.request_data[18]`` to a lane word,
+  4.9 ns long through a chain of repair inverters. The next layout (run ``route-sg13g2``) read +0.364 against
+  +0.330 ns on the same kind of path. The 0.17 ns gap was not traced, so 0.2 ns is the safer margin to hold back.
 * Sign-off's figure is the one of record. A change anywhere upstream, even a few gates of RTL, can move it by
   0.3 ns through the number of repair rounds kept, so a slack gain between two runs says nothing about the change
   between them until the rounds are compared.
