@@ -16,12 +16,13 @@ estimate_parasitics -global_routing
 report_stage global_route_first
 
 # REPAIR ON GLOBAL ROUTES
-# A route that leaves no edge over its capacity stores no markers and would report the first route's, so
-# those are cleared.
+# A route that leaves no edge over its capacity stores no markers and writes no report, and would report the
+# first route's markers, so those are cleared and an empty report stands until the route writes its own.
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
 }
+write_report $report_dir/global_route.congestion.rpt "no gcell edge over the adjusted capacity\n"
 global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup {*}$repair_timing_options
