@@ -208,7 +208,10 @@ Result
           around the congestion, in up to 3 passes.  (no edge over the adjusted capacity after it)
 
 SG13G2 meets the goal. ASAP7 misses it by one horizontal edge on M4 in the bank band, at x 54.7 um, beside the
-stack column of a VDD strap, with 19 tracks used of 18; the fetch select's nets cross it. Detailed routing closes
+stack column of a VDD strap, with 19 tracks used of 18; the fetch select's nets cross it (red in
+``runs/midleton_cal_asap7_congestion.png``, over the cells coloured by region). The SG13G2 picture shows no edge.
+A second route that leaves no edge over writes no report and had left the first route's report in place, so the
+stage now writes an empty report ahead of it. Detailed routing closes
 with no marker on both kits, and both layouts pass the whole sign-off (runs ``route-asap7`` and ``route-sg13g2``).
 The seed study shows that neither kit has margin: other placements of the same flow leave up to 7 edges on ASAP7 and
 2 on SG13G2. The goal of no edge on ASAP7 stays open.
