@@ -52,3 +52,5 @@ grid_stacks,asap7,final,2,23617,3759.3,61.6,0.0226,0.0000,0.0107,7,0,"stacks two
 grid_stacks,sg13g2,final,2,34092,581136.0,63.2,0.3671,0.0000,0.0694,6,0,"TopMetal1 straps 1.64 um, stacks two cuts wide on the routing tracks, fetch select padded by 3 sites, bank band at 57%; sign-off run grid-sg13g2: SIGNOFF PASS"
 route_untimed,asap7,final,2,23509,3752.8,61.5,0.0225,0.0000,0.0103,1,0,"global routes without timing weights, on the grid_stacks floorplan; sign-off run route-asap7: SIGNOFF PASS"
 route_untimed,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,"global routes without timing weights, on the grid_stacks floorplan; sign-off run route-sg13g2: SIGNOFF PASS"
+release_1_1,asap7,final,2,23509,3752.8,61.5,0.0225,0.0000,0.0103,1,0,make release in a clean clone at 1fcf575: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1387 s
+release_1_1,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,make release in a clean clone at 1fcf575: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1387 s
