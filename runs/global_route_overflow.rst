@@ -174,7 +174,11 @@ Tried on top of the last two rows and not adopted: the bank band at 52% (ASAP7 1
 since the other bands lose their channels) or 47% (SG13G2 failed placement); the fetch select padded by 4 sites
 (3, 5, 4 and 7, 3, 2); the learner's read select padded by 1 site (15, 7, 6 and 1, 1, 2); ASAP7 keeping 20% of M4
 to M7 in hand (1, 1, 1); SG13G2 keeping 40% of Metal3 (2, 1, 0); placement judging room for routes at the
-router's adjustments (3, 6, 1 and 4, 1, 2); ASAP7 via stacks with a one-track M6 pad (3, 9, 13). Screens of 50%
+router's adjustments (3, 6, 1 and 4, 1, 2); ASAP7 via stacks with a one-track M6 pad (3, 9, 13). After the
+remaining ASAP7 edges were seen on M4, also on ASAP7: clock nets on M5 to M7 only (0, 2, 0, with setup at global
+route 6 to 10 ps lower), stacks three cuts wide (0, 2, 8, with the flow's drop estimate at 1.29% instead of 1.69%),
+stack pads on the tracks only on M4 and M6 (2, 3, 2, drop 1.38%), and the first two together (0, 4, 2). None of
+these differs from the adopted flow by more than the spread between placements, so none was taken. Screens of 50%
 density under the strap columns stopped detailed placement, which takes a screen as a full blockage. Global routing
 without timing weights keeps setup within 3 ps on ASAP7 and 0.03 ns on SG13G2 of the timed routes.
 
