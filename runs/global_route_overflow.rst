@@ -178,7 +178,8 @@ router's adjustments (3, 6, 1 and 4, 1, 2); ASAP7 via stacks with a one-track M6
 remaining ASAP7 edges were seen on M4, also on ASAP7: clock nets on M5 to M7 only (0, 2, 0, with setup at global
 route 6 to 10 ps lower), stacks three cuts wide (0, 2, 8, with the flow's drop estimate at 1.29% instead of 1.69%),
 stack pads on the tracks only on M4 and M6 (2, 3, 2, drop 1.38%), and the first two together (0, 4, 2). None of
-these differs from the adopted flow by more than the spread between placements, so none was taken. Screens of 50%
+these differs from the adopted flow by more than the spread between placements, so none was taken. A full
+global route of the repaired netlist in place of the incremental one left more edges (7, 11, 3 and 8, 4, 5). Screens of 50%
 density under the strap columns stopped detailed placement, which takes a screen as a full blockage. Global routing
 without timing weights keeps setup within 3 ps on ASAP7 and 0.03 ns on SG13G2 of the timed routes.
 
