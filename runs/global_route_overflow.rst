@@ -23,12 +23,9 @@ them, and counted the nets that cross the boundary between bands from their pins
   With Metal2 held at 65% and Metal4 at 15%, the two vertical layers give 2.5 tracks per um there. The kit's
   platform holds 5% of every layer in hand.
 
-::
-
-   [INFO GRT-9038] Overflow: 1753 tracks on 1201 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 1201 gcell edges exceed the adjusted capacity by 1753 tracks; all have free tracks.
-   Metal2              81053         40923           50.49%             0 /  6 / 1227
-   [INFO GRT-9011] Tightest area (561.6, 302.4) (590.4, 331.2) um: 110% of what detailed routing can fill
+The router's lines for this layout are quoted in ``tools/README.rst`` (Router log): 1,753 tracks over on 1,201
+edges, none short of real tracks, Metal2 used to 50% on average, and the tightest area at 110% of what detailed
+routing can fill.
 
 Fixes
 -----
@@ -206,11 +203,7 @@ Result
      - 0
      - 0.15% and 0.41%
 
-::
-
-   asap7  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   sg13g2 [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 3. Rerouting them with the nets
-          around the congestion, in up to 3 passes.  (no edge over the adjusted capacity after it)
+The router's lines for both layouts are quoted in ``tools/README.rst`` (Router log).
 
 SG13G2 meets the goal. ASAP7 misses it by one horizontal edge on M4 in the bank band, at x 54.7 um, beside the
 stack column of a VDD strap, with 19 tracks used of 18; the fetch select's nets cross it (red in

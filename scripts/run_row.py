@@ -6,6 +6,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "tools"))
+from router_log import read_overflow  # noqa: E402
+
 COLUMNS = ["run", "kit", "stage", "taps", "cells", "cell_area_um2", "utilization_pct",
            "wns_ns", "tns_ns", "hold_ns", "overflow", "drc", "note"]
 
@@ -30,23 +33,6 @@ def read_taps(rtl_dir):
     if not match:
         sys.exit(f"no TAPS in {rtl_dir}/cal_pkg.sv")
     return match.group(1)
-
-
-# The global router's own figure: gcell edges over the adjusted capacity after the stage's last call, from
-# the stage's log. The stage routes once in full and once more after its repair, and only the full route
-# prints its run time, so the figure is the last one after that line, or 0 when the second call reports
-# none. A log without a finished global route fails.
-def read_overflow(log):
-    if not log.exists():
-        sys.exit(f"no {log}")
-    text = log.read_text()
-    finished = re.search(r"\] global_route: wall", text)
-    if not finished:
-        sys.exit(f"no finished global route in {log}")
-    counts = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", text[finished.end():])
-    if counts:
-        return counts[-1]
-    return "0"
 
 
 def main():
