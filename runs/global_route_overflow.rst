@@ -181,8 +181,8 @@ density under the strap columns stopped detailed placement, which takes a screen
 without timing weights keeps setup within 3 ps on ASAP7 and 0.03 ns on SG13G2 of the timed routes.
 
 The router ends its rounds once every gcell edge has free tracks, and at that point a few edges can still hold one
-track over the adjusted capacity. More rounds (``-congestion_iterations 200``, ``-early_end 0``) ended at the same
-round with the same edges.
+track over the adjusted capacity. Asking the router for more rounds, and for no early end, ended at the same
+round with the same edges (``tools/README.rst``, Router log).
 
 Result
 ------
