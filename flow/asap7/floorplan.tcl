@@ -42,8 +42,9 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 # The default cut arrays break the via spacing of the deck above M6, so the stacks take a wider pitch.
 # Stacks as wide as the straps took a fifth of the vertical tracks on M3, M5 and M7 and left global routing
 # over its adjusted capacity where the bank band's wires cross the strap columns. Each stack is therefore
-# two cuts wide and sits on the routing tracks, which raised the flow's drop estimate from 1.1% to 1.7%.
+# three cuts wide and sits on the routing tracks, which raised the flow's drop estimate from 1.1% to 1.3%.
+# Two cuts routed no better and gave 1.7%.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M3 M4 M5 M6 M7}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3 -ongrid {M3 M4 M5 M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
