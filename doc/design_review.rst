@@ -120,8 +120,8 @@ checks.
      - The kernel sum does not close on RVT at the ASAP7 slow corner.
      - low
      - LVT is the main threshold, with SLVT on at most 25% of cells. At ``TAPS`` 2 the kernel sum no longer sets
-       the period, and synthesis and repair choose thresholds by slack: 79.7% RVT, 15.2% LVT and 5.2% SLVT.
-     - run ``route-asap7``: +28 ps of setup at the slow corner with those counts
+       the period, and synthesis and repair choose thresholds by slack: 79.0% RVT, 16.4% LVT and 4.7% SLVT.
+     - run ``stack3-asap7``: +24 ps of setup at the slow corner with those counts
    * - DR-18
      - Straps parallel to the rails feed only the rails under them.
      - low

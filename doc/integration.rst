@@ -9,10 +9,10 @@ are given in the interface document, and the function and the resets in the spec
 the chip needs beyond them.
 
 Every figure below names the run that made it. Timing, clock arrivals and static drop come from the sign-off runs
-``route-asap7`` and ``route-sg13g2`` (both ``SIGNOFF PASS``), on the layouts built from commit 398bc38. Where the
-sign-off report has no such figure, it comes from the flow's final reports of the same layout
-(``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff`` on the same layouts, and the
-scan shift simulation from ``make check-scan`` on them.
+``stack3-asap7`` on the ASAP7 layout built from commit e953acb and ``route-sg13g2`` on the SG13G2 layout built from
+commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such figure, it comes from the flow's final
+reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
+on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
 Views
 -----
@@ -88,14 +88,14 @@ Liberty views instead.
   any load point over its limit.
 
 All of these passed on these layouts. Each abstract holds 181 pins. The longest clock-to-output delay is
-405.8, 277.7 and 204.3 ps at the slow, typical and fast corners on ASAP7, and 2,774.1, 1,680.2 and 1,069.3 ps on
-SG13G2. On ASAP7, 54 drivers have no wire in each SPEF file, and on SG13G2 none.
+393.5, 271.1 and 201.2 ps at the slow, typical and fast corners on ASAP7, and 2,774.1, 1,680.2 and 1,069.3 ps on
+SG13G2. On ASAP7, 63 drivers have no wire in each SPEF file, and on SG13G2 none.
 
-The GDS in the hand-off is the file that the sign-off command judged in ``route-asap7`` and ``route-sg13g2`` (the
+The GDS in the hand-off is the file that the sign-off command judged in ``stack3-asap7`` and ``route-sg13g2`` (the
 same SHA-256 as the run's input), and the netlist is the flow's final netlist of the same layout. Sign-off writes its
 own netlist from the layout's DEF for the checks that read one. The checks of those runs that bear on the views:
 
-* DRC: no marker judged. On ASAP7 the deck ran 258 rules on 36 of the die's 70 windows, and 22,003 markers in 16 rules
+* DRC: no marker judged. On ASAP7 the deck ran 258 rules on 36 of the die's 70 windows, and 25,224 markers in 17 rules
   that stock blocks also break were not judged. On SG13G2 the kit's deck ran 862 rules, without the density rules.
 * LVS: on SG13G2, 71,652 instances, 33,962 nets and 181 ports compared without a fault. ASAP7 has no LVS deck, so its
   metal and vias were traced to the cells' pins, with no open and no short, and no device was extracted.
@@ -113,7 +113,7 @@ Outline, pins and supplies
 --------------------------
 
 The outline is fixed from RTL freeze (specification, section Floorplan). The sizes below are those of the abstract
-and of sign-off's placement figures in ``route-asap7`` and ``route-sg13g2``, and the pin and strap positions are
+and of sign-off's placement figures in ``stack3-asap7`` and ``route-sg13g2``, and the pin and strap positions are
 read from the abstract.
 
 .. list-table::
@@ -238,45 +238,45 @@ builder that takes a block's insertion delay from its timing view.
      - Sign-off limit
    * - ASAP7, ``clk``
      - slow
-     - 166.8 ps
-     - 158.7 ps
-     - 178.5 ps
-     - 7.6 ps
+     - 167.5 ps
+     - 158.9 ps
+     - 178.1 ps
+     - 4.0 ps
      - 44.45 ps
    * - ASAP7, ``clk``
      - typical
-     - 122.1 ps
-     - 115.9 ps
-     - 130.4 ps
-     - 6.1 ps
+     - 121.4 ps
+     - 114.9 ps
+     - 130.3 ps
+     - 2.9 ps
      - 44.45 ps
    * - ASAP7, ``clk``
      - fast
-     - 97.5 ps
-     - 90.5 ps
-     - 105.0 ps
-     - 6.8 ps
+     - 95.9 ps
+     - 90.9 ps
+     - 103.6 ps
+     - 2.8 ps
      - 44.45 ps
    * - ASAP7, ``ring_clk``
      - slow
-     - 79.1 ps
-     - 76.9 ps
-     - 81.4 ps
-     - 2.3 ps
+     - 90.3 ps
+     - 85.7 ps
+     - 93.1 ps
+     - 4.3 ps
      - 1 ns
    * - ASAP7, ``ring_clk``
      - typical
-     - 58.0 ps
-     - 56.1 ps
-     - 60.1 ps
-     - 2.0 ps
+     - 65.9 ps
+     - 62.1 ps
+     - 68.2 ps
+     - 3.7 ps
      - 1 ns
    * - ASAP7, ``ring_clk``
      - fast
-     - 46.5 ps
-     - 44.7 ps
-     - 48.3 ps
-     - 1.8 ps
+     - 52.4 ps
+     - 48.8 ps
+     - 54.6 ps
+     - 3.6 ps
      - 1 ns
    * - SG13G2, ``clk``
      - slow
@@ -321,11 +321,12 @@ builder that takes a block's insertion delay from its timing view.
      - 9.7 ps
      - 400 ps
 
-The mean is sign-off's clock arrival figure (``clock_arrival_CLOCK_func_CORNER_ns``) of ``route-asap7`` and
+The mean is sign-off's clock arrival figure (``clock_arrival_CLOCK_func_CORNER_ns``) of ``stack3-asap7`` and
 ``route-sg13g2``. The earliest and latest registers are the extremes of the same arrivals, read from the register
-lists that those runs write for each corner (``timing/func/CORNER/sta.tsv``). The spread between them is 19.8 ps at
+lists that those runs write for each corner (``timing/func/CORNER/sta.tsv``). The spread between them is 19.2 ps at
 the slow corner on ASAP7 and 185 ps on SG13G2, which is sign-off's clock skew figure. The last two columns are
-sign-off's port skew items, over the 154 port registers of ``clk`` and the 62 of ``ring_clk`` on each kit.
+sign-off's port skew items, over the 154 port registers of ``clk`` on each kit and the 63 of ``ring_clk`` on ASAP7
+(62 on SG13G2).
 The ``shift`` mode has the same tree and the same arrivals.
 
 Port budgets
@@ -441,9 +442,10 @@ the block's mean arrival of its clock. For an output it means that the register 
 beyond that mean arrival. The hold slack at the fast corner is all the margin that the chip has against an earlier
 change.
 
-The ADC inputs' hold rests on that minimum input delay of 0, and on ASAP7 it leaves 14.8 ps at the fast corner. The
-ring inputs have even less there (11.6 ps). The chip's timing must check ``adc_*`` with the real minimum delay of the
-converter's digital interface and ``ring_in_*`` with that of the previous ring node, clock skew to the block included.
+The ADC inputs' hold rests on that minimum input delay of 0, and on ASAP7 it leaves 11.4 ps at the fast corner. The
+ring inputs have hardly more there (11.8 ps). The chip's timing must check ``adc_*`` with the real minimum delay of
+the converter's digital interface and ``ring_in_*`` with that of the previous ring node, clock skew to the block
+included.
 
 .. list-table:: Worst slack of paths through each port group, mode ``func``
    :header-rows: 1
@@ -454,61 +456,61 @@ converter's digital interface and ``ring_in_*`` with that of the previous ring n
      - SG13G2, setup at slow
      - SG13G2, hold at fast
    * - ``adc_*`` (in)
-     - +322.6 ps
-     - +14.8 ps
+     - +314.6 ps
+     - +11.4 ps
      - +1.756 ns
      - +106.5 ps
    * - ``dither_*`` (out)
-     - +219.1 ps
-     - +60.5 ps
+     - +233.2 ps
+     - +61.3 ps
      - +1.860 ns
      - +106.8 ps
    * - ``out_*`` (out)
-     - +177.6 ps
-     - +63.2 ps
+     - +190.9 ps
+     - +61.7 ps
      - +1.426 ns
      - +149.9 ps
    * - ``scan_in[19:1]`` (in)
-     - +202.3 ps
-     - +18.8 ps
+     - +218.8 ps
+     - +17.6 ps
      - +1.274 ns
      - +87.5 ps
    * - ``scan_out[19:1]`` (out)
-     - +225.8 ps
-     - +51.3 ps
+     - +233.5 ps
+     - +51.9 ps
      - +1.499 ns
      - +112.3 ps
    * - ``ring_in_*`` (in)
-     - +10.006 ns
-     - +11.6 ps
+     - +10.007 ns
+     - +11.8 ps
      - +7.893 ns
      - +80.1 ps
    * - ``ring_out_*`` (out)
-     - +10.182 ns
-     - +60.9 ps
+     - +10.173 ns
+     - +59.4 ps
      - +9.563 ns
      - +170.9 ps
    * - ``scan_in[0]`` (in)
-     - +9.264 ns
-     - +22.5 ps
+     - +9.262 ns
+     - +23.9 ps
      - +8.566 ns
      - +126.4 ps
    * - ``scan_out[0]`` (out)
-     - +9.167 ns
-     - +102.4 ps
+     - +9.154 ns
+     - +104.7 ps
      - +8.052 ns
      - +368.6 ps
 
-The figures are the worst endpoint slacks of ``route-asap7`` and ``route-sg13g2`` whose path starts or ends at a
+The figures are the worst endpoint slacks of ``stack3-asap7`` and ``route-sg13g2`` whose path starts or ends at a
 port of the group, read from the endpoint lists that the runs write for each corner (``timing/func/CORNER/sta.tsv``).
-The worst ADC hold paths run from ``adc_p0b[2]`` (ASAP7) and ``adc_p1b[3]`` (SG13G2) into the input registers. The
+The worst ADC hold paths run from ``adc_p1a[12]`` (ASAP7) and ``adc_p1b[3]`` (SG13G2) into the input registers. The
 reset pins meet their bound at every corner.
 
 Power
 -----
 
 Standard-cell power at the typical corner (0.70 V on ASAP7, 1.20 V on SG13G2), from the testbench's runs of the three
-load points on the final netlist with extracted parasitics (``make handoff`` on the layouts of ``route-asap7`` and
+load points on the final netlist with extracted parasitics (``make handoff`` on the layouts of ``stack3-asap7`` and
 ``route-sg13g2``, ``midleton_cal_KIT.power.txt``):
 
 .. list-table::
@@ -521,24 +523,24 @@ load points on the final netlist with extracted parasitics (``make handoff`` on 
      - Limit against full load
    * - Full load
      - ``test=workload``
-     - 13.632 mW
+     - 13.709 mW
      - 65.328 mW
      -
    * - Learner frozen, correction running
      - ``test=frozen``
-     - 7.619 mW (55.9%)
+     - 7.704 mW (56.2%)
      - 38.655 mW (59.2%)
      - at most 70%
    * - Idle, no valid samples and the ring quiet
      - ``test=idle``
-     - 1.324 mW (9.7%)
+     - 1.331 mW (9.7%)
      - 6.439 mW (9.9%)
      - at most 15%
 
 On both kits 4,305 of the 4,605 flops (93.49%) sit behind clock gates. The activity of each run is counted over its
 steady window only, and it comes from a simulation without cell delays, so glitch power is not in these figures. The
-sign-off command's own power check on the same layouts read 13.50 mW (``route-asap7``) and 65.05 mW
-(``route-sg13g2``) at full load. The SoC's four ASAP7 instances draw 54.5 mW together at full load.
+sign-off command's own power check on the same layouts read 13.57 mW (``stack3-asap7``) and 65.05 mW
+(``route-sg13g2``) at full load. The SoC's four ASAP7 instances draw 54.8 mW together at full load.
 
 Static IR drop
 --------------
@@ -554,14 +556,14 @@ further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) theref
      - ASAP7, ``VSS``
      - SG13G2, ``VDD``
      - SG13G2, ``VSS``
-   * - Block, sign-off (``route-*``, full-load activity)
-     - 0.70% (4.88 mV)
-     - 0.65% (4.52 mV)
+   * - Block, sign-off (``stack3-asap7`` and ``route-sg13g2``, full-load activity)
+     - 0.51% (3.59 mV)
+     - 0.49% (3.46 mV)
      - 0.40% (4.83 mV)
      - 0.41% (4.90 mV)
    * - Block, flow's estimate (``final.ir_*.txt``, default activity)
-     - 1.61% (11.26 mV)
-     - 1.41% (9.86 mV)
+     - 1.12% (7.84 mV)
+     - 1.27% (8.88 mV)
      - 0.54% (6.48 mV)
      - 0.48% (5.76 mV)
    * - Limit of the specification, both levels
@@ -570,22 +572,22 @@ further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) theref
      - 3%
      - 3%
    * - Left to the chip's grid
-     - 0.39% (2.7 mV)
-     - 0.59% (4.1 mV)
+     - 0.88% (6.2 mV)
+     - 0.73% (5.1 mV)
      - 2.46% (29.5 mV)
      - 2.52% (30.2 mV)
 
 Both analyses take every strap as an ideal supply along its whole length. Sign-off's figure rests on the testbench's
 full-load activity. The flow's estimate at its final stage takes the timer's default activity (0.1 transitions a
-cycle), which draws 33.0 mW on ASAP7 and 58.1 mW on SG13G2, and reads higher on both kits. Why it reads higher on
+cycle), which draws 33.5 mW on ASAP7 and 58.1 mW on SG13G2, and reads higher on both kits. Why it reads higher on
 SG13G2 at a lower power was not traced, so we hold the block to the larger of the two figures. The chip's grid may
 then drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
 the SoC that holds at the straps of each of the four instances.
 
 Release 1.1 narrowed the grid's via stacks to two cuts to free signal tracks (run record "Global-route overflow").
-On ASAP7 this raised the block's drop from 0.38% to 0.70% in sign-off and from 1.15% to 1.61% in the flow's
-estimate, so the chip's share of ``VDD`` fell from 0.85% to 0.39%. Stacks three cuts wide gave 1.29% in the flow's
-estimate on the same placement, but were not taken through routing.
+In release 1.2 they are three cuts wide on ASAP7 and two on SG13G2. On ASAP7 the block's ``VDD`` drop is now 0.51%
+in sign-off (``stack3-asap7``) and 1.12% in the flow's estimate, against 0.38% and 1.15% in release 1.0, so the
+chip's share of ``VDD`` is 0.88%, against 0.85% in release 1.0.
 
 Resets and bring-up
 -------------------

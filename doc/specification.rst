@@ -371,9 +371,10 @@ filled 61.0% and 60.4% of it (run record "Outline at RTL freeze"). The outline b
      - rails on Metal1, straps on Metal5 and 1.64 um TopMetal1 straps as supply pins; no TopMetal2
 
 The rails are fed from the top straps through via stacks, because the straps on the layer below run along the rails
-and would feed only the rails under them. Each stack is two cuts wide and sits on the routing tracks, so that it
-closes few signal tracks: stacks as wide as the straps took a fifth of the vertical tracks on ASAP7 and left global
-routing over its adjusted capacity across the strap columns (run record "Global-route overflow").
+and would feed only the rails under them. Each stack is three cuts wide on ASAP7 and two on SG13G2 and sits on the
+routing tracks, so that it closes few signal tracks. Stacks as wide as the straps took a fifth of the vertical
+tracks on ASAP7 and left global routing over its adjusted capacity across the strap columns (run record
+"Global-route overflow").
 
 Each band is a placement region filled to 72%, except the bank band at 57%, whose slot registers and fetch select
 send their wires along the band across the whole width. The fetch select's cells keep three free sites on each side,
@@ -382,8 +383,8 @@ buffers, glue between units) take the channels between bands, and a cell that re
 the region of the cells that it drives (run record "Global-route overflow").
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
-so LVT and SLVT go only to the paths that need them. The layout of run ``route-asap7`` is 79.7% RVT, 15.2% LVT and
-5.2% SLVT at +28 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+so LVT and SLVT go only to the paths that need them. The layout of run ``stack3-asap7`` is 79.0% RVT, 16.4% LVT
+and 4.7% SLVT at +24 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 

@@ -123,18 +123,25 @@ Metal2 and Metal4.
      - 199
      - 147,335 / 200,590
      - 37
-   * - Stacks two cuts wide on the routing tracks, SG13G2 straps 1.64 um (adopted)
+   * - Stacks two cuts wide on the routing tracks, SG13G2 straps 1.64 um (adopted on SG13G2)
      - 215,604 / 158,652 / 106,672
      - 16
      - 157,472 / 212,362
      - not run on this placement
+   * - Stacks three cuts wide on the routing tracks (adopted on ASAP7)
+     - 210,406 / 153,228 / 101,926
+     - 16
+     -
+     -
 
 Other grids on the same placement: ASAP7 strap pairs every 11.34 um 74 edges and every 15.12 um 65, stacks on the
 tracks at full width 51, two cuts wide off the tracks 432 (their pads then straddle two horizontal tracks), one cut
 on the tracks 15, straps 0.32 um wide 520. SG13G2 TopMetal1 straps every 151.2 um 40 edges, 1.64 um wide 17. The
 flow's drop estimate on ASAP7 rose from 1.07% to 1.69% with the two-cut stacks, and to 2.76% and 3.80% with the
-wider strap pitches, so the pitch stays at 7.56 um. Sign-off reads 0.70% against the limit of 2% (run
-``route-asap7``). On SG13G2 the drop rose from 0.15% to 0.41% against 3%.
+wider strap pitches, so the pitch stays at 7.56 um. Two-cut stacks were taken first (runs ``grid-*`` and
+``route-*``, sign-off drop 0.70% against the limit of 2%). Three-cut stacks routed as well over three placements
+(below) and brought the final layout's worst rail back to 1.27% in the flow's estimate and 0.51% in sign-off (run
+``stack3-asap7``), so ASAP7 now has them. On SG13G2 the drop rose from 0.15% to 0.41% against 3%.
 
 Placements and the router's stop
 --------------------------------
@@ -166,6 +173,9 @@ drawn with the global placer's seeds 1, 2 and 3, after the repair on global rout
    * - The same with global routes without timing weights (runs ``route-*``)
      - 1, 0, 7
      - 0, 1, 2
+   * - The same with ASAP7 stacks three cuts wide (runs ``stack3-asap7`` and ``route-sg13g2``)
+     - 0, 2, 8
+     - 0, 1, 2
 
 Tried on top of the last two rows and not adopted: the bank band at 52% (ASAP7 11, 4, 13; SG13G2 572, 549, 465,
 since the other bands lose their channels) or 47% (SG13G2 failed placement); the fetch select padded by 4 sites
@@ -173,9 +183,10 @@ since the other bands lose their channels) or 47% (SG13G2 failed placement); the
 to M7 in hand (1, 1, 1); SG13G2 keeping 40% of Metal3 (2, 1, 0); placement judging room for routes at the
 router's adjustments (3, 6, 1 and 4, 1, 2); ASAP7 via stacks with a one-track M6 pad (3, 9, 13). After the
 remaining ASAP7 edges were seen on M4, also on ASAP7: clock nets on M5 to M7 only (0, 2, 0, with setup at global
-route 6 to 10 ps lower), stacks three cuts wide (0, 2, 8, with the flow's drop estimate at 1.29% instead of 1.69%),
-stack pads on the tracks only on M4 and M6 (2, 3, 2, drop 1.38%), and the first two together (0, 4, 2). None of
-these differs from the adopted flow by more than the spread between placements, so none was taken. A full
+route 6 to 10 ps lower), stack pads on the tracks only on M4 and M6 (2, 3, 2, flow's drop 1.38% at the clock tree
+stage), and clock nets on M5 to M7 with three-cut stacks (0, 4, 2). None of these differs from the two-cut flow by
+more than the spread between placements. The three-cut stacks were taken for their lower drop, not for their
+routes. A full
 global route of the repaired netlist in place of the incremental one left more edges (7, 11, 3 and 8, 4, 5). Screens of 50%
 density under the strap columns stopped detailed placement, which takes a screen as a full blockage. Global routing
 without timing weights keeps setup within 3 ps on ASAP7 and 0.03 ns on SG13G2 of the timed routes.
@@ -187,7 +198,8 @@ round with the same edges (``tools/README.rst``, Router log).
 Result
 ------
 
-.. list-table:: After the repair on global routes; before: runs ``closure-*``, after: runs ``route-*``
+.. list-table:: After the repair on global routes; before: runs ``closure-*``, after: runs ``stack3-asap7`` and
+   ``route-sg13g2``
    :header-rows: 1
 
    * - Kit
@@ -196,20 +208,23 @@ Result
      - Sign-off drop, release 1.0 and now
    * - ASAP7
      - 84
-     - 1
-     - 0.38% and 0.70%
+     - 0
+     - 0.38% and 0.51%
    * - SG13G2
      - 40
      - 0
      - 0.15% and 0.41%
 
-The router's lines for both layouts are quoted in ``tools/README.rst`` (Router log).
+The router's lines are quoted in ``tools/README.rst`` (Router log). Both kits meet the goal on the flow's placement:
+after the repair on global routes no gcell edge is over the adjusted capacity
+(``runs/midleton_cal_KIT_congestion.png`` shows none, over the cells coloured by region). Detailed routing closes with
+no marker on both kits, and both layouts pass the whole sign-off (runs ``stack3-asap7`` and ``route-sg13g2``).
 
-SG13G2 meets the goal. ASAP7 misses it by one horizontal edge on M4 in the bank band, at x 54.7 um, beside the
-stack column of a VDD strap, with 19 tracks used of 18; the fetch select's nets cross it (red in
-``runs/midleton_cal_asap7_congestion.png``, over the cells coloured by region). The SG13G2 picture shows no edge.
+Neither kit has margin on this goal. The seed study shows that other placements of the same flow leave up to 8 edges
+on ASAP7 and 2 on SG13G2, each one track over, in the bank band beside the stack columns where the fetch select's
+nets cross them. A change anywhere upstream draws such a placement, so the figure must be read again on every
+layout. The ASAP7 edge of run ``route-asap7`` was one of these, on M4 at x 54.7 um beside the stack column of a VDD
+strap, with 19 tracks used of 18.
+
 A second route that leaves no edge over writes no report and had left the first route's report in place, so the
-stage now writes an empty report ahead of it. Detailed routing closes
-with no marker on both kits, and both layouts pass the whole sign-off (runs ``route-asap7`` and ``route-sg13g2``).
-The seed study shows that neither kit has margin: other placements of the same flow leave up to 7 edges on ASAP7 and
-2 on SG13G2. The goal of no edge on ASAP7 stays open.
+stage now writes an empty report ahead of it.
