@@ -55,3 +55,5 @@ route_untimed,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,"globa
 release_1_1,asap7,final,2,23509,3752.8,61.5,0.0225,0.0000,0.0103,1,0,make release in a clean clone at 1fcf575: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1387 s
 release_1_1,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,make release in a clean clone at 1fcf575: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1387 s
 stack3,asap7,final,2,23880,3792.6,62.1,0.0180,0.0000,0.0102,0,0,via stacks three cuts wide on the routing tracks; sign-off run stack3-asap7: SIGNOFF PASS
+release_1_2,asap7,final,2,23880,3792.6,62.1,0.0180,0.0000,0.0102,0,0,make release in a clean clone at e953acb: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1254 s
+release_1_2,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,make release in a clean clone at e953acb: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1254 s
