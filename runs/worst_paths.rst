@@ -5,8 +5,8 @@ The sign-off command times Midleton-CAL flat in modes ``func`` and ``shift`` at 
 the worst path of each check (setup, hold, recovery and the output checks) for each mode and corner. We split these
 into the classes of path that the constraints treat differently (input to register, register to register, register
 to output, the two crossings between ``clk`` and ``ring_clk``, and the reset pins) and found the worst path of each,
-to see which unit or interface holds the least margin. The layouts are those of sign-off runs ``closure-asap7``
-and ``closure-sg13g2``, which both gave ``SIGNOFF PASS``.
+to see which unit or interface holds the least margin. The layouts are those of release 1.2, from sign-off runs
+``stack3-asap7`` and ``route-sg13g2``, which both gave ``SIGNOFF PASS``.
 
 Method
 ------
@@ -31,8 +31,10 @@ The rerun found 300 class and port-group worst paths over both levels, modes and
 own list gives the same endpoint, startpoint and slack to 0.1 ps. The other 12 are setup paths between ``ring_clk``
 registers, with more than 9 ns of slack, whose endpoints sign-off lists only with a worse path from a ring input.
 Every slack in the tables is therefore sign-off's own figure. The class of each path, the search that found no hold
-path across the clocks or from the reset pins, and the lines quoted in the excerpts come from the rerun. All six
-excerpt paths also stand, with the same slack, in sign-off's reports of the five worst paths.
+path across the clocks or from the reset pins, and the lines quoted in the excerpts come from the rerun. Six of the
+seven excerpt paths also stand, with the same slack, in sign-off's reports of the five worst paths. The ADC input's
+hold path on ASAP7 is not among them, because the five worst hold paths of ``clk`` are all tighter, so its slack
+rests on sign-off's list alone.
 
 Results
 -------
@@ -40,7 +42,7 @@ Results
 Setup and recovery are given at the slow corner and hold at the fast corner, which is where every class has its
 worst figure. The typical column gives the worst path of the same class at the typical corner, marked "other path"
 where that is a different path. A row for ``func, shift`` holds the same path in both modes, at the same slack on
-ASAP7 and within 0.2 ps on SG13G2. The crossings and reset pins are bounded to one sample period with
+ASAP7 and within 0.3 ps on SG13G2. The crossings and reset pins are bounded to one sample period with
 ``-ignore_clock_latency``, so their slack does not depend on the mode, and the bound takes no clock uncertainty.
 Hold is cut between the clocks and from the reset pins, and the rerun times no such hold path, so these classes have
 setup rows only. Register names leave out the suffix that synthesis appends (``$_DFF_P_`` and the like), and the pin
@@ -69,72 +71,72 @@ Slack in ps.
      - ``func``
      - SS
      - setup
-     - +209.3
-     - +280.7
-     - ``scan_in[14]``
-     - ``g_half[1].g_phase[1].u_kernel.g_product[0].u_tree.g_bit[4].g_sum.value`` (SI)
+     - +218.8
+     - +285.6
+     - ``scan_in[5]``
+     - ``u_learner.g_history[1].u_history.code[163]`` (SI)
    * - Input to register
      - ``shift``
      - SS
      - setup
-     - +4491.8
-     - +4563.2
-     - ``scan_in[14]``
+     - +4501.3
+     - +4568.1
+     - ``scan_in[5]``
      - as above
    * - Register to register
      - ``func``
      - SS
      - setup
-     - +28.2
-     - +265.8, other path
-     - ``u_learner.g_history[1].u_history.code[210]``
-     - ``u_learner.g_half[1].g_phase[0].u_lane.increment_magnitude[18]``
+     - +23.7
+     - +276.1, other path
+     - ``g_half[0].g_phase[0].u_kernel.g_product[1].u_tree.top_digit_negative``
+     - ``g_half[0].g_phase[0].u_kernel.g_product[1].product_value[13]``
    * - Register to register
      - ``shift``
      - SS
      - setup
-     - +8866.2
-     - +9103.8, other path
+     - +8861.7
+     - +9114.1, other path
      - as above
      - as above
    * - Register to output
      - ``func``
      - SS
      - setup
-     - +190.5
-     - +270.6
-     - ``u_output.out_sample[27]``
-     - ``out_p1[11]``
+     - +190.9
+     - +272.1
+     - ``u_output.out_sample[5]``
+     - ``out_p0[5]``
    * - Register to output
      - ``shift``
      - SS
      - setup
-     - +4473.0
-     - +4546.4, other path
-     - ``u_output.out_sample[27]``
-     - ``out_p1[11]``
+     - +4454.1
+     - +4529.7
+     - ``u_ring_node.request_addr[0]``
+     - ``scan_out[0]``
    * - Crossing, ``ring_clk`` to ``clk``
      - ``func, shift``
      - SS
      - setup, 889 ps bound
-     - +129.0
-     - +364.5
-     - ``u_ring_node.request_addr[3]``
-     - ``u_sample_regs.capture[13]``
+     - +104.0
+     - +350.5
+     - ``u_ring_node.request_addr[2]``
+     - ``u_sample_regs.capture[23]``
    * - Crossing, ``clk`` to ``ring_clk``
      - ``func, shift``
      - SS
      - setup, 889 ps bound
-     - +730.0
-     - +787.0
-     - ``u_sample_regs.capture[8]``
-     - ``u_ring_node.hold[8]``
+     - +733.1
+     - +788.5
+     - ``u_sample_regs.capture[18]``
+     - ``u_ring_node.hold[18]``
    * - Reset
      - ``func, shift``
      - SS
      - recovery, 889 ps bound
-     - +878.1
-     - +882.5
+     - +873.2
+     - +880.1
      - ``rst_n``
      - ``u_sample_reset_sync.stage2`` (RESETN)
    * - Input to register
@@ -142,37 +144,40 @@ Slack in ps.
      - FF
      - hold
      - +11.4
-     - +16.8
-     - ``ring_in_data[0]``
-     - ``u_ring_node.address[0]``
+     - +17.5, other path
+     - ``adc_p1a[12]``
+     - ``u_front.input_code[26]``
    * - Register to register
      - ``func, shift``
      - FF
      - hold
-     - +10.8
-     - +18.9, other path
-     - ``g_half[1].g_phase[0].u_kernel.g_product[2].product_value[6]``
-     - ``g_half[1].g_phase[0].u_kernel.partial_sum[4]`` (SI)
+     - +10.1
+     - +15.8
+     - ``g_half[1].g_phase[1].u_kernel.y[3]``
+     - ``g_half[1].g_phase[1].u_kernel.y[2]`` (SI)
    * - Register to output
      - ``func, shift``
      - FF
      - hold
-     - +52.5
-     - +71.2
-     - ``g_half[1].g_phase[1].u_kernel.g_product[1].u_tree.g_bit[3].g_carry.value``
-     - ``scan_out[16]``
+     - +51.9
+     - +74.0
+     - ``g_half[1].g_phase[1].u_kernel.g_product[1].u_tree.g_bit[6].g_carry.value``
+     - ``scan_out[18]``
 
-* The worst setup path of the level (+28.2 ps) is the learner's increment: a history bit through the sign-selected
-  add, seven full adders among 22 gates, into ``increment_magnitude``. The other classes keep far more margin. The
-  crossing into ``clk`` has +129.0 ps of its 889 ps bound, and in ``func`` the sample outputs have +190.5 ps, the
-  scan inputs +209.3 ps, the dither outputs +219.9 ps and the ADC inputs +302.4 ps (``adc_p1b[3]`` to
-  ``u_front.input_code[45]``).
-* The worst hold path (+10.8 ps) is a scan hop from one kernel register straight into the scan input of the next,
-  with no cell between. The ring input ``ring_in_data[0]`` follows at +11.4 ps and the ADC inputs at +14.7 ps
-  (``adc_p1b[0]`` to ``u_front.input_code[42]``), both counted from a minimum input delay of 0.
-* The enables of the 195 clock gates are endpoints outside these classes. Sign-off's list gives them +140.8 ps of
-  setup (``u_front.align_tag[0]`` to the gate of bank slot 1, SS) and +52.8 ps of hold (the gate of
-  ``u_ring_node.stage_mid``, FF).
+* The worst setup path of the level (+23.7 ps) is the final add of a kernel multiplier: the sign of the tree's top
+  digit (``top_digit_negative``) through its merge with the correction row and the carry of the add, seven full
+  adders among 15 gates, into the rounded ``product_value[13]``. The learner follows closely, with its accumulator
+  add at +24.9 ps (``increment_negative[1]`` to ``word[41]`` of lane ``g_half[1].g_phase[0]``) and its increment at
+  +35.4 ps. At the typical corner the learner's increment is the worst path of the class. The other classes keep far
+  more margin. The crossing into ``clk`` has +104.0 ps of its 889 ps bound, and in ``func`` the sample outputs have
+  +190.9 ps, the scan inputs +218.8 ps, the dither outputs +233.2 ps and the ADC inputs +314.6 ps (``adc_p0b[10]``
+  to ``u_front.input_code[38]``).
+* The worst hold path (+10.1 ps) is a scan hop from one kernel register straight into the scan input of the next,
+  with no cell between. The ADC inputs follow at +11.4 ps and the ring input ``ring_in_data[7]`` at +11.8 ps (to
+  ``u_ring_node.address[7]``), both counted from a minimum input delay of 0.
+* The enables of the 91 clock gates are endpoints outside these classes. Sign-off's list gives them +116.1 ps of
+  setup (``u_front.align_tag[4]`` to the gate of the learner's centres, SS) and +53.6 ps of hold (``partial_valid``
+  to the gate of kernel ``g_half[0].g_phase[0]``, FF).
 
 SG13G2
 ~~~~~~
@@ -194,109 +199,116 @@ Slack in ns.
      - ``func``
      - slow
      - setup
-     - +1.325
-     - +1.792
-     - ``scan_in[11]``
-     - ``u_learner.g_slot[0].u_slot.coef[254]`` (SCD)
+     - +1.274
+     - +1.764
+     - ``scan_in[13]``
+     - ``u_learner.g_slot[2].u_slot.centre[2]`` (SCD)
    * - Input to register
      - ``shift``
      - slow
      - setup
-     - +17.559
-     - +18.026
-     - ``scan_in[11]``
+     - +17.508
+     - +17.998
+     - ``scan_in[13]``
      - as above
    * - Register to register
      - ``func``
      - slow
      - setup
-     - +0.431
-     - +2.354, other path
-     - ``u_learner.set_of_slot[2]``
-     - ``u_sample_regs.capture[2]``
+     - +0.350
+     - +2.326, other path
+     - ``u_learner.set_of_slot[3]``
+     - ``u_sample_regs.capture[8]``
    * - Register to register
      - ``shift``
      - slow
      - setup
-     - +33.935
-     - +35.858, other path
-     - ``u_learner.set_of_slot[2]``
-     - ``u_sample_regs.capture[2]``
+     - +33.855
+     - +35.830, other path
+     - ``u_learner.set_of_slot[3]``
+     - ``u_sample_regs.capture[8]``
    * - Register to output
      - ``func``
      - slow
      - setup
-     - +1.481
-     - +1.909
-     - ``u_output.out_sample[14]``
-     - ``out_p0[14]``
+     - +1.426
+     - +1.889
+     - ``u_output.out_sample[9]``
+     - ``out_p0[9]``
    * - Register to output
      - ``shift``
      - slow
      - setup
-     - +17.036
-     - +17.741
-     - ``u_ring_node.request_data[1]``
+     - +17.452
+     - +17.986
+     - ``u_ring_node.hold[10]``
      - ``scan_out[0]``
    * - Crossing, ``ring_clk`` to ``clk``
      - ``func, shift``
      - slow
      - setup, 5.46 ns bound
-     - +0.484
-     - +2.476
-     - ``u_ring_node.request_addr[6]``
-     - ``u_sample_regs.capture[2]``
+     - +0.330
+     - +2.429, other path
+     - ``u_ring_node.request_data[20]``
+     - ``u_learner.g_half[0].g_phase[1].u_lane.word[20]``
    * - Crossing, ``clk`` to ``ring_clk``
      - ``func, shift``
      - slow
      - setup, 5.46 ns bound
-     - +4.214
-     - +4.714
-     - ``u_sample_regs.capture[10]``
-     - ``u_ring_node.hold[10]``
+     - +4.087
+     - +4.639
+     - ``u_sample_regs.capture[22]``
+     - ``u_ring_node.hold[22]``
    * - Reset
      - ``func, shift``
      - slow
      - recovery, 5.46 ns bound
-     - +4.551
-     - +4.916
+     - +4.096
+     - +4.635
      - ``rst_n``
      - ``u_sample_reset_sync.stage2`` (RESET_B)
    * - Input to register
      - ``func, shift``
      - fast
      - hold
-     - +0.076
-     - +0.151
-     - ``scan_in[18]``
-     - ``g_half[1].g_phase[1].u_kernel.g_product[1].u_tree.g_bit[11].g_carry.value`` (SCD)
+     - +0.080
+     - +0.157
+     - ``ring_in_data[6]``
+     - ``u_ring_node.address[6]``
    * - Register to register
      - ``func, shift``
      - fast
      - hold
-     - +0.072
-     - +0.135, other path
-     - ``u_learner.g_half[0].g_phase[0].u_lane.written``
-     - ``u_learner.g_slot[1].u_slot.coef[27]`` (SCD)
+     - +0.071
+     - +0.132
+     - ``u_ring_reset_sync.stage1``
+     - ``u_ring_reset_sync.stage2``
    * - Register to output
      - ``func, shift``
      - fast
      - hold
-     - +0.140
-     - +0.255, other path
-     - ``u_front.dither[19]``
-     - ``dither_p1b[1]``
+     - +0.107
+     - +0.211
+     - ``u_front.dither[23]``
+     - ``dither_p1b[5]``
 
-* The worst setup path of the level (+0.431 ns) runs from the learner's ``set_of_slot[2]`` through the fetch mux of
-  ``u_sample_regs`` into ``capture[2]``. The crossing into ``clk`` ends at the same register through the same two
-  gates of that mux (``u_sample_regs._1428_`` and ``_1432_``, 0.68 ns each), at +0.484 ns, so this mux sets both
-  figures. At the typical corner the worst path is in the learner instead (``u_sample_regs.cfg_mu[2]`` to
-  ``increment_magnitude[3]``).
-* In ``func`` the scan inputs have +1.325 ns, the sample outputs +1.481 ns, the ADC inputs +1.757 ns (``adc_valid``
-  to ``u_front.input_valid``) and the dither outputs +2.121 ns.
-* The worst hold path (+0.072 ns) is again a scan hop, from a learner lane's ``written`` flag into a bank register.
-* Sign-off's list gives the clock gate enables +0.536 ns of setup (``u_front.align_tag[1]`` to the gate of the
-  learner's centres, slow) and +0.309 ns of hold (the gate of ``u_ring_node.stage_mid``, fast).
+* The worst setup path of the level (+0.330 ns) is the crossing from ``ring_clk`` into ``clk`` that carries a ring
+  write into a learner lane's working accumulator (``request_data[20]`` to ``word[20]``). Ten of its 13 gates are
+  buffers and inverters from timing repair. At the typical corner the worst crossing is another write of the same
+  kind (``request_data[18]`` to ``word[42]`` of lane ``g_half[0].g_phase[0]``).
+* Within ``clk`` the worst path (+0.350 ns) runs from the learner's ``set_of_slot[3]`` through the fetch mux of
+  ``u_sample_regs`` into ``capture[8]``, and the mux's last three gates (``u_sample_regs._1697_``, ``_1701_`` and
+  ``_1729_``) take 2.21 ns of it. Sign-off's list gives the ring's read crossing into the same register (from
+  ``u_ring_node.request_addr[3]``) +0.373 ns. At the typical corner the worst path within ``clk`` is in the learner
+  instead (``u_sample_regs.cfg_mu[0]`` to ``increment_magnitude[4]``).
+* In ``func`` the scan inputs have +1.274 ns, the sample outputs +1.426 ns, the ADC inputs +1.756 ns
+  (``adc_p1a[10]`` to ``u_front.input_code[24]``) and the dither outputs +1.860 ns.
+* The worst hold path (+0.071 ns) is the hop between the two stages of the ring clock's reset synchronizer, and the
+  same hop in the sample clock's synchronizer follows at +0.072 ns. The worst input is the ring input
+  ``ring_in_data[6]`` at +0.080 ns.
+* Sign-off's list gives the clock gate enables +0.565 ns of setup (``u_front.align_tag[0]`` to the gate of bank
+  slot 2, slow) and +0.312 ns of hold (the gate of the operand registers of multiplier
+  ``g_half[1].g_phase[0].u_kernel.g_product[1]``, fast).
 
 Path excerpts
 -------------
@@ -304,117 +316,162 @@ Path excerpts
 The lines are from the rerun's reports, with ``...`` where lines are left out. Times are in ps on ASAP7 and in ns
 on SG13G2.
 
-ASAP7, ``func``, SS, setup, register to register. The launch clock reaches the history register at 176.0 ps through
-the history gate, and the capture clock reaches the lane register 149.4 ps after its edge, so skew takes 26.6 ps.
-Cells take 795 ps and wires 2.7 ps, the largest wire 0.7 ps.
+ASAP7, ``func``, SS, setup, register to register. The launch clock reaches the tree register at 179.9 ps through
+the datapath gate and the tree's own gate, and the capture clock reaches the product register 150.7 ps after its
+edge through the datapath gate and the product gate, so skew takes 29.3 ps. Cells take 806 ps and wires 1.6 ps, the
+largest wire 0.4 ps.
 
 .. code-block:: text
 
-      0.837  175.955 ^ u_learner.g_history[1].u_history.code[210]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-     68.820  244.776 v u_learner.g_history[1].u_history.code[210]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      0.699  179.924 ^ g_half[0].g_phase[0].u_kernel.g_product[1].u_tree.top_digit_negative$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    103.939  283.863 v g_half[0].g_phase[0].u_kernel.g_product[1].u_tree.top_digit_negative$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
       ...
-     50.103  642.850 ^ u_learner.g_half[1].g_phase[0].u_lane._1935_/CON (FAx1_ASAP7_75t_L)
+     82.827  366.849 ^ g_half[0].g_phase[0].u_kernel._1270_/CON (FAx1_ASAP7_75t_R)
       ...
-     47.931  973.978 v u_learner.g_half[1].g_phase[0].u_lane._2020_/Y (AO222x2_ASAP7_75t_L)
-             974.019   data arrival time
+     64.146  987.682 v g_half[0].g_phase[0].u_kernel._1368_/Y (XNOR2x2_ASAP7_75t_R)
+      0.016  987.698 v g_half[0].g_phase[0].u_kernel.g_product[1].product_value[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+             987.698   data arrival time
       ...
-      0.202 1038.402 ^ u_learner.g_half[1].g_phase[0].u_lane.increment_magnitude[18]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
-    -27.000 1011.402   clock uncertainty
-     10.703 1022.105   clock reconvergence pessimism
-    -19.929 1002.175   library setup time
-              28.157   slack (MET)
+      0.660 1039.652 ^ g_half[0].g_phase[0].u_kernel.g_product[1].product_value[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    -27.000 1012.652   clock uncertainty
+     18.658 1031.310   clock reconvergence pessimism
+    -19.909 1011.401   library setup time
+      ...
+              23.703   slack (MET)
 
-ASAP7, FF, hold, register to register. The capture clock arrives 18.8 ps after the launch clock, and the only delay
-on the path is the register's own clock to output.
+ASAP7, FF, hold, register to register. Both registers take their clock from the kernel's gate, and the capture clock
+arrives 17.4 ps after the launch clock, of which reconvergence pessimism gives back 16.8 ps. The only delay on the
+path is the register's own clock to output.
 
 .. code-block:: text
 
-      0.819   87.018 ^ g_half[1].g_phase[0].u_kernel.g_product[2].product_value[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-     36.417  123.435 v g_half[1].g_phase[0].u_kernel.g_product[2].product_value[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-      0.125  123.560 v g_half[1].g_phase[0].u_kernel.partial_sum[4]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+      1.826   87.980 ^ g_half[1].g_phase[1].u_kernel.y[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+     25.237  113.217 v g_half[1].g_phase[1].u_kernel.y[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+      0.070  113.287 v g_half[1].g_phase[1].u_kernel.y[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
       ...
-      5.019  105.804 ^ g_half[1].g_phase[0].u_kernel.partial_sum[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-      8.000  113.804   clock uncertainty
-     -8.941  104.863   clock reconvergence pessimism
-      7.905  112.768   library hold time
-              10.792   slack (MET)
+      2.422  105.366 ^ g_half[1].g_phase[1].u_kernel.y[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      8.000  113.366   clock uncertainty
+    -16.791   96.576   clock reconvergence pessimism
+      6.643  103.218   library hold time
+      ...
+              10.069   slack (MET)
 
-ASAP7, FF, hold, ring input. The input delay counts from the early clock arrival at the capturing register itself
-(47.3 ps), while the check takes its late arrival (54.7 ps). The 7.4 ps between them is variation on one clock
-path, which this check does not credit back. A hold buffer (``hold1978``) gives 16.2 ps of the path.
+ASAP7, FF, hold, ADC input. The input delay counts from the early clock arrival at the reference register of the
+port budgets (the register nearest the mean arrival, here a kernel operand register, at 86.9 ps), while the check
+takes the late arrival at the capturing register (103.0 ps), which hangs on another branch of the tree without a
+gate. The 16.0 ps between them counts against hold, and a path from a port gets no reconvergence pessimism back. Two
+hold buffers (``hold1694`` and ``hold1695``) give 27.8 ps of the path.
 
 .. code-block:: text
 
-      0.000   47.265 v input external delay
-      0.825   48.090 v ring_in_data[0] (in)
-     10.587   58.678 v input86/Y (BUFx3_ASAP7_75t_SL)
-      1.132   59.810 v hold1978/A (BUFx2_ASAP7_75t_R)
-     16.191   76.001 v hold1978/Y (BUFx2_ASAP7_75t_R)
+      0.586   86.929 ^ g_half[0].g_phase[1].u_kernel.g_product[1].operand[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.000   86.929 v input external delay
+      1.839   88.767 v adc_p1a[12] (in)
       ...
-      0.462   54.706 ^ u_ring_node.address[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-      8.000   62.706   clock uncertainty
-      0.000   62.706   clock reconvergence pessimism
-      2.085   64.791   library hold time
-              11.444   slack (MET)
+      9.604   98.372 v input58/Y (BUFx3_ASAP7_75t_SL)
+      0.516   98.888 v hold1694/A (BUFx2_ASAP7_75t_R)
+     11.799  110.687 v hold1694/Y (BUFx2_ASAP7_75t_R)
+      ...
+     15.996  126.706 v hold1695/Y (BUFx4_ASAP7_75t_R)
+      0.021  126.727 v u_front.input_code[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+      ...
+      1.218  102.953 ^ u_front.input_code[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      8.000  110.953   clock uncertainty
+      0.000  110.953   clock reconvergence pessimism
+      4.361  115.314   library hold time
+      ...
+              11.413   slack (MET)
 
-ASAP7, SS, crossing from ``ring_clk`` to ``clk``. The bound ignores clock latency, so the path starts at 0. The gates
-on the request address and the fetch mux take most of it, and wires take 27.1 ps, the largest 7.5 ps.
+ASAP7, SS, crossing from ``ring_clk`` to ``clk``. The bound ignores clock latency, so the path starts at 0. The
+gates on the request address and the fetch mux take most of it, and wires take 19.9 ps, the largest 3.9 ps.
 
 .. code-block:: text
 
-      0.000    0.000 ^ u_ring_node.request_addr[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-     68.979   68.979 v u_ring_node.request_addr[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-      7.481  109.072 v _2781_/A (AND2x2_ASAP7_75t_SL)
+      0.000    0.000 ^ u_ring_node.request_addr[2]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+     70.489   70.489 v u_ring_node.request_addr[2]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
       ...
-    113.041  491.557 ^ u_sample_regs._1132_/Y (OA332x1_ASAP7_75t_R)
-     79.938  574.687 ^ u_sample_regs._1136_/Y (AND4x1_ASAP7_75t_R)
+      3.862  377.743 ^ u_sample_regs._1372_/C1 (OA332x1_ASAP7_75t_R)
+    122.135  499.878 ^ u_sample_regs._1372_/Y (OA332x1_ASAP7_75t_R)
       ...
-             734.492   data arrival time
+             747.354   data arrival time
+      ...
     889.000  889.000   max_delay
-    -25.505  863.495   library setup time
-             129.003   slack (MET)
+    -37.602  851.398   library setup time
+      ...
+             104.044   slack (MET)
 
-SG13G2, ``func``, slow, setup, register to register. The launch clock arrives at 1.964 ns and the capture clock
-1.796 ns after its edge, through the capture registers' gate, so skew takes 0.168 ns. Nine of the 19 gates are
+SG13G2, ``func``, slow, setup, register to register. The launch clock arrives at 1.898 ns and the capture clock
+1.743 ns after its edge, through the capture registers' gate, so skew takes 0.155 ns. Six of the 12 gates are
 buffers and inverters from timing repair (``rebuffer`` and ``fanout`` cells), and wires take 0.1 ns.
 
 .. code-block:: text
 
-      0.003    1.964 ^ u_learner.set_of_slot[2]$_SDFFE_PP0P_/CLK (sg13g2_sdfrbpq_2)
-      0.443    2.407 ^ u_learner.set_of_slot[2]$_SDFFE_PP0P_/Q (sg13g2_sdfrbpq_2)
+      0.001    1.898 ^ u_learner.set_of_slot[3]$_SDFFE_PP1P_/CLK (sg13g2_sdfrbpq_2)
+      0.514    2.412 v u_learner.set_of_slot[3]$_SDFFE_PP1P_/Q (sg13g2_sdfrbpq_2)
       ...
-      0.067    3.165 v _3068_/A (sg13g2_nand2_2)
+      0.822    4.940 ^ u_sample_regs._1697_/Y (sg13g2_a22oi_1)
+      0.012    4.953 ^ u_sample_regs._1701_/A (sg13g2_nand4_1)
+      0.616    5.568 v u_sample_regs._1701_/Y (sg13g2_nand4_1)
+      0.002    5.570 v u_sample_regs._1729_/C (sg13g2_or4_2)
+      0.771    6.341 v u_sample_regs._1729_/X (sg13g2_or4_2)
+      0.029    6.370 v u_sample_regs.capture[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+               6.370   data arrival time
       ...
-      0.675    4.674 ^ u_sample_regs._1428_/Y (sg13g2_a22oi_1)
-      0.684    5.368 v u_sample_regs._1432_/Y (sg13g2_nand4_1)
+      0.001    7.203 ^ u_sample_regs.capture[8]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+     -0.164    7.039   clock uncertainty
+      0.112    7.151   clock reconvergence pessimism
+     -0.430    6.721   library setup time
       ...
-               6.403   data arrival time
-      0.002    7.256 ^ u_sample_regs.capture[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
-     -0.164    7.092   clock uncertainty
-      0.101    7.193   clock reconvergence pessimism
-     -0.359    6.834   library setup time
-               0.431   slack (MET)
+               0.350   slack (MET)
 
-SG13G2, fast, hold, register to register. The capture clock arrives 0.142 ns after the launch clock, through the bank
-slot's gate.
+SG13G2, slow, crossing from ``ring_clk`` to ``clk``. The path starts at 0, as on ASAP7. The ten repair cells take
+3.57 ns, the slowest of them (``rebuffer5423``, an ``inv_1``) 0.85 ns. The lane's three gates before the register
+take 0.58 ns and wires 0.17 ns.
 
 .. code-block:: text
 
-      0.001    0.696 ^ u_learner.g_half[0].g_phase[0].u_lane.written$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      0.137    0.833 v u_learner.g_half[0].g_phase[0].u_lane.written$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
-      0.001    0.834 v u_learner.g_slot[1].u_slot.coef[27]$_SDFFE_PP0P_/SCD (sg13g2_sdfrbpq_1)
+      0.000    0.000 ^ u_ring_node.request_data[20]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+      0.458    0.458 v u_ring_node.request_data[20]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
       ...
-      0.002    0.838 ^ u_learner.g_slot[1].u_slot.coef[27]$_SDFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-      0.050    0.888   clock uncertainty
-     -0.032    0.856   clock reconvergence pessimism
-     -0.094    0.762   library hold time
-               0.072   slack (MET)
+      0.596    3.113 ^ rebuffer5415/X (sg13g2_buf_2)
+      ...
+      0.852    4.182 ^ rebuffer5423/Y (sg13g2_inv_1)
+      ...
+      0.293    4.496 v u_learner.g_half[0].g_phase[1].u_lane._1918_/Y (sg13g2_o21ai_1)
+      ...
+      0.113    4.779 v u_learner.g_half[0].g_phase[1].u_lane._1920_/Y (sg13g2_nand2_1)
+      0.000    4.779 v u_learner.g_half[0].g_phase[1].u_lane.word[20]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+               4.779   data arrival time
+      ...
+      5.460    5.460   max_delay
+     -0.351    5.109   library setup time
+      ...
+               0.330   slack (MET)
+
+SG13G2, fast, hold, register to register. The two stages of the synchronizer hang on the same leaf buffer, so the
+0.037 ns between the early launch clock and the late capture clock comes back in full as reconvergence pessimism.
+The only delay on the path is the first stage's clock to output.
+
+.. code-block:: text
+
+      0.001    0.352 ^ u_ring_reset_sync.stage1$_DFF_PN0_/CLK (sg13g2_dfrbpq_1)
+      0.101    0.453 v u_ring_reset_sync.stage1$_DFF_PN0_/Q (sg13g2_dfrbpq_1)
+      0.000    0.453 v u_ring_reset_sync.stage2$_DFF_PN0_/D (sg13g2_dfrbpq_1)
+               0.453   data arrival time
+      ...
+      0.001    0.389 ^ u_ring_reset_sync.stage2$_DFF_PN0_/CLK (sg13g2_dfrbpq_1)
+      0.050    0.439   clock uncertainty
+     -0.037    0.403   clock reconvergence pessimism
+     -0.021    0.382   library hold time
+      ...
+               0.071   slack (MET)
 
 Not read or not checked
 -----------------------
 
-* Of the two runs, only the summary and the timing folders were read. Sign-off's reports of pulse width, skew, slew,
-  capacitance and fanout in those folders were not read, nor the reports of any other check.
+* Of the two runs, only the summary and the timing folders were read, and the netlist for its count of clock gates.
+  Sign-off's reports of pulse width, skew, slew, capacitance and fanout in those folders were not read, nor the
+  reports of any other check.
 * Setup at the fast corner and hold at the slow corner were timed in the rerun but are left out of the tables. Every
   class is worse at the corners that are shown.
 * The clock gate enables were not among the rerun's classes, and their figures are sign-off's alone.
