@@ -196,9 +196,9 @@ domain and are reached through a four-phase request and acknowledge handshake.
      - bits 3 to 0, the increment shift
    * - 0x14
      - ``STATE``
-     - R
+     - R, W1C
      - 0x00
-     - bits 1 to 0 ``ACT``, bit 4 ``RUN``
+     - bits 1 to 0 ``ACT``, bit 4 ``RUN``, bit 5 ``SAT`` (a learner update was clamped; write 1 to clear)
    * - 0x80 to 0xFF
      - coefficients
      - RW
@@ -213,7 +213,8 @@ is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21
 **Writes.** A write to a ring register takes effect when the status byte arrives. A write to a sample-domain
 register starts a request with the address and data; a coefficient write carries the 24-bit word
 ``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
-coefficient. Writes to ``ID``, ``HOLD_LO``, ``HOLD_MID``, ``HOLD_HI`` and ``STATE`` answer ``ERROR``. A read that answers ``ERROR`` or starts a fetch puts 0x00 in the data byte, and a write or an unknown command passes the data byte on unchanged. A fetch of an 8-bit register leaves ``HOLD_MID`` and ``HOLD_HI`` at zero.
+coefficient. Writes to ``ID``, ``HOLD_LO``, ``HOLD_MID`` and ``HOLD_HI`` answer ``ERROR``. A write to ``STATE`` is a
+sample-domain write like one to ``CTRL``, and only its bit 5 has an effect. A read that answers ``ERROR`` or starts a fetch puts 0x00 in the data byte, and a write or an unknown command passes the data byte on unchanged. A fetch of an 8-bit register leaves ``HOLD_MID`` and ``HOLD_HI`` at zero.
 
 **Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
 and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
@@ -279,5 +280,18 @@ Wherever two requests can meet on one register, accumulator or resource, the out
      - It is neither forwarded nor executed. The node waits for an idle cycle.
    * - A sample-domain frame while the previous request is in flight
      - It answers ``BUSY`` and is not made. Frames spaced as the register map's write spacing says are never busy.
+   * - A clamped learner update and a write of 1 to ``SAT`` landing at one edge
+     - ``SAT`` is 1 after that edge. The set wins, so that no clamp goes unreported. A clamped update one edge before
+       the write is cleared by it, and one an edge after sets ``SAT`` again.
+   * - A write of 1 to ``SAT`` and a range switch at one edge
+     - The write lands at its own edge and is not held, and ``SAT`` is 0 after it. The switch drops every update
+       due at that edge, so none of them sets ``SAT``.
+   * - A ring write to an entry of the active set and a clamped update of that entry at one edge
+     - The ring write lands and the entry's update is dropped, so that entry does not set ``SAT``. A clamped update
+       of another entry at the same edge still sets it.
+   * - A write of 1 to ``SAT`` and a ring write of a coefficient
+     - Cannot land at one edge, because one sample-domain request is in flight at a time.
+   * - A fetch of ``STATE`` and a clamped update at the acting edge
+     - The fetch captures ``SAT`` as it stood before that edge, and a later fetch shows the set flag.
    * - Two valid pairs of one aligned cycle with different tags
      - Cannot occur. Both valid pairs of a cycle carry the range of that cycle.

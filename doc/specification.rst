@@ -181,7 +181,7 @@ all of these hold:
 * ``T(n)`` equals the active set ``ACT`` at ``u + 6``, whose centre the sign was taken against, and at ``u + 9``,
   and edge ``u + 10`` is not a range switch.
 * The entry's regressor sample, where it has one, has its valid bit set and carries the tag ``T(n)``.
-* No ring write to the same entry lands at edge ``u + 10``.
+* No ring write to the same entry of ``W`` lands at edge ``u + 10``.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,38 @@ switch) therefore reaches the kernel, whether the learner runs or not.
 With ``RUN`` clear the learner stops its history, sign, increments and updates. Range switches and ring writes still
 load ``W``, and the kernel keeps correcting with the frozen coefficients.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``SAT`` (bit 5 of ``STATE``) tells the firmware that the learner has driven a coefficient to the limit of its
+accumulator. The converter's mismatch is then beyond what the kernels can correct, and the channel can be marked as
+out of calibration range. The flag was added after release 1.2 as an ECO on the routed layouts (run record "Saturation
+flag ECO").
+
+* ``SAT`` is set at edge ``u + 10`` when an update of an entry of ``W`` (gain, tap or centre) lands at that edge and
+  its unclamped result lies outside -2^23 to 2^23 - 1, so that ``sat24`` clamps it. An update whose result is
+  exactly -2^23 or 2^23 - 1 does not set it.
+* An update that is dropped by any condition of the list above does not set it. A ring write of a coefficient and a
+  range switch never set it, even when the word that they load lies on a limit.
+* A centre steps by 16 towards ``64 e``, which lies between -8,388,544 and 8,388,544, so learning alone never takes it
+  past a limit.
+  A centre update is clamped only after a ring write has moved the centre between its sign (``u + 6``) and its
+  update.
+* A ring write to ``STATE`` with bit 5 set clears ``SAT`` at the edge at which the write lands. A write with bit 5
+  clear leaves it. The other bits of ``STATE`` are read-only and ignore the write.
+* When a clamped update and a clearing write land at one edge, ``SAT`` is 1 after that edge, so that no clamp goes
+  unreported.
+* A sample reset clears ``SAT``. A ring reset alone leaves it.
+
+The overflow of an update comes at the end of the accumulator's add, the path that sets the ASAP7 clock. Each entry's
+clamp is therefore registered beside its accumulator at the update edge, and ``SAT`` is the OR of these 14 clamp
+registers and a held flag, which takes them in one edge later and which a clearing write clears. The flag is seen
+from the clamp's own edge on, as above.
+
+A clearing write is a sample-domain write like a write to ``CTRL``. It is answered ``OK``, ``BUSY`` or
+``IN_RESET`` in the same way and is never held by a range switch. The outcome of each request that can meet it is
+in the interface document (section Collisions).
+
 Range sets and banks
 --------------------
 
@@ -248,7 +280,7 @@ the synchronous reset reaches every gated register. Each reset is also synchroni
      - Effect
    * - ``rst_n`` alone
      - Clears the sample domain: pipeline, ``out_valid`` and outputs, dither ports and LFSRs, configuration, ``W``,
-       the banks, the tap registers, ``ACT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
+       the banks, the tap registers, ``ACT``, ``SAT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
        answer ``IN_RESET`` from when the ring side sees the reset until it sees the release, at most 4 ``ring_clk``
        cycles after each edge of ``rst_n``. A request that has not completed (``DONE`` not yet set) is dropped and
        ``DROPPED`` is set, unless its acknowledge reaches the ring side first, in which case it completes. A request

@@ -10,7 +10,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from converter import HalfConverter, Converter, PORT_ORDER, first_order_response, sine, spread_multitone  # noqa: E402
-from midleton_cal_model import CENTRE_ENTRY, OFFSETS, TAPS, MidletonCal, entry_number  # noqa: E402
+from midleton_cal_model import (ADDR_STATE, CENTRE_ENTRY, OFFSETS, SAT_BIT, TAPS, MidletonCal,  # noqa: E402
+                                entry_number)
 from scenario import Scenario, bursts, full_load, pair_errors, recorded  # noqa: E402
 
 GAIN_LSB = 2.0 ** -15
@@ -535,6 +536,144 @@ def check_tap_sums(cycles, bound):
     record(name, not failures, '; '.join(failures))
 
 
+# CHECK 10: SATURATION FLAG
+
+RAIL_HIGH = (1 << 23) - 1
+RAIL_LOW = -(1 << 23)
+
+
+def sat_flag(model):
+    return model.read(ADDR_STATE) >> SAT_BIT & 1
+
+
+# Seen to fail with the clearing write winning over a clamp at the same edge.
+def check_saturation_flag():
+    name = 'saturation_flag'
+    print('%s: learner updates driven over and onto each rail, SAT writes, ring writes, a switch and a reset' % name)
+    rng = np.random.default_rng(101)
+    codes = rng.integers(-3000, 3000, size=(200, 4)).tolist()
+    entries = {0: 'gain p0a', entry_number(1, 1, 2): 'tap p1b offset %+d' % OFFSETS[1], CENTRE_ENTRY + 1: 'centre p1'}
+    other_entry = entry_number(1, 0, 0)
+    failures = []
+
+    def expect(condition, text):
+        print('    %s %s' % ('ok  ' if condition else 'MISS', text))
+        if not condition:
+            failures.append(text)
+
+    def fresh(config=()):
+        model = MidletonCal()
+        for address, value in [(0x10, CTRL_ALL), (0x13, 4)] + list(config):
+            assert model.configure(address, value)
+        return model
+
+    def advance(model, last, writes=None, ranges=None):
+        while model.edge < last:
+            t = model.edge + 1
+            model.step(1, (ranges or {}).get(t, 0), codes[t - 1], writes=(writes or {}).get(t, ()))
+        return model
+
+    # Edges of the first learner step of each entry in each direction, on a run without writes
+    twin = fresh()
+    first_step = {}
+    for t in range(1, len(codes) + 1):
+        before = list(twin.working)
+        advance(twin, t)
+        for entry in entries:
+            change = twin.working[entry] - before[entry]
+            key = (entry, 1 if change > 0 else -1)
+            if t >= 20 and change and key not in first_step:
+                first_step[key] = (t, change)
+    missing = [(entries[e], d) for e in entries for d in (1, -1) if (e, d) not in first_step]
+    if missing:
+        raise RuntimeError('no learner step found for %s' % missing)
+
+    def approach(entry, direction, overshoot, writes=(), ranges=None, config=()):
+        """Runs to the update edge with the word written one edge before, so that the update lands beyond the rail
+        by overshoot. writes holds (edge offset from the update edge, address, value)."""
+        edge, change = first_step[entry, direction]
+        rail = RAIL_HIGH if direction > 0 else RAIL_LOW
+        start = rail - change + direction * overshoot
+        schedule = {edge - 1: [(word_address(0, entry), start & 0xFFFFFF)]}
+        for offset, address, value in writes:
+            schedule.setdefault(edge + offset, []).append((address, value))
+        model = advance(fresh(config), edge - 1, schedule, ranges)
+        before = sat_flag(model)
+        advance(model, edge, schedule, ranges)
+        text = '%s, word %d plus step %+d at edge %d' % (entries[entry], start, change, edge)
+        if before:
+            expect(False, '%s: SAT already set one edge before' % text)
+        return model, edge, rail, start, before, text
+
+    # Over and onto each rail
+    for entry in entries:
+        for direction in (1, -1):
+            for overshoot, expected in ((1, 1), (0, 0)):
+                model, edge, rail, start, before, text = approach(entry, direction, overshoot)
+                expect(before == 0 and model.working[entry] == rail and sat_flag(model) == expected,
+                       '%s %s: word %d, SAT %d before and %d after (expected 0 and %d)'
+                       % (text, 'over the rail' if overshoot else 'exactly onto the rail', model.working[entry],
+                          before, sat_flag(model), expected))
+
+    # Collisions at the clamping edge
+    for entry in entries:
+        model, edge, rail, start, before, text = approach(entry, 1, 1, writes=[(0, ADDR_STATE, 0x20)])
+        expect(model.working[entry] == rail and sat_flag(model) == 1,
+               '%s, SAT write of 0x20 at that edge: SAT %d (expected 1, the clamp wins)' % (text, sat_flag(model)))
+
+        model, edge, rail, start, before, text = approach(entry, 1, 1, writes=[(0, word_address(0, entry), 0x7FFFFF)])
+        expect(model.working[entry] == RAIL_HIGH and sat_flag(model) == 0,
+               '%s, ring write of 0x7FFFFF to the entry at that edge: word %d, SAT %d (expected %d and 0)'
+               % (text, model.working[entry], sat_flag(model), RAIL_HIGH))
+
+        model, edge, rail, start, before, text = approach(entry, 1, 1, writes=[(0, word_address(0, other_entry), 0)])
+        expect(model.working[entry] == rail and sat_flag(model) == 1,
+               '%s, ring write to %s at that edge: SAT %d (expected 1)' % (text, 'gain p0b', sat_flag(model)))
+
+        model, edge, rail, start, before, text = approach(entry, 1, 1, writes=[(0, word_address(2, entry), 0)])
+        expect(model.working[entry] == rail and sat_flag(model) == 1,
+               '%s, ring write to the same entry of stored set 2 at that edge: SAT %d (expected 1)'
+               % (text, sat_flag(model)))
+
+        edge = first_step[entry, 1][0]
+        model, edge, rail, start, before, text = approach(entry, 1, 1, ranges={edge - 2: 1},
+                                                          config=[(word_address(1, entry), 0x800000)])
+        stored = model.word(0, entry)
+        expect(model.switched and model.active == 1 and stored == start and model.working[entry] == RAIL_LOW
+               and sat_flag(model) == 0,
+               '%s, switch to set 1 (word 0x800000) at that edge: set 0 keeps %d, W loads %d, SAT %d '
+               '(expected %d, %d, 0)' % (text, stored, model.working[entry], sat_flag(model), start, RAIL_LOW))
+
+        model, edge, rail, start, before, text = approach(entry, 1, 1, writes=[(-2, 0x10, CTRL_FROZEN)])
+        expect(model.working[entry] == start and sat_flag(model) == 0,
+               '%s, LEARN_EN cleared two edges before: word %d, SAT %d (expected %d and 0)'
+               % (text, model.working[entry], sat_flag(model), start))
+
+    # Clear, hold and reset after a clamp
+    entry = 0
+    model, edge, rail, start, before, text = approach(entry, 1, 1)
+    sequence = [
+        ('ring write of 0 to the entry', [(word_address(0, entry), 0)], 1, 0x30),
+        ('SAT write of 0x00', [(ADDR_STATE, 0x00)], 1, 0x30),
+        ('SAT write of 0xFF', [(ADDR_STATE, 0xFF)], 0, 0x10),
+        ('no write', [], 0, 0x10),
+    ]
+    for offset, (label, writes, expected, state) in enumerate(sequence, 1):
+        advance(model, edge + offset, {edge + offset: writes})
+        expect(sat_flag(model) == expected and model.read(ADDR_STATE) == state,
+               '%s, then %s at edge %d: STATE 0x%02X (expected 0x%02X)'
+               % (text, label, edge + offset, model.read(ADDR_STATE), state))
+    advance(model, edge + 40)
+    expect(sat_flag(model) == 0, 'no clamp for 36 more edges: SAT %d (expected 0)' % sat_flag(model))
+
+    model, edge, rail, start, before, text = approach(entry, 1, 1)
+    model.reset()
+    expect(model.read(ADDR_STATE) == 0, '%s, then a sample reset: STATE 0x%02X (expected 0x00)'
+           % (text, model.read(ADDR_STATE)))
+
+    record(name, not failures, '; '.join(failures))
+
+
 # MAIN
 
 def main():
@@ -553,6 +692,7 @@ def main():
             ('dither_latency_delay2', lambda: check_dither_latency(20_000, 12_000_000)),
             ('fast_equals_python', lambda: check_fast_equivalence(100_000)),
             ('register_writes', check_register_writes),
+            ('saturation_flag', check_saturation_flag),
             ('tap_sums_clipped_peaks', lambda: check_tap_sums(4_000_000, 8)),
         ]
     else:

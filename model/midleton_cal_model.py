@@ -30,6 +30,7 @@ ADDR_DLAT = 0x12
 ADDR_MU = 0x13
 ADDR_STATE = 0x14
 ADDR_COEFFICIENT = 0x80
+SAT_BIT = 5
 CENTRE_ENTRY = 20
 CONFIG_MASK = {ADDR_CTRL: 0x07, ADDR_DELAY: 0x07, ADDR_DLAT: 0x77, ADDR_MU: 0x0F}
 CONFIG_RESET = {ADDR_CTRL: 0x00, ADDR_DELAY: 0x00, ADDR_DLAT: 0x00, ADDR_MU: 0x08}
@@ -219,11 +220,16 @@ class MidletonCal:
         self.coefficient = [0] * 20
         self.pending = []
         self.switched = False
+        self.sat = 0
 
         # outputs
         self.out_valid = 0
         self.out_sample = [0, 0]
         self.report = (0, 0, 0, 0, 0, 0)
+
+    def reset(self):
+        """A sample reset: every register of the sample domain returns to its reset value."""
+        self.__init__(self.taps)
 
     # REGISTER MAP
 
@@ -240,6 +246,9 @@ class MidletonCal:
             self.config[address] = value & CONFIG_MASK[address]
             self.mu_history = [self.config[ADDR_MU]] * 16
             return True
+        # SAT is clear before the first edge, so a clearing write has nothing to act on.
+        if address == ADDR_STATE:
+            return True
         target = self._coefficient_address(address)
         if target is None:
             return False
@@ -251,7 +260,7 @@ class MidletonCal:
         if address in CONFIG_MASK:
             return self.config[address]
         if address == ADDR_STATE:
-            return self.active | (self.run << 4)
+            return self.active | (self.run << 4) | (self.sat << SAT_BIT)
         target = self._coefficient_address(address)
         if target is None:
             return None
@@ -289,9 +298,12 @@ class MidletonCal:
             self.dither_history[p][t & 15] = self.dither[p]
 
         # register writes
+        sat_clear = False
         for address, value in writes:
             if address in CONFIG_MASK:
                 self.config[address] = value & CONFIG_MASK[address]
+            elif address == ADDR_STATE:
+                sat_clear = sat_clear or bool(value >> SAT_BIT & 1)
             else:
                 target = self._coefficient_address(address)
                 if target is not None:
@@ -360,6 +372,7 @@ class MidletonCal:
 
         # working set, banks and tap registers
         working = self.working
+        clamped = False
         if self.switched:
             slot = self.slot_of_set[switch_to]
             self.working, self.banks[slot] = self.banks[slot], working
@@ -370,13 +383,21 @@ class MidletonCal:
             self.coefficient = [w >> 12 for w in working[:20]]
         else:
             self.coefficient = [w >> 12 for w in working[:20]]
-            for entry, change in updates:
-                working[entry] = saturate(working[entry] + change, 24)
 
-            # A ring write lands after the updates, so it wins over an update of the same entry.
+            # A ring write lands after the updates, so it wins over an update of the same entry, and that dropped
+            # update does not set SAT.
+            written = {entry for range_set, entry, _ in self.pending if range_set == self.active}
+            for entry, change in updates:
+                total = working[entry] + change
+                working[entry] = saturate(total, 24)
+                clamped = clamped or (working[entry] != total and entry not in written)
             for range_set, entry, value in self.pending:
                 self._store(range_set, entry, value)
             self.pending = []
+
+        # saturation flag
+        # A clamp wins over a clearing write at the same edge. The compiled loop does not track SAT.
+        self.sat = 1 if clamped or (self.sat and not sat_clear) else 0
 
         # kernels and pair stage for cycle t - 2
         u = t - 2
