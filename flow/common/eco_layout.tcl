@@ -40,6 +40,34 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $added] cells added by the update"
 
+# The update may hang new gates on an input port's own net, which it proves equal to the port buffer's
+# output. They move behind the buffer, as every other load of the port.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [net_loads $net] {
+    if {[dict exists $start_status [[$iterm getInst] getName]] && [is_buffer_master [[$iterm getInst] getMaster]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    continue
+  }
+  set inside [[net_driver_of_inst $buffer] getNet]
+  foreach iterm [net_loads $net] {
+    if {![dict exists $start_status [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $inside
+      incr moved_loads
+    }
+  }
+}
+puts "ECO: $moved_loads new loads of input ports moved behind the port buffers"
+
 # PLACEMENT OF THE NEW CELLS
 # Start cells stay locked until the new cells and the repair's cells are placed and routed.
 foreach inst [$block getInsts] {
