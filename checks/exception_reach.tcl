@@ -50,9 +50,15 @@ read_spef $::env(REACH_SPEF)
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# Clock reconvergence pessimism removal is off. With it the timer keeps an arrival for each launching clock pin
+# and prunes them, and with 8 threads it kept one or the other of two arrivals under 0.01 ps apart from one search
+# to the next. Without it the worst slack of an endpoint comes from its latest arrival (earliest for hold), and
+# the search order cannot change it.
+sta::set_crpr_enabled 0
+
 set lines {}
 set failures {}
-lappend lines "exception reach in mode $mode at the slow corner"
+lappend lines "exception reach in mode $mode at the slow corner, without clock reconvergence pessimism removal"
 lappend lines "netlist $::env(REACH_NETLIST)"
 lappend lines "parasitics $::env(REACH_SPEF)"
 lappend lines "constraints $::env(REACH_SDC), [llength $exceptions] exceptions"

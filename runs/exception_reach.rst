@@ -151,4 +151,116 @@ Not checked
   exception on a port is not covered.
 * How sign-off counts its excepted endpoints was not traced. The match with four times 1,434 is arithmetic, not a
   reading of its method.
-* The script is not yet run by ``make`` or CI.
+* When this section was written, the script was not yet run by ``make`` or CI. ``make check-exceptions`` and
+  ``make signoff`` run it now, and CI does not.
+
+Same-clock comparison without pessimism removal
+-----------------------------------------------
+
+One ``make signoff`` in a clean clone of commit 4958f3d failed this check on the ASAP7 release 1.2 layout in shift
+mode, and four later runs of ``make KIT=asap7 check-exceptions`` on the same layout passed::
+
+   clk to clk, setup: 8990 endpoints, 0 under a bound, 1 changed by the exceptions
+   FAIL the exceptions change setup paths from clk to clk, such as u_front.align_x[50]$_DFF_P_/D
+   FAIL exception reach, shift: 1 failures
+
+We ran the script directly on that layout, as the Makefile does, with the reports under a scratch folder. In 15 runs
+at 8 threads it failed once, at 14 bits of ``g_half[1].g_phase[0].u_kernel.g_product[1].product_value``. A copy of
+the script then repeated the same-clock searches six times in one process, three times with the exceptions and
+three times without them, and printed every endpoint's slack and startpoint to full precision. At 8 threads, 5 of
+72 searches in 12 runs gave a different worst slack at one of the two places seen to fail, with or without the
+exceptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Usual worst path, slack
+     - Other path, slack
+   * - ``u_front.align_x[50]$_DFF_P_/D``
+     - from ``u_sample_regs.cfg_dlat_b[0]``, 9116.00390625 ps
+     - from ``u_sample_regs.cfg_dlat_b[1]``, 9116.001953125 ps
+   * - ``...g_product[1].product_value[0]$_DFF_P_/D``
+     - from ``u_tree.g_bit[5].g_carry.value``, 9191.859375 ps
+     - from ``u_tree.g_bit[5].g_sum.value``, 9191.8681640625 ps
+
+Both paths to ``align_x[50]`` part from the capture clock's path at ``clkbuf_0_clk`` and get the same 6.5964 ps of
+clock reconvergence pessimism removal (CRPR). The one from ``cfg_dlat_b[1]`` arrives 0.0015 ps later (703.3433 against
+703.3418 ps), so the usual search drops the worse of the two. At the product bits the other path is the better one,
+by 0.007 to 0.009 ps. The check compares slacks to within 1e-6 ps, so a change in either of the two searches that it
+compares fails it. At 1 and 4 threads, 48 and 60 searches gave the usual figures every time.
+
+With CRPR on, OpenSTA's search keeps an arrival for each launching clock pin and prunes those that it finds cannot
+be the worst. Which of the two nearly equal paths it reported changed from one search to the next at 8 threads. The
+exceptions play no part in it. The script now turns CRPR off before its first search. Each endpoint's worst slack
+then comes from its latest arrival (earliest for hold) against one required time, so the search order cannot change
+it. CRPR credits back the spread of the shared clock path, which no exception changes, and the comparison still
+takes the worst path of every endpoint with and without the exceptions. Its slacks are more pessimistic by the
+credit (``align_x[50]`` now has 9109.4053 ps, from ``cfg_dlat_b[1]``). The comparison keeps its 1e-6 ps, with no
+tolerance added. The reach counts and the worst slacks with clear arcs timed are the same as before at the printed
+precision, and the report's first line now says that CRPR is off. In 20 runs of the six-search copy at 8 threads
+with CRPR off, all 120 searches gave the same slack and startpoint at every endpoint.
+
+The fixed script ran on the release 1.2 layouts of both kits, in both modes, at 8 and at 4 threads. The reports carry
+no date, and their MD5 sums were compared as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit, mode
+     - Before, 8 threads
+     - After, 8 threads
+     - After, 4 threads
+     - Report MD5 after
+   * - ASAP7, shift
+     - 15 runs, 1 failed
+     - 20 runs, none failed
+     - 5 runs, none failed
+     - ``071e2f32``, in all 25
+   * - ASAP7, func
+     - 10 runs, none failed
+     - 5 runs, none failed
+     - 5 runs, none failed
+     - ``78b1f225``, in all 10
+   * - SG13G2, shift
+     - not run
+     - 5 runs, none failed
+     - 5 runs, none failed
+     - ``bf2618bb``, in all 10
+   * - SG13G2, func
+     - not run
+     - 5 runs, none failed
+     - 5 runs, none failed
+     - ``60597e6e``, in all 10
+
+The check still fails on a bad input. We ran it on two copies of the ASAP7 constraints, each with one line added to
+``common.sdc``, at 8 threads. Both failed, with exit status 1.
+
+.. code-block:: text
+
+   set_multicycle_path 2 -setup -from [get_cells {u_sample_regs.cfg_dlat_b[*]$_SDFF_PP0_}] \
+     -to [get_cells {u_front.align_x[*]$_DFF_P_}]
+   clk to clk, setup: 8990 endpoints, 0 under a bound, 30 changed by the exceptions
+   clk to clk, hold: 8990 endpoints, 0 under a bound, 30 changed by the exceptions
+   FAIL the exceptions change setup paths from clk to clk, such as u_front.align_x[30]$_DFF_P_/D
+   FAIL the exceptions change hold paths from clk to clk, such as u_front.align_x[30]$_DFF_P_/D
+   FAIL exception reach, shift: 2 failures
+
+   set_false_path -from [get_cells {u_sample_regs.cfg_dlat_b[*]$_SDFF_PP0_}] \
+     -to [get_cells {u_front.align_x[*]$_DFF_P_}]
+   clk to clk, setup: 8990 endpoints, 0 under a bound, 30 changed by the exceptions
+   clk to clk, hold: 8990 endpoints, 0 under a bound, 0 changed by the exceptions
+   FAIL the exceptions change setup paths from clk to clk, such as u_front.align_x[30]$_DFF_P_/D
+   FAIL exception reach, func: 1 failures
+
+The false path changes no hold figure, because no worst hold path to these bits starts at ``cfg_dlat_b``. Its
+setup change alone fails the check.
+
+Not checked:
+
+* The race itself was not traced in OpenSTA. We saw it only at 8 threads on ASAP7 in shift mode. SG13G2 was not run
+  before the fix, and the runs at 1 and 4 threads and in func mode are too few to show that it cannot happen there.
+* The comparison looks at the worst path of each endpoint only. An exception on a path that is not the latest (or
+  earliest) arrival at its endpoint changes nothing that the check compares, with CRPR on or off.
+* ``make check-exceptions`` itself was not run after the fix, to leave the build folders as they are. Each run used
+  the recipe's variables and arguments, with the report in a scratch folder.

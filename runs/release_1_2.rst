@@ -75,3 +75,14 @@ Not checked
 * No limit of the sign-off command covers the global route's edges over the adjusted capacity. Both kits have none
   on this placement, but other placements of the same flow leave up to 8 on ASAP7 and 2 on SG13G2 (run record
   "Global-route overflow").
+
+A later sign-off run
+--------------------
+
+This record says that every own check passed. A later ``make signoff`` in a clean clone of commit 4958f3d took 25
+minutes and gave SIGNOFF PASS on both levels with the README's figures, but exited with status 2, because the
+exception reach check failed once on ASAP7 in shift mode. The cause was the timer's clock reconvergence pessimism
+removal, with which the search at 8 threads reported one or the other of two nearly equal paths to an endpoint
+(0.002 ps apart at ``u_front.align_x[50]``), so the same-clock comparison saw a change that no exception made. The
+check now turns it off (run record "Reach of the timing exceptions", section "Same-clock comparison without
+pessimism removal").
