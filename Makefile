@@ -148,6 +148,7 @@ check-exceptions:
 	  test -s $$file || { echo "$(KIT) exception reach: FAIL, no $$file"; exit 1; }; done
 	@mkdir -p $(REACH_DIR)
 	@status=0; for mode in func shift; do \
+	  rm -f $(REACH_DIR)/$$mode.txt; \
 	  KIT_DIR=$(KIT_DIR) REACH_NETLIST=$(BUILD_DIR)/final.v REACH_SPEF=$(REACH_SPEF) \
 	    REACH_SDC=constraints/$(KIT)/$$mode.sdc REACH_REPORT=$(REACH_DIR)/$$mode.txt \
 	    sta -no_init -exit -threads $(THREADS) checks/exception_reach.tcl > $(REACH_DIR)/$$mode.log 2>&1 || status=1; \
@@ -155,25 +156,30 @@ check-exceptions:
 	done; exit $$status
 
 # SIGN-OFF
-# Both levels to GDS with their hand-off views, then the sign-off command on each, one run at a time, and the
-# project's own checks of what the command does not measure. The hand-off runs the power and gating checks
-# and fails on a figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them
-# in a clean checkout. make release passes --release to the sign-off command.
+# Both levels to GDS, then the saturation flag ECO on each release layout, with the hand-off views of both,
+# then the sign-off command on the four configurations, one run at a time, and the project's own checks of
+# what the command does not measure, on every layout. The hand-off runs the power and gating checks and fails
+# on a figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them in a clean
+# checkout. make release passes --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
 release: SIGNOFF_FLAGS = --release
 release: signoff
 
 signoff:
-	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
+	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final eco handoff || exit 1; done
 	status=0; for kit in $(KITS); do \
-	  signoff run signoff/midleton_cal_$$kit.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$kit || status=1; \
-	  for check in check-scan check-reset-x check-exceptions; do \
+	  for level in midleton_cal_$$kit midleton_cal_$${kit}_sat; do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	  done; \
+	  for check in check-scan check-reset-x check-exceptions eco-checks; do \
 	    $(MAKE) --no-print-directory KIT=$$kit $$check || status=1; \
 	  done; \
 	done; \
-	python3 checks/check_vt_share.py build/asap7/final.def || status=1; \
-	$(PYTHON_EXE) checks/check_topmetal2.py build/sg13g2/final.gds || status=1; \
+	for def in build/asap7/final.def build/asap7_sat/final.def; do \
+	  python3 checks/check_vt_share.py $$def || status=1; done; \
+	for gds in build/sg13g2/final.gds build/sg13g2_sat/final.gds; do \
+	  $(PYTHON_EXE) checks/check_topmetal2.py $$gds || status=1; done; \
 	exit $$status
 
 clean:
@@ -186,3 +192,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include eco.mk
