@@ -6,7 +6,11 @@ operation, limits and mode changes, and the budgets. A second reading later adde
 gives the failing case found in the plan, its severity, the fix now in the specification, and the test or run that
 covers it. The changes made after the first routed trial (``TAPS`` 2, the error centres, the neighbour clip rule
 and the move of the sample-side registers) were read again in the same way, by reading the specification and the
-interface document only; that reading gives R3-1 to R3-4. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
+interface document only; that reading gives R3-1 to R3-4. The saturation flag, added after release 1.2 as an ECO,
+was read against the specification and the interface document, with its RTL patch and the reference model, by a
+reader who had no part in the change; that reading, and points raised while the model was changed, give R4-1 to
+R4-5. The reader's 24 directed cases were written against the first form of the patch, with one flag register, and
+were run again on the final form, with the clamp registers, where all 24 pass. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
 checks.
 
 .. list-table::
@@ -184,3 +188,34 @@ checks.
      - low
      - The specification gives both widths.
      - run record "Congestion at the west strip", sign-off routing
+   * - R4-1
+     - With the RTL patch applied and the bench unchanged, ``test=ring`` fails: a write to ``STATE`` is now a
+       sample-domain write answered ``OK``, where the bench expects ``ERROR``. No bench run read ``SAT``, so every
+       mutant of the new logic would survive.
+     - high
+     - The ECO carries a bench patch: the bench's model takes writes to ``STATE`` and tracks ``SAT``, and a new run
+       drives each kind of entry to each rail and meets the flag with each request of the collisions table.
+     - ``test=sat``, ``test=ring`` (on the patched RTL), sign-off mutants of the ECO configurations
+   * - R4-2
+     - A centre steps by 16 towards ``64 e``, whose magnitude never passes 8,388,544, so learning alone cannot take a centre
+       past a limit, and a test that waits for a centre to clamp never sees it.
+     - low
+     - The specification states it. A centre clamps only when a ring write moves it between its sign and its update.
+     - ``test=sat`` (centre cases with a write between sign and update), model check 10
+   * - R4-3
+     - "No ring write to the same entry" could be read as the same entry number in any set. A write to set 2's gain
+       p0a at the edge where the active set's gain p0a clamps would then drop the update and leave ``SAT`` clear.
+     - low
+     - The specification says the same entry of ``W``. A write to a stored set drops no update.
+     - model check 10 (write to a stored set at the clamp edge), ``test=sat``
+   * - R4-4
+     - The specification cited the ECO's run record before it existed.
+     - low
+     - The record was written with the ECO's runs.
+     - run record "Saturation flag ECO"
+   * - R4-5
+     - The flag changes the RTL after freeze, which needs a row in this table.
+     - low
+     - These rows.
+     - this table
+
