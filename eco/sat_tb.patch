@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-25 13:27:54.157950797 +0000
-+++ b/tb/README.rst	2026-12-25 16:00:16.775015159 +0000
-@@ -114,6 +114,17 @@
++++ b/tb/README.rst	2026-12-25 17:05:45.815711735 +0000
+@@ -114,6 +114,18 @@
         gain error, where the learned gain difference must reach half the mismatch within 3,000 cycles at ``MU`` 0;
         inputs clipping at full scale with matched halves, where the gains must stay within 150,000 (0.11%).
       - 6,000 samples
@@ -14,12 +14,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       of 00, DF, 20 and FF to ``STATE`` and of bit 5 to ``MU`` and a coefficient; clearing writes landing one edge
 +       before, at and one edge after a clamp; fetches of ``STATE`` acting on and one edge after a clamp; a range
 +       switch on a clamp edge; a clearing write on a switch edge; ``STATE`` writes behind a fetch and during a
-+       sample reset; each reset alone in mid-traffic with ``SAT`` set and ``STATE`` read right after.
++       sample reset; each reset alone in mid-traffic with ``SAT`` set and ``STATE`` read right after; a sample
++       reset from the edge after a centre clamp.
 +     - 200 samples
  
  The planned writes of the ``switch`` run place the range switch from the edge that the handshake timing gives for
  the write. Each case then looks up in the model the edge at which the write landed and the only switch within 16
-@@ -130,6 +141,20 @@
+@@ -130,6 +142,20 @@
  reaches the design through its ports only. The design is held to the model by the output and ring comparisons and
  by the read-back of every set.
  
@@ -40,41 +41,46 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Every run starts with both resets held for exactly 80 ns from time zero. Where the specification allows more than
  one outcome (an access within 80 ns of an edge of ``rst_n``, ``DONE`` and ``DROPPED`` for a request that the sample
  side had acknowledged when a sample reset arrived, ``HOLD`` for a fetch caught by one, and a write caught by a ring
-@@ -216,6 +241,28 @@
+@@ -216,6 +242,32 @@
       - ``out_p0/out_p1 2d13/31e9, expected 2d13/31ea at edge 1735``
       - 5,999
  
 +With the saturation flag the bench has eleven runs. On the RTL with the flag, the sign-off command passed 11 of 11
-+runs on both levels, with 9.7 s (ASAP7) and 3.5 s (SG13G2) of simulation and 37 s and 25 s for the bench check, on
-+a heavily loaded machine. The ``sat`` run alone takes 0.8 s and 0.2 s (113,049 and 18,874 ``clk`` cycles, 5,025 and
-+5,152 ring cycles). It passes its 41 cases on both levels and lands 441 and 126 clamped updates, most of them while
++runs on both levels, with 9.8 s (ASAP7) and 3.2 s (SG13G2) of simulation and 35 s and 26 s for the bench check, on
++a heavily loaded machine. The ``sat`` run alone takes 0.8 s and 0.2 s (115,951 and 19,346 ``clk`` cycles, 5,154 and
++5,281 ring cycles). It passes its 42 cases on both levels and lands 442 and 127 clamped updates, most of them while
 +the sample reset case holds a gain on its rail under full load. In that case the first read of ``STATE`` answered
 +``IN_RESET`` and the second ``OK`` with ``SAT`` clear, on both levels.
 +
-+Copies of the design in which a clearing write wins over a clamp at one edge, or in which a result exactly on a rail
-+sets the flag, fail the ``sat`` run on ASAP7 (``clamp 0 edges from a clearing write ... STATE 10`` and ``gain from
-+7ffc17 onto the upper rail ... STATE 30``). Of 23 single changes to the flag's logic (its register and reset, the
-+clear, each term of the lane and centre clamp conditions, the overflow tests, the fetch bit and the ``STATE``
-+decode), the ``sat`` run catches 22. The one left drops the ring-write term from the centre's clamp condition, which
-+no input can reach. These copies were run in Verilator.
++A copy of the design in which a clearing write wins over a clamp at its own edge, and one in which a result exactly on
++a rail sets the flag, fail the ``sat`` run on ASAP7 (``clamp 0 edges from a clearing write ... STATE 10`` and ``gain
++from 7ffc17 onto the upper rail ... STATE 30``). Of 28 single changes to the flag's logic (its registers and their
++resets, the clear, each term of the lane and centre clamp conditions, the overflow tests, the fetch bit and the
++``STATE`` decode), the ``sat`` run catches 26, one of them (the centre clamp register without its reset) only since
++the case of a sample reset after a centre clamp was added. The two left change nothing at the ports. One drops the
++ring-write term of the centre's clamp condition, and the other shows a centre's clamp only from the edge after it.
++Both would need a second request to land within four edges of the ring write that lets a centre clamp. These copies
++were run in Verilator.
 +
-+Coverage on ASAP7 over the eleven runs is 538 of 541 lines and 167 of 173 branches, and none of the misses lies in
-+the flag's logic. The default mutant draw on ASAP7 catches 30 of 30 and 20 of 20. Over the draws of seeds 1 to 6,
-+eight mutants fell in the flag's logic, and the ``sat`` or ``ring`` run caught all eight. Four of them had survived
-+an earlier version of the ``sat`` run that saturated entries of lane 0 only, so every gain, tap and centre now has a
-+case of its own. Seed 4 reaches 26 of 30 only because the ``sat`` run also writes odd centres into a stored set and
-+reads them back. The survivors of seeds 1 to 6 lie in the ring node, the front end, the kernel lanes, a bank slot and
-+the sample-side request logic. The ``sat`` run was not run in the four-state simulator.
++Coverage on ASAP7 over the eleven runs is 545 of 548 lines and 169 of 175 branches, and none of the misses lies in the
++flag's logic. The default mutant draw on ASAP7 catches 30 of 30 and 20 of 20, and the draws of seeds 1 to 6 each
++pass both bars. Ten of their mutants fell in the flag's logic, and the ``sat``, ``ring`` or ``frozen`` run caught all
++ten. Four of this kind had survived an earlier version of the ``sat`` run that saturated entries of lane 0 only, so
++every gain, tap and centre now has a case of its own. The odd centres that the run writes into a stored set and reads
++back catch two mutants of a bank slot's centre write that had survived in the draws of seeds 1 and 4. The survivors
++of seeds 1 to 6 lie in the ring node, the front end, the kernel lanes, a bank slot and the sample-side request
++logic. The ``sat`` run was not run in the four-state simulator.
 +
  Open points
  -----------
  
-@@ -230,3 +277,7 @@
+@@ -230,3 +282,8 @@
    outputs, the ring bytes and the read-back, since the bench does not reach inside the design.
  * The bench checks the learner's convergence only loosely (half of a 1% gain mismatch, and a drift bound at full
    scale); the exact values are checked against the model.
-+* A ring write that meets a clamping centre on its update edge needs a second ring write between the sign and the
-+  update, so no run reaches it, and the centre's ring-write term in the flag's logic is seen by none.
++* A ring write that meets a clamping centre on its update edge, or a fetch that acts on the edge after a centre
++  clamp, needs a second request within four edges of the ring write that lets the centre clamp. No run reaches
++  either, so the two terms of the flag's logic that only these would show are seen by none.
 +* A ``STATE`` write caught by a ring reset before the sample side took it is modelled (the first read decides whether
 +  the clear landed), but no run makes one.
 diff -ruN a/tb/cal_ref_model.sv b/tb/cal_ref_model.sv
@@ -263,7 +269,7 @@ diff -ruN a/tb/cal_ref_model.sv b/tb/cal_ref_model.sv
    endfunction
 diff -ruN a/tb/midleton_cal_tb.sv b/tb/midleton_cal_tb.sv
 --- a/tb/midleton_cal_tb.sv	2026-12-25 13:27:54.158237963 +0000
-+++ b/tb/midleton_cal_tb.sv	2026-12-25 15:55:51.565120748 +0000
++++ b/tb/midleton_cal_tb.sv	2026-12-25 16:40:31.899049893 +0000
 @@ -227,6 +227,12 @@
    bit          plan_active = 0;
    int          plan_edge = 0;
@@ -372,7 +378,7 @@ diff -ruN a/tb/midleton_cal_tb.sv b/tb/midleton_cal_tb.sv
      if (back[13][7:0] !== 8'h00 || back[13][31:24] !== 8'h01 || back[13][23:16] !== 8'h03)
        fail("a frame for a third node was changed");
      wait_handshake_idle();
-@@ -2006,6 +2042,438 @@
+@@ -2006,6 +2042,457 @@
      finish_run();
    endtask
  
@@ -789,6 +795,25 @@ diff -ruN a/tb/midleton_cal_tb.sv b/tb/midleton_cal_tb.sv
 +      sat_result(data[5] === 1'b0, $sformatf("first fetch after the sample reset: %02h", data));
 +    read_state(value);
 +    sat_result(value === 8'h00 && !model.sat_flag, $sformatf("sample reset clears SAT: STATE %02h", value));
++
++    // sample reset from the edge after a centre clamp, which must leave nothing of the clamp behind
++    traffic_mode = 0;
++    configure(CORR | LEARN | DITHER, 0, 1, 1, 0);
++    coef_write(0, 20, 24'h40_0000);
++    set_before = model.sat_set_edge;
++    stage(24'h80_0008);
++    fork
++      planned_pulses({8'h01, coef_addr(0, 20), 8'h80, 8'h00}, '{-7}, '{2'd0}, due);
++      begin
++        wait (model.sat_set_edge != set_before);
++        at = model.edge_number;
++        sample_reset_pulse(80.0);
++      end
++    join
++    ring_cycles(10);
++    read_state(value);
++    sat_result(model.sat_set_edge == due + 3 && at == due + 3 && model.sat_entries == (1 << 20) && value === 8'h00,
++               $sformatf("sample reset from the edge after a centre clamp at %0d: STATE %02h", at, value));
 +
 +    // a clearing write during a long sample reset answers IN_RESET
 +    fork
