@@ -200,7 +200,8 @@ checks.
      - A centre steps by 16 towards ``64 e``, whose magnitude never passes 8,388,544, so learning alone cannot take a centre
        past a limit, and a test that waits for a centre to clamp never sees it.
      - low
-     - The specification states it. A centre clamps only when a ring write moves it between its sign and its update.
+     - The specification states it. A centre clamps only when a ring write moves it between its sign and its update,
+       and the interface document says that a second request then cannot meet the clamp.
      - ``test=sat`` (centre cases with a write between sign and update), model check 10
    * - R4-3
      - "No ring write to the same entry" could be read as the same entry number in any set. A write to set 2's gain

@@ -293,5 +293,8 @@ Wherever two requests can meet on one register, accumulator or resource, the out
      - Cannot land at one edge, because one sample-domain request is in flight at a time.
    * - A fetch of ``STATE`` and a clamped update at the acting edge
      - The fetch captures ``SAT`` as it stood before that edge, and a later fetch shows the set flag.
+       A centre's update clamps only after a ring write has moved the centre between its sign and its update
+       (specification, Saturation flag). No second request can act within those edges, so neither this nor the row
+       above can occur for a centre.
    * - Two valid pairs of one aligned cycle with different tags
      - Cannot occur. Both valid pairs of a cycle carry the range of that cycle.
