@@ -57,3 +57,8 @@ release_1_1,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,make rel
 stack3,asap7,final,2,23880,3792.6,62.1,0.0180,0.0000,0.0102,0,0,via stacks three cuts wide on the routing tracks; sign-off run stack3-asap7: SIGNOFF PASS
 release_1_2,asap7,final,2,23880,3792.6,62.1,0.0180,0.0000,0.0102,0,0,make release in a clean clone at e953acb: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1254 s
 release_1_2,sg13g2,final,2,33870,579575.6,63.0,0.3644,0.0000,0.0687,0,0,make release in a clean clone at e953acb: SIGNOFF PASS with --release; lock and record checks pass; own checks pass; 1254 s
+eco_sat,asap7,final,2,23974,3805.5,62.3,0.0219,0.0000,0.0102,0,0,"saturation flag ECO on the release 1.2 database (incremental global route); sign-off run eco-asap7 with --record: SIGNOFF PASS; 107 cells added, 13 removed, 0 moved, 362 nets rerouted"
+eco_sat,sg13g2,final,2,34013,581656.7,63.2,0.0820,0.0000,0.0685,1,0,"saturation flag ECO on the release 1.2 database (incremental global route, one edge one track over the adjusted capacity); sign-off run eco-sg13g2 with --record: SIGNOFF PASS; 156 cells added, 13 removed, 0 moved, 452 nets rerouted"
+eco_one_flag,asap7,final,2,23949,3799.8,62.2,-0.1114,-0.2024,0.0084,,0,"ECO trial, flow's extracted timing; one flag register at the learner on the nearest free-running leaf: setup -111.4 ps at the flag"
+eco_lane_clamps,asap7,final,2,23962,3802.9,62.3,-0.0869,-0.1455,0.0023,,0,"ECO trial, flow's extracted timing; one clamp register a lane on the nearest free-running leaf: setup -86.9 ps at lane 0's clamp"
+eco_lane_latest_leaf,asap7,final,2,23962,3802.9,62.3,-0.0445,-0.0681,-0.0056,,0,"ECO trial, flow's extracted timing; one clamp register a lane on the latest free-running leaf within reach: setup -44.5 ps"

@@ -17,6 +17,24 @@ midleton_cal_asap7,setup_slack_ns,0.023703
 midleton_cal_asap7,synth_cells,21280
 midleton_cal_asap7,timed_endpoints,18770
 midleton_cal_asap7,wire_length_um,151112
+midleton_cal_asap7_sat,bench_latency_cycles,8
+midleton_cal_asap7_sat,bench_samples_per_cycle,2
+midleton_cal_asap7_sat,bench_steady_from_ns,1150
+midleton_cal_asap7_sat,bench_steady_to_ns,14485
+midleton_cal_asap7_sat,cell_area_um2,3805.51
+midleton_cal_asap7_sat,core_area_um2,6143.81
+midleton_cal_asap7_sat,die_area_um2,6317.78
+midleton_cal_asap7_sat,excepted_endpoints,5796
+midleton_cal_asap7_sat,exceptions,8
+midleton_cal_asap7_sat,hold_slack_ns,0.010071
+midleton_cal_asap7_sat,latency_spread_cycles,0
+midleton_cal_asap7_sat,max_delays_ns,0.889
+midleton_cal_asap7_sat,period_ns,0.889
+midleton_cal_asap7_sat,power_mw,13.6187
+midleton_cal_asap7_sat,setup_slack_ns,0.027477
+midleton_cal_asap7_sat,synth_cells,21729
+midleton_cal_asap7_sat,timed_endpoints,18830
+midleton_cal_asap7_sat,wire_length_um,152605
 midleton_cal_sg13g2,bench_latency_cycles,8
 midleton_cal_sg13g2,bench_samples_per_cycle,2
 midleton_cal_sg13g2,bench_steady_from_ns,2064
@@ -35,3 +53,21 @@ midleton_cal_sg13g2,setup_slack_ns,0.330088
 midleton_cal_sg13g2,synth_cells,29126
 midleton_cal_sg13g2,timed_endpoints,18770
 midleton_cal_sg13g2,wire_length_um,1.98037e+06
+midleton_cal_sg13g2_sat,bench_latency_cycles,8
+midleton_cal_sg13g2_sat,bench_samples_per_cycle,2
+midleton_cal_sg13g2_sat,bench_steady_from_ns,2064
+midleton_cal_sg13g2_sat,bench_steady_to_ns,83964
+midleton_cal_sg13g2_sat,cell_area_um2,581657
+midleton_cal_sg13g2_sat,core_area_um2,919797
+midleton_cal_sg13g2_sat,die_area_um2,962690
+midleton_cal_sg13g2_sat,excepted_endpoints,5796
+midleton_cal_sg13g2_sat,exceptions,8
+midleton_cal_sg13g2_sat,hold_slack_ns,0.071392
+midleton_cal_sg13g2_sat,latency_spread_cycles,0
+midleton_cal_sg13g2_sat,max_delays_ns,5.46
+midleton_cal_sg13g2_sat,period_ns,5.46
+midleton_cal_sg13g2_sat,power_mw,65.2725
+midleton_cal_sg13g2_sat,setup_slack_ns,0.092602
+midleton_cal_sg13g2_sat,synth_cells,29139
+midleton_cal_sg13g2_sat,timed_endpoints,18830
+midleton_cal_sg13g2_sat,wire_length_um,1.99904e+06
