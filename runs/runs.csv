@@ -62,3 +62,5 @@ eco_sat,sg13g2,final,2,34013,581656.7,63.2,0.0820,0.0000,0.0685,1,0,"saturation 
 eco_one_flag,asap7,final,2,23949,3799.8,62.2,-0.1114,-0.2024,0.0084,,0,"ECO trial, flow's extracted timing; one flag register at the learner on the nearest free-running leaf: setup -111.4 ps at the flag"
 eco_lane_clamps,asap7,final,2,23962,3802.9,62.3,-0.0869,-0.1455,0.0023,,0,"ECO trial, flow's extracted timing; one clamp register a lane on the nearest free-running leaf: setup -86.9 ps at lane 0's clamp"
 eco_lane_latest_leaf,asap7,final,2,23962,3802.9,62.3,-0.0445,-0.0681,-0.0056,,0,"ECO trial, flow's extracted timing; one clamp register a lane on the latest free-running leaf within reach: setup -44.5 ps"
+release_1_3,asap7,final,2,23974,3805.5,62.3,0.0219,0.0000,0.0102,0,0,"make release in a clean clone at e9fbeb4: ECO layout, SIGNOFF PASS with --release on all four configurations; lock, frozen, goals and record checks pass; own checks pass; 3513 s"
+release_1_3,sg13g2,final,2,34013,581656.7,63.2,0.0820,0.0000,0.0685,1,0,"make release in a clean clone at e9fbeb4: ECO layout, SIGNOFF PASS with --release on all four configurations; lock, frozen, goals and record checks pass; own checks pass; 3513 s"
