@@ -14,6 +14,52 @@ commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such fi
 reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
 on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
+Release 1.3 layouts
+-------------------
+
+Release 1.3 adds the saturation flag ``SAT`` (bit 5 of ``STATE``) by an ECO on the routed release 1.2 databases, and
+its layouts are the ones to integrate. ``make handoff`` writes their views into ``build/KIT_sat/handoff/``, with the
+same files as below. The sign-off runs ``eco-asap7`` and ``eco-sg13g2`` (both ``SIGNOFF PASS``) found the outline,
+every pin and its order, the ports and the placement of every release cell unchanged, apart from 13 swept cells
+per kit, and the clock tree changed only by 15 new sinks. Everything that these notes say about the outline, pins,
+supplies, resets and bring-up holds for them as written. The figures below that describe timing, power and scan
+are those of release 1.2; the ECO changes them as follows (run record "Saturation flag ECO").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7, release 1.2 / 1.3
+     - SG13G2, release 1.2 / 1.3
+   * - Worst setup slack, slow corner
+     - +23.7 / +27.5 ps
+     - +330 / +93 ps
+   * - Worst hold slack, fast corner
+     - +10.1 / +10.1 ps
+     - +71 / +71 ps
+   * - Mean ``clk`` arrival at the port registers, slow corner
+     - 167.5 / 167.6 ps
+     - 1,789 / 1,795 ps
+   * - Port-register skew from that mean
+     - 4.3 / 4.3 ps
+     - 99.3 / 99.7 ps
+   * - Static drop, worst rail
+     - 0.51% / 0.51%
+     - 0.41% / 0.41%
+   * - Power at full load, frozen and idle (``make handoff``)
+     - 13.709, 7.704, 1.331 / 13.756, 7.737, 1.364 mW
+     - 65.328, 38.655, 6.439 / 65.544, 38.858, 6.636 mW
+   * - Flops, of them behind clock gates
+     - 4,605, 93.49% / 4,620, 93.18%
+     - 4,605, 93.49% / 4,620, 93.18%
+   * - Scan chains that grew (flops)
+     - / chains 7, 8, 10, 11 to 239, 245, 238, 238
+     - / chains 6, 7, 8, 11, 12 to 242, 241, 238, 239, 237
+
+Firmware sees one change at the ports: a ring write to ``STATE`` is now a sample-domain write, answered ``OK``,
+``BUSY`` or ``IN_RESET`` like a write to ``CTRL``, where release 1.2 answered ``ERROR``. A write of 1 to bit 5
+clears ``SAT`` (interface document, Register map and Collisions).
+
 Views
 -----
 
