@@ -39,7 +39,8 @@
       "+test=switch",
       "+test=freeze",
       "+test=reset",
-      "+test=converter"
+      "+test=converter",
+      "+test=sat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,8 @@ module cal_learner
   output logic [1:0][1:0][TAPS:0][COEF_W-1:0] tap,
   output logic [TAG_W-1:0] active_set,
   output logic run,
+  output logic sat,
+  input  logic sat_clear,
   input  logic coef_request,
   input  logic coef_write,
   input  logic [TAG_W-1:0] coef_set,
@@ -67,6 +69,11 @@ module cal_learner
   logic [1:0][TAG_W-1:0] centre_step_tag;
   logic [1:0] centre_update;
   logic [1:0][ACC_W-1:0] centre_saturated;
+  logic [1:0] centre_overflow;
+  logic [1:0] centre_clamped;
+  logic [1:0] centre_clamp_seen;
+  logic [1:0][1:0][COEFS-1:0] lane_clamped;
+  logic sat_held;
   logic sign_clk;
   logic centre_clk;
 
@@ -210,7 +217,9 @@ module cal_learner
     assign step = centre_step_negative[p] ? -SUM_W'(CENTRE_STEP) : SUM_W'(CENTRE_STEP);
     assign total = {centre[p][ACC_W-1], centre[p]} + step;
     assign centre_saturated[p] = (total[ACC_W] == total[ACC_W-1]) ? total[ACC_W-1:0] : {total[ACC_W], {(ACC_W-1){~total[ACC_W]}}};
+    assign centre_overflow[p] = total[ACC_W] != total[ACC_W-1];
     assign centre_update[p] = centre_step_valid[p] & update_window & (centre_step_tag[p] == active_set);
+    assign centre_clamped[p] = ~range_switch & centre_update[p] & ~centre_write_hit[p] & centre_overflow[p];
   end
 
   cal_clock_gate u_gate_centre (
@@ -236,6 +245,21 @@ module cal_learner
       end
     end
   end
+
+  // SATURATION FLAG
+  // The clamps of the last edge are held in registers of their own, and the flag is their OR with the
+  // clamps of earlier edges. A clearing write clears only the earlier ones, so a clamp at its edge wins.
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      centre_clamp_seen <= '0;
+      sat_held <= 1'b0;
+    end else begin
+      centre_clamp_seen <= centre_clamped;
+      sat_held <= (sat_held | |lane_clamped | |centre_clamp_seen) & ~sat_clear;
+    end
+  end
+
+  assign sat = sat_held | |lane_clamped | |centre_clamp_seen;
 
   // HISTORIES
   for (genvar h = 0; h < 2; h++) begin : g_history
@@ -281,7 +305,8 @@ module cal_learner
         .write_hit(entry_coef_hit[2*h+p] & {COEFS{write_active}}),
         .write_data(coef_wdata),
         .word(working_coef[2*h+p]),
-        .tap(tap[h][p])
+        .tap(tap[h][p]),
+        .clamped(lane_clamped[h][p])
       );
     end
   end

@@ -24,7 +24,8 @@ module cal_learner_lane
   input  logic [COEFS-1:0] write_hit,                       // ring write landing on this entry
   input  logic [ACC_W-1:0] write_data,
   output logic [COEFS-1:0][ACC_W-1:0] word,
-  output logic [COEFS-1:0][COEF_W-1:0] tap
+  output logic [COEFS-1:0][COEF_W-1:0] tap,
+  output logic [COEFS-1:0] clamped                           // an update that landed was clamped
 );
 
   localparam int MAGNITUDE_W = X_W - 1;
@@ -56,6 +57,7 @@ module cal_learner_lane
   logic update_allow;
   logic [COEFS-1:0] update_enable;
   logic [COEFS-1:0][ACC_W-1:0] saturated;
+  logic [COEFS-1:0] overflow;
   logic written;
   logic pipeline_clk;
   logic accumulator_clk;
@@ -139,6 +141,18 @@ module cal_learner_lane
     assign addend = {{(SUM_W-MAGNITUDE_W){1'b0}}, increment_magnitude[j]} ^ {SUM_W{increment_negative[j]}};
     assign total = {word[j][ACC_W-1], word[j]} + addend + SUM_W'(increment_negative[j]);
     assign saturated[j] = (total[ACC_W] == total[ACC_W-1]) ? total[ACC_W-1:0] : {total[ACC_W], {(ACC_W-1){~total[ACC_W]}}};
+    assign overflow[j] = total[ACC_W] != total[ACC_W-1];
+  end
+
+  // CLAMPS
+  // Each entry's clamp is registered beside its accumulator, because the overflow comes at the end of the
+  // add and has no time left for more than a gate.
+  always_ff @(posedge clk) begin
+    if (sample_reset) begin
+      clamped <= '0;
+    end else begin
+      clamped <= update_enable & ~write_hit & overflow & {COEFS{~range_switch}};
+    end
   end
 
   // WORKING ACCUMULATORS

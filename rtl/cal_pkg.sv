@@ -45,6 +45,7 @@ package cal_pkg;
   localparam logic [7:0] ADDR_DLAT = 8'h12;
   localparam logic [7:0] ADDR_MU = 8'h13;
   localparam logic [7:0] ADDR_STATE = 8'h14;
+  localparam int SAT_BIT = 5;                    // saturation flag in STATE
   localparam logic [7:0] ID_VALUE = 8'h4D;
   localparam logic [7:0] MU_RESET = 8'h08;
 

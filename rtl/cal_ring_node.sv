@@ -117,7 +117,7 @@ module cal_ring_node
   always_ff @(posedge address_clk) begin
     address <= ring_in_data;
     access_ring <= command_read & ring_readable | command_write & ring_writable;
-    access_sample <= (command_read | command_write) & (config_address | coefficient_address) | command_read & state_address;
+    access_sample <= (command_read | command_write) & (config_address | state_address | coefficient_address);
   end
 
   // HANDSHAKE

@@ -21,6 +21,8 @@ module cal_sample_regs
   output logic [MU_W-1:0]     cfg_mu,
   input  logic [TAG_W-1:0]    active_set,
   input  logic                run,
+  input  logic                sat,
+  output logic                sat_clear,
   output logic                coef_request,
   output logic                coef_write,
   output logic [TAG_W-1:0]    coef_set,
@@ -146,6 +148,9 @@ module cal_sample_regs
     end
   end
 
+  // SATURATION FLAG CLEAR
+  assign sat_clear = config_write & (request_addr == ADDR_STATE) & request_data[SAT_BIT];
+
   assign cfg_corr_en = ctrl[0];
   assign cfg_learn_en = ctrl[1];
   assign cfg_dither_en = ctrl[2];
@@ -160,7 +165,7 @@ module cal_sample_regs
       ADDR_DELAY: fetch_value = {21'b0, cfg_delay};
       ADDR_DLAT:  fetch_value = {17'b0, cfg_dlat_b, 1'b0, cfg_dlat_a};
       ADDR_MU:    fetch_value = {20'b0, cfg_mu};
-      ADDR_STATE: fetch_value = {19'b0, run, 2'b0, active_set};
+      ADDR_STATE: fetch_value = {18'b0, sat, run, 2'b0, active_set};
       default:    fetch_value = coef_rdata;
     endcase
   end

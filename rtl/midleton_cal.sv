@@ -163,6 +163,8 @@ module midleton_cal
   // LEARNER
   logic [TAG_W-1:0] active_set;
   logic run;
+  logic sat;
+  logic sat_clear;
   logic coef_request;
   logic coef_write;
   logic [TAG_W-1:0] coef_set;
@@ -188,6 +190,8 @@ module midleton_cal
     .tap             (tap),
     .active_set      (active_set),
     .run             (run),
+    .sat             (sat),
+    .sat_clear       (sat_clear),
     .coef_request    (coef_request),
     .coef_write      (coef_write),
     .coef_set        (coef_set),
@@ -242,6 +246,8 @@ module midleton_cal
     .cfg_mu        (cfg_mu),
     .active_set    (active_set),
     .run           (run),
+    .sat           (sat),
+    .sat_clear     (sat_clear),
     .coef_request  (coef_request),
     .coef_write    (coef_write),
     .coef_set      (coef_set),

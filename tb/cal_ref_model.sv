@@ -115,6 +115,8 @@ module cal_ref_model (
   logic [2:0]  dlat_b;
   logic [3:0]  mu_r;
   logic        run_r;
+  logic        sat_flag;
+  bit          sat_clear;                            // a write of 1 to SAT lands at this edge
 
   logic        corr_en_history    [DEPTH];
   logic        dither_en_history    [DEPTH];
@@ -168,6 +170,15 @@ module cal_ref_model (
   int          saturated_updates;
   bit          updated_at     [UPDATE_LOG];          // some entry of W took an update at this edge
   int          write_wins;                           // ring writes that dropped an update due on their entry
+  int          sat_set_edge;                         // last edge with a clamped update that landed
+  int          sat_entries;                          // entries clamped at that edge, one bit each
+  int          sat_clamps;                           // clamped updates that landed
+  int          sat_dropped_edge;                     // last edge a ring write dropped a clamped update
+  int          sat_dropped_entries;
+  int          switch_drop_edge;                     // last switch edge with a valid pair's update due
+  int          state_land_edge;                      // last edge a STATE write landed
+  int          fetch_edge;                           // last edge a fetch captured its value
+  int          sat_clear_edge;                       // last edge a STATE write with bit 5 landed
   int          landing_set    [$];
   int          landing_active    [$];                // active set before the landing edge
   int          switch_edge [$];
@@ -272,6 +283,16 @@ module cal_ref_model (
     centre_wrong_signs = 0;
     saturated_updates = 0;
     write_wins = 0;
+    sat_set_edge = 0;
+    sat_entries = 0;
+    sat_clamps = 0;
+    sat_dropped_edge = 0;
+    sat_dropped_entries = 0;
+    switch_drop_edge = 0;
+    state_land_edge = 0;
+    fetch_edge = 0;
+    sat_clear_edge = 0;
+    sat_clear = 0;
     for (int i = 0; i < UPDATE_LOG; i++) updated_at[i] = 0;
     for (int i = 0; i < DEPTH; i++) cross_history[i] = 0;
     switches_done = 0;
@@ -394,6 +415,8 @@ module cal_ref_model (
     dlat_b = 0;
     mu_r = 4'd8;
     run_r = 0;
+    sat_flag = 0;
+    sat_clear = 0;
     for (int e = 0; e < ENTRIES; e++) begin
       working[e] = 0;
       for (int s = 0; s < 3; s++) slot[s][e] = 0;
@@ -429,7 +452,7 @@ module cal_ref_model (
       8'h11: return {5'b0, delay_r};
       8'h12: return {1'b0, dlat_b, 1'b0, dlat_a};
       8'h13: return {4'b0, mu_r};
-      8'h14: return {3'b0, run_r, 2'b0, 2'(active_set)};
+      8'h14: return {2'b0, sat_flag, run_r, 2'b0, 2'(active_set)};
       default: return 8'h00;
     endcase
   endfunction
@@ -452,6 +475,7 @@ module cal_ref_model (
         dlat_b = data[6:4];
       end
       8'h13: mu_r = data[3:0];
+      8'h14: if (data[5]) sat_clear = 1;
       default: ;
     endcase
   endfunction
@@ -459,6 +483,7 @@ module cal_ref_model (
   // Reads of a register whose last write raced a ring reset may show either value; the first read decides.
   function automatic void sample_adopt(input logic [7:0] addr, input logic [23:0] value);
     if (addr[7]) coef_store(int'(addr[6:5]), int'(addr[4:0]), int'($signed(value)));
+    else if (addr == 8'h14) sat_flag = value[5];
     else config_write(addr, value[7:0]);
   endfunction
 
@@ -503,6 +528,8 @@ module cal_ref_model (
     bit          ysat    [2][2];
     int          new_value    [ENTRIES];
     bit          update     [ENTRIES];
+    bit          clamped    [ENTRIES];
+    int          set_entries;
 
     in_reset = sample_reset;
     edge_number++;
@@ -565,10 +592,13 @@ module cal_ref_model (
         end else begin
           config_write(req_addr, req_data[7:0]);
           if (req_addr == 8'h10) ctrl_land_edge = edge_number;
+          if (req_addr == 8'h14) state_land_edge = edge_number;
+          if (sat_clear) sat_clear_edge = edge_number;
           ack = 1;
         end
       end else begin
         capture = sample_value(req_addr);
+        fetch_edge = edge_number;
         ack = 1;
       end
     end else if (!request_sync2 && ack) begin
@@ -688,6 +718,7 @@ module cal_ref_model (
     // learner updates for cycle edge_number - 10
     for (int e = 0; e < ENTRIES; e++) begin
       update[e] = 0;
+      clamped[e] = 0;
       new_value[e] = working[e];
     end
     u = edge_number - 10;
@@ -744,12 +775,14 @@ module cal_ref_model (
                 raw = (h == 0) ? working[e] - s * rnd(r, mu) : working[e] + s * rnd(r, mu);
                 update[e] = 1;
                 new_value[e] = sat(raw, 24);
-                if (new_value[e] != raw) saturated_updates++;
+                clamped[e] = new_value[e] != raw;
+                if (clamped[e]) saturated_updates++;
               end
             end
           end
           update[20 + p] = 1;
           new_value[20 + p] = sat(working[20 + p] + 16 * s, 24);
+          clamped[20 + p] = new_value[20 + p] != working[20 + p] + 16 * s;
         end
       end
     end
@@ -760,6 +793,8 @@ module cal_ref_model (
     if (switching) begin
       int slot_index;
       int saved;
+      u = edge_number - 10;
+      if (alive(u) && (pair_valid[0][u % DEPTH] || pair_valid[1][u % DEPTH])) switch_drop_edge = edge_number;
       slot_index = slot_of[switch_tag];
       for (int e = 0; e < ENTRIES; e++) begin
         saved = working[e];
@@ -783,6 +818,10 @@ module cal_ref_model (
       if (write_lands && write_set == active_set && update[write_entry]) begin
         update[write_entry] = 0;
         write_wins++;
+        if (clamped[write_entry]) begin
+          sat_dropped_edge = edge_number;
+          sat_dropped_entries = 1 << write_entry;
+        end
       end
       cross_history[here] = 0;
       for (int e = 0; e < ENTRIES; e++)
@@ -806,6 +845,20 @@ module cal_ref_model (
         coef_store(write_set, write_entry, write_value);
         landings++;
       end
+    end
+
+    // saturation flag
+    // A clamp at the edge of a clearing write wins.
+    set_entries = 0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (update[e] && clamped[e]) set_entries |= 1 << e;
+    if (sat_clear) sat_flag = 0;
+    sat_clear = 0;
+    if (set_entries != 0) begin
+      sat_flag = 1;
+      sat_set_edge = edge_number;
+      sat_entries = set_entries;
+      sat_clamps += $countones(set_entries);
     end
 
     // histories at this edge
@@ -858,7 +911,7 @@ module cal_ref_model (
 
   function automatic bit sample_addr_writable(input logic [7:0] addr);
     if (addr[7]) return entry_mapped(int'(addr[4:0]));
-    return addr >= 8'h10 && addr <= 8'h13;
+    return addr >= 8'h10 && addr <= 8'h14;
   endfunction
 
   // value a fetch returns after a write of data
@@ -868,6 +921,7 @@ module cal_ref_model (
       8'h11: return {21'b0, data[2:0]};
       8'h12: return {17'b0, data[6:4], 1'b0, data[2:0]};
       8'h13: return {20'b0, data[3:0]};
+      8'h14: return {16'b0, config_value(8'h14) & ~{2'b0, data[5], 5'b0}};
       default: return data;
     endcase
   endfunction

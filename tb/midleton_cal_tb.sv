@@ -227,6 +227,12 @@ module midleton_cal_tb;
   bit          plan_active = 0;
   int          plan_edge = 0;
   logic [1:0]  plan_range = 0;
+  int          pulse_edges [$];                      // single valid cycles at planned edges
+  logic [1:0]  pulse_ranges [$];
+  bit          hunt_armed = 0;
+  int          hunt_edge = 0;
+  int          hunt_gain [2];                        // gains of half a and b in lane 0, top 12 bits
+  int          hunt_target [2];                      // kernel sums of half a and b
   logic        pattern_v [$];
   logic [1:0]  pattern_r [$];
   bit          codes_frozen = 0;
@@ -423,6 +429,14 @@ module midleton_cal_tb;
       4: drive_vector_line(next, v, r);
       default: v = 0;
     endcase
+    if (pulse_edges.size() != 0 && pulse_edges[0] <= next) begin
+      if (pulse_edges[0] < next) fail($sformatf("planned valid cycle at edge %0d missed", pulse_edges[0]));
+      v = 1;
+      r = pulse_ranges[0];
+      void'(pulse_edges.pop_front());
+      void'(pulse_ranges.pop_front());
+    end
+    if (hunt_armed) hunt_pair(next, v, r);
     adc_valid = v;
     adc_range = r;
     if (!codes_frozen && traffic_mode != 4) begin
@@ -478,6 +492,10 @@ module midleton_cal_tb;
   int         plan_offset = 0;
   logic [1:0] plan_new_range = 0;
   int         plan_due = 0;
+  int         pulse_frame_entry = -1;
+  int         pulse_offsets [$];
+  logic [1:0] pulse_offset_ranges [$];
+  int         pulse_due = 0;
   logic       returned_valid [$];
   logic [7:0] returned_data [$];
   int         master_requests = 0;
@@ -512,6 +530,14 @@ module midleton_cal_tb;
         plan_range = plan_new_range;
         plan_active = 1;
         plan_frame_entry = -1;
+      end
+      if (pulse_frame_entry >= 0) begin
+        pulse_due = third_clk_edge_after_ring(program_base + pulse_frame_entry + 3);
+        foreach (pulse_offsets[i]) begin
+          pulse_edges.push_back(pulse_due + pulse_offsets[i]);
+          pulse_ranges.push_back(pulse_offset_ranges[i]);
+        end
+        pulse_frame_entry = -1;
       end
       for (int i = 0; i < length; i++) begin
         ring_rst_n = ring_program[i][9];
@@ -919,6 +945,10 @@ module midleton_cal_tb;
         clk_budget = 1600000;
         ring_budget = 75000;
       end
+      "sat": begin
+        clk_budget = 400000;
+        ring_budget = 20000;
+      end
       default: ;
     endcase
     wait (clk_edges > clk_budget || ring_edges > ring_budget);
@@ -936,7 +966,8 @@ module midleton_cal_tb;
     note($sformatf("run %s at period %0.3f ns, ring clock 20 ns, ring offset %0d fs", test, period_ns, ring_offset_fs));
     test_ready = 1;
     if (test != "workload" && test != "frozen" && test != "idle" && test != "vectors" && test != "align" &&
-        test != "ring" && test != "switch" && test != "freeze" && test != "reset" && test != "converter") begin
+        test != "ring" && test != "switch" && test != "freeze" && test != "reset" && test != "converter" &&
+        test != "sat") begin
       fail($sformatf("unknown run %s", test));
       carries_samples = 0;
       finish_run();
@@ -992,6 +1023,11 @@ module midleton_cal_tb;
   initial begin
     wait (test_ready);
     if (test == "converter") run_converter();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "sat") run_sat();
   end
 
   // SUSTAINED LOAD POINTS
@@ -1272,7 +1308,7 @@ module midleton_cal_tb;
       {8'h03, ADDR_CTRL, 8'h00, 8'h00},              // unknown command
       {8'h02, 8'h07, 8'h00, 8'h00},                  // unmapped
       {8'h02, coef_addr(0, 4), 8'h00, 8'h00},        // unused entry
-      {8'h01, ADDR_STATE, 8'h03, 8'h00},             // read-only
+      {8'h01, ADDR_STATE, 8'h03, 8'h00},             // SAT bit clear
       {8'h02, 8'h15, 8'h00, 8'h00},
       {8'h21, 8'h03, 8'h33, 8'h00},                  // passes both nodes
       {8'h02, ADDR_HOLD_LO, 8'h00, 8'h00}
@@ -1285,9 +1321,9 @@ module midleton_cal_tb;
     foreach (back[i]) if (returned[i] != 4) fail($sformatf("back-to-back frame %0d came back with %0d bytes", i, returned[i]));
     if (back[2][15:8] !== 8'h11) fail("peer read did not return the value written just before");
     if (back[3][15:8] !== 8'h4D) fail("ID read wrong");
-    if (back[8][7:0] !== ERROR || back[9][7:0] !== ERROR || back[10][7:0] !== ERROR || back[11][7:0] !== ERROR ||
-        back[12][7:0] !== ERROR)
+    if (back[8][7:0] !== ERROR || back[9][7:0] !== ERROR || back[10][7:0] !== ERROR || back[12][7:0] !== ERROR)
       fail("an unknown command or address was not answered ERROR");
+    if (back[11][7:0] !== OK) fail($sformatf("STATE write answered %02h, expected OK", back[11][7:0]));
     if (back[13][7:0] !== 8'h00 || back[13][31:24] !== 8'h01 || back[13][23:16] !== 8'h03)
       fail("a frame for a third node was changed");
     wait_handshake_idle();
@@ -2003,6 +2039,457 @@ module midleton_cal_tb;
     if (signed24(gain_a) > 150000 || signed24(gain_a) < -150000 || signed24(gain_b) > 150000 || signed24(gain_b) < -150000)
       fail("gains drifted at full scale with matched halves");
     traffic_mode = 0;
+    finish_run();
+  endtask
+
+  // SATURATION FLAG
+  int    sat_cases = 0;
+  int    sat_misses = 0;
+  string sat_log [$];
+
+  function automatic int round_shift(input int v, input int k);
+    int magnitude;
+    magnitude = (v < 0) ? -v : v;
+    magnitude = (magnitude + (1 << (k - 1))) >>> k;
+    return (v < 0) ? -magnitude : magnitude;
+  endfunction
+
+  // a code that gives the kernel sum y = target with no tap term, or 0 with found clear
+  function automatic int code_for(input int target, input int gain, input int dither, output bit found);
+    int guess;
+    found = 0;
+    guess = int'(real'(target + 8 * dither) * 4096.0 / real'(32768 + gain));
+    for (int c = guess - 6; c <= guess + 6; c++)
+      if (c > -8192 && c < 8191 && 8 * c + round_shift(gain * c, 12) - 8 * dither == target) begin
+        found = 1;
+        return c;
+      end
+    return 0;
+  endfunction
+
+  // A lane 0 pair with kernel sums on the limits of 17 bits without saturating, the largest error there is.
+  // Exact sums need the dither of the cycle, so the pair goes out on the first cycle whose dither allows
+  // both codes. Dither latency 1 on both halves.
+  function automatic void hunt_pair(input int next, inout logic v, inout logic [1:0] r);
+    int  dither;
+    int  code_a;
+    int  code_b;
+    bit  found_a;
+    bit  found_b;
+    dither = int'($signed(dither_p0a));
+    code_a = code_for(hunt_target[0], hunt_gain[0], dither, found_a);
+    code_b = code_for(hunt_target[1], hunt_gain[1], -dither, found_b);
+    if (!found_a || !found_b) return;
+    adc_p0a = 14'(code_a);
+    adc_p0b = 14'(code_b);
+    v = 1;
+    r = 0;
+    hunt_edge = next;
+    hunt_armed = 0;
+  endfunction
+
+  task automatic set_codes(input int code);
+    adc_p0a = 14'(code);
+    adc_p0b = 14'(code);
+    adc_p1a = 14'(code);
+    adc_p1b = 14'(code);
+  endtask
+
+  function automatic void sat_result(input bit ok, input string what);
+    sat_cases++;
+    if (!ok) sat_misses++;
+    sat_log.push_back($sformatf("%s %s", ok ? "pass" : "FAIL", what));
+    if (!ok) fail($sformatf("SAT case failed: %s", what));
+  endfunction
+
+  task automatic read_state(output logic [7:0] value);
+    logic [23:0] word;
+    sample_read(ADDR_STATE, word);
+    value = word[7:0];
+  endtask
+
+  task automatic pulse_now(input logic [1:0] range, output int at);
+    at = model.edge_number + 4;
+    pulse_edges.push_back(at);
+    pulse_ranges.push_back(range);
+    while (model.edge_number < at + 14) @(negedge clk);
+  endtask
+
+  // one frame whose request the sample side takes at edge due, with single valid cycles at due plus each offset
+  task automatic planned_pulses(input logic [31:0] bytes, input int offsets [$], input logic [1:0] ranges [$],
+                                output int due);
+    int          returned;
+    logic [31:0] back;
+    ring_program.delete();
+    add_idle(4);
+    add_frame(bytes, 1);
+    pulse_offsets = offsets;
+    pulse_offset_ranges = ranges;
+    pulse_frame_entry = 4;
+    run_program();
+    due = pulse_due;
+    back = returned_frame(4, returned);
+    expect_status(back[7:0], OK, $sformatf("planned frame to %02h", bytes[23:16]));
+    wait_handshake_idle();
+    while (model.edge_number < due + 16) @(negedge clk);
+  endtask
+
+  // valid cycles that give an entry of set 0 exactly one update, at edge 0
+  // A tap whose neighbour lies in the cycle before or after needs that cycle valid too.
+  function automatic void update_offsets(input int entry, output int offsets [$], output logic [1:0] ranges [$]);
+    int phase;
+    int coefficient;
+    phase = (entry / 5) % 2;
+    coefficient = entry % 5;
+    offsets = '{-10};
+    if (phase == 0 && coefficient == 1) offsets = '{-11, -10};
+    if (phase == 1 && coefficient == 2) offsets = '{-10, -9};
+    ranges.delete();
+    foreach (offsets[i]) ranges.push_back(2'd0);
+  endfunction
+
+  // A gain or tap started near its rail and carried over it by one update, cleared while it stays there, and
+  // then met on its update edge by a ring write. Half a entries rise and half b entries fall.
+  task automatic entry_case(input int entry);
+    bit          upper;
+    int          offsets [$];
+    logic [1:0]  ranges [$];
+    int          at;
+    int          due;
+    int          set_edge;
+    int          set_entries;
+    logic [7:0]  value;
+    logic [7:0]  cleared;
+    logic [7:0]  after_write;
+    logic [23:0] word;
+    logic [23:0] rail;
+    upper = (entry / 5) < 2;
+    rail = upper ? 24'h7F_FFFF : 24'h80_0000;
+    update_offsets(entry, offsets, ranges);
+    sample_write(ADDR_STATE, 8'h20, OK);
+    coef_write(0, entry, upper ? 24'h7F_FF38 : 24'h80_00C8);
+    at = model.edge_number + 16;
+    foreach (offsets[i]) begin
+      pulse_edges.push_back(at + offsets[i]);
+      pulse_ranges.push_back(2'd0);
+    end
+    while (model.edge_number < at + 4) @(negedge clk);
+    read_state(value);
+    sample_read(coef_addr(0, entry), word);
+    set_edge = model.sat_set_edge;
+    set_entries = model.sat_entries;
+
+    sample_write(ADDR_STATE, 8'h20, OK);
+    read_state(cleared);
+    stage(rail);
+    planned_pulses({8'h01, coef_addr(0, entry), rail[23:16], 8'h00}, offsets, ranges, due);
+    read_state(after_write);
+    sat_result(value === 8'h30 && word === rail && set_edge == at && set_entries == (1 << entry) && cleared === 8'h10 &&
+               model.sat_dropped_edge == due && model.sat_dropped_entries == (1 << entry) && after_write === 8'h10,
+               $sformatf("entry %0d over the %s rail at edge %0d (STATE %02h, %06h), cleared on the rail (%02h), %s %0d (%02h)",
+                         entry, upper ? "upper" : "lower", set_edge, value, word, cleared,
+                         "ring write on its update edge", due, after_write));
+    coef_write(0, entry, 24'h0);
+  endtask
+
+  // The centre moves by 16 against 64 e, whose largest magnitude is 64 x 131071 = 2^23 - 64, so learning alone
+  // never carries it over a rail. It is started 8 from a rail and met with the largest error towards that rail.
+  task automatic centre_case(input bit upper);
+    int          start;
+    int          limit;
+    int          set_before;
+    logic [7:0]  value;
+    logic [23:0] word;
+    start = upper ? 8388600 : -8388600;
+    hunt_gain = upper ? '{108, 48} : '{48, 108};
+    hunt_target = upper ? '{65535, -65536} : '{-65536, 65535};
+    coef_write(0, 0, 24'(hunt_gain[0] << 12));
+    coef_write(0, 10, 24'(hunt_gain[1] << 12));
+    coef_write(0, 20, 24'(start));
+    set_before = model.sat_set_edge;
+    hunt_armed = 1;
+    limit = model.edge_number + 400;
+    while (hunt_armed && model.edge_number < limit) @(negedge clk);
+    if (hunt_armed) begin
+      hunt_armed = 0;
+      sat_result(0, "centre case: no cycle with a dither that allows the pair");
+      return;
+    end
+    while (model.edge_number < hunt_edge + 14) @(negedge clk);
+    read_state(value);
+    sample_read(coef_addr(0, 20), word);
+    sat_result(value[5] === 1'b0 && signed24(word) == start + (upper ? -16 : 16) && model.sat_set_edge == set_before &&
+               model.updated_at[(hunt_edge + 10) % model.UPDATE_LOG],
+               $sformatf("centre 8 from the %s rail against an error of %0d: centre from %0d to %0d, STATE %02h",
+                         upper ? "upper" : "lower", hunt_target[0] - hunt_target[1], start, signed24(word), value));
+  endtask
+
+  // A ring write of the centre lands at u plus the given offset, after the sign of pair u was taken at u + 6
+  // against the centre before it, so the update at u + 10 can carry it over a rail.
+  task automatic centre_write_case(input int phase, input logic [23:0] start, input logic [23:0] written,
+                                   input int offset, input bit sets, input logic [23:0] result, input string what);
+    int          due;
+    int          set_before;
+    logic [7:0]  value;
+    logic [23:0] word;
+    coef_write(0, 20 + phase, start);
+    sample_write(ADDR_STATE, 8'h20, OK);
+    set_before = model.sat_set_edge;
+    stage(written);
+    planned_pulses({8'h01, coef_addr(0, 20 + phase), written[23:16], 8'h00}, '{-offset}, '{2'd0}, due);
+    read_state(value);
+    sample_read(coef_addr(0, 20 + phase), word);
+    if (sets) sat_result(model.landing_edge[$] == due && model.sat_set_edge == due - offset + 10 &&
+                         model.sat_entries == (1 << (20 + phase)) && word === result && value[5] === 1'b1,
+                         $sformatf("%s %0d: write at %0d, clamp at %0d, centre %06h, STATE %02h", what, phase, due,
+                                   model.sat_set_edge, word, value));
+    else sat_result(model.landing_edge[$] == due && model.sat_set_edge == set_before &&
+                    model.updated_at[(due - offset + 10) % model.UPDATE_LOG] && word === result && value[5] === 1'b0,
+                    $sformatf("%s %0d: write at %0d, centre %06h, STATE %02h", what, phase, due, word, value));
+    coef_write(0, 20 + phase, 24'h40_0000);
+  endtask
+
+  task automatic run_sat();
+    logic [7:0]  value;
+    logic [7:0]  data;
+    logic [7:0]  status;
+    logic [7:0]  late_status;
+    logic [23:0] word;
+    logic [31:0] frames [$];
+    int          starts [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    int          due;
+    int          at;
+    int          set_before;
+    int          clamps_before;
+    min_samples = 200;
+    power_on();
+    codes_frozen = 1;
+    set_codes(0);
+    configure(CORR | LEARN | DITHER, 0, 1, 1, 15);
+    cycles(20);
+    read_state(value);
+    sat_result(value === 8'h10, $sformatf("after power-on: STATE %02h", value));
+
+    // centres next to either rail, with MU 15 holding the gains and taps
+    centre_case(0);
+    centre_case(1);
+    coef_write(0, 0, 24'h0);
+    coef_write(0, 10, 24'h0);
+
+    // MU 0 and centres at +2^22, which hold the sign at -1, so half a entries rise and half b entries fall by
+    // the regressor
+    sample_write(ADDR_MU, 8'h00, OK);
+    set_codes(1000);
+    coef_write(0, 20, 24'h40_0000);
+    coef_write(0, 21, 24'h40_0000);
+
+    // centres over either rail after a ring write inside the window from sign to update, and at its start
+    for (int phase = 0 + loop_base; phase < 2; phase++) begin
+      centre_write_case(phase, 24'h40_0000, 24'h80_0008, 7, 1, 24'h80_0000,
+                        "centre over the lower rail, write at u + 7, phase");
+      centre_write_case(phase, 24'hC0_0000, 24'h7F_FFF8, 9, 1, 24'h7F_FFFF,
+                        "centre over the upper rail, write at u + 9, phase");
+    end
+    centre_write_case(0, 24'hC0_0000, 24'h7F_FFEF, 8, 0, 24'h7F_FFFF, "centre onto the upper rail, write at u + 8, phase");
+    centre_write_case(0, 24'hC0_0000, 24'h7F_FFF8, 6, 0, 24'h7F_FFE8,
+                      "centre next to the upper rail, write at u + 6, phase");
+
+    // the same write at u + 7, with a range switch to set 1 at u + 10 that drops the clamping update
+    set_before = model.sat_set_edge;
+    stage(24'h80_0008);
+    planned_pulses({8'h01, coef_addr(0, 20), 8'h80, 8'h00}, '{-7, 1}, '{2'd0, 2'd1}, due);
+    read_state(value);
+    sat_result(model.landing_edge[$] == due && model.switch_edge[$] == due + 3 && model.switch_drop_edge == due + 3 &&
+               model.sat_set_edge == set_before && value === 8'h11,
+               $sformatf("centre over the lower rail, write at u + 7, switch at u + 10 (%0d): STATE %02h",
+                         model.switch_edge[$], value));
+    pulse_now(0, at);
+    coef_write(0, 20, 24'h40_0000);
+
+    // every gain and tap over its rail, and a gain onto the upper rail exactly
+    for (int lane = 0 + loop_base; lane < 4; lane++)
+      for (int coefficient = 0 + loop_base; coefficient <= TAPS; coefficient++) entry_case(5 * lane + coefficient);
+    sample_write(ADDR_STATE, 8'h20, OK);
+    coef_write(0, 0, 24'h7F_FC17);
+    set_before = model.sat_set_edge;
+    pulse_now(0, at);
+    read_state(value);
+    sample_read(coef_addr(0, 0), word);
+    sat_result(value === 8'h10 && word === 24'h7F_FFFF && model.sat_set_edge == set_before &&
+               model.updated_at[(at + 10) % model.UPDATE_LOG],
+               $sformatf("gain from 7ffc17 onto the upper rail: %06h, STATE %02h", word, value));
+    pulse_now(0, at);
+
+    // writes without bit 5 leave SAT, and the other bits ignore them
+    sample_write(ADDR_STATE, 8'h00, OK);
+    read_state(value);
+    sat_result(value === 8'h30, $sformatf("write of 00 leaves SAT: STATE %02h", value));
+    sample_write(ADDR_STATE, 8'hDF, OK);
+    read_state(value);
+    sat_result(value === 8'h30, $sformatf("write of DF leaves SAT: STATE %02h", value));
+    sample_write(ADDR_MU, 8'h20, OK);
+    coef_write(0, 1, 24'h00_0020);
+    read_state(value);
+    sat_result(value === 8'h30, $sformatf("bit 5 written to MU and to a coefficient leaves SAT: STATE %02h", value));
+    sample_write(ADDR_STATE, 8'h20, OK);
+    read_state(value);
+    sat_result(value === 8'h10 && model.sat_clear_edge == model.state_land_edge,
+               $sformatf("write of 20 clears SAT: STATE %02h", value));
+    coef_write(0, 0, 24'h7F_FFFF);
+    pulse_now(0, at);
+    sample_write(ADDR_STATE, 8'hFF, OK);
+    read_state(value);
+    sat_result(value === 8'h10, $sformatf("write of FF clears SAT only: STATE %02h", value));
+
+    // clearing writes landing one edge before, at and one edge after a clamp of the gain at the rail
+    for (int offset = -1 + loop_base; offset <= 1; offset++) begin
+      if (!model.sat_flag) pulse_now(0, at);
+      planned_pulses({8'h01, ADDR_STATE, 8'h20, 8'h00}, '{offset - 10}, '{2'd0}, due);
+      read_state(value);
+      sat_result(model.state_land_edge == due && model.sat_clear_edge == due && model.sat_set_edge == due + offset &&
+                 model.sat_entries == 1 && value[5] === (offset >= 0),
+                 $sformatf("clamp %0d edges from a clearing write: write at %0d, clamp at %0d, STATE %02h", offset,
+                           model.sat_clear_edge, model.sat_set_edge, value));
+    end
+
+    // fetches of STATE acting on the clamp edge and one edge after it
+    for (int offset = -1 + loop_base; offset <= 0; offset++) begin
+      int fetched_at;
+      sample_write(ADDR_STATE, 8'h20, OK);
+      planned_pulses({8'h02, ADDR_STATE, 8'h00, 8'h00}, '{offset - 10}, '{2'd0}, due);
+      fetched_at = model.fetch_edge;
+      ring_read(ADDR_HOLD_LO, data, status);
+      read_state(value);
+      sat_result(fetched_at == due && model.sat_set_edge == due + offset && data[5] === (offset < 0) &&
+                 value[5] === 1'b1,
+                 $sformatf("fetch %0d edges after a clamp: fetch at %0d, clamp at %0d, fetched %02h, then %02h", -offset,
+                           fetched_at, model.sat_set_edge, data, value));
+    end
+
+    // a ring write to the clamping gain on its update edge, with the half b gain clamping at that edge
+    coef_write(0, 10, 24'h80_00C8);
+    sample_write(ADDR_STATE, 8'h20, OK);
+    stage(24'h7F_FFFF);
+    planned_pulses({8'h01, coef_addr(0, 0), 8'h7F, 8'h00}, '{-10}, '{2'd0}, due);
+    read_state(value);
+    sat_result(model.landing_edge[$] == due && model.sat_dropped_edge == due && model.sat_dropped_entries == 1 &&
+               model.sat_set_edge == due && model.sat_entries == (1 << 10) && value[5] === 1'b1,
+               $sformatf("ring write on the clamp edge %0d with the half b gain clamping: set at %0d, STATE %02h", due,
+                         model.sat_set_edge, value));
+    coef_write(0, 10, 24'h0);
+
+    // a range switch on the clamp edge drops the update; set 1 holds a word on the limit
+    sample_write(ADDR_STATE, 8'h20, OK);
+    coef_write(1, 0, 24'h80_0000);
+    coef_write(1, 20, 24'h40_0001);
+    coef_write(1, 21, 24'h40_0001);
+    sample_read(coef_addr(1, 20), word);
+    sample_read(coef_addr(1, 21), word);
+    set_before = model.sat_set_edge;
+    at = model.edge_number + 4;
+    pulse_edges.push_back(at);
+    pulse_ranges.push_back(2'd0);
+    pulse_edges.push_back(at + 8);
+    pulse_ranges.push_back(2'd1);
+    while (model.edge_number < at + 30) @(negedge clk);
+    read_state(value);
+    sat_result(model.switch_edge[$] == at + 10 && model.switch_drop_edge == at + 10 && model.sat_set_edge == set_before &&
+               value === 8'h11,
+               $sformatf("range switch on the clamp edge %0d: STATE %02h", model.switch_edge[$], value));
+
+    // a clearing write on a switch edge lands there, and the clamp due there is dropped
+    pulse_now(0, at);
+    read_state(value);
+    if (value[5] !== 1'b1) fail("SAT not set after the switch back to set 0");
+    planned_pulses({8'h01, ADDR_STATE, 8'h20, 8'h00}, '{-10, -2}, '{2'd0, 2'd1}, due);
+    read_state(value);
+    sat_result(model.switch_edge[$] == due && model.switch_drop_edge == due && model.state_land_edge == due &&
+               model.sat_set_edge < due - 10 && value === 8'h11,
+               $sformatf("clearing write on the switch edge %0d: landed at %0d, STATE %02h", due, model.state_land_edge,
+                         value));
+
+    // a STATE write while a fetch is in flight answers BUSY and is not made
+    pulse_now(0, at);
+    frames = '{{8'h02, ADDR_CTRL, 8'h00, 8'h00}, {8'h01, ADDR_STATE, 8'h20, 8'h00}};
+    add_stream(frames, 1, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    wait_handshake_idle();
+    read_state(value);
+    sat_result(back[1][7:0] === BUSY && value === 8'h30,
+               $sformatf("STATE write behind a fetch: answered %02h, STATE %02h", back[1][7:0], value));
+
+    // ring reset alone in mid-traffic, a frame on the first ring edge after it, then the first access taken
+    // The gain leaves the rail first, so that nothing sets SAT again while it is checked.
+    coef_write(0, 0, 24'h0);
+    sample_write(ADDR_MU, 8'h08, OK);
+    traffic_range = 0;
+    traffic_mode = 1;
+    cycles(40);
+    clamps_before = model.sat_clamps;
+    release_with_frame({8'h02, ADDR_STATE, 8'h00, 8'h00});
+    read_state(value);
+    sat_result(value === 8'h30 && model.sat_clamps == clamps_before,
+               $sformatf("ring reset keeps SAT: STATE %02h", value));
+
+    // sample reset alone in mid-traffic while clamps go on, with reads whose status bytes arrive on the
+    // first ring edges after the release
+    coef_write(0, 0, 24'h7F_FFFF);
+    sample_write(ADDR_MU, 8'h00, OK);
+    cycles(40);
+    if (!model.sat_flag) fail("SAT not set before the sample reset");
+    @(negedge ring_clk);
+    fork
+      sample_reset_pulse(80.0);
+      begin
+        ring_read(ADDR_STATE, data, status);
+        ring_read(ADDR_STATE, data, late_status);
+      end
+    join
+    ring_cycles(10);
+    ring_read(ADDR_HOLD_LO, data, value);
+    note($sformatf("reads after the sample reset answered %02h and %02h", status, late_status));
+    if (status == OK || late_status == OK)
+      sat_result(data[5] === 1'b0, $sformatf("first fetch after the sample reset: %02h", data));
+    read_state(value);
+    sat_result(value === 8'h00 && !model.sat_flag, $sformatf("sample reset clears SAT: STATE %02h", value));
+
+    // sample reset from the edge after a centre clamp, which must leave nothing of the clamp behind
+    traffic_mode = 0;
+    configure(CORR | LEARN | DITHER, 0, 1, 1, 0);
+    coef_write(0, 20, 24'h40_0000);
+    set_before = model.sat_set_edge;
+    stage(24'h80_0008);
+    fork
+      planned_pulses({8'h01, coef_addr(0, 20), 8'h80, 8'h00}, '{-7}, '{2'd0}, due);
+      begin
+        wait (model.sat_set_edge != set_before);
+        at = model.edge_number;
+        sample_reset_pulse(80.0);
+      end
+    join
+    ring_cycles(10);
+    read_state(value);
+    sat_result(model.sat_set_edge == due + 3 && at == due + 3 && model.sat_entries == (1 << 20) && value === 8'h00,
+               $sformatf("sample reset from the edge after a centre clamp at %0d: STATE %02h", at, value));
+
+    // a clearing write during a long sample reset answers IN_RESET
+    fork
+      sample_reset_pulse(800.0);
+      begin
+        ring_cycles(6);
+        ring_write(ADDR_STATE, 8'h20, status);
+      end
+    join
+    ring_cycles(6);
+    sat_result(status === IN_RESET, $sformatf("STATE write during a sample reset: answered %02h", status));
+    traffic_mode = 0;
+
+    foreach (sat_log[i]) note($sformatf("sat case %0d: %s", i + 1, sat_log[i]));
+    note($sformatf("run sat: %0d cases, %0d missed, %0d clamped updates landed, %0d switches", sat_cases, sat_misses,
+                   model.sat_clamps, model.switches_done));
     finish_run();
   endtask
 
