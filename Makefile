@@ -156,10 +156,9 @@ check-exceptions:
 	done; exit $$status
 
 # SIGN-OFF
-# Both levels to GDS, then the saturation flag ECO on each release layout, with the hand-off views of both,
-# then the sign-off command on the four configurations, one run at a time, and the project's own checks of
-# what the command does not measure, on every layout. The hand-off runs the power and gating checks and fails
-# on a figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them in a clean
+# Both levels to GDS with their hand-off views, then the sign-off command on each, and the project's own
+# checks of what the command does not measure. The hand-off runs the power and gating checks and fails on a
+# figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them in a clean
 # checkout. make release passes --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
@@ -167,19 +166,15 @@ release: SIGNOFF_FLAGS = --release
 release: signoff
 
 signoff:
-	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final eco handoff || exit 1; done
+	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
 	status=0; for kit in $(KITS); do \
-	  for level in midleton_cal_$$kit midleton_cal_$${kit}_sat; do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
-	  done; \
-	  for check in check-scan check-reset-x check-exceptions eco-checks; do \
+	  signoff run signoff/midleton_cal_$$kit.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$kit || status=1; \
+	  for check in check-scan check-reset-x check-exceptions; do \
 	    $(MAKE) --no-print-directory KIT=$$kit $$check || status=1; \
 	  done; \
 	done; \
-	for def in build/asap7/final.def build/asap7_sat/final.def; do \
-	  python3 checks/check_vt_share.py $$def || status=1; done; \
-	for gds in build/sg13g2/final.gds build/sg13g2_sat/final.gds; do \
-	  $(PYTHON_EXE) checks/check_topmetal2.py $$gds || status=1; done; \
+	python3 checks/check_vt_share.py build/asap7/final.def || status=1; \
+	$(PYTHON_EXE) checks/check_topmetal2.py build/sg13g2/final.gds || status=1; \
 	exit $$status
 
 clean:

@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each check runs for both kits, side by side where it can, and ci fails if any of them fails. A
 # check that reads a placed layout waits for ci-place, and does not run when ci-place fails.
-CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-design-eco-$(kit) ci-equivalence-$(kit) ci-early-$(kit) \
+CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-equivalence-$(kit) ci-early-$(kit) \
   ci-floorplan-$(kit) ci-scan-$(kit) ci-reset-x-$(kit))
 CHECK_TOOL = openroad -no_init -no_splash -exit
 
@@ -14,14 +14,6 @@ ci:
 # The design's files, the lock and every bench run on the RTL.
 ci-design-%:
 	signoff run signoff/midleton_cal_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-midleton_cal_$*
-
-# The same on the RTL and bench of the saturation flag ECO, patched once for both kits.
-ci-design-eco-%: ci-eco-sources
-	signoff run signoff/midleton_cal_$*_sat.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-midleton_cal_$*_sat
-
-ci-eco-sources:
-	$(MAKE) --no-print-directory eco-sources
 
 # The placed netlist against the RTL.
 ci-equivalence-%: ci-place

@@ -1,10 +1,12 @@
-# SATURATION FLAG ECO
-# Release 1.2 stays as it was built. The patched RTL and testbench are copies under build/, the patched RTL
-# is synthesized as the release was, and the ECO takes the routed release database of each kit to a new
-# final layout in build/KIT_sat, with the file names of a base level so that the hand-off and the checks
-# read it as they read the base.
-ECO = sat
-ECO_PATCHES = eco/$(ECO)_rtl.patch eco/$(ECO)_tb.patch
+# ECO
+# A change asked for as an ECO leaves the released RTL, testbench and scripts as they are. Its RTL and bench
+# changes are the patches eco/NAME_rtl.patch and eco/NAME_tb.patch, applied to copies under build/, and
+# make ECO=NAME KIT=k eco takes the routed database of the release to a new final layout in build/k_NAME,
+# with the file names of a base level so that the hand-off and the checks read it as they read the base.
+# With no ECO named these rules are left out.
+ECO ?=
+ifneq ($(ECO),)
+ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
 ECO_SOURCE_DIR = build/eco_$(ECO)
 ECO_BUILD_DIR = build/$(KIT)_$(ECO)
 ECO_STAMP_DIR = $(ECO_BUILD_DIR)/stamps
@@ -104,4 +106,5 @@ eco-checks:
 
 handoff: eco-handoff
 
+endif
 endif

@@ -1,122 +1,0 @@
-include = "signoff/midleton_cal_asap7.limits.toml"
-design = "designs/midleton_cal_asap7_sat.json"
-
-[files]
-synth = "build/asap7_sat/synth/synth.v"
-def = "build/asap7_sat/final.def"
-gds = "build/asap7_sat/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/asap7/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/asap7/shift.sdc"]
-
-# BOUNDS AND PORT BUDGETS
-# Crossings and reset pins are bounded to one sample period.
-[timing]
-max_delay_ns = 0.889
-
-# Scan ports leave half of their chain's clock period to the chip, in both modes.
-[[timing.port]]
-name = ["scan_in*"]
-input_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_pct = [0.0, 50.0]
-
-# In shift mode the functional ports keep their functional share of the slower period.
-[[timing.port]]
-name = ["adc_*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["dither_*"]
-modes = ["shift"]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["shift"]
-output_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = ["ring_in_*"]
-modes = ["shift"]
-input_pct = [0.0, 45.0]
-
-[[timing.port]]
-name = ["ring_out_*"]
-modes = ["shift"]
-output_pct = [0.0, 45.0]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "both resets assert asynchronously and are released through the reset synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request", "u_sample_regs.acknowledge", "u_ring_reset_sync.stage2", "u_sample_reset_sync.stage2"]
-reason = "request, acknowledge and each domain's reset state cross as single bits through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "the request's address, data and direction are held while the request is raised and are read once it is synchronized"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sample_regs.capture"]
-to = ["u_ring_node.hold"]
-reason = "the fetch result is held from the acknowledge until the request falls, and the ring side loads it once the acknowledge is synchronized"
-
-# POWER
-# The full-load run, over its steady window
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
-
-# SATURATION FLAG ECO
-# The ECO's layout against the routed release database. The 15 clamp and flag registers are new sinks of the
-# clock tree. The netlist update swept the gates of the fetch select's bit 5 that the patched select no
-# longer uses, and two repair buffers that drove only them; their names are those of the ECO's change list.
-[frozen]
-start = "build/asap7/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_learner.*.clamped*", "u_learner.centre_clamp_seen*", "u_learner.sat_held*",
-  "rebuffer987", "rebuffer988",
-  "u_sample_regs._0919_", "u_sample_regs._0922_", "u_sample_regs._0925_", "u_sample_regs._0927_",
-  "u_sample_regs._0932_", "u_sample_regs._0936_", "u_sample_regs._0945_", "u_sample_regs._0946_",
-  "u_sample_regs._0948_", "u_sample_regs._0949_", "u_sample_regs._0950_",
-]
-reason = "the new registers join the clock tree, and the update swept the old select of bit 5 with its buffers"
-
-# The ECO's own targets, derived in its run record from the size of the patch.
-[[goal]]
-figure = "cells_added"
-max = 190
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 570
