@@ -22,3 +22,10 @@ proc repair_routed {extraction_rules options} {
 proc write_route_violations {file} {
   detailed_route -check_only -output_drc $file
 }
+
+# AREA AND POWER RECOVERY
+# Timed placement and setup repair give the slack beyond their target back as smaller cells and fewer
+# buffers.
+proc recover_area_on_slack {} {
+  set_opt_config -spend_slack 1
+}

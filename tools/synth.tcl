@@ -32,7 +32,7 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ $clock_gate_cells"
 set_dont_touch $clock_gates
 puts "Clock gates held: [llength $clock_gates]"
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/synth.v
 write_hints $out/hints
 write_register_record -flat $out/registers.tsv
