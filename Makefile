@@ -1,6 +1,7 @@
 KIT ?= asap7
 KITS = asap7 sg13g2
 THREADS ?= 8
+PLACE_SEED ?= 1
 RTL_DIR ?= rtl
 SDC = constraints/$(KIT)/func.sdc
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
@@ -19,7 +20,7 @@ RTL_FILES = $(RTL_DIR)/cal_pkg.sv \
   $(filter-out $(RTL_DIR)/cal_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
   $(sort $(wildcard $(RTL_DIR)/$(KIT)/*.sv))
 
-export KIT THREADS SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
+export KIT THREADS PLACE_SEED SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
 
 COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl report.tcl) \
   $(KIT_DIR)/settings.tcl $(KIT_DIR)/setup.tcl $(LAYOUT_STEPS)
@@ -54,7 +55,7 @@ $(STAMP_DIR)/floorplan.md5: $(SYNTH_DIR)/synth.v FORCE
 
 $(STAMP_DIR)/global_place.md5: $(BUILD_DIR)/floorplan.def FORCE
 	$(call stamp,$(BUILD_DIR)/floorplan.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/global_place.tcl \
-	  $(FLOW_DIR)/common/regions.tcl,$(TOOL_VERSIONS) $(THREADS))
+	  $(FLOW_DIR)/common/regions.tcl,$(TOOL_VERSIONS) $(THREADS) $(PLACE_SEED))
 
 $(STAMP_DIR)/place.md5: $(BUILD_DIR)/global_place.def FORCE
 	$(call stamp,$(BUILD_DIR)/global_place.odb $(SDC_FILES) $(COMMON) $(FLOW_DIR)/common/place.tcl \

@@ -38,6 +38,9 @@ set tie_span 5.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set threshold_pattern {_ASAP7_75t_(SL|L|R)$}
 set buffer_cell BUFx4_ASAP7_75t_L
+# scan_en is held constant in both modes, so the leaves of its tree need only the smallest buffer that
+# drives sixteen loads within the slew limit. The trunk's longer wires keep the larger buffer.
+set scan_enable_leaf_cell BUFx2_ASAP7_75t_L
 
 # SCAN
 # Each flop takes the scan cell of the same drive and threshold. Both keep the data inverted on QN.
@@ -74,4 +77,9 @@ foreach tag {L R SL} {
 }
 
 # PLACEMENT
-set place_density 0.70
+# Channels of five rows between the bands take the ports' buffers, the glue between units and the trunks
+# of the trees.
+set channel_height 1.35
+# The bank band carries the fetch select's wires and the slots' wires to both neighbour bands along its
+# rows. Two free sites on each side of its cells give it more rows, and spread them over the whole band.
+set region_padding {banks 2}

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/init.tcl
 source $flow_dir/common/regions.tcl
 load_stage place
+pad_regions
 source $kit_dir/eco.tcl
 
 # CLOCK TREE

@@ -42,6 +42,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # REGIONS
 create_placement_regions
+pad_regions
 
 global_connect
 write_stage_checks floorplan

@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/common/init.tcl
 source $flow_dir/common/regions.tcl
 load_stage floorplan
+pad_regions
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Another seed gives another placement that the flow could equally have made.
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -density [region_density] -random_seed $seed
 
 # TIE CELLS
 share_tie_cells $tie_high $tie_fanout $tie_span
@@ -11,7 +14,7 @@ share_tie_cells $tie_low $tie_fanout $tie_span
 
 # SCAN CHAINS
 stitch_scan_chains $build_dir/scan_chains.tsv
-build_scan_enable_tree scan_en $buffer_cell $scan_enable_fanout
+build_scan_enable_tree scan_en $scan_enable_leaf_cell $buffer_cell $scan_enable_fanout
 adopt_new_cells
 
 global_connect

@@ -14,11 +14,36 @@ source $flow_dir/common/ties.tcl
 source $flow_dir/common/report.tcl
 source $::env(LAYOUT_STEPS)
 
+# Free sites on each side of every cell of the ring's fetch select, and of every other cell of the regions
+# that the kit's region_padding lists. The padding of regions holds from the floorplan to global routing,
+# and the cells that routed repair adds are placed without it.
+set fetch_select_padding 3
+
+proc pad_regions {} {
+  global region_padding
+  set block [ord::get_db_block]
+  dict for {name sites} $region_padding {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      continue
+    }
+    set cells {}
+    foreach inst [$group getInsts] {
+      set cell_name [string map {\\ {}} [$inst getName]]
+      if {[string first u_sample_regs. $cell_name] != 0} {
+        lappend cells [get_cells [string map {[ \\[ ] \\]} $cell_name]]
+      }
+    }
+    set_placement_padding -instances $cells -left $sites -right $sites
+  }
+}
+
 # Every stage after synthesis times and repairs the same way, so these follow each read of the design.
 proc apply_design_settings {} {
   global rc_file dont_use
   source $rc_file
   set_dont_use $dont_use
+  recover_area_on_slack
 
   # The ring's fetch select gathers every coefficient of every set into one word, and its wires
   # converged beyond the bank band's routing tracks. Three free sites on each side spread its cells.
@@ -26,7 +51,7 @@ proc apply_design_settings {} {
   if {[llength $fetch_select] == 0} {
     error "Padding: no cell of u_sample_regs"
   }
-  set_placement_padding -instances $fetch_select -left 3 -right 3
+  set_placement_padding -instances $fetch_select -left $::fetch_select_padding -right $::fetch_select_padding
 }
 
 proc set_layers {} {

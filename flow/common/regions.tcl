@@ -38,11 +38,9 @@ set floorplan_bands {
   }
 }
 
-# Regions are filled to this density, and the rest of the core is left to the channels. The bank band holds
-# the slot registers of every lane and the ring's fetch select, whose wires run along it across the whole
-# width, so it is filled less. Its density counts cells without the fetch select's padding.
-set region_density 0.72
-set band_density {banks 0.57}
+# Every region is sized for one density, the one at which the bands and the channels between them just
+# fill the core's height, and global placement aims at that density too, so that each band is filled
+# evenly. The fetch select's padding counts as area of its cells.
 
 proc region_members {} {
   global west_strip floorplan_bands
@@ -68,13 +66,22 @@ proc region_members {} {
   return $members
 }
 
-proc member_area {insts} {
+proc member_area {insts {padding_sites 0}} {
+  global fetch_select_padding
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    set sites [expr {[string first u_sample_regs. [$inst getName]] == 0 ? $fetch_select_padding : $padding_sites}]
+    set width [expr {[$master getWidth] + 2 * $sites * [$site getWidth]}]
+    set area [expr {$area + $width * double([$master getHeight])}]
   }
   return $area
+}
+
+proc region_area {members name} {
+  global region_padding
+  member_area [dict get $members $name] [expr {[dict exists $region_padding $name] ? [dict get $region_padding $name] : 0}]
 }
 
 proc add_region {name insts x0 y0 x1 y1} {
@@ -90,11 +97,33 @@ proc add_region {name insts x0 y0 x1 y1} {
     [expr {($x1 - $x0) / $unit}] [expr {($y1 - $y0) / $unit}] [expr {$x0 / $unit}] [expr {$y0 / $unit}]]
 }
 
-# The strip's width and each band's height follow from the area of their cells at the band's density.
-# The height left over is shared out as channels between the bands.
+# The strip's width and each band's height follow from the area of their cells at the one density, found
+# by bisection, at which the bands and the channels of channel_height between them fill the core.
+proc band_heights {members core density} {
+  global west_strip floorplan_bands
+  lassign $west_strip strip_name strip_prefixes strip_share
+  lassign $strip_share strip_bottom strip_top
+  set strip_height [expr {($strip_top - $strip_bottom) * [$core dy]}]
+  set strip_width [expr {[region_area $members $strip_name] / $density / $strip_height}]
+  set east_width [expr {[$core dx] - $strip_width}]
+  set heights {}
+  dict for {band regions} $floorplan_bands {
+    set height 0.0
+    foreach {name prefixes share} $regions {
+      lassign $share left right
+      set width [expr {($right - $left) * $east_width}]
+      set height [expr {max($height, [region_area $members $name] / $density / $width)}]
+    }
+    dict set heights $band $height
+  }
+  list $strip_width $heights
+}
+
 proc create_placement_regions {} {
-  global west_strip floorplan_bands region_density band_density
-  set core [[ord::get_db_block] getCoreArea]
+  global west_strip floorplan_bands channel_height
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set members [region_members]
   dict for {band regions} $floorplan_bands {
     foreach {name prefixes share} $regions {
@@ -104,32 +133,32 @@ proc create_placement_regions {} {
     }
   }
 
+  set channels [expr {([dict size $floorplan_bands] - 1) * $channel_height * $unit}]
+  set low 0.3
+  set high 1.0
+  for {set step 0} {$step < 40} {incr step} {
+    set density [expr {($low + $high) / 2}]
+    lassign [band_heights $members $core $density] strip_width heights
+    if {[tcl::mathop::+ {*}[dict values $heights]] + $channels > [$core dy]} {
+      set low $density
+    } else {
+      set high $density
+    }
+  }
+  set density $high
+  lassign [band_heights $members $core $density] strip_width heights
+  if {$density > 0.8} {
+    error [format "Regions: the bands need a density of %.3f to fit the core" $density]
+  }
+  set channel [expr {([$core dy] - [tcl::mathop::+ {*}[dict values $heights]]) / ([dict size $heights] - 1)}]
+  puts [format "Regions: density %.3f, channels %.2f um" $density [expr {$channel / $unit}]]
+
   lassign $west_strip strip_name strip_prefixes strip_share
   lassign $strip_share strip_bottom strip_top
-  set strip_y0 [expr {[$core yMin] + $strip_bottom * [$core dy]}]
-  set strip_y1 [expr {[$core yMin] + $strip_top * [$core dy]}]
-  set strip_width [expr {[member_area [dict get $members $strip_name]] / $region_density / ($strip_y1 - $strip_y0)}]
   set east [expr {[$core xMin] + $strip_width}]
   set east_width [expr {[$core xMax] - $east}]
-
-  set heights {}
-  dict for {band regions} $floorplan_bands {
-    set height 0.0
-    set density [expr {[dict exists $band_density $band] ? [dict get $band_density $band] : $region_density}]
-    foreach {name prefixes share} $regions {
-      lassign $share left right
-      set width [expr {($right - $left) * $east_width}]
-      set height [expr {max($height, [member_area [dict get $members $name]] / $density / $width)}]
-    }
-    dict set heights $band $height
-  }
-  set spare [expr {[$core dy] - [tcl::mathop::+ {*}[dict values $heights]]}]
-  if {$spare < 0} {
-    error "Regions: the bands need [expr {-$spare / [[ord::get_db_block] getDbUnitsPerMicron]}] um more than the core's height"
-  }
-  set channel [expr {$spare / ([dict size $heights] - 1)}]
-
-  add_region $strip_name [dict get $members $strip_name] [$core xMin] $strip_y0 $east $strip_y1
+  add_region $strip_name [dict get $members $strip_name] [$core xMin] \
+    [expr {[$core yMin] + $strip_bottom * [$core dy]}] $east [expr {[$core yMin] + $strip_top * [$core dy]}]
   set bottom [$core yMin]
   dict for {band regions} $floorplan_bands {
     set top [expr {$bottom + [dict get $heights $band]}]
@@ -140,6 +169,19 @@ proc create_placement_regions {} {
     }
     set bottom [expr {$top + $channel}]
   }
+}
+
+# The density at which the regions were sized, read back from the regions, for global placement.
+proc region_density {} {
+  set density 0.0
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set area [expr {[$box dx] * double([$box dy])}]
+    set members [dict create [$region getName] [$group getInsts]]
+    set density [expr {max($density, [region_area $members [$region getName]] / $area)}]
+  }
+  return $density
 }
 
 # Buffers, clock buffers and cells that repair adds join no region. Each joins the region of the cells that

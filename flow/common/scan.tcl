@@ -340,11 +340,13 @@ proc stitch_scan_chains {file} {
 
 # SCAN ENABLE TREE
 
-# The flops' enables and the readers already on scan_en are split in halves across their longer side
-# until each group fits max_fanout, and each group gets a buffer at its centre, level by level up to
-# the port.
+# The flops' enables and the readers already on scan_en are split across their longer side until each
+# group fits max_fanout, and each group gets a buffer at its centre, level by level up to the port. A
+# group is cut at a multiple of max_fanout, so that nearly every buffer drives max_fanout loads. Halves
+# alone left groups of four to eight, with half again as many buffers.
 proc split_groups {points max_fanout} {
-  if {[llength $points] <= $max_fanout} {
+  set count [llength $points]
+  if {$count <= $max_fanout} {
     return [list $points]
   }
   set xs [lmap point $points { lindex $point 1 }]
@@ -353,12 +355,13 @@ proc split_groups {points max_fanout} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
-    [split_groups [lrange $sorted $half end] $max_fanout]
+  set parts [expr {($count + $max_fanout - 1) / $max_fanout}]
+  set cut [expr {$max_fanout * ($parts / 2)}]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_fanout] \
+    [split_groups [lrange $sorted $cut end] $max_fanout]
 }
 
-proc build_scan_enable_tree {port buffer_cell max_fanout} {
+proc build_scan_enable_tree {port leaf_cell trunk_cell max_fanout} {
   global scan_pins
   set block [ord::get_db_block]
   set root [port_net $port]
@@ -392,11 +395,11 @@ proc build_scan_enable_tree {port buffer_cell max_fanout} {
     }
   }
 
-  set master [[ord::get_db] findMaster $buffer_cell]
   set points [lmap iterm $readers { list $iterm {*}[inst_center [$iterm getInst]] }]
   set level 0
   while {[llength $points] > $max_fanout} {
     incr level
+    set master [[ord::get_db] findMaster [expr {$level == 1 ? $leaf_cell : $trunk_cell}]]
     set next {}
     set index 0
     foreach group [split_groups $points $max_fanout] {

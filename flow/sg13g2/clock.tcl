@@ -8,6 +8,7 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_max_diameter 100 \
   {*}[clock_tree_skew_options 0.02]
 balance_clock_tree 0.02

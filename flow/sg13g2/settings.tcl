@@ -13,12 +13,14 @@ set synthesis_dont_use [concat $dont_use {sg13g2_sdf*}]
 set clock_gate_cells {sg13g2_*lgcp*}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
-# A tie serves up to the library's fanout limit within about two flop widths.
+# A tie serves up to the library's fanout limit. Its net never switches, so the span only bounds its wire, and
+# at 80 um nearly every tie takes eight pins.
 set tie_fanout 8
-set tie_span 40.0
+set tie_span 80.0
 set tap_cell ""
 set threshold_pattern ""
 set buffer_cell sg13g2_buf_4
+set scan_enable_leaf_cell sg13g2_buf_4
 
 # SCAN
 # Every flop has a reset pin, and its scan twin keeps it. A flop without a reset has it tied high.
@@ -56,4 +58,9 @@ set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
-set place_density 0.70
+# Channels of two rows between the bands take the ports' buffers, the glue between units and the trunks
+# of the trees.
+set channel_height 7.56
+# The bank band carries the fetch select's wires and the slots' wires to both neighbour bands along its
+# rows. A free site on each side of its cells gives it more rows, and spreads them over the whole band.
+set region_padding {banks 1}
