@@ -91,3 +91,19 @@ mode = "func"
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# RELEASE 2.0 TARGETS
+# Utilization at most the specification's 62%, and workload power and worst setup at least as good as release
+# 1.3's sign-off (runs eco-asap7 and eco-sg13g2).
+[[goal]]
+figure = "utilization_of_core_pct"
+value = "100 * cell_area_um2 / core_area_um2"
+max = 62.0
+
+[[goal]]
+figure = "power_mw"
+max = 13.62
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0275
