@@ -64,3 +64,27 @@ eco_lane_clamps,asap7,final,2,23962,3802.9,62.3,-0.0869,-0.1455,0.0023,,0,"ECO t
 eco_lane_latest_leaf,asap7,final,2,23962,3802.9,62.3,-0.0445,-0.0681,-0.0056,,0,"ECO trial, flow's extracted timing; one clamp register a lane on the latest free-running leaf within reach: setup -44.5 ps"
 release_1_3,asap7,final,2,23974,3805.5,62.3,0.0219,0.0000,0.0102,0,0,"make release in a clean clone at e9fbeb4: ECO layout, SIGNOFF PASS with --release on all four configurations; lock, frozen, goals and record checks pass; own checks pass; 3513 s"
 release_1_3,sg13g2,final,2,34013,581656.7,63.2,0.0820,0.0000,0.0685,1,0,"make release in a clean clone at e9fbeb4: ECO layout, SIGNOFF PASS with --release on all four configurations; lock, frozen, goals and record checks pass; own checks pass; 3513 s"
+recovery_x1,asap7,final,2,23911,3783.0,62.0,0.0213,0.0000,0.0101,1,0,"area recovery step 1: scan_en groups cut at multiples of the fanout, SG13G2 ties over 80 um and clock leaves of the smallest buffer, ASAP7 scan buffers BUFx2"
+recovery_x1,sg13g2,final,2,33546,571971.5,62.2,0.3864,0.0000,0.0635,10,0,"area recovery step 1: scan_en groups cut at multiples of the fanout, SG13G2 ties over 80 um and clock leaves of the smallest buffer, ASAP7 scan buffers BUFx2"
+recovery_x2,asap7,final,2,23813,3764.7,61.7,0.0108,0.0000,0.0102,4,0,step 1 and timed placement and setup repair giving slack beyond their margin back as area
+recovery_x2,sg13g2,final,2,33608,571040.7,62.1,0.3600,0.0000,0.0576,5,0,step 1 and timed placement and setup repair giving slack beyond their margin back as area
+recovery_x3,asap7,final,2,23866,3800.5,62.3,0.0193,0.0000,0.0101,16,0,"step 2 and every region sized at one density, global placement at that density; the bank band shrank and overflowed more"
+recovery_x3,sg13g2,final,2,33519,570258.7,62.0,0.3857,0.0000,0.0713,8,0,"step 2 and every region sized at one density, global placement at that density; the bank band shrank and overflowed more"
+recovery_x4,asap7,route,2,24212,3823.4,62.6,0.0230,0.0000,0.0121,10,0,step 3 and the bank band's cells padded by one site in every stage; the final stage failed its placement check on cells that routed repair had added (route stage figures)
+recovery_x4,sg13g2,route,2,33496,570187.9,62.0,0.4823,0.0000,0.0700,0,0,step 3 and the bank band's cells padded by one site in every stage; the final stage failed its placement check on cells that routed repair had added (route stage figures)
+recovery_x5,asap7,final,2,24116,3816.4,62.5,0.0229,0.0000,0.0110,10,0,step 4 with the bank band's padding held up to global routing only
+recovery_x5,sg13g2,final,2,33653,571492.5,62.1,0.2901,0.0000,0.0696,0,0,step 4 with the bank band's padding held up to global routing only
+recovery_x6,asap7,final,2,23719,3781.3,61.9,0.0284,0.0000,0.0060,9,0,"step 5, ASAP7 hold margin 5 ps; SG13G2 clock leaves aimed at 120 ps, which made 980 leaves and left 0.011 ns of setup (not adopted)"
+recovery_x6,sg13g2,final,2,33548,571526.9,62.1,0.0110,0.0000,0.0585,2,0,"step 5, ASAP7 hold margin 5 ps; SG13G2 clock leaves aimed at 120 ps, which made 980 leaves and left 0.011 ns of setup (not adopted)"
+recovery_x7,asap7,final,2,23096,3726.6,61.1,0.0155,0.0000,0.0056,3,0,"step 5, synthesis at high effort, ASAP7 hold margin 5 ps"
+recovery_x7,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"step 5, synthesis at high effort, ASAP7 hold margin 5 ps"
+recovery_x8,asap7,final,2,23224,3730.2,61.1,0.0351,0.0000,0.0085,2,0,"step 7, ASAP7 bank band padded by two sites and setup repair margins of 15 and 25 ps; scan_en trunk of BUFx2 broke the slew limit at its level-2 inputs"
+recovery_seed2,sg13g2,global_route,2,32943,563608.9,61.3,0.1986,0.0000,0.0640,1,,release 2.0 settings with global placement seed 2
+recovery_seed3,sg13g2,global_route,2,32856,562540.2,61.2,0.1478,0.0000,0.0656,1,,release 2.0 settings with global placement seed 3
+recovery_pad2_seed1,sg13g2,global_route,2,32827,563877.4,61.3,0.1630,0.0000,0.0400,1,,"release 2.0 settings but the bank band padded by two sites, global placement seed 1"
+recovery_pad2_seed2,sg13g2,global_route,2,32998,564369.1,61.4,0.1285,0.0000,0.0716,0,,"release 2.0 settings but the bank band padded by two sites, global placement seed 2"
+recovery_pad2_seed3,sg13g2,global_route,2,33014,565485.0,61.5,0.2191,0.0000,0.0728,4,,"release 2.0 settings but the bank band padded by two sites, global placement seed 3"
+recovery_seed2,asap7,global_route,2,23206,3737.6,61.2,0.0389,0.0000,0.0060,2,,release 2.0 settings with global placement seed 2
+recovery_seed3,asap7,global_route,2,23273,3744.4,61.3,0.0280,0.0000,0.0068,3,,release 2.0 settings with global placement seed 3
+r20,asap7,final,2,23321,3740.4,61.3,0.0319,0.0000,0.0061,1,0,release 2.0 layout at commit f85bd09: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
+r20,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,release 2.0 layout at commit f85bd09: SIGNOFF PASS with --record (run r20-sg13g2); flow's extracted timing
