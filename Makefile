@@ -128,6 +128,20 @@ $(REGION_PICTURES): $(BUILD_DIR)/global_route.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) \
 	  --congestion $(BUILD_DIR)/reports/global_route.congestion.rpt --output $(BUILD_DIR)/congestion.png
 
+# BUDGETS
+# Cell area of the final layout by class, and its power by class at the three load points, from the power
+# check's own views and activity.
+.PHONY: budgets
+budgets: $(BUILD_DIR)/final.def $(POWER_REPORT)
+	python3 scripts/area_budget.py $(addprefix --lef ,$(PICTURE_LEFS_$(KIT))) final=$(BUILD_DIR)/final.def \
+	  > $(BUILD_DIR)/reports/area_budget.txt
+	KIT_DIR=$(KIT_DIR) POWER_LAYOUT=$(POWER_DIR)/inputs/layout.def \
+	  POWER_SPEF=$(if $(POWER_SPEF),$(POWER_DIR)/inputs/layout.spef) POWER_SDC=$(SDC) \
+	  POWER_ACTIVITY_DIR=$(POWER_DIR)/activity POWER_BUDGET_REPORT=$(BUILD_DIR)/reports/power_budget.txt \
+	  $(POWER_TOOL) scripts/power_budget.tcl > $(LOG_DIR)/power_budget.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/power_budget.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/area_budget.txt $(BUILD_DIR)/reports/power_budget.txt
+
 # CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that matches nothing, a supply pin
 # without a net or a name that a cell and a net share.

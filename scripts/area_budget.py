@@ -41,16 +41,23 @@ UNITS = [
 
 def read_sizes(lefs):
     sizes = {}
+    heights = {}
     for lef in lefs:
         macro = None
+        site = None
         for line in Path(lef).read_text().splitlines():
             found = re.match(r"\s*MACRO\s+(\S+)", line)
             if found:
-                macro = found.group(1)
+                macro, site = found.group(1), None
+            found = re.match(r"\s*SITE\s+(\S+)\s*$", line)
+            if found:
+                macro, site = None, found.group(1)
             found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if found and macro:
+            if found and site:
+                heights[site] = float(found.group(2))
+            elif found and macro:
                 sizes[macro] = float(found.group(1)) * float(found.group(2))
-    return sizes
+    return sizes, heights
 
 
 def read_def(path):
@@ -64,7 +71,11 @@ def read_def(path):
     return units, rows, [(name.replace("\\", ""), master) for name, master in cells]
 
 
-def core_area(units, rows, sizes, site_height):
+def core_area(units, rows, heights):
+    site = rows[0][0]
+    if site not in heights:
+        sys.exit(f"no size for site {site} in the LEF files")
+    site_height = heights[site]
     xs0 = min(int(row[1]) for row in rows)
     ys0 = min(int(row[2]) for row in rows)
     xs1 = max(int(row[1]) + int(row[3]) * int(row[5]) for row in rows)
@@ -115,11 +126,10 @@ def classify(name, master):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--site-height", type=float, required=True, help="row height in um")
+    parser.add_argument("--lef", action="append", required=True, help="a LEF file, once for each")
     parser.add_argument("layouts", nargs="+", help="LABEL=DEF")
     args = parser.parse_args()
-    sizes = read_sizes(args.lef)
+    sizes, heights = read_sizes(args.lef)
 
     columns = []
     for layout in args.layouts:
@@ -135,7 +145,7 @@ def main():
                 sys.exit(f"{path}: no size for {master}")
             area[kind] += sizes[master]
             count[kind] += 1
-        columns.append((label, area, count, core_area(units, rows, sizes, args.site_height)))
+        columns.append((label, area, count, core_area(units, rows, heights)))
 
     header = f"{'class':46s}" + "".join(f"{label:>22s}" for label, _, _, _ in columns)
     print(header)
