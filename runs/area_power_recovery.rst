@@ -1,0 +1,281 @@
+Area and power recovery
+=======================
+
+Release 2.0 takes the saturation flag into the RTL and lays both kits out again at the frozen outline. We used the
+respin to bring utilization under the specification's 62% and to lower the workload power below release 1.3's,
+without cutting or padding anything: ``TAPS`` stays 2, every register keeps its width, every flop is scanned, and the
+outline and pins are as frozen. The budget that decided each change is in run record "Area and power budget of
+release 1.3". Every change below was judged on a whole layout of both kits (about two minutes each, 8 threads), and
+rows ``recovery_*`` of ``runs/runs.csv`` hold their figures.
+
+Result
+------
+
+.. list-table:: Release 1.3 (runs eco-asap7, eco-sg13g2) against release 2.0 (runs r20-asap7, r20-sg13g2)
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7 1.3
+     - ASAP7 2.0
+     - SG13G2 1.3
+     - SG13G2 2.0
+   * - Utilization, floorplan check's count
+     - 62.34%
+     - 61.13%
+     - 63.24%
+     - 61.73%
+   * - Utilization, sign-off's ``cell_area_um2`` over ``core_area_um2``
+     - 61.94%
+     - 60.74%
+     - 63.24%
+     - 61.73%
+   * - Placed cells
+     - 23,974
+     - 23,219
+     - 34,013
+     - 33,258
+   * - Worst setup, slow corner (sign-off)
+     - +27.5 ps
+     - +33.6 ps
+     - +0.093 ns
+     - +0.238 ns
+   * - Worst hold (sign-off)
+     - +10.1 ps
+     - +7.1 ps
+     - +0.071 ns
+     - +0.059 ns
+   * - Workload power (sign-off ``power_mw``)
+     - 13.62 mW
+     - 13.18 mW
+     - 65.27 mW
+     - 62.70 mW
+   * - Full load, frozen, idle (hand-off power file)
+     - 13.756 mW, 56.2%, 9.9%
+     - 13.305 mW, 55.5%, 9.7%
+     - 65.544 mW, 59.3%, 10.1%
+     - 62.979 mW, 59.8%, 10.5%
+   * - Flops behind clock gates
+     - 93.18%
+     - 93.18%
+     - 93.18%
+     - 93.18%
+   * - Global-route edges over the adjusted capacity, flow's placement
+     - 0
+     - 2
+     - 1
+     - 0
+   * - Highest clock-pin slew, typical corner (sign-off)
+     - 31.1 ps
+     - 48.6 ps
+     - 107 ps
+     - 85.8 ps
+
+.. list-table:: Cell area by class of the final layouts, um2 (``scripts/area_budget.py``)
+   :header-rows: 1
+
+   * - Class
+     - ASAP7 1.3
+     - ASAP7 2.0
+     - SG13G2 1.3
+     - SG13G2 2.0
+   * - Registers and clock gates
+     - 1,722.4
+     - 1,732.9
+     - 296,393
+     - 296,290
+   * - Logic of the units
+     - 1,615.0
+     - 1,599.3
+     - 206,248
+     - 201,486
+   * - Synthesis buffers and inverters
+     - 207.8
+     - 212.8
+     - 14,501
+     - 14,258
+   * - Repair buffers and rebuilt logic
+     - 83.2
+     - 76.6
+     - 25,625
+     - 27,319
+   * - Hold buffers
+     - 63.2
+     - 47.1
+     - 1,515
+     - 740
+   * - Clock tree buffers
+     - 42.2
+     - 27.2
+     - 21,374
+     - 17,045
+   * - Scan enable tree
+     - 55.7
+     - 20.4
+     - 8,495
+     - 4,814
+   * - Ties
+     - 0.2
+     - 0.2
+     - 5,864
+     - 4,238
+   * - Ports, taps, ECO logic and antenna diodes
+     - 40.1
+     - 39.3
+     - 1,642
+     - 1,606
+   * - Total
+     - 3,829.8
+     - 3,755.8
+     - 581,657
+     - 567,795
+
+Changes that were kept
+----------------------
+
+* Scan enable tree. The tree halved its groups until they fitted the fanout limit, so a leaf drove four to eight
+  loads. Its groups are now cut at a multiple of the fanout, as the ties' are, so nearly every buffer drives the
+  limit: 1,170 to 663 buffers on SG13G2, 546 to 196 on ASAP7 after repair. ``scan_en`` is held constant in both
+  modes, so ASAP7's leaves are ``BUFx2`` and only the trunk keeps ``BUFx4``. A first run with ``BUFx2`` in the trunk
+  too failed sign-off's slew check at 17 trunk inputs (0.333 ns against 0.32 ns at SS), so the trunk went back.
+* Ties on SG13G2. A tie's net never switches, so a tie now serves eight reset pins within 80 um instead of 40 um:
+  793 to 584 ties.
+* Clock leaves. The leaf clusters are driven by the smallest buffer, ``sg13g2_buf_2`` instead of ``buf_4`` and
+  larger on SG13G2, and ``BUFx2`` instead of ``BUFx4`` on ASAP7. The trees have more, smaller leaf buffers (1,253
+  against 1,010 on SG13G2, 323 against 291 on ASAP7) and less area. The power of the clock buffers fell from 15.26
+  to 12.85 mW on SG13G2, and that of the buffers and gates together from 2.65 to 2.28 mW on ASAP7, where the gates
+  were sized up. The highest clock-pin slew is 85.8 ps at the typical corner on SG13G2 (138 ps at the slow corner,
+  at a bank slot register, by ``scripts/clock_slew.tcl``) against sign-off's 150 ps, and 48.6 ps on ASAP7 against
+  its 60 ps. On ASAP7 the leaves of ``BUFx2`` came last, after the first whole sign-off of release 2.0 (row ``r20``
+  at commit f85bd09), and took sign-off's workload power from 13.55 to 13.18 mW (row ``recovery_x9``).
+* Slack given back. Timed placement and setup repair now give the slack beyond their margin back as smaller cells
+  and fewer buffers (a layout step in ``tools/``). On its own this gained 0.3 points on ASAP7 and 0.1 on SG13G2, and
+  on ASAP7 it also gave away setup slack: the flow's worst setup fell from 21 to 11 ps (row ``recovery_x2``).
+* ASAP7 margins. Setup repair now keeps 15 ps in hand on placements and 25 ps on routes, so that the slack that is
+  given back stops at release 1.3's sign-off figure. The hold margin fell from 10 to 5 ps. The 10 ps had covered
+  3 ps between the flow's and sign-off's extraction at the input registers, and a few ps more for the chip's timing
+  of four copies. The other 5 ps padded paths that met hold with the specification's 8 ps uncertainty, most of them
+  scan paths: the release 2.0 layout has 576 hold buffers against 793. The chip must time hold into the block with its own
+  margin (integration notes).
+* Regions sized at one density. Every region is now sized for the one density at which the bands and channels of
+  fixed height (two rows on SG13G2, five on ASAP7) fill the core, and global placement aims at that density, so a
+  band is filled evenly. The bank band's cells are padded by free sites (one on SG13G2, two on ASAP7, from the
+  floorplan up to global routing), which counts as their area, so the band keeps its rows for the wires that run
+  along it and loses its empty wedge. Sized without padding (row ``recovery_x3``), the bank band shrank by a fifth
+  and global routing left 16 edges over on ASAP7. Padding held into routed repair failed the final placement check
+  on 27 cells that the repair had added (row ``recovery_x4``).
+* Synthesis at high effort. It builds at medium and high effort and keeps the better, and took the synthesized cell
+  area from 3,234 to 3,182 um2 on ASAP7 and from 463,345 to 457,777 um2 on SG13G2. The layouts followed, from 61.9 to
+  61.1% on ASAP7 and 62.1 to 61.7% on SG13G2 (rows ``recovery_x6`` and ``recovery_x7``).
+
+Changes that were tried and dropped
+-----------------------------------
+
+* SG13G2 clock leaves aimed at 120 ps of slew instead of the library's 84 ps, to let each leaf drive eight
+  registers. The tree builder made more leaves instead (980 against 898), and the flow's worst setup fell to
+  0.011 ns (row ``recovery_x6``).
+* The bank band padded by two sites on SG13G2 as well. Global routing left 1, 0 and 4 edges over on placement seeds
+  1 to 3, against 0, 1 and 1 with one site (rows ``recovery_pad2_seed*`` and ``recovery_seed*``).
+
+Global route on other placements
+--------------------------------
+
+The goal of no edge over the adjusted capacity is not met on every placement. The flow's own placement (seed 1)
+leaves none on SG13G2 and two on ASAP7, and the placements of seeds 2 and 3, which the flow could equally have made,
+leave one edge each on SG13G2 and five and three on ASAP7. Every one of these edges is one track over, horizontal,
+in the bank band, and still has free tracks, and detailed routing of the flow's placements closed with no
+violation. On ASAP7 the edges lie at x = 32, 40, 48 to 49 and 55 to 56 um, beside the M9 strap pairs every 7.56 um,
+whose via stacks take horizontal tracks on M4 and M6 (run record "Global-route overflow"). Four attempts this round
+(regions at one density without padding, and the bank band padded by one, two and three sites) each left edges over
+on some placement, so the goal stays on the pending list. The ASAP7 clock leaves of ``BUFx2`` added one or two
+edges on two of the three placements, and were kept for their 2.7% of power.
+
+.. list-table:: Global-route edges over the adjusted capacity
+   :header-rows: 1
+
+   * - Settings
+     - ASAP7 seeds 1, 2, 3
+     - SG13G2 seeds 1, 2, 3
+   * - Release 2.0 (bank band padded by 2 sites on ASAP7, 1 on SG13G2)
+     - 2, 5, 3
+     - 0, 1, 1
+   * - The same before the ASAP7 clock leaves of ``BUFx2``
+     - 1, 2, 3
+     -
+   * - ASAP7 bank band padded by 3 sites (before the leaves of ``BUFx2``)
+     - 1, 2, 1
+     -
+   * - SG13G2 bank band padded by 2 sites
+     -
+     - 1, 0, 4
+   * - Release 1.2 settings (run record "Global-route overflow")
+     - 0 and up to 8
+     - 0 and up to 2
+
+Power
+-----
+
+The power budget of the release 2.0 layouts (``make budgets``, same method as the budget of release 1.3) against
+release 1.3's, at full load:
+
+.. list-table:: Workload power by class, mW, typical corner, hand-off power file's activity
+   :header-rows: 1
+
+   * - Class
+     - ASAP7 1.3
+     - ASAP7 2.0
+     - SG13G2 1.3
+     - SG13G2 2.0
+   * - Clock buffers
+     - 1.966
+     - 1.239
+     - 15.258
+     - 12.848
+   * - Clock gates
+     - 0.684
+     - 1.040
+     - 0.669
+     - 0.855
+   * - Register clock pins (estimate)
+     - 4.425
+     - 4.421
+     - 22.225
+     - 22.026
+   * - Registers apart from the clock pin
+     - 2.668
+     - 2.744
+     - 16.734
+     - 16.825
+   * - Logic of the units
+     - 3.504
+     - 3.411
+     - 8.411
+     - 8.020
+   * - Repair and hold buffers, rebuilt logic, port buffers
+     - 0.488
+     - 0.421
+     - 2.241
+     - 2.399
+   * - Leakage
+     - 0.022
+     - 0.029
+     - 0.008
+     - 0.007
+   * - Total
+     - 13.756
+     - 13.305
+     - 65.544
+     - 62.979
+
+The clock buffers are the whole of the gain on SG13G2 and most of it on ASAP7. The registers' own clock pins and
+their data, two thirds of the power, do not move, because the registers and their gating are the RTL's. Sign-off's
+own power check, with its activity from the same workload run, reads 13.18 mW (ASAP7) and 62.70 mW (SG13G2), 3.2%
+and 3.9% under release 1.3's 13.62 and 65.27 mW. The learner-frozen and idle shares stay within their limits
+(55.5% and 9.7% on ASAP7, 59.8% and 10.5% on SG13G2), and 93.18% of the flops are behind clock gates on both kits.
+Leakage rose on ASAP7 with the SLVT share (4.8 to 7.1% of cells), which remains 0.2% of full load.
+
+What was not run
+----------------
+
+* The power of the intermediate layouts (rows ``recovery_x*``) was not measured, only that of the release 2.0
+  layouts, by sign-off and by ``make handoff``.
+* Only the flow's placement of each kit was routed in detail; seeds 2 and 3 were taken through global routing.
