@@ -14,50 +14,57 @@ commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such fi
 reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
 on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
-Release 1.3 layouts
+Release 2.0 layouts
 -------------------
 
-Release 1.3 adds the saturation flag ``SAT`` (bit 5 of ``STATE``) by an ECO on the routed release 1.2 databases, and
-its layouts are the ones to integrate. ``make handoff`` writes their views into ``build/KIT_sat/handoff/``, with the
-same files as below. The sign-off runs ``eco-asap7`` and ``eco-sg13g2`` (both ``SIGNOFF PASS``) found the outline,
-every pin and its order, the ports and the placement of every release cell unchanged, apart from 13 swept cells
-per kit, and the clock tree changed only by 15 new sinks. Everything that these notes say about the outline, pins,
-supplies, resets and bring-up holds for them as written. The figures below that describe timing, power and scan
-are those of release 1.2; the ECO changes them as follows (run record "Saturation flag ECO").
+Release 2.0 lays both kits out again from the RTL with the saturation flag ``SAT`` (bit 5 of ``STATE``), which release
+1.3 had added by an ECO, at the same outline, with the same pins, supplies and straps. Its layouts are the ones to
+integrate, and ``make handoff`` writes their views into ``build/KIT/handoff/``. Everything that these notes say
+about the outline, pins, supplies, resets and bring-up holds for them as written. The figures below that describe
+timing, clock arrivals, power and scan are those of release 1.2, and release 2.0 changes them as follows (runs
+``r20-asap7`` and ``r20-sg13g2``, both ``SIGNOFF PASS``, and ``make handoff`` on the same layouts).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ASAP7, release 1.2 / 1.3
-     - SG13G2, release 1.2 / 1.3
+     - ASAP7, release 1.2 / 2.0
+     - SG13G2, release 1.2 / 2.0
    * - Worst setup slack, slow corner
-     - +23.7 / +27.5 ps
-     - +330 / +93 ps
-   * - Worst hold slack, fast corner
-     - +10.1 / +10.1 ps
-     - +71 / +71 ps
+     - +23.7 / +33.6 ps
+     - +330 / +238 ps
+   * - Worst hold slack
+     - +10.1 / +7.1 ps
+     - +71 / +59 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 167.5 / 167.6 ps
-     - 1,789 / 1,795 ps
+     - 167.5 / 161.6 ps
+     - 1,789 / 1,670 ps
    * - Port-register skew from that mean
-     - 4.3 / 4.3 ps
-     - 99.3 / 99.7 ps
+     - 4.3 / 7.3 ps
+     - 99.3 / 76.3 ps
+   * - Highest clock-pin slew, typical corner
+     - / 48.6 ps
+     - / 85.8 ps
    * - Static drop, worst rail
-     - 0.51% / 0.51%
-     - 0.41% / 0.41%
+     - 0.51% / 0.56%
+     - 0.41% / 0.39%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.709, 7.704, 1.331 / 13.756, 7.737, 1.364 mW
-     - 65.328, 38.655, 6.439 / 65.544, 38.858, 6.636 mW
+     - 13.709, 7.704, 1.331 / 13.305, 7.389, 1.286 mW
+     - 65.328, 38.655, 6.439 / 62.979, 37.651, 6.597 mW
    * - Flops, of them behind clock gates
      - 4,605, 93.49% / 4,620, 93.18%
      - 4,605, 93.49% / 4,620, 93.18%
-   * - Scan chains that grew (flops)
-     - / chains 7, 8, 10, 11 to 239, 245, 238, 238
-     - / chains 6, 7, 8, 11, 12 to 242, 241, 238, 239, 237
+   * - Scan chains (flops)
+     - 0: 110; 7, 13, 19: 238; the others 237
+     - 0: 110; 7, 13, 19: 238; the others 237
 
-Firmware sees one change at the ports: a ring write to ``STATE`` is now a sample-domain write, answered ``OK``,
-``BUSY`` or ``IN_RESET`` like a write to ``CTRL``, where release 1.2 answered ``ERROR``. A write of 1 to bit 5
+On ASAP7 the flow now keeps 5 ps of hold slack in hand at the fast corner instead of 10 ps, on top of the
+specification's 8 ps uncertainty (run record "Area and power recovery"). The chip's timing of the four placed
+copies must check hold into and inside the block with its own margin for the differences between its extraction
+and the block's. The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its inverse.
+
+Firmware sees one change at the ports since release 1.2: a ring write to ``STATE`` is a sample-domain write, answered
+``OK``, ``BUSY`` or ``IN_RESET`` like a write to ``CTRL``, where release 1.2 answered ``ERROR``. A write of 1 to bit 5
 clears ``SAT`` (interface document, Register map and Collisions).
 
 Views

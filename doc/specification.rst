@@ -408,15 +408,18 @@ routing tracks, so that it closes few signal tracks. Stacks as wide as the strap
 tracks on ASAP7 and left global routing over its adjusted capacity across the strap columns (run record
 "Global-route overflow").
 
-Each band is a placement region filled to 72%, except the bank band at 57%, whose slot registers and fetch select
-send their wires along the band across the whole width. The fetch select's cells keep three free sites on each side,
-which the band's density does not count, because its 1,344 inputs converge on it. Cells of no region (port buffers, repair and scan enable
-buffers, glue between units) take the channels between bands, and a cell that repair or the clock tree adds joins
-the region of the cells that it drives (run record "Global-route overflow").
+Every band is a placement region, and all of them are sized for one density: the one at which the bands and the
+channels between them (two rows on SG13G2, five on ASAP7) fill the core's height, 72 to 73% on both kits. Global
+placement aims at the same density, so that each band is filled evenly. The bank band's slot registers and fetch
+select send their wires along the band across the whole width, so its cells keep free sites on each side (one on
+SG13G2, two on ASAP7, and three for the fetch select's cells, whose 1,344 inputs converge on them), which count as
+their area and give the band its rows. Cells of no region (port buffers, repair and scan enable buffers, glue between
+units) take the channels between bands, and a cell that repair or the clock tree adds joins the region of the cells
+that it drives (run records "Global-route overflow" and "Area and power recovery").
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
-so LVT and SLVT go only to the paths that need them. The layout of run ``stack3-asap7`` is 79.0% RVT, 16.4% LVT
-and 4.7% SLVT at +24 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 78.6% RVT, 14.2% LVT and
+7.1% SLVT at +34 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 
@@ -428,5 +431,6 @@ The tree is built through the clock gates and balances the registers on port pat
 output registers) against the gated registers, within 5% of the period or 30 ps (ASAP7) and 2% or 300 ps (SG13G2) of
 the mean arrival, since the port budgets count from that mean. The tree's buffers and the moved clock gates stand
 inside the placement regions, beside their registers, and not in the channels. On SG13G2 the registers of ``clk``
-then spread 185 ps at the slow corner after routing (run ``route-sg13g2``), within 5% of the period (run record
-"SG13G2 clock tree built beside its registers").
+then spread 196 ps at the slow corner after routing (run ``r20-sg13g2``), within 5% of the period (run record
+"SG13G2 clock tree built beside its registers"). The leaf clusters are driven by the kits' smallest buffers, which
+hold the slew at the registers' clock pins to 49 ps (ASAP7) and 86 ps (SG13G2) at the typical corner.
