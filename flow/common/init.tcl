@@ -25,7 +25,7 @@ proc pad_regions {} {
   dict for {name sites} $region_padding {
     set group [$block findGroup $name]
     if {$group eq "NULL"} {
-      continue
+      error "Padding: no region $name"
     }
     set cells {}
     foreach inst [$group getInsts] {
