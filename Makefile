@@ -142,6 +142,18 @@ budgets: $(BUILD_DIR)/final.def $(POWER_REPORT)
 	  || { tail -20 $(LOG_DIR)/power_budget.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/area_budget.txt $(BUILD_DIR)/reports/power_budget.txt
 
+# CLOCK SLEW
+# The highest slew at a register's clock pin at each corner of the final layout, and its register.
+.PHONY: clock-slew
+clock-slew: $(BUILD_DIR)/final.def
+	@rm -f $(BUILD_DIR)/reports/clock_slew.txt
+	for corner in slow typical fast; do \
+	  KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD_DIR) CORNER=$$corner SDC=$(SDC) $(VIEWER) scripts/clock_slew.tcl \
+	    > $(LOG_DIR)/clock_slew_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/clock_slew_$$corner.log; exit 1; }; \
+	  tail -1 $(LOG_DIR)/clock_slew_$$corner.log >> $(BUILD_DIR)/reports/clock_slew.txt; \
+	done
+	@cat $(BUILD_DIR)/reports/clock_slew.txt
+
 # CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that matches nothing, a supply pin
 # without a net or a name that a cell and a net share.

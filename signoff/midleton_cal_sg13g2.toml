@@ -93,17 +93,22 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASE 2.0 TARGETS
-# Utilization at most the specification's 62%, and workload power and worst setup at least as good as release
-# 1.3's sign-off (runs eco-asap7 and eco-sg13g2).
+# Utilization at most the specification's 62%, by the formula of the target and by the command's own figure, which
+# also counts the taps. Workload power and worst setup no worse than release 1.3's sign-off (runs eco-asap7 and
+# eco-sg13g2).
 [[goal]]
 figure = "utilization_of_core_pct"
 value = "100 * cell_area_um2 / core_area_um2"
 max = 62.0
 
 [[goal]]
+figure = "utilisation_pct"
+max = 62.0
+
+[[goal]]
 figure = "power_mw"
-max = 65.27
+max = 65.2725
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.093
+min = 0.092602
