@@ -31,25 +31,25 @@ timing, clock arrivals, power and scan are those of release 1.2, and release 2.0
      - ASAP7, release 1.2 / 2.0
      - SG13G2, release 1.2 / 2.0
    * - Worst setup slack, slow corner
-     - +23.7 / +33.6 ps
+     - +23.7 / +33.7 ps
      - +330 / +238 ps
    * - Worst hold slack
-     - +10.1 / +7.1 ps
+     - +10.1 / +10.2 ps
      - +71 / +59 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 167.5 / 161.6 ps
+     - 167.5 / 162.4 ps
      - 1,789 / 1,670 ps
    * - Port-register skew from that mean
-     - 4.3 / 7.3 ps
+     - 4.0 / 7.4 ps
      - 99.3 / 76.3 ps
    * - Highest clock-pin slew, typical corner
-     - / 48.6 ps
+     - / 48.5 ps
      - / 85.8 ps
    * - Static drop, worst rail
      - 0.51% / 0.56%
      - 0.41% / 0.39%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.709, 7.704, 1.331 / 13.305, 7.389, 1.286 mW
+     - 13.709, 7.704, 1.331 / 13.360, 7.450, 1.289 mW
      - 65.328, 38.655, 6.439 / 62.979, 37.651, 6.597 mW
    * - Flops, of them behind clock gates
      - 4,605, 93.49% / 4,620, 93.18%
@@ -58,10 +58,9 @@ timing, clock arrivals, power and scan are those of release 1.2, and release 2.0
      - 0: 110; 7, 13, 19: 238; the others 237
      - 0: 110; 7, 13, 19: 238; the others 237
 
-On ASAP7 the flow now keeps 5 ps of hold slack in hand at the fast corner instead of 10 ps, on top of the
-specification's 8 ps uncertainty (run record "Area and power recovery"). The chip's timing of the four placed
-copies must check hold into and inside the block with its own margin for the differences between its extraction
-and the block's. The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its inverse.
+On ASAP7 the flow keeps 10 ps of hold slack in hand at the fast corner, on top of the specification's 8 ps
+uncertainty, as before (run record "Area and power recovery"). The ASAP7 chains of 238 flops deliver what was shifted
+in, and those of 237 its inverse.
 
 Firmware sees one change at the ports since release 1.2: a ring write to ``STATE`` is a sample-domain write, answered
 ``OK``, ``BUSY`` or ``IN_RESET`` like a write to ``CTRL``, where release 1.2 answered ``ERROR``. A write of 1 to bit 5

@@ -418,8 +418,8 @@ units) take the channels between bands, and a cell that repair or the clock tree
 that it drives (run records "Global-route overflow" and "Area and power recovery").
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
-so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 78.6% RVT, 14.2% LVT and
-7.1% SLVT at +34 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 79.5% RVT, 14.3% LVT and
+6.2% SLVT at +34 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 
@@ -432,5 +432,5 @@ output registers) against the gated registers, within 5% of the period or 30 ps 
 the mean arrival, since the port budgets count from that mean. The tree's buffers and the moved clock gates stand
 inside the placement regions, beside their registers, and not in the channels. On SG13G2 the registers of ``clk``
 then spread 196 ps at the slow corner after routing (run ``r20-sg13g2``), within 5% of the period (run record
-"SG13G2 clock tree built beside its registers"). The leaf clusters are driven by the kits' smallest buffers, which
-hold the slew at the registers' clock pins to 49 ps (ASAP7) and 86 ps (SG13G2) at the typical corner.
+"SG13G2 clock tree built beside its registers"). The leaf clusters are driven by ``BUFx2`` (ASAP7) and ``sg13g2_buf_2``, which hold the
+slew at the registers' clock pins to 49 ps (ASAP7) and 86 ps (SG13G2) at the typical corner.

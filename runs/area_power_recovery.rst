@@ -21,37 +21,37 @@ Result
      - SG13G2 2.0
    * - Utilization, floorplan check's count
      - 62.34%
-     - 61.13%
+     - 61.60%
      - 63.24%
      - 61.73%
    * - Utilization, sign-off's ``cell_area_um2`` over ``core_area_um2``
      - 61.94%
-     - 60.74%
+     - 61.20%
      - 63.24%
      - 61.73%
    * - Placed cells
      - 23,974
-     - 23,219
+     - 23,650
      - 34,013
      - 33,258
    * - Worst setup, slow corner (sign-off)
      - +27.5 ps
-     - +33.6 ps
+     - +33.7 ps
      - +0.093 ns
      - +0.238 ns
    * - Worst hold (sign-off)
      - +10.1 ps
-     - +7.1 ps
+     - +10.2 ps
      - +0.071 ns
      - +0.059 ns
    * - Workload power (sign-off ``power_mw``)
      - 13.62 mW
-     - 13.18 mW
+     - 13.23 mW
      - 65.27 mW
      - 62.70 mW
    * - Full load, frozen, idle (hand-off power file)
      - 13.756 mW, 56.2%, 9.9%
-     - 13.305 mW, 55.5%, 9.7%
+     - 13.360 mW, 55.8%, 9.6%
      - 65.544 mW, 59.3%, 10.1%
      - 62.979 mW, 59.8%, 10.5%
    * - Flops behind clock gates
@@ -61,12 +61,12 @@ Result
      - 93.18%
    * - Global-route edges over the adjusted capacity, flow's placement
      - 0
-     - 2
+     - 4
      - 1
      - 0
    * - Highest clock-pin slew, typical corner (sign-off)
      - 31.1 ps
-     - 48.6 ps
+     - 48.5 ps
      - 107 ps
      - 85.8 ps
 
@@ -80,27 +80,27 @@ Result
      - SG13G2 2.0
    * - Registers and clock gates
      - 1,722.4
-     - 1,732.9
+     - 1,732.0
      - 296,393
      - 296,290
    * - Logic of the units
      - 1,615.0
-     - 1,599.3
+     - 1,598.9
      - 206,248
      - 201,486
    * - Synthesis buffers and inverters
      - 207.8
-     - 212.8
+     - 212.4
      - 14,501
      - 14,258
    * - Repair buffers and rebuilt logic
      - 83.2
-     - 76.6
+     - 74.8
      - 25,625
      - 27,319
    * - Hold buffers
      - 63.2
-     - 47.1
+     - 79.6
      - 1,515
      - 740
    * - Clock tree buffers
@@ -125,7 +125,7 @@ Result
      - 1,606
    * - Total
      - 3,829.8
-     - 3,755.8
+     - 3,784.8
      - 581,657
      - 567,795
 
@@ -134,28 +134,30 @@ Changes that were kept
 
 * Scan enable tree. The tree halved its groups until they fitted the fanout limit, so a leaf drove four to eight
   loads. Its groups are now cut at a multiple of the fanout, as the ties' are, so nearly every buffer drives the
-  limit: 1,170 to 663 buffers on SG13G2, 546 to 196 on ASAP7 after repair. ``scan_en`` is held constant in both
-  modes, so ASAP7's leaves are ``BUFx2`` and only the trunk keeps ``BUFx4``. A first run with ``BUFx2`` in the trunk
-  too failed sign-off's slew check at 17 trunk inputs (0.333 ns against 0.32 ns at SS), so the trunk went back.
+  limit: 1,170 to 663 buffers on SG13G2. ``scan_en`` is held constant in both modes, so ASAP7's tree is built with
+  ``BUFx2`` leaves under a ``BUFx4`` trunk. A first run with ``BUFx2`` in the trunk too failed sign-off's slew check
+  at 17 trunk inputs (0.333 ns against 0.32 ns at SS), so the trunk went back. Repair then took a third of the ASAP7
+  tree out and sized 91 of its leaves up (546 to 196 buffers), so some leaves drive more than 16 loads, within the
+  slew limit. A cut at a multiple of the fanout can leave a buffer with a single load where a group is one over it.
 * Ties on SG13G2. A tie's net never switches, so a tie now serves eight reset pins within 80 um instead of 40 um:
-  793 to 584 ties.
-* Clock leaves. The leaf clusters are driven by the smallest buffer, ``sg13g2_buf_2`` instead of ``buf_4`` and
-  larger on SG13G2, and ``BUFx2`` instead of ``BUFx4`` on ASAP7. The trees have more, smaller leaf buffers (1,253
-  against 1,010 on SG13G2, 323 against 291 on ASAP7) and less area. The power of the clock buffers fell from 15.26
-  to 12.85 mW on SG13G2, and that of the buffers and gates together from 2.65 to 2.28 mW on ASAP7, where the gates
-  were sized up. The highest clock-pin slew is 85.8 ps at the typical corner on SG13G2 (138 ps at the slow corner,
-  at a bank slot register, by ``scripts/clock_slew.tcl``) against sign-off's 150 ps, and 48.6 ps on ASAP7 against
-  its 60 ps. On ASAP7 the leaves of ``BUFx2`` came last, after the first whole sign-off of release 2.0 (row ``r20``
-  at commit f85bd09), and took sign-off's workload power from 13.55 to 13.18 mW (row ``recovery_x9``).
+  808 to 584 ties. The routed tie nets are up to 191 um long, and every load is an asynchronous reset pin. Sign-off
+  runs no noise analysis, so a coupling glitch on them is not checked.
+* Clock leaves. The leaf clusters are driven by ``sg13g2_buf_2`` instead of ``buf_4`` and larger on SG13G2, and by
+  ``BUFx2`` instead of ``BUFx4`` on ASAP7. The tree builder makes more leaves of them (922 against 812 for ``clk`` on
+  SG13G2, 301 against 260 on ASAP7), and the trees have less area. The power of the clock buffers fell from 15.26 to
+  12.85 mW on SG13G2, and that of the ASAP7 buffers and gates together from 2.65 to 2.28 mW, where the gates were
+  sized up. ``make clock-slew`` gives the highest register clock-pin slew as 86.9 ps at the typical corner on
+  SG13G2 (138.4 ps at the slow corner) and 50.6 ps on ASAP7 (74.3 ps at the slow corner), each at a bank slot
+  register, against sign-off's 150 and 60 ps at the typical corner, where sign-off itself read 85.8 and 48.5 ps. On ASAP7 the
+  leaves of ``BUFx2`` came after the first whole sign-off of release 2.0 (first ``r20`` row, at commit f85bd09), and
+  took sign-off's workload power from 13.55 to 13.18 mW (row ``recovery_x9``). They also made the skew along the
+  scan chains larger: the ASAP7 layout has 1,013 hold buffers against 793 in release 1.3, and 712 of them end on
+  scan inputs alone.
 * Slack given back. Timed placement and setup repair now give the slack beyond their margin back as smaller cells
   and fewer buffers (a layout step in ``tools/``). On its own this gained 0.3 points on ASAP7 and 0.1 on SG13G2, and
   on ASAP7 it also gave away setup slack: the flow's worst setup fell from 21 to 11 ps (row ``recovery_x2``).
-* ASAP7 margins. Setup repair now keeps 15 ps in hand on placements and 25 ps on routes, so that the slack that is
-  given back stops at release 1.3's sign-off figure. The hold margin fell from 10 to 5 ps. The 10 ps had covered
-  3 ps between the flow's and sign-off's extraction at the input registers, and a few ps more for the chip's timing
-  of four copies. The other 5 ps padded paths that met hold with the specification's 8 ps uncertainty, most of them
-  scan paths: the release 2.0 layout has 576 hold buffers against 793. The chip must time hold into the block with its own
-  margin (integration notes).
+* ASAP7 setup margins. Setup repair now keeps 15 ps in hand on placements and 25 ps on routes, so that the slack
+  that is given back stops near release 1.3's sign-off figure, which sign-off reads a few ps above the flow.
 * Regions sized at one density. Every region is now sized for the one density at which the bands and channels of
   fixed height (two rows on SG13G2, five on ASAP7) fill the core, and global placement aims at that density, so a
   band is filled evenly. The bank band's cells are padded by free sites (one on SG13G2, two on ASAP7, from the
@@ -165,13 +167,19 @@ Changes that were kept
   on 27 cells that the repair had added (row ``recovery_x4``).
 * Synthesis at high effort. It builds at medium and high effort and keeps the better, and took the synthesized cell
   area from 3,234 to 3,182 um2 on ASAP7 and from 463,345 to 457,777 um2 on SG13G2. The layouts followed, from 61.9 to
-  61.1% on ASAP7 and 62.1 to 61.7% on SG13G2 (rows ``recovery_x6`` and ``recovery_x7``).
+  61.1% on ASAP7 (rows ``recovery_x6`` and ``recovery_x7``, which differ only in synthesis) and from 62.1 to 61.7% on
+  SG13G2 (rows ``recovery_x5`` and ``recovery_x7``).
 
 Changes that were tried and dropped
 -----------------------------------
 
+* ASAP7 hold margin of 5 ps instead of 10 ps (rows ``recovery_x6`` to ``recovery_x9``). It saved about 30 um2 of
+  hold buffers, but the layout then had 25 hold endpoints under 10 ps at the fast corner against none in release
+  1.3, 16 of them on scan paths inside the block, which the chip's timing of its four copies would read a few ps
+  worse and could not repair. The margin went back to 10 ps (row ``recovery_x10``), which took ASAP7 from 61.1 to
+  61.6%.
 * SG13G2 clock leaves aimed at 120 ps of slew instead of the library's 84 ps, to let each leaf drive eight
-  registers. The tree builder made more leaves instead (980 against 898), and the flow's worst setup fell to
+  registers. The tree builder made more leaves instead (980 against 922), and the flow's worst setup fell to
   0.011 ns (row ``recovery_x6``).
 * The bank band padded by two sites on SG13G2 as well. Global routing left 1, 0 and 4 edges over on placement seeds
   1 to 3, against 0, 1 and 1 with one site (rows ``recovery_pad2_seed*`` and ``recovery_seed*``).
@@ -180,14 +188,14 @@ Global route on other placements
 --------------------------------
 
 The goal of no edge over the adjusted capacity is not met on every placement. The flow's own placement (seed 1)
-leaves none on SG13G2 and two on ASAP7, and the placements of seeds 2 and 3, which the flow could equally have made,
-leave one edge each on SG13G2 and five and three on ASAP7. Every one of these edges is one track over, horizontal,
-in the bank band, and still has free tracks, and detailed routing of the flow's placements closed with no
-violation. On ASAP7 the edges lie at x = 32, 40, 48 to 49 and 55 to 56 um, beside the M9 strap pairs every 7.56 um,
-whose via stacks take horizontal tracks on M4 and M6 (run record "Global-route overflow"). Four attempts this round
-(regions at one density without padding, and the bank band padded by one, two and three sites) each left edges over
-on some placement, so the goal stays on the pending list. The ASAP7 clock leaves of ``BUFx2`` added one or two
-edges on two of the three placements, and were kept for their 2.7% of power.
+leaves none on SG13G2 and four on ASAP7, and the placements of seeds 2 and 3, which the flow could equally have made,
+leave one edge each on SG13G2 and three and one on ASAP7. Every one of these edges is one track over, horizontal, in
+the bank band, and still has free tracks, and detailed routing of the flow's placements closed with no violation.
+On ASAP7 the edges lie beside the M9 strap pairs, every 7.56 um, whose via stacks take horizontal tracks on M4 and M6
+(run record "Global-route overflow"), at x = 41 and 55 um on the flow's placement. Four attempts this round
+(regions at one density without padding, and the bank band padded by one, two and three sites) each left edges
+over on some placement, so the goal stays on the pending list. Across the ASAP7 settings that followed, the count
+moved between 1 and 5 a placement, with no trend that one setting explains.
 
 .. list-table:: Global-route edges over the adjusted capacity
    :header-rows: 1
@@ -196,12 +204,15 @@ edges on two of the three placements, and were kept for their 2.7% of power.
      - ASAP7 seeds 1, 2, 3
      - SG13G2 seeds 1, 2, 3
    * - Release 2.0 (bank band padded by 2 sites on ASAP7, 1 on SG13G2)
-     - 2, 5, 3
+     - 4, 3, 1
      - 0, 1, 1
-   * - The same before the ASAP7 clock leaves of ``BUFx2``
+   * - ASAP7 with a hold margin of 5 ps (commit 7cfce2e)
+     - 2, 5, 3
+     -
+   * - The same before the ASAP7 clock leaves of ``BUFx2`` (commit f85bd09)
      - 1, 2, 3
      -
-   * - ASAP7 bank band padded by 3 sites (before the leaves of ``BUFx2``)
+   * - ASAP7 bank band padded by 3 sites (at commit f85bd09)
      - 1, 2, 1
      -
    * - SG13G2 bank band padded by 2 sites
@@ -227,51 +238,51 @@ release 1.3's, at full load:
      - SG13G2 2.0
    * - Clock buffers
      - 1.966
-     - 1.239
+     - 1.241
      - 15.258
      - 12.848
    * - Clock gates
      - 0.684
-     - 1.040
+     - 1.041
      - 0.669
      - 0.855
    * - Register clock pins (estimate)
      - 4.425
-     - 4.421
+     - 4.414
      - 22.225
      - 22.026
    * - Registers apart from the clock pin
      - 2.668
-     - 2.744
+     - 2.736
      - 16.734
      - 16.825
    * - Logic of the units
      - 3.504
-     - 3.411
+     - 3.396
      - 8.411
      - 8.020
    * - Repair and hold buffers, rebuilt logic, port buffers
      - 0.488
-     - 0.421
+     - 0.506
      - 2.241
      - 2.399
    * - Leakage
      - 0.022
-     - 0.029
+     - 0.026
      - 0.008
      - 0.007
    * - Total
      - 13.756
-     - 13.305
+     - 13.360
      - 65.544
      - 62.979
 
 The clock buffers are the whole of the gain on SG13G2 and most of it on ASAP7. The registers' own clock pins and
 their data, two thirds of the power, do not move, because the registers and their gating are the RTL's. Sign-off's
-own power check, with its activity from the same workload run, reads 13.18 mW (ASAP7) and 62.70 mW (SG13G2), 3.2%
+own power check, with its activity from the same workload run, reads 13.23 mW (ASAP7) and 62.70 mW (SG13G2), 2.9%
 and 3.9% under release 1.3's 13.62 and 65.27 mW. The learner-frozen and idle shares stay within their limits
-(55.5% and 9.7% on ASAP7, 59.8% and 10.5% on SG13G2), and 93.18% of the flops are behind clock gates on both kits.
-Leakage rose on ASAP7 with the SLVT share (4.8 to 7.1% of cells), which remains 0.2% of full load.
+(55.8% and 9.6% on ASAP7, 59.8% and 10.5% on SG13G2), and 93.18% of the flops are behind clock gates on both kits.
+Leakage rose on ASAP7 with the SLVT share (4.8 to 6.2% of cells), and remains 0.2% of full load.
 
 What was not run
 ----------------

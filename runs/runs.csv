@@ -86,12 +86,16 @@ recovery_pad2_seed2,sg13g2,global_route,2,32998,564369.1,61.4,0.1285,0.0000,0.07
 recovery_pad2_seed3,sg13g2,global_route,2,33014,565485.0,61.5,0.2191,0.0000,0.0728,4,,"release 2.0 settings but the bank band padded by two sites, global placement seed 3"
 recovery_seed2,asap7,global_route,2,23206,3737.6,61.2,0.0389,0.0000,0.0060,2,,"release 2.0 settings before the BUFx2 clock leaves of ASAP7, global placement seed 2"
 recovery_seed3,asap7,global_route,2,23273,3744.4,61.3,0.0280,0.0000,0.0068,3,,"release 2.0 settings before the BUFx2 clock leaves of ASAP7, global placement seed 3"
-r20,asap7,final,2,23321,3740.4,61.3,0.0319,0.0000,0.0061,1,0,"ASAP7 layout at commit f85bd09, before its clock leaves of BUFx2: SIGNOFF PASS with --record (run r20-asap7 of that layout); flow's extracted timing"
-r20,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,release 2.0 layout at commit f85bd09: SIGNOFF PASS with --record (run r20-sg13g2); flow's extracted timing
+r20_f85bd09,asap7,final,2,23321,3740.4,61.3,0.0319,0.0000,0.0061,1,0,"ASAP7 layout at commit f85bd09, before its clock leaves of BUFx2: SIGNOFF PASS with --record (run r20-asap7 of that layout); flow's extracted timing"
+r20,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"release 2.0 SG13G2 layout, the same at commits f85bd09 to fa8868a: SIGNOFF PASS with --record (run r20-sg13g2); flow's extracted timing"
 recovery_x9,asap7,final,2,23219,3731.6,61.1,0.0293,0.0000,0.0063,2,0,release 2.0 settings at commit f85bd09 with ASAP7 clock leaves driven by BUFx2: sign-off power 13.18 mW against 13.55
 recovery_pad3_seed1,asap7,global_route,2,23173,3731.0,61.1,0.0277,0.0000,0.0059,1,,"release 2.0 settings at commit f85bd09 but the ASAP7 bank band padded by three sites, global placement seed 1"
 recovery_pad3_seed2,asap7,global_route,2,23155,3732.1,61.1,0.0273,0.0000,0.0063,2,,"release 2.0 settings at commit f85bd09 but the ASAP7 bank band padded by three sites, global placement seed 2"
 recovery_pad3_seed3,asap7,global_route,2,23183,3730.4,61.1,0.0289,0.0000,0.0067,1,,"release 2.0 settings at commit f85bd09 but the ASAP7 bank band padded by three sites, global placement seed 3"
 recovery_leaf_seed2,asap7,global_route,2,23287,3732.0,61.1,0.0432,0.0000,0.0080,5,,"release 2.0 settings with ASAP7 clock leaves of BUFx2, global placement seed 2"
 recovery_leaf_seed3,asap7,global_route,2,23065,3719.5,60.9,0.0481,0.0000,0.0058,3,,"release 2.0 settings with ASAP7 clock leaves of BUFx2, global placement seed 3"
-r20,asap7,final,2,23219,3731.6,61.1,0.0293,0.0000,0.0063,2,0,release 2.0 ASAP7 layout at commit 7cfce2e: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
+r20_7cfce2e,asap7,final,2,23219,3731.6,61.1,0.0293,0.0000,0.0063,2,0,"ASAP7 layout at commit 7cfce2e, with a hold margin of 5 ps: SIGNOFF PASS with --record (a run r20-asap7 whose report a later run replaced); flow's extracted timing"
+recovery_x10,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.0 settings at commit 7cfce2e with the ASAP7 hold margin back at 10 ps
+recovery_final_seed2,asap7,global_route,2,23364,3737.9,61.2,0.0503,0.0000,0.0102,3,,"release 2.0 settings at commit 6a79979, global placement seed 2"
+recovery_final_seed3,asap7,global_route,2,23379,3732.0,61.1,-0.0016,-0.0016,0.0099,1,,"release 2.0 settings at commit 6a79979, global placement seed 3"
+r20,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.0 ASAP7 layout at commit 6a79979: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
