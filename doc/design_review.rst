@@ -220,3 +220,41 @@ checks.
      - These rows.
      - this table
 
+   * - R5-1
+     - Release 2.0's utilization goal uses ``cell_area_um2``, which leaves out the ASAP7 taps (0.4 points): release
+       1.3's layout, at 62.34% by the floorplan check, reads 61.94% by it and would pass.
+     - medium
+     - A second goal bounds sign-off's own ``utilisation_pct``, which counts the taps, and the power and setup goals
+       take release 1.3's exact figures.
+     - sign-off goals of runs ``r20-asap7`` and ``r20-sg13g2``
+   * - R5-2
+     - With the ASAP7 hold margin cut from 10 to 5 ps, 25 hold endpoints were under 10 ps at the fast corner, 16 of
+       them on scan paths inside the block, which the chip's timing of four copies reads a few ps worse and cannot
+       repair.
+     - medium
+     - The margin went back to 10 ps (61.1 to 61.6% utilization).
+     - run ``r20-asap7`` (hold +10.2 ps), run record "Area and power recovery"
+   * - R5-3
+     - Repair takes a third of the ASAP7 ``scan_en`` tree out and sizes leaves up, so some leaves drive up to 46 loads,
+       and a cut at a multiple of the fanout can leave a buffer with one load.
+     - low
+     - None: ``scan_en`` is constant in both modes and sign-off's slew check passes. The record states it.
+     - sign-off electrical, run record "Area and power recovery"
+   * - R5-4
+     - SG13G2 ties now serve asynchronous reset pins up to 80 um away, over routed nets of up to 191 um, and no noise
+       analysis is run.
+     - low
+     - Listed as unchecked in the README and the record.
+     - none
+   * - R5-5
+     - A region named in the padding settings that does not exist was skipped silently, leaving the bank band
+       unpadded.
+     - low
+     - The padding stops with an error.
+     - the flow's floorplan stage
+   * - R5-6
+     - The records quoted figures of an earlier layout (hold buffers, ties of release 1.2, leaf counts, a port skew of
+       the wrong clock) and credited synthesis with a change that a dropped trial shared.
+     - low
+     - Corrected against the reports of the final layouts.
+     - run records "Area and power budget of release 1.3" and "Area and power recovery"
