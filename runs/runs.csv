@@ -99,3 +99,5 @@ recovery_x10,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.
 recovery_final_seed2,asap7,global_route,2,23364,3737.9,61.2,0.0503,0.0000,0.0102,3,,"release 2.0 settings at commit 6a79979, global placement seed 2"
 recovery_final_seed3,asap7,global_route,2,23379,3732.0,61.1,-0.0016,-0.0016,0.0099,1,,"release 2.0 settings at commit 6a79979, global placement seed 3"
 r20,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.0 ASAP7 layout at commit 6a79979: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
+release_2_0,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,"make release in a clean clone at 096e615: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
+release_2_0,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at 096e615: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
