@@ -11,6 +11,11 @@ restore_regions $regions
 adopt_new_cells
 detailed_placement
 
+# SCAN ORDER
+if {$order_scan_by_clock_leaf} {
+  order_chains_by_clock_leaf $build_dir/scan_chains_placed.tsv $build_dir/scan_chains.tsv
+}
+
 # The constraints are read again once the tree stands, so that clocks propagate and port delays count
 # from the mean arrival at the registers.
 read_timing_scenes

@@ -13,7 +13,8 @@ share_tie_cells $tie_high $tie_fanout $tie_span
 share_tie_cells $tie_low $tie_fanout $tie_span
 
 # SCAN CHAINS
-stitch_scan_chains $build_dir/scan_chains.tsv
+stitch_scan_chains $build_dir/scan_chains_placed.tsv
+file copy -force $build_dir/scan_chains_placed.tsv $build_dir/scan_chains.tsv
 build_scan_enable_tree scan_en $scan_enable_leaf_cell $buffer_cell $scan_enable_fanout
 adopt_new_cells
 

@@ -338,6 +338,97 @@ proc stitch_scan_chains {file} {
   close $out
 }
 
+# SCAN ORDER BY CLOCK LEAF
+# A hop between flops on two clock leaves sees their skew, which repair pays for in hold buffers. Once the
+# tree stands, the flops between each chain's first and last flop are taken leaf by leaf, in the order in
+# which the placed chain first reaches each leaf, so that a chain changes leaf about once a leaf. The ends
+# keep their places, so the scan ports stay as stitched.
+proc clock_leaf {inst} {
+  global scan_pins
+  set net [[$inst findITerm [dict get $scan_pins clock]] getNet]
+  set driver [net_driver $net]
+  expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}
+}
+
+proc order_chains_by_clock_leaf {placed_file file} {
+  global scan_pins
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set chains {}
+  set stream [open $placed_file]
+  set header [gets $stream]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] index position clock name
+    if {![dict exists $insts $name]} {
+      error "Scan: no flop $name of chain $index"
+    }
+    dict lappend chains $index [list [dict get $insts $name] $line]
+  }
+  close $stream
+
+  set out [open $file w]
+  puts $out $header
+  set hops_before 0
+  set hops_after 0
+  dict for {index flops} $chains {
+    set leaves {}
+    set previous ""
+    foreach flop $flops {
+      set leaf [clock_leaf [lindex $flop 0]]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr hops_before
+      }
+      set previous $leaf
+      dict lappend leaves $leaf $flop
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set order [list $first]
+    dict for {leaf members} $leaves {
+      foreach flop $members {
+        if {$flop ne $first && $flop ne $last} {
+          lappend order $flop
+        }
+      }
+    }
+    lappend order $last
+
+    set old_nets {}
+    foreach flop [lrange $order 1 end] {
+      set input [[lindex $flop 0] findITerm [dict get $scan_pins input]]
+      lappend old_nets [$input getNet]
+      $input disconnect
+    }
+    set previous [lindex $order 0 0]
+    set position 0
+    set previous_leaf ""
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      if {$position > 0} {
+        [$inst findITerm [dict get $scan_pins input]] connect [[scan_output_iterm $previous] getNet]
+      }
+      set leaf [clock_leaf $inst]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr hops_after
+      }
+      set previous_leaf $leaf
+      set fields [split [lindex $flop 1] \t]
+      puts $out [join [lreplace $fields 1 1 [incr position]] \t]
+      set previous $inst
+    }
+    foreach net [lsort -unique $old_nets] {
+      if {$net ne "NULL"} {
+        remove_unread_drivers $net
+      }
+    }
+  }
+  close $out
+  puts "Scan: chains reordered by clock leaf, $hops_before hops between leaves before and $hops_after after"
+}
+
 # SCAN ENABLE TREE
 
 # The flops' enables and the readers already on scan_en are split across their longer side until each

@@ -35,6 +35,9 @@ set async_reset_pins {RESET_B}
 set scan_outputs {Q Q_N}
 # The library limits every fanout to eight.
 set scan_enable_fanout 8
+# The chains keep their placed order. Leaves span up to 100 um here, and taking each leaf's flops in a
+# row lengthened the scan wires and left four global-route edges over capacity, for few hold buffers.
+set order_scan_by_clock_leaf 0
 
 # ROUTING
 set site CoreSite
