@@ -31,25 +31,25 @@ timing, clock arrivals, power and scan are those of release 1.2, and release 2.0
      - ASAP7, release 1.2 / 2.0
      - SG13G2, release 1.2 / 2.0
    * - Worst setup slack, slow corner
-     - +23.7 / +33.7 ps
+     - +23.7 / +51.8 ps
      - +330 / +238 ps
    * - Worst hold slack
-     - +10.1 / +10.2 ps
+     - +10.1 / +11.0 ps
      - +71 / +59 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 167.5 / 162.4 ps
+     - 167.5 / 161.9 ps
      - 1,789 / 1,670 ps
    * - Port-register skew from that mean
-     - 4.0 / 7.4 ps
+     - 4.0 / 7.1 ps
      - 99.3 / 76.3 ps
    * - Highest clock-pin slew, typical corner
-     - / 48.5 ps
+     - / 49.1 ps
      - / 85.8 ps
    * - Static drop, worst rail
-     - 0.51% / 0.56%
+     - 0.51% / 0.57%
      - 0.41% / 0.39%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.709, 7.704, 1.331 / 13.360, 7.450, 1.289 mW
+     - 13.709, 7.704, 1.331 / 13.479, 7.469, 1.305 mW
      - 65.328, 38.655, 6.439 / 62.979, 37.651, 6.597 mW
    * - Flops, of them behind clock gates
      - 4,605, 93.49% / 4,620, 93.18%

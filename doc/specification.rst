@@ -420,8 +420,8 @@ units) take the channels between bands, and a cell that repair or the clock tree
 that it drives (run records "Global-route overflow" and "Area and power recovery").
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
-so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 79.5% RVT, 14.3% LVT and
-6.2% SLVT at +34 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
+so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 78.4% RVT, 12.1% LVT and
+9.5% SLVT at +52 ps of setup slack at the slow corner, against the specification's cap of 25% SLVT. The design
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 

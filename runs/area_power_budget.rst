@@ -234,9 +234,9 @@ What the tables say:
 * The scan enable tree had 1,170 buffers on SG13G2 and 546 on ASAP7. Its groups were halved until they fitted the
   fanout limit, so they held four to eight loads. Ties on SG13G2 took 793 cells for 4,618 reset pins, because a tie
   served only loads within 40 um.
-* On ASAP7 the hold buffers are the class that grows most after placement: 792 cells, 1% of the core. In the
-  release 2.0 layout 712 of the 1,013 hold buffers end on scan inputs alone, and 191 start at input ports or their
-  buffers, whose minimum input delay is 0.
+* On ASAP7 the hold buffers are the class that grows most after placement: 792 cells, 1% of the core. At the
+  10 ps margin and before the scan order by clock leaf, 712 of the release 2.0 layout's 1,013 hold buffers ended on
+  scan inputs alone, and 191 started at input ports or their buffers, whose minimum input delay is 0.
 * The synthesized netlist was built at medium effort, which leaves area in the logic that high effort takes out
   (run record "Area and power recovery").
 
@@ -317,9 +317,9 @@ coefficients and the kernels' products are most of the logic's power. In the fro
 network's share rises to 58 and 63% on ASAP7 and 63 and 64% on SG13G2.
 
 * Leakage is 0.02 mW on ASAP7 (0.2% of full load, 2% of idle), so a swap of SLVT cells to slower thresholds would
-  save next to nothing. SLVT cells are 4.8% of the release 1.3 layout's cells and 6.2% of the release 2.0 layout's by
-  the threshold check (1,472 cells). A third of them (490) are in the learner's logic, which holds the accumulator
-  adds that set the ASAP7 period, and a quarter (377) are synthesis buffers and inverters. Setup repair already picks the
+  save next to nothing. SLVT cells are 4.8% of the release 1.3 layout's cells and 9.5% of the release 2.0 layout's by
+  the threshold check (2,202 cells). Half of them (1,062) are in the learner's logic, which holds the accumulator
+  adds that set the ASAP7 period, and a sixth (375) are synthesis buffers and inverters. Setup repair already picks the
   threshold of a cell by its slack.
 * The 15 registers of the saturation flag run on the free-running clock: 20 uW on ASAP7 (0.15% of full load, 1.5%
   of idle) and 117 to 125 uW on SG13G2 (0.19% and 1.8%), all of it clock-pin power. Behind the learner's gate a lane's

@@ -21,37 +21,37 @@ Result
      - SG13G2 2.0
    * - Utilization, floorplan check's count
      - 62.34%
-     - 61.60%
+     - 61.11%
      - 63.24%
      - 61.73%
    * - Utilization, sign-off's ``cell_area_um2`` over ``core_area_um2``
      - 61.94%
-     - 61.20%
+     - 60.72%
      - 63.24%
      - 61.73%
    * - Placed cells
      - 23,974
-     - 23,650
+     - 23,194
      - 34,013
      - 33,258
    * - Worst setup, slow corner (sign-off)
      - +27.5 ps
-     - +33.7 ps
+     - +51.8 ps
      - +0.093 ns
      - +0.238 ns
    * - Worst hold (sign-off)
      - +10.1 ps
-     - +10.2 ps
+     - +11.0 ps
      - +0.071 ns
      - +0.059 ns
    * - Workload power (sign-off ``power_mw``)
      - 13.62 mW
-     - 13.23 mW
+     - 13.34 mW
      - 65.27 mW
      - 62.70 mW
    * - Full load, frozen, idle (hand-off power file)
      - 13.756 mW, 56.2%, 9.9%
-     - 13.360 mW, 55.8%, 9.6%
+     - 13.479 mW, 55.4%, 9.7%
      - 65.544 mW, 59.3%, 10.1%
      - 62.979 mW, 59.8%, 10.5%
    * - Flops behind clock gates
@@ -61,12 +61,12 @@ Result
      - 93.18%
    * - Global-route edges over the adjusted capacity, flow's placement
      - 0
-     - 4
+     - 3
      - 1
      - 0
    * - Highest clock-pin slew, typical corner (sign-off)
      - 31.1 ps
-     - 48.5 ps
+     - 49.1 ps
      - 107 ps
      - 85.8 ps
 
@@ -80,12 +80,12 @@ Result
      - SG13G2 2.0
    * - Registers and clock gates
      - 1,722.4
-     - 1,732.0
+     - 1,735.7
      - 296,393
      - 296,290
    * - Logic of the units
      - 1,615.0
-     - 1,598.9
+     - 1,600.1
      - 206,248
      - 201,486
    * - Synthesis buffers and inverters
@@ -95,12 +95,12 @@ Result
      - 14,258
    * - Repair buffers and rebuilt logic
      - 83.2
-     - 74.8
+     - 78.9
      - 25,625
      - 27,319
    * - Hold buffers
      - 63.2
-     - 79.6
+     - 46.6
      - 1,515
      - 740
    * - Clock tree buffers
@@ -110,7 +110,7 @@ Result
      - 17,045
    * - Scan enable tree
      - 55.7
-     - 20.4
+     - 14.2
      - 8,495
      - 4,814
    * - Ties
@@ -125,7 +125,7 @@ Result
      - 1,606
    * - Total
      - 3,829.8
-     - 3,784.8
+     - 3,754.6
      - 581,657
      - 567,795
 
@@ -147,12 +147,19 @@ Changes that were kept
   SG13G2, 301 against 260 on ASAP7), and the trees have less area. The power of the clock buffers fell from 15.26 to
   12.85 mW on SG13G2, and that of the ASAP7 buffers and gates together from 2.65 to 2.28 mW, where the gates were
   sized up. ``make clock-slew`` gives the highest register clock-pin slew as 86.9 ps at the typical corner on
-  SG13G2 (138.4 ps at the slow corner) and 50.6 ps on ASAP7 (74.3 ps at the slow corner), each at a bank slot
-  register, against sign-off's 150 and 60 ps at the typical corner, where sign-off itself read 85.8 and 48.5 ps. On ASAP7 the
+  SG13G2 (138.4 ps at the slow corner) and 51.3 ps on ASAP7 (75.5 ps at the slow corner), each at a bank slot
+  register, against sign-off's 150 and 60 ps at the typical corner, where sign-off itself read 85.8 and 49.1 ps. On ASAP7 the
   leaves of ``BUFx2`` came after the first whole sign-off of release 2.0 (first ``r20`` row, at commit f85bd09), and
   took sign-off's workload power from 13.55 to 13.18 mW (row ``recovery_x9``). They also made the skew along the
-  scan chains larger: the ASAP7 layout has 1,013 hold buffers against 793 in release 1.3, and 712 of them end on
-  scan inputs alone.
+  scan chains larger: at the 10 ps hold margin the layout had 1,013 hold buffers against 793 in release 1.3, and
+  712 of them ended on scan inputs alone.
+* ASAP7 scan order by clock leaf. Once the tree stands, each chain keeps its first and last flop and takes the
+  flops between them leaf by leaf, in the order in which the placed chain first reaches each leaf. Hops between
+  leaves fell from 2,208 to 850, hold buffers from 1,013 to 559, utilization from 61.6 to 61.1%, and the flow's
+  worst setup rose from 27.5 to 45.9 ps (rows ``recovery_x10`` and ``recovery_x11``). The price is 0.12 mW of
+  full-load power, from the longer scan wires that the registers' outputs drive. On SG13G2, whose leaves span up
+  to 100 um, the same order lengthened the scan wires more and left four global-route edges over capacity against
+  none, for 96 hold buffers, so its chains keep the placed order.
 * Slack given back. Timed placement and setup repair now give the slack beyond their margin back as smaller cells
   and fewer buffers (a layout step in ``tools/``). On its own this gained 0.3 points on ASAP7 and 0.1 on SG13G2, and
   on ASAP7 it also gave away setup slack: the flow's worst setup fell from 21 to 11 ps (row ``recovery_x2``).
@@ -177,7 +184,7 @@ Changes that were tried and dropped
   hold buffers, but the layout then had 25 hold endpoints under 10 ps at the fast corner against none in release
   1.3, 16 of them on scan paths inside the block, which the chip's timing of its four copies would read a few ps
   worse and could not repair. The margin went back to 10 ps (row ``recovery_x10``), which took ASAP7 from 61.1 to
-  61.6%.
+  61.6%, before the scan order by clock leaf took it back to 61.1%.
 * SG13G2 clock leaves aimed at 120 ps of slew instead of the library's 84 ps, to let each leaf drive eight
   registers. The tree builder made more leaves instead (980 against 922), and the flow's worst setup fell to
   0.011 ns (row ``recovery_x6``).
@@ -188,11 +195,11 @@ Global route on other placements
 --------------------------------
 
 The goal of no edge over the adjusted capacity is not met on every placement. The flow's own placement (seed 1)
-leaves none on SG13G2 and four on ASAP7, and the placements of seeds 2 and 3, which the flow could equally have made,
-leave one edge each on SG13G2 and three and one on ASAP7. Every one of these edges is one track over, horizontal, in
+leaves none on SG13G2 and three on ASAP7, and the placements of seeds 2 and 3, which the flow could equally have
+made, leave one edge each on SG13G2 and five each on ASAP7. Every one of these edges is one track over, horizontal, in
 the bank band, and still has free tracks, and detailed routing of the flow's placements closed with no violation.
 On ASAP7 the edges lie beside the M9 strap pairs, every 7.56 um, whose via stacks take horizontal tracks on M4 and M6
-(run record "Global-route overflow"), at x = 41 and 55 um on the flow's placement. Four attempts this round
+(run record "Global-route overflow"), at x = 41 and 47 um on the flow's placement. Four attempts this round
 (regions at one density without padding, and the bank band padded by one, two and three sites) each left edges
 over on some placement, so the goal stays on the pending list. Across the ASAP7 settings that followed, the count
 moved between 1 and 5 a placement, with no trend that one setting explains.
@@ -204,8 +211,11 @@ moved between 1 and 5 a placement, with no trend that one setting explains.
      - ASAP7 seeds 1, 2, 3
      - SG13G2 seeds 1, 2, 3
    * - Release 2.0 (bank band padded by 2 sites on ASAP7, 1 on SG13G2)
-     - 4, 3, 1
+     - 3, 5, 5
      - 0, 1, 1
+   * - ASAP7 before the scan order by clock leaf (commit 6a79979)
+     - 4, 3, 1
+     -
    * - ASAP7 with a hold margin of 5 ps (commit 7cfce2e)
      - 2, 5, 3
      -
@@ -238,51 +248,54 @@ release 1.3's, at full load:
      - SG13G2 2.0
    * - Clock buffers
      - 1.966
-     - 1.241
+     - 1.246
      - 15.258
      - 12.848
    * - Clock gates
      - 0.684
-     - 1.041
+     - 1.043
      - 0.669
      - 0.855
    * - Register clock pins (estimate)
      - 4.425
-     - 4.414
+     - 4.437
      - 22.225
      - 22.026
    * - Registers apart from the clock pin
      - 2.668
-     - 2.736
+     - 2.823
      - 16.734
      - 16.825
    * - Logic of the units
      - 3.504
-     - 3.396
+     - 3.462
      - 8.411
      - 8.020
    * - Repair and hold buffers, rebuilt logic, port buffers
      - 0.488
-     - 0.506
+     - 0.435
      - 2.241
      - 2.399
    * - Leakage
      - 0.022
-     - 0.026
+     - 0.033
      - 0.008
      - 0.007
    * - Total
      - 13.756
-     - 13.360
+     - 13.479
      - 65.544
      - 62.979
 
 The clock buffers are the whole of the gain on SG13G2 and most of it on ASAP7. The registers' own clock pins and
 their data, two thirds of the power, do not move, because the registers and their gating are the RTL's. Sign-off's
-own power check, with its activity from the same workload run, reads 13.23 mW (ASAP7) and 62.70 mW (SG13G2), 2.9%
+own power check, with its activity from the same workload run, reads 13.34 mW (ASAP7) and 62.70 mW (SG13G2), 2.0%
 and 3.9% under release 1.3's 13.62 and 65.27 mW. The learner-frozen and idle shares stay within their limits
-(55.8% and 9.6% on ASAP7, 59.8% and 10.5% on SG13G2), and 93.18% of the flops are behind clock gates on both kits.
-Leakage rose on ASAP7 with the SLVT share (4.8 to 6.2% of cells), and remains 0.2% of full load.
+(55.4% and 9.7% on ASAP7, 59.8% and 10.5% on SG13G2), and 93.18% of the flops are behind clock gates on both kits.
+On ASAP7 the scan chains reordered by clock leaf gave back 0.12 mW of the gain (13.36 to 13.48 mW at full load in
+the hand-off file): the registers' outputs now also drive longer scan wires (0.09 mW), and the logic took 0.07 mW
+more. Leakage stays at 0.2% of full load, although repair now uses SLVT for 9.5% of the ASAP7 cells (4.8% in
+release 1.3), most of them in the learner's accumulator adds.
 
 What was not run
 ----------------

@@ -87,7 +87,7 @@ recovery_pad2_seed3,sg13g2,global_route,2,33014,565485.0,61.5,0.2191,0.0000,0.07
 recovery_seed2,asap7,global_route,2,23206,3737.6,61.2,0.0389,0.0000,0.0060,2,,"release 2.0 settings before the BUFx2 clock leaves of ASAP7, global placement seed 2"
 recovery_seed3,asap7,global_route,2,23273,3744.4,61.3,0.0280,0.0000,0.0068,3,,"release 2.0 settings before the BUFx2 clock leaves of ASAP7, global placement seed 3"
 r20_f85bd09,asap7,final,2,23321,3740.4,61.3,0.0319,0.0000,0.0061,1,0,"ASAP7 layout at commit f85bd09, before its clock leaves of BUFx2: SIGNOFF PASS with --record (run r20-asap7 of that layout); flow's extracted timing"
-r20,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"release 2.0 SG13G2 layout, the same at commits f85bd09 to fa8868a: SIGNOFF PASS with --record (run r20-sg13g2); flow's extracted timing"
+r20,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"release 2.0 SG13G2 layout, the same at commits f85bd09 to 6610d9c: SIGNOFF PASS with --record (run r20-sg13g2); flow's extracted timing"
 recovery_x9,asap7,final,2,23219,3731.6,61.1,0.0293,0.0000,0.0063,2,0,release 2.0 settings at commit f85bd09 with ASAP7 clock leaves driven by BUFx2: sign-off power 13.18 mW against 13.55
 recovery_pad3_seed1,asap7,global_route,2,23173,3731.0,61.1,0.0277,0.0000,0.0059,1,,"release 2.0 settings at commit f85bd09 but the ASAP7 bank band padded by three sites, global placement seed 1"
 recovery_pad3_seed2,asap7,global_route,2,23155,3732.1,61.1,0.0273,0.0000,0.0063,2,,"release 2.0 settings at commit f85bd09 but the ASAP7 bank band padded by three sites, global placement seed 2"
@@ -98,6 +98,11 @@ r20_7cfce2e,asap7,final,2,23219,3731.6,61.1,0.0293,0.0000,0.0063,2,0,"ASAP7 layo
 recovery_x10,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.0 settings at commit 7cfce2e with the ASAP7 hold margin back at 10 ps
 recovery_final_seed2,asap7,global_route,2,23364,3737.9,61.2,0.0503,0.0000,0.0102,3,,"release 2.0 settings at commit 6a79979, global placement seed 2"
 recovery_final_seed3,asap7,global_route,2,23379,3732.0,61.1,-0.0016,-0.0016,0.0099,1,,"release 2.0 settings at commit 6a79979, global placement seed 3"
-r20,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,release 2.0 ASAP7 layout at commit 6a79979: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
-release_2_0,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,"make release in a clean clone at 096e615: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
-release_2_0,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at 096e615: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
+r20_6a79979,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,"ASAP7 layout at commit 6a79979, before the scan order by clock leaf: SIGNOFF PASS with --record (a run r20-asap7 whose report a later run replaced); flow's extracted timing"
+release_candidate_096e615,asap7,final,2,23650,3760.3,61.6,0.0275,0.0000,0.0102,4,0,"make release in a clean clone at 096e615, before the ASAP7 scan order by clock leaf: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
+release_candidate_096e615,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at 096e615, before the ASAP7 scan order by clock leaf: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1398 s"
+recovery_x11,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,"release 2.0 settings at commit fa8868a with each scan chain reordered by clock leaf after the tree: hold buffers 1,013 to 559"
+recovery_x11,sg13g2,final,2,33234,567798.3,61.7,0.3647,0.0000,0.0594,4,0,release 2.0 settings at commit fa8868a with each scan chain reordered by clock leaf after the tree: four edges over capacity against none (not adopted on SG13G2)
+recovery_scan_seed2,asap7,global_route,2,23032,3708.0,60.7,0.0264,0.0000,0.0104,5,,"release 2.0 settings at commit 6610d9c, global placement seed 2"
+recovery_scan_seed3,asap7,global_route,2,23056,3714.4,60.9,0.0291,0.0000,0.0100,5,,"release 2.0 settings at commit 6610d9c, global placement seed 3"
+r20,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,release 2.0 ASAP7 layout at commit 6610d9c: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing

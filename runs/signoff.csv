@@ -3,21 +3,21 @@ midleton_cal_asap7,bench_latency_cycles,8
 midleton_cal_asap7,bench_samples_per_cycle,2
 midleton_cal_asap7,bench_steady_from_ns,1150
 midleton_cal_asap7,bench_steady_to_ns,14485
-midleton_cal_asap7,cell_area_um2,3760.28
+midleton_cal_asap7,cell_area_um2,3730.22
 midleton_cal_asap7,core_area_um2,6143.81
 midleton_cal_asap7,die_area_um2,6317.78
 midleton_cal_asap7,excepted_endpoints,5796
 midleton_cal_asap7,exceptions,8
-midleton_cal_asap7,hold_slack_ns,0.01019
+midleton_cal_asap7,hold_slack_ns,0.011041
 midleton_cal_asap7,latency_spread_cycles,0
 midleton_cal_asap7,max_delays_ns,0.889
 midleton_cal_asap7,period_ns,0.889
-midleton_cal_asap7,power_mw,13.2297
-midleton_cal_asap7,setup_slack_ns,0.033743
+midleton_cal_asap7,power_mw,13.3442
+midleton_cal_asap7,setup_slack_ns,0.05184
 midleton_cal_asap7,synth_cells,21094
 midleton_cal_asap7,timed_endpoints,18830
-midleton_cal_asap7,utilization_of_core_pct,61.2045
-midleton_cal_asap7,wire_length_um,151447
+midleton_cal_asap7,utilization_of_core_pct,60.7151
+midleton_cal_asap7,wire_length_um,155598
 midleton_cal_asap7_sat,bench_latency_cycles,8
 midleton_cal_asap7_sat,bench_samples_per_cycle,2
 midleton_cal_asap7_sat,bench_steady_from_ns,1150
