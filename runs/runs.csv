@@ -106,3 +106,5 @@ recovery_x11,sg13g2,final,2,33234,567798.3,61.7,0.3647,0.0000,0.0594,4,0,release
 recovery_scan_seed2,asap7,global_route,2,23032,3708.0,60.7,0.0264,0.0000,0.0104,5,,"release 2.0 settings at commit 6610d9c, global placement seed 2"
 recovery_scan_seed3,asap7,global_route,2,23056,3714.4,60.9,0.0291,0.0000,0.0100,5,,"release 2.0 settings at commit 6610d9c, global placement seed 3"
 r20,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,release 2.0 ASAP7 layout at commit 6610d9c: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
+release_2_0,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,"make release in a clean clone at ba62be6: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1382 s"
+release_2_0,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at ba62be6: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1382 s"
