@@ -11,6 +11,7 @@ POWER_RUNS = workload frozen idle
 POWER_TIMEOUT ?= 1800
 POWER_PERIOD_NS_asap7 = 0.889
 POWER_PERIOD_NS_sg13g2 = 5.46
+POWER_PERIOD_NS_asap7_fast = 0.8
 POWER_TOOL = openroad -no_init -no_splash -exit
 
 # This file is read before the flow's first target, which stays the default goal.
@@ -48,12 +49,12 @@ $(POWER_DIR)/vcd_activity: checks/vcd_activity.c
 # The inputs are copied first, so that a flow run alongside cannot change them during the check. The
 # three runs go two at a time, each a simulator and a converter.
 check-power: $(NETLIST) $(POWER_DIR)/vcd_activity $(POWER_CELL_MODELS_$(KIT))
-	@test -n "$(POWER_PERIOD_NS_$(KIT))" || { echo "no clock period for kit '$(KIT)'"; exit 1; }
+	@test -n "$(POWER_PERIOD_NS_$(LEVEL))" || { echo "no clock period for level '$(LEVEL)'"; exit 1; }
 	@for file in $(POWER_LAYOUT) $(POWER_SPEF); do \
-	  test -f $$file || { echo "$(KIT) power: FAIL, no $$file"; exit 1; }; done
+	  test -f $$file || { echo "$(LEVEL) power: FAIL, no $$file"; exit 1; }; done
 	@rm -rf $(POWER_DIR)/inputs $(POWER_DIR)/activity $(POWER_DIR)/power.txt
 	@mkdir -p $(POWER_DIR)/inputs
-	@echo "$(KIT) power on $(NETLIST) and $(POWER_LAYOUT) $(POWER_SPEF)"
+	@echo "$(LEVEL) power on $(NETLIST) and $(POWER_LAYOUT) $(POWER_SPEF)"
 	@cp $(NETLIST) $(POWER_DIR)/inputs/netlist.v
 	@cp $(POWER_LAYOUT) $(POWER_DIR)/inputs/layout.def
 	@$(if $(POWER_SPEF),cp $(POWER_SPEF) $(POWER_DIR)/inputs/layout.spef,true)
@@ -65,16 +66,16 @@ check-power: $(NETLIST) $(POWER_DIR)/vcd_activity $(POWER_CELL_MODELS_$(KIT))
 	  POWER_ACTIVITY_DIR=$(POWER_DIR)/activity POWER_REPORT=$(POWER_DIR)/power.txt \
 	  $(POWER_TOOL) checks/power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	status=$$?; \
-	echo "$(KIT) power analysis: exit $$status after $$(($$(date +%s) - start)) s"; \
+	echo "$(LEVEL) power analysis: exit $$status after $$(($$(date +%s) - start)) s"; \
 	if [ -f $(POWER_DIR)/power.txt ]; then sed 's/^/  /' $(POWER_DIR)/power.txt; \
 	else grep -E '^Error' $(POWER_DIR)/power.log | sed 's/^/  /'; \
-	  echo "$(KIT) power: FAIL, see $(POWER_DIR)/power.log"; fi; \
+	  echo "$(LEVEL) power: FAIL, see $(POWER_DIR)/power.log"; fi; \
 	exit $$status
 
 power-activity: $(addprefix $(POWER_DIR)/activity/,$(addsuffix .saif,$(POWER_RUNS)))
 
 $(POWER_DIR)/activity/%.saif:
-	@bash tools/checks/activity.sh $* $(POWER_PERIOD_NS_$(KIT)) $(@D) $(POWER_DIR)/vcd_activity $(POWER_TIMEOUT) \
+	@bash tools/checks/activity.sh $* $(POWER_PERIOD_NS_$(LEVEL)) $(@D) $(POWER_DIR)/vcd_activity $(POWER_TIMEOUT) \
 	  --cache $(POWER_DIR)/cache -nospecify -f tb/files.f $(POWER_DIR)/inputs/netlist.v \
 	  $(addprefix -v ,$(POWER_CELL_MODELS_$(KIT))) --top midleton_cal_tb
 
@@ -82,17 +83,17 @@ $(POWER_DIR)/activity/%.saif:
 check-gating: $(NETLIST)
 	@rm -rf $(GATING_DIR)
 	@mkdir -p $(GATING_DIR)
-	@echo "$(KIT) clock gating on $(NETLIST)"
+	@echo "$(LEVEL) clock gating on $(NETLIST)"
 	@cp $(NETLIST) $(GATING_DIR)/netlist.v
 	@cd $(GATING_DIR) && md5sum netlist.v | tee md5.txt | sed 's/^/  /'
 	@start=$$(date +%s); \
 	KIT_DIR=$(KIT_DIR) GATING_SOURCE=$(NETLIST) GATING_NETLIST=$(GATING_DIR)/netlist.v \
 	  GATING_REPORT=$(GATING_DIR)/gating.txt $(POWER_TOOL) checks/gating.tcl > $(GATING_DIR)/gating.log 2>&1; \
 	status=$$?; \
-	echo "$(KIT) clock gating: exit $$status after $$(($$(date +%s) - start)) s"; \
+	echo "$(LEVEL) clock gating: exit $$status after $$(($$(date +%s) - start)) s"; \
 	if [ -f $(GATING_DIR)/gating.txt ]; then sed 's/^/  /' $(GATING_DIR)/gating.txt; \
 	else grep -E '^Error' $(GATING_DIR)/gating.log | sed 's/^/  /'; \
-	  echo "$(KIT) clock gating: FAIL, see $(GATING_DIR)/gating.log"; fi; \
+	  echo "$(LEVEL) clock gating: FAIL, see $(GATING_DIR)/gating.log"; fi; \
 	exit $$status
 
 # HAND-OFF FIGURES
@@ -109,7 +110,7 @@ POWER_MODELS = $(if $(filter asap7,$(KIT)),$(ASAP7_RVT_MODELS),$(POWER_CELL_MODE
 $(POWER_STAMP): FORCE
 	$(call stamp,$(NETLIST) $(POWER_LAYOUT) $(POWER_SPEF) $(SDC_FILES) $(KIT_DIR)/settings.tcl checks/power.tcl \
 	  checks/vcd_activity.c tools/checks/activity.sh tools/checks.mk tb/files.f $(sort $(wildcard tb/*.sv)) \
-	  $(RTL_FILES) $(POWER_MODELS),$(POWER_VERSIONS) $(POWER_PERIOD_NS_$(KIT)))
+	  $(RTL_FILES) $(POWER_MODELS),$(POWER_VERSIONS) $(POWER_PERIOD_NS_$(LEVEL)))
 
 $(GATING_STAMP): FORCE
 	$(call stamp,$(NETLIST) $(KIT_DIR)/settings.tcl checks/gating.tcl tools/checks.mk,$(ANALYSIS_VERSION))

@@ -11,6 +11,7 @@ SHIFT_PERIOD_NS_asap7 = 10
 SHIFT_PERIOD_NS_sg13g2 = 40
 CLOCK_PERIOD_NS_asap7 = 0.889
 CLOCK_PERIOD_NS_sg13g2 = 5.46
+CLOCK_PERIOD_NS_asap7_fast = 0.8
 
 # The final netlist where the flow has written one, else one written from the placed layout.
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(SCAN_SIM_DIR)/place.v)
@@ -52,12 +53,12 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(call check_cell_models,$(SCAN_S
 	@test -n "$(SHIFT_PERIOD_NS_$(KIT))" || { echo "no shift period for kit '$(KIT)'"; exit 1; }
 	@mkdir -p $(SCAN_SIM_DIR)
 	@rm -f $(SCAN_SIM_DIR)/scan_chains.svh $(SCAN_SIM_DIR)/scan_shift.log
-	@echo "$(KIT) scan shift on $(SCAN_NETLIST) with $(SCAN_CHAIN_LIST)"
+	@echo "$(LEVEL) scan shift on $(SCAN_NETLIST) with $(SCAN_CHAIN_LIST)"
 	@cp $(SCAN_NETLIST) $(SCAN_SIM_DIR)/netlist.v
 	@cp $(SCAN_CHAIN_LIST) $(SCAN_SIM_DIR)/scan_chains.tsv
 	@tclsh tests/scan_chain_table.tcl $(SCAN_SIM_DIR)/scan_chains.tsv $(SCAN_SIM_DIR)/netlist.v \
 	  $(SCAN_SIM_DIR)/scan_chains.svh
-	@$(CHECK_SIMULATE) "$(KIT) scan shift" $(SCAN_SIM_DIR)/scan_shift.log "SCAN SHIFT PASS" $(CHECK_TIMEOUT) \
+	@$(CHECK_SIMULATE) "$(LEVEL) scan shift" $(SCAN_SIM_DIR)/scan_shift.log "SCAN SHIFT PASS" $(CHECK_TIMEOUT) \
 	  $(CHECK_THREADS) -nospecify --timescale 1ns/1ps -I $(SCAN_SIM_DIR) tests/scan_shift_tb.sv \
 	  $(SCAN_SIM_DIR)/netlist.v $(addprefix -v ,$(call check_cell_models,$(SCAN_SIM_DIR))) --top scan_shift_tb \
 	  +shift_period_ns=$(SHIFT_PERIOD_NS_$(KIT))
@@ -65,20 +66,20 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(call check_cell_models,$(SCAN_S
 # RESET FROM UNKNOWN
 # Both runs go ahead, and the check fails if either fails.
 check-reset-x: $(RESET_X_NETLIST) $(call check_cell_models,$(RESET_X_DIR))
-	@test -n "$(CLOCK_PERIOD_NS_$(KIT))" || { echo "no clock period for kit '$(KIT)'"; exit 1; }
+	@test -n "$(CLOCK_PERIOD_NS_$(LEVEL))" || { echo "no clock period for level '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(RESET_X_DIR)
 	@rm -f $(RESET_X_DIR)/rtl.log $(RESET_X_DIR)/netlist.log
-	@echo "$(KIT) reset from unknown on $(RTL_DIR) and $(RESET_X_NETLIST)"
+	@echo "$(LEVEL) reset from unknown on $(RTL_DIR) and $(RESET_X_NETLIST)"
 	@cp $(RESET_X_NETLIST) $(RESET_X_DIR)/netlist.v
 	@status=0; \
-	$(CHECK_SIMULATE) "$(KIT) reset from unknown, RTL" $(RESET_X_DIR)/rtl.log "RESET X PASS" $(CHECK_TIMEOUT) \
+	$(CHECK_SIMULATE) "$(LEVEL) reset from unknown, RTL" $(RESET_X_DIR)/rtl.log "RESET X PASS" $(CHECK_TIMEOUT) \
 	  $(CHECK_THREADS) -nospecify --timescale 1ns/1ps tests/reset_x_tb.sv $(RTL_FILES) \
 	  $(addprefix -v ,$(call check_cell_models,$(RESET_X_DIR))) --top reset_x_tb \
-	  +period_ns=$(CLOCK_PERIOD_NS_$(KIT)) || status=1; \
-	$(CHECK_SIMULATE) "$(KIT) reset from unknown, netlist" $(RESET_X_DIR)/netlist.log "RESET X PASS" $(CHECK_TIMEOUT) \
+	  +period_ns=$(CLOCK_PERIOD_NS_$(LEVEL)) || status=1; \
+	$(CHECK_SIMULATE) "$(LEVEL) reset from unknown, netlist" $(RESET_X_DIR)/netlist.log "RESET X PASS" $(CHECK_TIMEOUT) \
 	  $(CHECK_THREADS) -nospecify --timescale 1ns/1ps tests/reset_x_tb.sv $(RESET_X_DIR)/netlist.v \
 	  $(addprefix -v ,$(call check_cell_models,$(RESET_X_DIR))) --top reset_x_tb \
-	  +period_ns=$(CLOCK_PERIOD_NS_$(KIT)) || status=1; \
+	  +period_ns=$(CLOCK_PERIOD_NS_$(LEVEL)) || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(default_goal_before_checks_sim)

@@ -41,7 +41,7 @@ equivalence: $(BUILD_DIR)/place.def
 	  start=$$(date +%s); \
 	  $(EQUIVALENCE_CHECK) --config $$job.yaml > $$job.out 2>&1; status=$$?; \
 	  verdict=$$(grep -h 'Verdict:' $$job.out | tail -1 | sed 's/^.*Verdict: //'); \
-	  echo "$(KIT) equivalence, $$job: exit $$status after $$(($$(date +%s) - start)) s, $${verdict:-no verdict}"; \
+	  echo "$(LEVEL) equivalence, $$job: exit $$status after $$(($$(date +%s) - start)) s, $${verdict:-no verdict}"; \
 	  if [ $$status -ne 0 ]; then \
 	    failed=1; grep -h 'diagnosis:' $$job.out | head -6 | sed 's/^.*diagnosis: /  /'; \
 	    echo "  see $(EQUIVALENCE_DIR)/$$job.log"; \
