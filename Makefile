@@ -3,9 +3,19 @@ KITS = asap7 sg13g2
 THREADS ?= 8
 PLACE_SEED ?= 1
 RTL_DIR ?= rtl
-SDC = constraints/$(KIT)/func.sdc
-SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
-BUILD_DIR = build/$(KIT)
+
+# LEVELS
+# A level is a kit with its constraints, and a speed grade is a level of one kit at another clock. The
+# 1.25 GHz grade of ASAP7 is made with KIT=asap7 GRADE=fast, and its level is asap7_fast.
+GRADE ?=
+LEVEL = $(KIT)$(if $(GRADE),_$(GRADE))
+LEVELS = asap7 sg13g2 asap7_fast
+level_args = KIT=$(firstword $(subst _, ,$(1))) GRADE=$(word 2,$(subst _, ,$(1)))
+level_shell_args = KIT=$${level%%_*} GRADE=$$(expr "$$level" : '[^_]*_\(.*\)')
+
+SDC = constraints/$(LEVEL)/func.sdc
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(if $(GRADE),$(wildcard constraints/$(KIT)/common.sdc)))
+BUILD_DIR = build/$(LEVEL)
 FLOW_DIR = flow
 KIT_DIR = $(FLOW_DIR)/$(KIT)
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -20,7 +30,7 @@ RTL_FILES = $(RTL_DIR)/cal_pkg.sv \
   $(filter-out $(RTL_DIR)/cal_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
   $(sort $(wildcard $(RTL_DIR)/$(KIT)/*.sv))
 
-export KIT THREADS PLACE_SEED SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
+export KIT GRADE LEVEL THREADS PLACE_SEED SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
 
 COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl report.tcl) \
   $(KIT_DIR)/settings.tcl $(KIT_DIR)/setup.tcl $(LAYOUT_STEPS)
@@ -158,11 +168,11 @@ clock-slew: $(BUILD_DIR)/final.def
 # The placed design fails on an unconstrained endpoint, a constraint that matches nothing, a supply pin
 # without a net or a name that a cell and a net share.
 check: $(BUILD_DIR)/place.def
-	@awk '$$1 !~ /^#/ { print "$(KIT): " $$0; if ($$2 != 0) failed = 1 } END { exit failed }' \
+	@awk '$$1 !~ /^#/ { print "$(LEVEL): " $$0; if ($$2 != 0) failed = 1 } END { exit failed }' \
 	  $(BUILD_DIR)/reports/global_place.checks.txt $(BUILD_DIR)/reports/place.checks.txt
 
 ci-place:
-	@for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit place check || exit 1; done
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory $(level_shell_args) place check || exit 1; done
 
 # EXCEPTION REACH
 # Each exception's endpoints, and no path between registers of one clock under any exception, on the final
@@ -172,18 +182,18 @@ REACH_SPEF = $(firstword $(wildcard $(BUILD_DIR)/final_slow.spef) $(BUILD_DIR)/f
 
 check-exceptions:
 	@for file in $(BUILD_DIR)/final.v $(REACH_SPEF); do \
-	  test -s $$file || { echo "$(KIT) exception reach: FAIL, no $$file"; exit 1; }; done
+	  test -s $$file || { echo "$(LEVEL) exception reach: FAIL, no $$file"; exit 1; }; done
 	@mkdir -p $(REACH_DIR)
 	@status=0; for mode in func shift; do \
 	  rm -f $(REACH_DIR)/$$mode.txt; \
 	  KIT_DIR=$(KIT_DIR) REACH_NETLIST=$(BUILD_DIR)/final.v REACH_SPEF=$(REACH_SPEF) \
-	    REACH_SDC=constraints/$(KIT)/$$mode.sdc REACH_REPORT=$(REACH_DIR)/$$mode.txt \
+	    REACH_SDC=$(dir $(SDC))$$mode.sdc REACH_REPORT=$(REACH_DIR)/$$mode.txt \
 	    sta -no_init -exit -threads $(THREADS) checks/exception_reach.tcl > $(REACH_DIR)/$$mode.log 2>&1 || status=1; \
-	  tail -1 $(REACH_DIR)/$$mode.txt 2>/dev/null || echo "$(KIT) exception reach $$mode: FAIL, no report"; \
+	  tail -1 $(REACH_DIR)/$$mode.txt 2>/dev/null || echo "$(LEVEL) exception reach $$mode: FAIL, no report"; \
 	done; exit $$status
 
 # SIGN-OFF
-# Both levels to GDS with their hand-off views, then the sign-off command on each, and the project's own
+# Every level to GDS with its hand-off views, then the sign-off command on each, and the project's own
 # checks of what the command does not measure. The hand-off runs the power and gating checks and fails on a
 # figure over its limit. The stamps rebuild every stage whose inputs changed, and all of them in a clean
 # checkout. make release passes --release to the sign-off command.
@@ -193,14 +203,15 @@ release: SIGNOFF_FLAGS = --release
 release: signoff
 
 signoff:
-	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit final handoff || exit 1; done
-	status=0; for kit in $(KITS); do \
-	  signoff run signoff/midleton_cal_$$kit.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$kit || status=1; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory $(level_shell_args) final handoff || exit 1; done
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/midleton_cal_$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$level || status=1; \
 	  for check in check-scan check-reset-x check-exceptions; do \
-	    $(MAKE) --no-print-directory KIT=$$kit $$check || status=1; \
+	    $(MAKE) --no-print-directory $(level_shell_args) $$check || status=1; \
 	  done; \
 	done; \
 	python3 checks/check_vt_share.py build/asap7/final.def || status=1; \
+	python3 checks/check_vt_share.py build/asap7_fast/final.def || status=1; \
 	$(PYTHON_EXE) checks/check_topmetal2.py build/sg13g2/final.gds || status=1; \
 	exit $$status
 

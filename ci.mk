@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
-# Each check runs for both kits, side by side where it can, and ci fails if any of them fails. A
+# Each check runs for every level, side by side where it can, and ci fails if any of them fails. A
 # check that reads a placed layout waits for ci-place, and does not run when ci-place fails.
-CI_CHECKS = $(foreach kit,$(KITS),ci-design-$(kit) ci-equivalence-$(kit) ci-early-$(kit) \
-  ci-floorplan-$(kit) ci-scan-$(kit) ci-reset-x-$(kit))
+CI_CHECKS = $(foreach level,$(LEVELS),ci-design-$(level) ci-equivalence-$(level) ci-early-$(level) \
+  ci-floorplan-$(level) ci-scan-$(level) ci-reset-x-$(level))
 CHECK_TOOL = openroad -no_init -no_splash -exit
 
 .PHONY: ci
@@ -17,7 +17,7 @@ ci-design-%:
 
 # The placed netlist against the RTL.
 ci-equivalence-%: ci-place
-	$(MAKE) --no-print-directory KIT=$* equivalence
+	$(MAKE) --no-print-directory $(call level_args,$*) equivalence
 
 # Constraints and taps of the placed layout, in every mode and corner.
 ci-early-%: ci-place
@@ -26,14 +26,14 @@ ci-early-%: ci-place
 # Outline, pins, routing layers and scan chains of the placed layout.
 ci-floorplan-%: ci-place
 	@echo "checks/check_floorplan.tcl on build/$*/place.def"
-	@KIT=$* PLACED_DEF=build/$*/place.def SCAN_CHAINS=build/$*/scan_chains.tsv \
+	@KIT=$(firstword $(subst _, ,$*)) PLACED_DEF=build/$*/place.def SCAN_CHAINS=build/$*/scan_chains.tsv \
 	  $(CHECK_TOOL) checks/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN)|passed,' build/$*/check_floorplan.log | sed 's/^/$*: /'; exit $$status
 
 # Every scan chain of the placed netlist shifts a pattern through.
 ci-scan-%: ci-place
-	$(MAKE) --no-print-directory KIT=$* check-scan
+	$(MAKE) --no-print-directory $(call level_args,$*) check-scan
 
 # No control output is unknown after the minimum reset, on the RTL and the placed netlist.
 ci-reset-x-%: ci-place
-	$(MAKE) --no-print-directory KIT=$* check-reset-x
+	$(MAKE) --no-print-directory $(call level_args,$*) check-reset-x

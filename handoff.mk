@@ -10,8 +10,8 @@ HANDOFF_SCRIPTS = $(addprefix $(FLOW_DIR)/common/,handoff.tcl handoff_liberty.tc
 HANDOFF_CHECKS = $(addprefix $(BUILD_DIR)/reports/handoff_,lef.checks.txt \
   $(foreach corner,$(HANDOFF_CORNERS),parasitics_$(corner).checks.txt) \
   $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).checks.txt) liberty.checks.txt)
-HANDOFF_SCAN = $(HANDOFF_DIR)/midleton_cal_$(KIT).scan_chains.txt
-HANDOFF_POWER = $(HANDOFF_DIR)/midleton_cal_$(KIT).power.txt
+HANDOFF_SCAN = $(HANDOFF_DIR)/midleton_cal_$(LEVEL).scan_chains.txt
+HANDOFF_POWER = $(HANDOFF_DIR)/midleton_cal_$(LEVEL).power.txt
 LEF_READER = openroad -no_init -no_splash -exit
 LIBERTY_READER = sta -no_init -no_splash -exit
 NETLIST_READER = sta -no_init -no_splash -exit
@@ -28,7 +28,7 @@ handoff: $(lastword $(HANDOFF_CHECKS)) $(HANDOFF_SCAN) $(HANDOFF_POWER)
 
 $(STAMP_DIR)/handoff.md5: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
-	  test -s $$file || { echo "$(KIT): $$file is missing; the hand-off needs the final layout of make final"; exit 1; }; \
+	  test -s $$file || { echo "$(LEVEL): $$file is missing; the hand-off needs the final layout of make final"; exit 1; }; \
 	done
 	$(call stamp,$(HANDOFF_INPUTS) $(SDC_FILES) $(COMMON) $(HANDOFF_SCRIPTS),$(TOOL_VERSIONS))
 

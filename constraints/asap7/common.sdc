@@ -54,14 +54,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
 # RESETS
 # Both resets assert asynchronously and release through a two-flop reset synchronizer, which absorbs a release near
 # the clock edge. Bound the wire from each pin to its synchronizer to one sample period, and time no removal.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # clk and ring_clk are asynchronous. Each path between them ends at a two-flop synchronizer, or at a register that a
 # synchronized handshake loads while the sender holds its data. Bound each path to one sample period, so that held
 # data settles well before the handshake samples it, and time no hold between the two clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,5 +1,6 @@
 # SAMPLE CLOCK
-create_clock -name clk -period 889 [get_ports clk]
+set functional_period 889
+create_clock -name clk -period $functional_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

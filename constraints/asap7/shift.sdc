@@ -9,6 +9,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# CROSSINGS
+# Crossings and reset pins keep the bound of one functional sample period.
+set functional_period 889
+
 # TEST CONTROL
 # Shift holds scan_en high, which selects every scan input and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]

@@ -1,4 +1,4 @@
-set kit $::env(KIT)
+set level $::env(LEVEL)
 source $::env(FLOW_DIR)/common/design.tcl
 source $::env(KIT_DIR)/settings.tcl
 set handoff_dir $::env(HANDOFF_DIR)
@@ -79,9 +79,9 @@ foreach port [get_ports *] {
 # of the corner's cell libraries.
 set summary {}
 foreach corner $corners {
-  set cell [lindex [get_lib_cells -quiet ${top}_${kit}_$corner/$top] 0]
+  set cell [lindex [get_lib_cells -quiet ${top}_${level}_$corner/$top] 0]
   if {$cell eq ""} {
-    error "Liberty: ${top}_$corner.lib holds no cell ${top}_${kit}_$corner/$top"
+    error "Liberty: ${top}_$corner.lib holds no cell ${top}_${level}_$corner/$top"
   }
 
   set pins {}
@@ -145,7 +145,7 @@ close $scratch
 read_verilog $holder
 file delete $holder
 link_design handoff_holder
-make_instance block ${top}_${kit}_slow/$top
+make_instance block ${top}_${level}_slow/$top
 set output_delays {}
 foreach corner $corners {
   set longest 0.0

@@ -1,4 +1,4 @@
-set kit $::env(KIT)
+set level $::env(LEVEL)
 source $::env(FLOW_DIR)/common/design.tcl
 source $::env(KIT_DIR)/settings.tcl
 set handoff_dir $::env(HANDOFF_DIR)
@@ -66,4 +66,4 @@ if {[llength $missing] || $partial} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name ${top}_${kit}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_${level}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib

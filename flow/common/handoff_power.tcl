@@ -1,4 +1,4 @@
-set kit $::env(KIT)
+set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set runs {workload frozen idle}
 set load_points {workload "full load" frozen "learner frozen" idle idle}
@@ -120,7 +120,7 @@ if {![llength $notes]} {
 
 # FILE
 set lines {}
-lappend lines "midleton_cal on $kit: standard-cell power and clock gating"
+lappend lines "midleton_cal on $level: standard-cell power and clock gating"
 lappend lines ""
 lappend lines "commit $commit"
 foreach note $notes {

@@ -1,0 +1,17 @@
+# SAMPLE CLOCK
+# The 1.25 GHz grade keeps the released level's budgets as shares of its own period.
+set functional_period 800
+create_clock -name clk -period $functional_period [get_ports clk]
+set_clock_uncertainty -setup 24 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# RING CLOCK
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 600 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# TEST CONTROL
+# Functional operation holds scan_en low, which also leaves every clock gate to its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. asap7 common.sdc]

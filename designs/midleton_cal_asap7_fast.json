@@ -1,0 +1,53 @@
+{
+  "top": "midleton_cal",
+  "files": [
+    "rtl/cal_pkg.sv",
+    "rtl/cal_bank_slot.sv",
+    "rtl/cal_front.sv",
+    "rtl/cal_history.sv",
+    "rtl/cal_kernel_lane.sv",
+    "rtl/cal_learner.sv",
+    "rtl/cal_learner_lane.sv",
+    "rtl/cal_multiplier_round.sv",
+    "rtl/cal_multiplier_tree.sv",
+    "rtl/cal_output.sv",
+    "rtl/cal_ring_node.sv",
+    "rtl/cal_sample_regs.sv",
+    "rtl/midleton_cal.sv",
+    "rtl/asap7/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "midleton_cal_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.vec", "tests/cases/*.cfg"],
+    "seconds": null,
+    "plusargs": [
+      "+test=workload",
+      "+test=frozen",
+      "+test=idle",
+      "+test=vectors",
+      "+test=align",
+      "+test=ring",
+      "+test=switch",
+      "+test=freeze",
+      "+test=reset",
+      "+test=converter",
+      "+test=sat"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/midleton_cal_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/asap7/settings.tcl", "sdc": ["constraints/asap7_fast/func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
