@@ -108,3 +108,5 @@ recovery_scan_seed3,asap7,global_route,2,23056,3714.4,60.9,0.0291,0.0000,0.0100,
 r20,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,release 2.0 ASAP7 layout at commit 6610d9c: SIGNOFF PASS with --record (run r20-asap7); flow's extracted timing
 release_2_0,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,"make release in a clean clone at ba62be6: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1382 s"
 release_2_0,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at ba62be6: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1382 s"
+budget_r20_800,asap7,final,2,23194,3730.2,61.1,-0.0342,-0.4623,0.0110,3,0,"release 2.0 ASAP7 layout (run r20-asap7) timed with the grade's constraints at 800 ps: sign-off's setup and hold (run budget-r20-fast, --only slack,clocks,sdc,constrained); 30 endpoints miss, all in the learner"
+grade_flow_alone,asap7_fast,final,2,23588,3755.6,61.5,0.0268,0.0000,0.0100,15,0,"1.25 GHz grade, the flow alone at 800 ps (attempt 1): sign-off run fast1 setup +33.7 ps, hold +9.9 ps, 14.73 mW, utilization 61.1% by the target's formula; SLVT 9.0%; bench vectors open on the locked case ranges"
