@@ -110,3 +110,12 @@ release_2_0,asap7,final,2,23194,3730.2,61.1,0.0459,0.0000,0.0103,3,0,"make relea
 release_2_0,sg13g2,final,2,33258,567794.7,61.7,0.2607,0.0000,0.0588,0,0,"make release in a clean clone at ba62be6: SIGNOFF PASS with --release on both levels; lock, goals and record checks pass; own checks pass; 1382 s"
 budget_r20_800,asap7,final,2,23194,3730.2,61.1,-0.0342,-0.4623,0.0110,3,0,"release 2.0 ASAP7 layout (run r20-asap7) timed with the grade's constraints at 800 ps: sign-off's setup and hold (run budget-r20-fast, --only slack,clocks,sdc,constrained); 30 endpoints miss, all in the learner"
 grade_flow_alone,asap7_fast,final,2,23588,3755.6,61.5,0.0268,0.0000,0.0100,15,0,"1.25 GHz grade, the flow alone at 800 ps (attempt 1): sign-off run fast1 setup +33.7 ps, hold +9.9 ps, 14.73 mW, utilization 61.1% by the target's formula; SLVT 9.0%; bench vectors open on the locked case ranges"
+ties_plan13,sg13g2,final,2,33049,566125.5,61.5,-0.4409,,0.0727,,,"tie groups at 13 um a pin of tree at global placement, no later split: 708 ties, 10 tie nets over 15 um a pin (copy at 4 threads)"
+ties_plan12,sg13g2,final,2,32972,563668.8,61.3,0.1236,,0.0515,,,"tie groups at 12 um a pin, no later split: 774 ties, 11 tie nets over (copy at 4 threads)"
+ties_plan11_5,sg13g2,final,2,33493,569416.8,61.9,0.3909,0.0000,0.0494,5,0,"tie groups at 11.5 um a pin, no later split: 820 ties, 11 tie nets over (copy at 4 threads)"
+ties_split_after,sg13g2,final,2,33523,569656.3,61.9,0.2988,0.0000,0.0515,,0,"split after the clock tree stage's legalization, up to three passes: 835 ties, none over (copy at 4 threads)"
+ties_keep_single,sg13g2,final,2,33343,567549.8,61.7,0.3255,0.0000,0.0517,3,0,"split before legalization, nets of one load left alone: 835 ties, 1 over (21.5 um on 1 pin) (copy at 4 threads)"
+ties_seed2,sg13g2,final,2,33605,571374.5,62.1,0.3598,0.0000,0.0748,2,0,"ties-sg13g2 settings, global placement seed 2: 839 ties, 2 over (36.8 and 32.8 um on 2 pins) (copy at 4 threads)"
+ties-sg13g2,sg13g2,final,2,33362,567551.6,61.7,0.3000,0.0000,0.0531,3,0,"tie wire bound: 835 ties, none over; sign-off placement, routing, slack, electrical, power pass (61.70%, +0.271 ns, +0.052 ns, 61.91 mW), goals error on the three bench goals (copy at 4 threads)"
+margins_asap7,asap7,final,2,23094,3722.7,61.0,0.0462,0.0000,0.0080,0,0,"repair margins from the measured gap: routed setup 26.8 ps, hold 8 ps (was 25 and 10)"
+margins_fast,asap7_fast,final,2,23483,3748.9,61.4,0.0264,0.0000,0.0089,10,0,"1.25 GHz grade with the repair margins from the measured gap: routed setup 0 ps, hold 8 ps"

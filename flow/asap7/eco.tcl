@@ -1,14 +1,19 @@
 # REPAIR
-# Margins are in the library's unit, ps.
+# Margins are in the library's unit, ps. Sign-off's extraction read each of the worst hundred setup endpoints at
+# least 0.7 ps above the flow's final figure, and hold at most 1.8 ps below it (run record "Flow timing against
+# sign-off, endpoint by endpoint"). Routed repair therefore keeps the level's setup goal less 0.7 ps in hand,
+# which is release 1.3's +27.5 ps for the released level and zero for the 1.25 GHz grade, and gives the slack
+# beyond it back as area. Placements keep 15 ps for their unrouted wires.
 set repair_design_options {-slew_margin 10 -cap_margin 10}
-# Setup repair keeps 15 ps in hand on placements and 25 ps on routes, so that sign-off's extraction still
-# finds the 27.5 ps of release 1.3, and gives the slack beyond it back as area.
 set repair_timing_options {-setup_margin 15}
-# Hold keeps 10 ps in hand, because sign-off's extraction read the input registers' hold 3 ps below the
-# flow's, and the chip's timing of four placed copies reads hold inside a block a few ps worse again, where
-# the chip cannot repair it.
-set repair_hold_options {-hold_margin 10}
-set repair_routed_options {-setup_margin 25 -hold_margin 10}
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set setup_goal [dict get {{} 27.5 fast 0.0} $grade]
+set routed_setup_margin [expr {max(0.0, $setup_goal - 0.7)}]
+
+# Hold keeps the measured 2 ps and 6 ps more, because the chip's timing of four placed copies reads hold inside a
+# block up to 6 ps worse than the block alone, where the chip cannot repair it.
+set repair_hold_options {-hold_margin 8}
+set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 8]
 
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 5% of the period (44 ps) of the mean clock arrival. The

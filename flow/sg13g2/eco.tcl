@@ -2,11 +2,13 @@
 # Margins are in the library's unit, ns.
 set repair_design_options {-slew_margin 10 -cap_margin 10}
 set repair_timing_options {-setup_margin 0}
+# Sign-off's hold read at most 24 ps below the flow's at the worst hundred endpoints (run record "Flow timing
+# against sign-off, endpoint by endpoint"), so hold keeps 0.03 ns.
 set repair_hold_options {-hold_margin 0.03}
-# The routed repair extracts at the rules' nominal capacitance, which sign-off raises by 12% at the slow
-# corner. On the long wires of the ring's write data and the coefficient read that cost 0.37 to 0.55 ns,
-# so the repair keeps 0.6 ns of setup slack in hand.
-set repair_routed_options {-setup_margin 0.6 -hold_margin 0.03}
+# The routed repair extracts at the rules' nominal values without the vias' resistance, and read up to 0.39 ns more
+# setup slack than sign-off at the worst hundred endpoints, on the long wires and the clock tree. It keeps that and
+# release 1.3's +0.093 ns, the level's setup goal, in hand.
+set repair_routed_options {-setup_margin 0.5 -hold_margin 0.03}
 
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 300 ps of the mean clock arrival (2% of the period is
