@@ -425,6 +425,61 @@ so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asa
 review's plan of LVT as the main threshold (DR-17) was for a kernel sum that no longer sets the period at ``TAPS``
 2.
 
+Ties on reset pins
+------------------
+
+Every SG13G2 flop has an asynchronous reset pin (``RESET_B``), and a flop without a reset has that pin tied high.
+A tie (``sg13g2_tiehi``) serves at most eight such pins of one placement region, within 80 um in x and y, and the
+routed wire of its net is at most 15 um for every pin that it serves (120 um at eight pins). The pins are grouped
+at global placement on a spanning-tree estimate of 12 um a pin, which leaves room for the router's detours and
+most moves of detailed placement. After the clock tree's hold repair every tie net whose estimate has grown over
+the bound is split again, and the routed length of every tie net is measured on the final layout against the
+bound (run record "Tie wire on SG13G2 reset pins").
+
+The bound keeps a coupled dip on these nets well away from the point where a register resets. A neighbouring
+wire that falls couples charge onto the tie net. The tie cannot hold the net against such an edge, because its
+output transistor (a PMOS of 1.155 um by 0.13 um in the kit's netlist, about the pull-up of ``sg13g2_inv_1``) has
+an effective resistance of about 2.5, 4.0 and 6.2 kOhm at the fast, typical and slow corners. We estimate this from
+the rise delay of ``sg13g2_inv_1`` in the kit's Liberty (1.76, 2.76 and 4.32 ns/pF), divided by ln 2. With eight
+pins on 120 um of wire the net holds about 65 fF, so the tie's time constant is 170 to 410 ps, against falling
+edges of 17 to 60 ps at the outputs of the registers beside it (``sg13g2_sdfrbpq_1``, fast corner). The dip is
+then close to the charge-sharing limit, and we take that limit::
+
+   dip / VDD = c_c L / (c_w L + n C_pin)
+
+where ``L`` is the routed length, ``n`` the number of tied pins, ``c_c`` the coupling per um to wires that fall
+together, ``c_w`` all the capacitance per um and ``C_pin`` the reset pin's capacitance. The pins' own
+capacitance holds the net, so the dip depends on the wire per pin, ``L / n``, and the bound is set per pin. The
+figures are:
+
+* ``C_pin`` is 4.83 fF, the least of the scan flops at any corner (Liberty, ``sg13g2_sdfrbpq_1`` at the slow
+  corner).
+* ``c_c`` is 0.12 fF/um, a wire on Metal2 or Metal3 with one neighbour at the minimum spacing of 0.21 um along its
+  whole length (the kit's extraction rules give 0.118 fF/um on both layers). The routed tie nets of release 2.0
+  had 0.063 fF/um of coupling on average, and 0.144 fF/um at the 99th percentile of the nets over 50 um (run
+  ``r20-sg13g2``, the flow's extraction).
+* ``c_w`` is 0.21 fF/um, that coupling and 0.09 fF/um to the substrate and the layers above and below (the median
+  of the same nets).
+
+We require the dip to stay within 25% of the supply, half the distance to the switching point of the gates that
+the reset pin drives, which we take as mid-supply. That gives at most 0.25 C_pin / (c_c - 0.25 c_w), or 17.9 um,
+of wire per pin. At the bound of
+15 um the dip is 23% of the supply, and 24% with the 12% of extra capacitance at which sign-off extracts the slow
+corner. The following are estimates, and what the model leaves out:
+
+* The tie's resistance is inferred from an inverter of the same pull-up width. The switching point of the reset
+  pins is not given in the Liberty and is taken as mid-supply.
+* Every coupled neighbour is taken to fall at once, with a step edge. The tie takes back up to a sixth of the dip
+  within a 60 ps edge, which is not counted.
+* A net coupled more closely than ``c_c`` along its whole length dips further. At the 0.17 fF/um of the most
+  closely coupled tie net of release 2.0 it would reach 31% at the bound.
+* The dip lasts about one time constant of the tie (170 to 410 ps), so no filtering by the register is counted
+  on. No noise analysis is run.
+
+Release 2.0 shared its ties within 80 um with no bound on their wire. Its tie nets reached 191 um, and 33 of its
+584 were over the bound, up to 31.4 um of wire per pin (run ``r20-sg13g2``). The layout of run ``ties-sg13g2`` has
+835 ties, and its longest tie net is 107.5 um, with at most 14.4 um of wire per pin.
+
 Clock tree
 ----------
 

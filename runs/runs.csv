@@ -119,3 +119,4 @@ ties_seed2,sg13g2,final,2,33605,571374.5,62.1,0.3598,0.0000,0.0748,2,0,"ties-sg1
 ties-sg13g2,sg13g2,final,2,33362,567551.6,61.7,0.3000,0.0000,0.0531,3,0,"tie wire bound: 835 ties, none over; sign-off placement, routing, slack, electrical, power pass (61.70%, +0.271 ns, +0.052 ns, 61.91 mW), goals error on the three bench goals (copy at 4 threads)"
 margins_asap7,asap7,final,2,23094,3722.7,61.0,0.0462,0.0000,0.0080,0,0,"repair margins from the measured gap: routed setup 26.8 ps, hold 8 ps (was 25 and 10)"
 margins_fast,asap7_fast,final,2,23483,3748.9,61.4,0.0264,0.0000,0.0089,10,0,"1.25 GHz grade with the repair margins from the measured gap: routed setup 0 ps, hold 8 ps"
+ties_margins_sg13g2,sg13g2,final,2,33204,566036.6,61.5,0.2238,0.0000,0.0530,3,0,"tie wire bound of 15 um a pin and routed setup margin 0.5 ns: 835 ties, check-ties passes (longest 107.5 um, 14.4 um a pin)"

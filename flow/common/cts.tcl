@@ -25,6 +25,13 @@ report_port_registers cts_tree $timing_scenes $port_register_window
 # SETUP AND HOLD REPAIR
 repair_timing -setup {*}$repair_timing_options
 repair_timing -hold {*}$repair_hold_options
+
+# TIE WIRE
+# Loads that moved since global placement can leave a tie net over its bound. Such nets are split
+# before the cells that repair added are placed.
+if {[info exists tie_planned_wire_per_pin]} {
+  split_long_tie_nets $tie_high $tie_fanout $tie_span
+}
 adopt_new_cells
 detailed_placement
 check_placement -verbose

@@ -20,14 +20,110 @@ proc tie_groups {points max_fanout max_span} {
     [tie_groups [lrange $sorted $cut end] $max_fanout $max_span]
 }
 
+# Rectilinear spanning tree of the loads and the tie, which stands at their centre unless its pin is
+# given. The router made the tie nets of release 2.0 up to 6% longer than this tree, and most of them
+# shorter.
+proc tie_tree_length {points {centre ""}} {
+  set count [llength $points]
+  if {$centre eq ""} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double($count)}]
+  } else {
+    lassign $centre x y
+  }
+  set distances [lmap point $points { expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)} }]
+  set length 0.0
+  while {[llength $points]} {
+    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    set length [expr {$length + [lindex $distances $nearest]}]
+    lassign [lindex $points $nearest] -> x y
+    set points [lreplace $points $nearest $nearest]
+    set distances [lreplace $distances $nearest $nearest]
+    set index 0
+    foreach point $points {
+      set step [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$step < [lindex $distances $index]} {
+        lset distances $index $step
+      }
+      incr index
+    }
+  }
+  return $length
+}
+
+# Groups grow from the westmost free load by the nearest free load, while the group keeps within
+# max_fanout loads, max_span in x and y and max_length per load of estimated tree.
+proc tie_clusters {points max_fanout max_span max_length} {
+  set free [lsort -integer -index 1 [lsort -integer -index 2 $points]]
+  set groups {}
+  while {[llength $free]} {
+    set group [lrange $free 0 0]
+    set free [lrange $free 1 end]
+    lassign [lindex $group 0] -> x y
+    set distances [lmap point $free { expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)} }]
+    while {[llength $group] < $max_fanout && [llength $free]} {
+      set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      set trial [concat $group [lrange $free $nearest $nearest]]
+      set xs [lmap point $trial { lindex $point 1 }]
+      set ys [lmap point $trial { lindex $point 2 }]
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      if {$span > $max_span || [tie_tree_length $trial] > $max_length * [llength $trial]} {
+        break
+      }
+      set group $trial
+      lassign [lindex $free $nearest] -> x y
+      set free [lreplace $free $nearest $nearest]
+      set distances [lreplace $distances $nearest $nearest]
+      set index 0
+      foreach point $free {
+        set step [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        if {$step < [lindex $distances $index]} {
+          lset distances $index $step
+        }
+        incr index
+      }
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# A tie of master drives the loads of group from their centre, in the placement region of that name.
+proc add_tie {master pin name group region} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $pin] connect $net
+  foreach point $group {
+    [lindex $point 0] connect $net
+  }
+  if {$region ne ""} {
+    [$block findGroup $region] addInst $inst
+  }
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Each tied pin has had a tie cell of its own up to global placement, so that the placer saw no
 # net across the die. The ties of one kind are then removed, and their loads, by placement region,
-# share new ties in groups from tie_groups, each tie at the centre of its group.
+# share new ties in groups, each tie at the centre of its group. Where the kit plans the wire per
+# tied pin (tie_planned_wire_per_pin), the groups are clustered from the pins' places and held to it;
+# otherwise tie_groups splits them.
 proc share_tie_cells {tie max_fanout max_span} {
+  global tie_planned_wire_per_pin
   lassign $tie cell pin
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
+  set bounded [info exists tie_planned_wire_per_pin]
 
   set loads {}
   set ties {}
@@ -43,7 +139,8 @@ proc share_tie_cells {tie max_fanout max_span} {
     foreach iterm [net_loads $net] {
       set group [[$iterm getInst] getGroup]
       set region [expr {$group eq "NULL" ? "" : [$group getName]}]
-      dict lappend loads $region [list $iterm {*}[inst_center [$iterm getInst]]]
+      set place [expr {$bounded ? [pin_center $iterm] : [inst_center [$iterm getInst]]}]
+      dict lappend loads $region [list $iterm {*}$place]
     }
   }
 
@@ -60,24 +157,74 @@ proc share_tie_cells {tie max_fanout max_span} {
 
   set index 0
   set load_count 0
+  set longest 0.0
   dict for {region points} $loads {
-    foreach group [tie_groups $points $max_fanout [expr {round($max_span * $unit)}]] {
-      set name tie_[string tolower $pin]_[incr index]
-      set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm $pin] connect $net
-      foreach point $group {
-        [lindex $point 0] connect $net
-        incr load_count
-      }
-      if {$region ne ""} {
-        [$block findGroup $region] addInst $inst
+    if {$bounded} {
+      set groups [tie_clusters $points $max_fanout [expr {round($max_span * $unit)}] \
+        [expr {$tie_planned_wire_per_pin * $unit}]]
+    } else {
+      set groups [tie_groups $points $max_fanout [expr {round($max_span * $unit)}]]
+    }
+    foreach group $groups {
+      add_tie $master $pin tie_[string tolower $pin]_[incr index] $group $region
+      incr load_count [llength $group]
+      if {$bounded} {
+        set longest [expr {max($longest, [tie_tree_length $group] / $unit)}]
       }
     }
   }
   puts "Ties: $load_count pins on $cell shared $index ties instead of [llength $ties]"
+  if {$bounded} {
+    puts [format "Ties: longest estimated tree %.1f um" $longest]
+  }
+}
+
+# Detailed placement and the clock tree move some loads far from where their tie was planned. A tie net
+# whose spanning tree, over the router's detour, is longer than the bound is split again by
+# tie_clusters, each new tie at the centre of its group. A net of one load so gets its tie placed again,
+# at the load, which the placement that follows legalized nearer than the tie had been.
+proc split_long_tie_nets {tie max_fanout max_span} {
+  global tie_wire_per_pin tie_planned_wire_per_pin tie_detour
+  lassign $tie cell pin
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+
+  set index 0
+  set long {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set number 0
+    regexp {_([0-9]+)$} [$inst getName] -> number
+    set index [expr {max($index, $number)}]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points [lmap iterm [net_loads $net] { list $iterm {*}[pin_center $iterm] }]
+    set length [tie_tree_length $points [pin_center [$inst findITerm $pin]]]
+    if {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]} {
+      lappend long $inst $points
+    }
+  }
+
+  set count 0
+  foreach {inst points} $long {
+    set group [$inst getGroup]
+    set region [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set net [[$inst findITerm $pin] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    foreach group [tie_clusters $points $max_fanout [expr {round($max_span * $unit)}] \
+      [expr {$tie_planned_wire_per_pin * $unit}]] {
+      add_tie $master $pin tie_[string tolower $pin]_[incr index] $group $region
+      incr count
+    }
+  }
+  puts "Ties: [expr {[llength $long] / 2}] nets of $cell over the bound split into $count ties"
 }

@@ -13,10 +13,18 @@ set synthesis_dont_use [concat $dont_use {sg13g2_sdf*}]
 set clock_gate_cells {sg13g2_*lgcp*}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
-# A tie serves up to the library's fanout limit. Its net never switches, so the span only bounds its wire, and
-# at 80 um nearly every tie takes eight pins.
+# A tie serves up to the library's fanout limit within 80 um. Every tied pin is an asynchronous reset, and
+# a falling neighbour couples a dip onto the net faster than the tie can hold it, so the routed wire of a
+# tie net is bounded per pin that it serves (specification, section Ties on reset pins).
 set tie_fanout 8
 set tie_span 80.0
+set tie_wire_per_pin 15.0
+# Groups are planned at global placement on a spanning-tree estimate 3 um a pin under the bound, which
+# covered the growth up to routing of nine nets in ten. The clock tree stage splits the nets that grew
+# further, those whose spanning tree of loads and tie, times the router's detour, is over the bound. The
+# router made tie nets up to 6% longer than that tree.
+set tie_planned_wire_per_pin 12.0
+set tie_detour 1.1
 set tap_cell ""
 set threshold_pattern ""
 set buffer_cell sg13g2_buf_4
