@@ -6,6 +6,10 @@
 # With no ECO named these rules are left out.
 ECO ?=
 ifneq ($(ECO),)
+# An ECO starts from a released level's database, and a speed grade is not one.
+ifneq ($(GRADE),)
+$(error An ECO works on the released levels only, not on GRADE=$(GRADE))
+endif
 ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
 ECO_SOURCE_DIR = build/eco_$(ECO)
 ECO_BUILD_DIR = build/$(KIT)_$(ECO)

@@ -156,7 +156,7 @@ We take the larger of two joins for each: the flow's 100 worst endpoints, and si
    * - Level, check
      - Flow above sign-off, most
      - Margin from the gap
-     - Now
+     - Before this record
    * - ASAP7 (r20 and grade), setup after routing
      - never above: sign-off higher by 0.70 ps at least
      - 0 ps
@@ -178,8 +178,8 @@ We take the larger of two joins for each: the flow's 100 worst endpoints, and si
   at sign-off, so a goal of G at sign-off needs a routed margin of G less 0.7 ps. For the grade, whose limit is 0,
   the routed margin can be 0 ps. The 15 ps margin on placements covers the estimate of unrouted wires, which was
   not measured here.
-* ASAP7 hold needs 2 ps against sign-off. We propose 8 ps, if the chip's flat timing is taken at 6 ps as in
-  ``eco.tcl``.
+* ASAP7 hold needs 2 ps against sign-off, and 8 ps if the chip's flat timing is taken at the 4 to 6 ps that
+  ``eco.tcl`` allowed for it.
 * SG13G2 setup after routing needs 0.40 ns on the nominal extraction, so 0.6 ns keeps 0.2 ns. A layout judged by
   the final stage's figure needs 0.1 ns in hand, less than the 0.2 ns of the record "SG13G2 setup slack across the
   outline change".
@@ -189,9 +189,12 @@ These margins rest on three layouts. Reading the vias' resistance in the router'
 sign-off's own SPEF, would remove most of the SG13G2 gap.
 
 The margins now in ``flow/asap7/eco.tcl`` and ``flow/sg13g2/eco.tcl`` follow this table. On ASAP7 routed repair keeps
-the level's setup goal less 0.7 ps (26.8 ps for the released level, 0 for the 1.25 GHz grade) and hold keeps 8 ps. On
-SG13G2 routed repair keeps 0.5 ns, the 0.39 ns read above sign-off and release 1.3's +0.093 ns, and hold 0.03 ns.
-The first layouts with them, at the flow's own placement:
+the level's setup goal less 0.7 ps (26.8 ps for the released level, 0 for the 1.25 GHz grade). On SG13G2 routed
+repair keeps 0.5 ns, the 0.39 ns read above sign-off and release 1.3's +0.093 ns, and hold 0.03 ns. ASAP7 hold was
+first cut to the 8 ps proposed above, in the runs below. The 6 ps in it for the chip's flat timing is not measured
+on this block, and design review R5-2 had kept 10 ps so that no endpoint inside the block is left near the
+uncertainty, so hold went back to 10 ps, which covers the measured 2 ps. The first layouts with the new margins, at
+the flow's own placement:
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,11 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set setup_goal [dict get {{} 27.5 fast 0.0} $grade]
 set routed_setup_margin [expr {max(0.0, $setup_goal - 0.7)}]
 
-# Hold keeps the measured 2 ps and 6 ps more, because the chip's timing of four placed copies reads hold inside a
-# block up to 6 ps worse than the block alone, where the chip cannot repair it.
-set repair_hold_options {-hold_margin 8}
-set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 8]
+# Hold needs the measured 2 ps, and the chip's timing of four placed copies reads hold inside a block a few ps
+# worse than the block alone, where the chip cannot repair it. Hold keeps 10 ps for both, as since design review
+# R5-2.
+set repair_hold_options {-hold_margin 10}
+set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 10]
 
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 5% of the period (44 ps) of the mean clock arrival. The
