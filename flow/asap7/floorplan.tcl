@@ -48,3 +48,29 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3 -ongrid {M3 M4 M5 M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# The grid encloses the V5 cut of each stack on all four sides, and then fills the M6 pads of V5 and V6 out to
+# one bar 54 nm tall. A bar that wide needs 72 nm to the next wire, so it closed the M6 tracks on both sides of it
+# across every strap, where the bank band's wires ran short of horizontal tracks. The V5 pads take the kit's own
+# enclosure instead, none across M6, so that the M6 pad of each stack is one track tall and needs no fill.
+foreach via [[ord::get_db_block] getVias] {
+  if {[$via hasParams] && [[[$via getViaParams] getCutLayer] getName] eq "V5"} {
+    set params [$via getViaParams]
+    $params setYTopEnclosure 0
+    $via setViaParams $params
+  }
+}
+foreach net {VDD VSS} {
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape getWireShapeType] eq "DRCFILL" && [[$shape getTechLayer] getName] eq "M6"} {
+        odb::dbSBox_destroy $shape
+      }
+    }
+  }
+}
+
+# The bank band draws the least current of the bands, and its rails dropped 0.5% against 1.3% in the kernel
+# band, while its wires along the band still ran short of M4 tracks beside the stacks. Its rails therefore keep
+# a stack under every other strap pair only, alternating from rail to rail, once the band is placed.
+set thinned_stack_regions {banks}

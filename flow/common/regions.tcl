@@ -38,6 +38,9 @@ set floorplan_bands {
   }
 }
 
+# A kit's floorplan may list regions whose rails need fewer grid stacks.
+set thinned_stack_regions {}
+
 # Every region is sized for one density, the one at which the bands and the channels between them just
 # fill the core's height, and global placement aims at that density too, so that each band is filled
 # evenly. The fetch select's padding counts as area of its cells.
@@ -169,6 +172,82 @@ proc create_placement_regions {} {
     }
     set bottom [expr {$top + $channel}]
   }
+
+  foreach name $::thinned_stack_regions {
+    thin_grid_stacks $name
+  }
+}
+
+# Inside the region, each rail keeps its via stacks under the outer two straps of its net on the top grid layer
+# and under every other strap between them, on the other straps for the next rail of the net. Every rail is then
+# fed at both ends and at most two strap pitches apart. A stack is every via and fill of the net that lies on the
+# rail under the strap.
+proc thin_grid_stacks {name} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "Grid: no region $name"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set core_bottom [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+
+    # STRAPS OF THE TOP LAYER
+    set straps {}
+    set top_level 0
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level > $top_level} {
+          set top_level $level
+          set straps {}
+        }
+        if {$level == $top_level} {
+          lappend straps [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set last [expr {[llength $straps] - 1}]
+
+    # STACKS ON THE RAILS
+    set stacks {}
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] && [$shape getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        set rail [expr {round(double($y - $core_bottom) / $row_height)}]
+        if {abs($y - $core_bottom - $rail * $row_height) > $row_height / 4} {
+          continue
+        }
+        set index [lsearch -exact [lmap strap $straps {
+          lassign $strap left right
+          expr {$x >= $left && $x <= $right && [$shape getDX] <= $right - $left}
+        }] 1]
+        if {$index <= 0 || $index == $last || ($index + $rail / 2) % 2 == 1} {
+          continue
+        }
+        dict set stacks $index,$rail 1
+        odb::dbSBox_destroy $shape
+      }
+    }
+    incr removed [dict size $stacks]
+  }
+  puts "Grid: $removed via stacks taken out under region $name"
 }
 
 # The density at which the regions were sized, read back from the regions, for global placement.
