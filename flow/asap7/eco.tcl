@@ -16,6 +16,11 @@ set routed_setup_margin [expr {max(0.0, $setup_goal - 0.7)}]
 set repair_hold_options {-hold_margin 10}
 set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 10]
 
+# SCAN ENABLE TREE
+# Repair reaches the scan_en tree only with the port free, and left alone it once had an INVx1 drive 37 um of
+# the tree at 0.43 ns, over the kit's 0.32 ns.
+set repair_scan_enable_tree 1
+
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 5% of the period (44 ps) of the mean clock arrival. The
 # report marks those beyond 30 ps, to keep room for routing.

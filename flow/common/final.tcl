@@ -23,7 +23,9 @@ foreach {corner scale} $rc_corner_scale {
 }
 report_port_registers final $timing_scenes $port_register_window
 report_clock_skew > $report_dir/final.clock_skew.txt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.txt
+set_case_analysis 0 [get_ports scan_en]
 
 # POWER GRID
 # The drop is estimated at the typical corner, with the timer's default activity, from every strap of the

@@ -25,7 +25,9 @@ if {$markers ne "NULL"} {
 }
 write_report $report_dir/global_route.congestion.rpt "no gcell edge over the adjusted capacity\n"
 global_route -start_incremental
-repair_design {*}$repair_design_options
+with_scan_enable_free {
+  repair_design {*}$repair_design_options
+}
 repair_timing -setup {*}$repair_timing_options
 repair_timing -hold {*}$repair_hold_options
 adopt_new_cells

@@ -38,6 +38,19 @@ proc pad_regions {} {
   }
 }
 
+# scan_en is held constant in both modes, and the timer gives a constant net no slew, while sign-off limits the slew
+# of every net. Where the kit asks for it, repair of slew and capacitance runs with the port free in the main mode,
+# where it starts no constrained path.
+proc with_scan_enable_free {script} {
+  if {!$::repair_scan_enable_tree} {
+    uplevel 1 $script
+    return
+  }
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Every stage after synthesis times and repairs the same way, so these follow each read of the design.
 proc apply_design_settings {} {
   global rc_file dont_use

@@ -6,7 +6,9 @@ source $kit_dir/eco.tcl
 
 # REPAIR
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+with_scan_enable_free {
+  repair_design {*}$repair_design_options
+}
 
 # DETAILED PLACEMENT
 adopt_new_cells

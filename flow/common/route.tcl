@@ -9,7 +9,9 @@ detailed_route \
 
 # ROUTED REPAIR
 # Setup, hold and the electrical limits are repaired on extracted wires, and each round is routed again.
-repair_routed $extraction_rules $repair_routed_options
+with_scan_enable_free {
+  repair_routed $extraction_rules $repair_routed_options
+}
 
 # CHECKS
 write_route_violations $report_dir/route.drc.rpt

@@ -10,6 +10,11 @@ set repair_hold_options {-hold_margin 0.03}
 # release 1.3's +0.093 ns, the level's setup goal, in hand.
 set repair_routed_options {-setup_margin 0.5 -hold_margin 0.03}
 
+# SCAN ENABLE TREE
+# The tree is built at the library's fanout limit and met sign-off's limits as built. Repair with the port free
+# would add some 400 buffers to nets within the repair margins, 0.5 points of utilization.
+set repair_scan_enable_tree 0
+
 # PORT REGISTERS
 # Sign-off holds registers on port paths within 300 ps of the mean clock arrival (2% of the period is
 # less). The report marks those beyond 2% of the period, 109 ps, to keep room for routing.
