@@ -34,6 +34,14 @@ if {[info exists tie_planned_wire_per_pin]} {
 }
 adopt_new_cells
 detailed_placement
+
+# Legalization moves loads too, so the nets still over their bound are split once more and the new ties
+# legalized, for three passes at most.
+if {[info exists tie_planned_wire_per_pin]} {
+  for {set pass 0} {$pass < 3 && [split_long_tie_nets $tie_high $tie_fanout $tie_span]} {incr pass} {
+    detailed_placement
+  }
+}
 check_placement -verbose
 
 report_port_registers cts $timing_scenes $port_register_window

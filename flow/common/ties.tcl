@@ -192,6 +192,7 @@ proc split_long_tie_nets {tie max_fanout max_span} {
 
   set index 0
   set long {}
+  set short {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} {
       continue
@@ -207,14 +208,49 @@ proc split_long_tie_nets {tie max_fanout max_span} {
     set length [tie_tree_length $points [pin_center [$inst findITerm $pin]]]
     if {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]} {
       lappend long $inst $points
+    } elseif {[llength $points] < $max_fanout} {
+      dict set short $inst $points
     }
   }
 
   set count 0
+  set joined 0
   foreach {inst points} $long {
     set group [$inst getGroup]
     set region [expr {$group eq "NULL" ? "" : [$group getName]}]
     set net [[$inst findITerm $pin] getNet]
+
+    # A single load where the tie cannot be legalized near it joins the nearest tie of its region that stays
+    # within the bound with it.
+    if {[llength $points] == 1} {
+      set best ""
+      set best_length 0
+      dict for {other other_points} $short {
+        if {[$other getGroup] ne $group} {
+          continue
+        }
+        set trial [concat $other_points $points]
+        set length [tie_tree_length $trial [pin_center [$other findITerm $pin]]]
+        if {$length * $tie_detour <= $tie_wire_per_pin * $unit * [llength $trial]
+            && ($best eq "" || $length < $best_length)} {
+          set best $other
+          set best_length $length
+        }
+      }
+      if {$best ne ""} {
+        set load [lindex $points 0 0]
+        $load disconnect
+        $load connect [[$best findITerm $pin] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict lappend short $best [lindex $points 0]
+        if {[llength [dict get $short $best]] >= $max_fanout} {
+          dict unset short $best
+        }
+        incr joined
+        continue
+      }
+    }
     odb::dbInst_destroy $inst
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -226,5 +262,7 @@ proc split_long_tie_nets {tie max_fanout max_span} {
       incr count
     }
   }
-  puts "Ties: [expr {[llength $long] / 2}] nets of $cell over the bound split into $count ties"
+  puts "Ties: [expr {[llength $long] / 2}] nets of $cell over the bound, $joined loads joined another tie, the\
+    others split into $count ties"
+  return [expr {[llength $long] / 2}]
 }
