@@ -10,6 +10,9 @@ ifneq ($(ECO),)
 ifneq ($(GRADE),)
 $(error An ECO works on the released levels only, not on GRADE=$(GRADE))
 endif
+ifneq ($(filter $(KIT)_$(ECO),$(LEVELS)),)
+$(error ECO=$(ECO) would build into the folder of level $(KIT)_$(ECO))
+endif
 ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
 ECO_SOURCE_DIR = build/eco_$(ECO)
 ECO_BUILD_DIR = build/$(KIT)_$(ECO)
