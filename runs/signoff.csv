@@ -3,21 +3,40 @@ midleton_cal_asap7,bench_latency_cycles,8
 midleton_cal_asap7,bench_samples_per_cycle,2
 midleton_cal_asap7,bench_steady_from_ns,1150
 midleton_cal_asap7,bench_steady_to_ns,14485
-midleton_cal_asap7,cell_area_um2,3730.22
+midleton_cal_asap7,cell_area_um2,3718.98
 midleton_cal_asap7,core_area_um2,6143.81
 midleton_cal_asap7,die_area_um2,6317.78
 midleton_cal_asap7,excepted_endpoints,5796
 midleton_cal_asap7,exceptions,8
-midleton_cal_asap7,hold_slack_ns,0.011041
+midleton_cal_asap7,hold_slack_ns,0.011842
 midleton_cal_asap7,latency_spread_cycles,0
 midleton_cal_asap7,max_delays_ns,0.889
 midleton_cal_asap7,period_ns,0.889
-midleton_cal_asap7,power_mw,13.3442
-midleton_cal_asap7,setup_slack_ns,0.05184
+midleton_cal_asap7,power_mw,13.1417
+midleton_cal_asap7,setup_slack_ns,0.03295
 midleton_cal_asap7,synth_cells,21094
 midleton_cal_asap7,timed_endpoints,18830
-midleton_cal_asap7,utilization_of_core_pct,60.7151
-midleton_cal_asap7,wire_length_um,155598
+midleton_cal_asap7,utilization_of_core_pct,60.5321
+midleton_cal_asap7,wire_length_um,155255
+midleton_cal_asap7_fast,bench_latency_cycles,8
+midleton_cal_asap7_fast,bench_samples_per_cycle,2
+midleton_cal_asap7_fast,bench_steady_from_ns,1133
+midleton_cal_asap7_fast,bench_steady_to_ns,13133
+midleton_cal_asap7_fast,cell_area_um2,3754.26
+midleton_cal_asap7_fast,core_area_um2,6143.81
+midleton_cal_asap7_fast,die_area_um2,6317.78
+midleton_cal_asap7_fast,excepted_endpoints,5796
+midleton_cal_asap7_fast,exceptions,8
+midleton_cal_asap7_fast,hold_slack_ns,0.008958
+midleton_cal_asap7_fast,latency_spread_cycles,0
+midleton_cal_asap7_fast,max_delays_ns,0.8
+midleton_cal_asap7_fast,period_ns,0.8
+midleton_cal_asap7_fast,power_mw,14.7691
+midleton_cal_asap7_fast,setup_slack_ns,0.033025
+midleton_cal_asap7_fast,synth_cells,21587
+midleton_cal_asap7_fast,timed_endpoints,18830
+midleton_cal_asap7_fast,utilization_of_core_pct,61.1064
+midleton_cal_asap7_fast,wire_length_um,154117
 midleton_cal_asap7_sat,bench_latency_cycles,8
 midleton_cal_asap7_sat,bench_samples_per_cycle,2
 midleton_cal_asap7_sat,bench_steady_from_ns,1150
@@ -40,21 +59,21 @@ midleton_cal_sg13g2,bench_latency_cycles,8
 midleton_cal_sg13g2,bench_samples_per_cycle,2
 midleton_cal_sg13g2,bench_steady_from_ns,2064
 midleton_cal_sg13g2,bench_steady_to_ns,83964
-midleton_cal_sg13g2,cell_area_um2,567795
+midleton_cal_sg13g2,cell_area_um2,565539
 midleton_cal_sg13g2,core_area_um2,919797
 midleton_cal_sg13g2,die_area_um2,962690
 midleton_cal_sg13g2,excepted_endpoints,5796
 midleton_cal_sg13g2,exceptions,8
-midleton_cal_sg13g2,hold_slack_ns,0.05873
+midleton_cal_sg13g2,hold_slack_ns,0.052581
 midleton_cal_sg13g2,latency_spread_cycles,0
 midleton_cal_sg13g2,max_delays_ns,5.46
 midleton_cal_sg13g2,period_ns,5.46
-midleton_cal_sg13g2,power_mw,62.6953
-midleton_cal_sg13g2,setup_slack_ns,0.237631
+midleton_cal_sg13g2,power_mw,61.7541
+midleton_cal_sg13g2,setup_slack_ns,0.221492
 midleton_cal_sg13g2,synth_cells,28589
 midleton_cal_sg13g2,timed_endpoints,18830
-midleton_cal_sg13g2,utilization_of_core_pct,61.7304
-midleton_cal_sg13g2,wire_length_um,2.0808e+06
+midleton_cal_sg13g2,utilization_of_core_pct,61.4852
+midleton_cal_sg13g2,wire_length_um,2.07693e+06
 midleton_cal_sg13g2_sat,bench_latency_cycles,8
 midleton_cal_sg13g2_sat,bench_samples_per_cycle,2
 midleton_cal_sg13g2_sat,bench_steady_from_ns,2064
