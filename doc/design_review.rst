@@ -10,8 +10,13 @@ interface document only; that reading gives R3-1 to R3-4. The saturation flag, a
 was read against the specification and the interface document, with its RTL patch and the reference model, by a
 reader who had no part in the change; that reading, and points raised while the model was changed, give R4-1 to
 R4-5. The reader's 24 directed cases were written against the first form of the patch, with one flag register, and
-were run again on the final form, with the clamp registers, where all 24 pass. Bench runs are named by their plusargs (``test=NAME``), model checks by their number in the model's own
-checks.
+were run again on the final form, with the clamp registers, where all 24 pass. The area and power recovery of
+release 2.0 was read in the same way and gives R5-1 to R5-6. Release 2.1 adds the 1.25 GHz grade of ASAP7 as a level
+of its own and answers four findings on release 2.0 (the ASAP7 global route beside the grid's stacks, the SG13G2
+ties on reset pins, the flow's timing against sign-off's, and the bench gaps). Its changes were read by a reader
+who had no part in them, against the requirements, the specification and the interface document; the findings and
+that reading give R6-1 to R6-11. Bench runs are named by their plusargs (``test=NAME``), model checks by their
+number in the model's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +263,78 @@ checks.
      - low
      - Corrected against the reports of the final layouts.
      - run records "Area and power budget of release 1.3" and "Area and power recovery"
+   * - R6-1
+     - ASAP7 global routing left 3, 5 and 5 edges over the adjusted capacity on three placements, each beside an M9
+       strap pair, where the stacks' M6 pads, filled out to 54 nm, closed the M6 tracks on both sides.
+     - medium
+     - The stacks' M6 pads are one track tall without fill, and in the bank band each rail keeps a stack under every
+       other pair and the outer pairs. The edges left (1, 0, 0 and 3, 0, 2 on the grade) lie where the bank slots'
+       and the fetch select's wires meet, in GCells without stacks. Open in the pending list.
+     - run record "ASAP7 grid stacks and the bank band's horizontal tracks", sign-off ir and drc of runs ``r21-*``
+   * - R6-2
+     - SG13G2 ties served reset pins over routed nets of up to 191 um (R5-4), and a coupled dip on such a net resets a
+       register.
+     - medium
+     - Tie wire is bounded to 15 um a pin (specification, Ties on reset pins), ties are split again after the tree,
+       and ``make check-ties`` measures every tie net on the final layout.
+     - ``make check-ties``, run record "Tie wire on SG13G2 reset pins"
+   * - R6-3
+     - The flow's final setup read up to 0.17 ns above sign-off's on SG13G2, untraced, and the margins were set from
+       single figures.
+     - medium
+     - The gap is extraction (via resistance on SG13G2, lower capacitance at sign-off on ASAP7), measured endpoint by
+       endpoint; the routed setup margins follow from it.
+     - run record "Flow timing against sign-off, endpoint by endpoint"
+   * - R6-4
+     - At 800 ps the locked ``vectors`` run stops the cases ``ranges`` and ``frozen``, whose configurations land by
+       edges 14,462 and 14,067, after ``START - 16``.
+     - medium
+     - None here: the case files and the bench are locked. Open in the grade's pending list; the run passes at
+       0.83 ns.
+     - sign-off bench of ``r21-asap7_fast``
+   * - R6-5
+     - The grade's sign-off had no row in ``runs/signoff.csv``, so its record check failed and ``make signoff`` would
+       exit 1 where the Makefile says the grade ends open.
+     - high
+     - A whole run of the grade with ``--record``.
+     - run ``r21-asap7_fast``
+   * - R6-6
+     - The ASAP7 hold margin was cut to 8 ps on an allowance for the chip's flat timing that is not measured on this
+       block, undoing R5-2.
+     - medium
+     - Hold keeps 10 ps.
+     - sign-off hold of ``r21-asap7`` and ``r21-asap7_fast``
+   * - R6-7
+     - The integration notes held the block to the flow's drop estimate, which gives the grade 1.8% and would leave the
+       chip 0.2% of the 2% limit.
+     - medium
+     - The flow's estimate runs at the timer's default activity, 2.7 times the workload's power, and scaled to the
+       workload's power it gives sign-off's figure. The notes now give sign-off's drop as the block's share.
+     - integration notes, Static IR drop
+   * - R6-8
+     - The grade's limits are outside the lock, and nothing said so.
+     - medium
+     - The limits file, the README and an own pending row say so.
+     - ``signoff/pending``
+   * - R6-9
+     - The documents did not name the grade, gave the 889 ps port budgets only, and kept release 2.0's figures and the
+       old tie open point.
+     - medium
+     - The specification, integration notes and README give the grade, its budgets and the layouts' figures.
+     - the documents
+   * - R6-10
+     - ``make eco`` on a grade did nothing and exited 0, and an ECO named ``fast`` would build into the grade's
+       folder.
+     - low
+     - Both stop with an error.
+     - ``make -n KIT=asap7 GRADE=fast ECO=sat eco``
+   * - R6-11
+     - ``scan_en`` is constant in both modes, and the timer gives a constant net no slew, so neither repair nor the
+       flow's final report saw its tree: on the grade an ``INVx1`` drove 37 um of the tree at 0.43 ns, over the
+       kit's 0.32 ns, which only sign-off's electrical check found. Kept as built, the tree's top buffer drove 18
+       buffers at 0.38 ns.
+     - high
+     - Repair of slew and capacitance, at placement, on global routes and after routing, and the final electrical
+       report run with ``scan_en`` free in the main mode.
+     - sign-off electrical of runs ``r21-*``, the flow's ``final.electrical.txt``
+

@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``midleton_cal`` is hardened as one flat block without macros on each kit, from the one frozen RTL. The oscilloscope
-SoC on ASAP7 places ``midleton_cal_asap7`` once per channel, four times in all, and clocks it at 1.125 GHz. The
+SoC on ASAP7 places ``midleton_cal_asap7`` once per channel, four times in all, and clocks it at 1.125 GHz, and its
+faster grade places ``midleton_cal_asap7_fast`` in the same slots at 1.25 GHz. The
 industrial digitizer on IHP SG13G2 places ``midleton_cal_sg13g2`` once and clocks it at 183 MHz. The chip sees a hard
 block with pins on its edges, supply straps on its top grid layer and Liberty timing views. The ports and registers
 are given in the interface document, and the function and the resets in the specification. These notes give what
@@ -14,57 +15,143 @@ commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such fi
 reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
 on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
-Release 2.0 layouts
+Release 2.1 layouts
 -------------------
 
-Release 2.0 lays both kits out again from the RTL with the saturation flag ``SAT`` (bit 5 of ``STATE``), which release
-1.3 had added by an ECO, at the same outline, with the same pins, supplies and straps. Its layouts are the ones to
-integrate, and ``make handoff`` writes their views into ``build/KIT/handoff/``. Everything that these notes say
-about the outline, pins, supplies, resets and bring-up holds for them as written. The figures below that describe
-timing, clock arrivals, power and scan are those of release 1.2, and release 2.0 changes them as follows (runs
-``r20-asap7`` and ``r20-sg13g2``, both ``SIGNOFF PASS``, and ``make handoff`` on the same layouts).
+Release 2.1 lays both kits out again from the RTL of release 2.0, at the same outline, with the same pins, supplies
+and straps, and adds a third level, ``midleton_cal_asap7_fast``, the 1.25 GHz grade of the ASAP7 block for the faster
+grade of the oscilloscope SoC (section The 1.25 GHz grade). Its layouts are the ones to integrate, and ``make
+handoff`` writes their views into ``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins,
+supplies, resets and bring-up holds for all three as written. The figures below that describe timing, clock
+arrivals, power and scan are those of release 1.2, and releases 2.0 and 2.1 change them as follows (runs
+``r20-*`` and ``r21-*``, ``make handoff`` on the same layouts).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ASAP7, release 1.2 / 2.0
-     - SG13G2, release 1.2 / 2.0
+     - ASAP7, release 2.0 / 2.1
+     - ASAP7 grade, 2.1
+     - SG13G2, release 2.0 / 2.1
+   * - Sample clock
+     - 889 ps
+     - 800 ps
+     - 5.46 ns
    * - Worst setup slack, slow corner
-     - +23.7 / +51.8 ps
-     - +330 / +238 ps
+     - +51.8 / +33.0 ps
+     - +33.0 ps
+     - +238 / +221 ps
    * - Worst hold slack
-     - +10.1 / +11.0 ps
-     - +71 / +59 ps
+     - +11.0 / +11.8 ps
+     - +9.0 ps
+     - +59 / +53 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 167.5 / 161.9 ps
-     - 1,789 / 1,670 ps
+     - 161.9 / 158.8 ps
+     - 167.8 ps
+     - 1,670 / 1,636 ps
    * - Port-register skew from that mean
-     - 4.0 / 7.1 ps
-     - 99.3 / 76.3 ps
+     - 7.1 / 5.9 ps
+     - 8.4 ps
+     - 76.3 / 54.7 ps
    * - Highest clock-pin slew, typical corner
-     - / 49.1 ps
-     - / 85.8 ps
-   * - Static drop, worst rail
-     - 0.51% / 0.57%
-     - 0.41% / 0.39%
+     - 49.1 / 48.1 ps
+     - 47.5 ps
+     - 85.8 / 93.4 ps
+   * - Static drop, worst rail, sign-off
+     - 0.57% / 0.51%
+     - 0.61%
+     - 0.39% / 0.38%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.709, 7.704, 1.331 / 13.479, 7.469, 1.305 mW
-     - 65.328, 38.655, 6.439 / 62.979, 37.651, 6.597 mW
+     - 13.479, 7.469, 1.305 / 13.282, 7.416, 1.249 mW
+     - 14.923, 8.246, 1.437 mW
+     - 62.979, 37.651, 6.597 / 62.026, 36.817, 6.635 mW
+   * - Workload power at sign-off, and energy per sample
+     - 13.34 / 13.14 mW, 5.93 / 5.84 pJ
+     - 14.77 mW, 5.91 pJ
+     - 62.70 / 61.75 mW, 171 / 169 pJ
    * - Flops, of them behind clock gates
-     - 4,605, 93.49% / 4,620, 93.18%
-     - 4,605, 93.49% / 4,620, 93.18%
+     - 4,620, 93.18%
+     - 4,620, 93.18%
+     - 4,620, 93.18%
    * - Scan chains (flops)
      - 0: 110; 7, 13, 19: 238; the others 237
+     - as ASAP7
      - 0: 110; 7, 13, 19: 238; the others 237
 
 On ASAP7 the flow keeps 10 ps of hold slack in hand at the fast corner, on top of the specification's 8 ps
-uncertainty, as before (run record "Area and power recovery"). The ASAP7 chains of 238 flops deliver what was shifted
-in, and those of 237 its inverse.
+uncertainty, and sign-off reads up to 1.8 ps less (run record "Flow timing against sign-off, endpoint by
+endpoint"). The grade's worst hold, +9.0 ps, is on a scan path inside the block (``u_learner.g_slot[0]`` to
+``u_sample_regs.capture[3]``). The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its
+inverse.
 
-Firmware sees one change at the ports since release 1.2: a ring write to ``STATE`` is a sample-domain write, answered
-``OK``, ``BUSY`` or ``IN_RESET`` like a write to ``CTRL``, where release 1.2 answered ``ERROR``. A write of 1 to bit 5
-clears ``SAT`` (interface document, Register map and Collisions).
+What release 2.1 changes for the chip:
+
+* Under the ASAP7 straps, each grid stack's M6 pad is one track tall, and in the bank band (y 23.7 to 40.7 um) each
+  rail is fed from every other strap pair and from the outer pairs, alternating from rail to rail (run record "ASAP7
+  grid stacks and the bank band's horizontal tracks"). The M9 straps, which are the supply pins, have not moved: 13
+  pairs of ``VDD`` and ``VSS``, 0.64 um wide with 0.6 um between the two nets of a pair, every 7.56 um, with the same
+  pin shapes in the abstract. A bank band rail now depends on half of the pairs, so a strap that the chip leaves
+  unfed or feeds through a long path costs more there than elsewhere. The chip must feed all 26 straps along their
+  length, as both drop analyses assume.
+* On SG13G2 a tie serves at most 15 um of routed wire for each reset pin that it holds (specification, Ties on reset
+  pins), with 834 ties against 584.
+* Firmware sees no change at the ports since release 2.0.
+
+The 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+``midleton_cal_asap7_fast`` is the same RTL on the same outline, with the same pins, supplies and abstract as
+``midleton_cal_asap7``, so the SoC can place either in the same slots. Its Liberty views are libraries of their own
+(``midleton_cal_asap7_fast_slow`` and so on). Its latency is the released level's 8 cycles. It is not signed off:
+sign-off gives ``SIGNOFF OPEN``, because the locked test cases ``ranges`` and ``frozen`` cannot be configured over
+the ring before their samples start at 800 ps (README, and ``signoff/pending``). Every other check passes.
+
+Its port budgets are the released level's shares of the shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Budget at 800 ps
+     - Worst setup, slow corner
+     - Worst hold, fast corner
+   * - ``adc_valid``, ``adc_range``, ``adc_p0a`` to ``adc_p1b`` (in)
+     - 40%
+     - 320 ps
+     - +268.2 ps
+     - +15.3 ps
+   * - ``dither_p0a`` to ``dither_p1b`` (out)
+     - 40%
+     - 320 ps
+     - +148.8 ps
+     - +55.6 ps
+   * - ``out_valid``, ``out_p0``, ``out_p1`` (out)
+     - 50%
+     - 400 ps
+     - +169.6 ps
+     - +57.9 ps
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - 9 ns of ``ring_clk``
+     - 9 ns
+     - +9.80 ns, +10.16 ns
+     - +11.0 ps, +58.6 ps
+   * - ``scan_in``, ``scan_out``
+     - 50%
+     - 400 ps in ``func``, 5 ns in ``shift``
+     -
+     -
+
+The slacks are sign-off's, from its endpoint lists of run ``r21-asap7_fast``. The clock and hold notes of the sections
+Clocks and Minimum delays and hold hold as written: the budgets count from the mean ``clk`` arrival at the registers,
+167.8 ps at the slow corner, 122.0 ps at the typical and 96.6 ps at the fast corner, with every port register within
+8.4 ps of it against the window of 40 ps (5% of the period). The ADC inputs' hold again rests on a minimum input delay
+of 0 and leaves 15.3 ps at the fast corner, the ring inputs 11.0 ps.
+
+At full load the grade draws 14.923 mW at the typical corner (``make handoff``), and sign-off's workload power
+is 14.77 mW, 5.91 pJ a sample at 2.5 GS/s against the released level's 5.84 pJ at 2.25 GS/s. The SoC's four
+instances draw about 59.7 mW together. Its static drop at sign-off is 0.61% (``VDD``) and 0.59% (``VSS``), so
+the chip's grid may drop 1.39% and 1.41% to each instance's straps (section Static IR drop).
 
 Views
 -----
@@ -600,46 +687,43 @@ Static IR drop
 The block's drop adds to the chip's, because the chip's grid sets the voltage at the straps and the block drops
 further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) therefore covers both levels together.
 
-.. list-table:: Static drop at the typical corner
+.. list-table:: Static drop at the typical corner, release 2.1 (runs ``r21-*``)
    :header-rows: 1
 
    * - Figure
-     - ASAP7, ``VDD``
-     - ASAP7, ``VSS``
-     - SG13G2, ``VDD``
-     - SG13G2, ``VSS``
-   * - Block, sign-off (``stack3-asap7`` and ``route-sg13g2``, full-load activity)
-     - 0.51% (3.59 mV)
-     - 0.49% (3.46 mV)
-     - 0.40% (4.83 mV)
-     - 0.41% (4.90 mV)
-   * - Block, flow's estimate (``final.ir_*.txt``, default activity)
-     - 1.12% (7.84 mV)
-     - 1.27% (8.88 mV)
-     - 0.54% (6.48 mV)
-     - 0.48% (5.76 mV)
-   * - Limit of the specification, both levels
-     - 2%
-     - 2%
-     - 3%
-     - 3%
+     - ASAP7, ``VDD``, ``VSS``
+     - ASAP7 grade, ``VDD``, ``VSS``
+     - SG13G2, ``VDD``, ``VSS``
+   * - Block, sign-off, full-load activity
+     - 0.51%, 0.49% (3.57, 3.42 mV)
+     - 0.61%, 0.59% (4.30, 4.15 mV)
+     - 0.38%, 0.38% (4.53, 4.56 mV)
+   * - Block, flow's estimate (``final.ir_*.txt``), default activity
+     - 1.35%, 1.50% at 36.1 mW
+     - 1.81%, 1.68% at 36.5 mW
+     - 0.57%, 0.47% at 56.8 mW
+   * - Block's share
+     - 0.51%, 0.49%
+     - 0.61%, 0.59%
+     - 0.57%, 0.47%
    * - Left to the chip's grid
-     - 0.88% (6.2 mV)
-     - 0.73% (5.1 mV)
-     - 2.46% (29.5 mV)
-     - 2.52% (30.2 mV)
+     - 1.49%, 1.51% (10.4, 10.6 mV)
+     - 1.39%, 1.41% (9.7, 9.9 mV)
+     - 2.43%, 2.53% (29.2, 30.4 mV)
 
 Both analyses take every strap as an ideal supply along its whole length. Sign-off's figure rests on the testbench's
-full-load activity. The flow's estimate at its final stage takes the timer's default activity (0.1 transitions a
-cycle), which draws 33.5 mW on ASAP7 and 58.1 mW on SG13G2, and reads higher on both kits. Why it reads higher on
-SG13G2 at a lower power was not traced, so we hold the block to the larger of the two figures. The chip's grid may
-then drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
+full-load activity, as the specification's limit does. The flow's estimate at its final stage takes the timer's
+default activity, which draws 2.7 (ASAP7) and 2.5 (grade) times the workload's power there. Scaled to the workload's
+power it reads 0.49% and 0.55% on ASAP7 and 0.73% and 0.68% on the grade, within 0.12 points of sign-off's figures,
+so on ASAP7 the block's share is sign-off's figure. On SG13G2 the flow's estimate reads higher at a lower power than
+the workload's, which was not traced, so the block is held there to the larger of the two figures. The chip's grid
+may drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
 the SoC that holds at the straps of each of the four instances.
 
-Release 1.1 narrowed the grid's via stacks to two cuts to free signal tracks (run record "Global-route overflow").
-In release 1.2 they are three cuts wide on ASAP7 and two on SG13G2. On ASAP7 the block's ``VDD`` drop is now 0.51%
-in sign-off (``stack3-asap7``) and 1.12% in the flow's estimate, against 0.38% and 1.15% in release 1.0, so the
-chip's share of ``VDD`` is 0.88%, against 0.85% in release 1.0.
+Release 2.1 gave the ASAP7 stacks M6 pads one track tall and feeds each bank band rail from every other strap pair
+(section Release 2.1 layouts). Sign-off's worst ``VDD`` point moved into the bank band (0.51% at
+``u_learner.u_gate_centre``), and the worst ``VSS`` point is in the kernel band, as before. Release 1.1 had
+narrowed the stacks to two cuts and release 1.2 to three on ASAP7 (run record "Global-route overflow").
 
 Resets and bring-up
 -------------------

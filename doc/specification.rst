@@ -7,7 +7,9 @@ the four code streams, corrects each half with a gain term and a short FIR, aver
 a 16-bit sample, and learns the corrections in the background by sign-LMS on the difference of the corrected halves.
 Configuration and coefficients are reached over an 8-bit daisy-chained register ring on its own clock.
 
-One RTL is hardened twice, as a flat block without macros:
+One RTL is hardened as a flat block without macros, at three levels. The third is a speed grade of the ASAP7
+block for a faster grade of the oscilloscope SoC (2.5 GS/s a channel), at the same outline and pins, so that the
+two ASAP7 levels are interchangeable in the SoC:
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +26,20 @@ One RTL is hardened twice, as a flat block without macros:
      - IHP SG13G2
      - 183 MHz (5.46 ns)
      - about 30,000 placed cells
+   * - ``midleton_cal_asap7_fast``
+     - ASAP7
+     - 1.25 GHz (800 ps)
+     - as ``midleton_cal_asap7``
 
 The four half converters are ``p0a``, ``p0b``, ``p1a`` and ``p1b``. Half a is ``p0a`` and ``p1a``, half b is
 ``p0b`` and ``p1b``. A half's stream is its codes in time order (p0, p1, p0, ...), two samples per cycle.
 The size parameter ``TAPS`` (package ``cal_pkg``) sets the bandwidth taps per kernel lane. It is 2, the value of 1 to 4 whose placed cell counts on the two kits lie nearest the planned sizes in summed relative error (run record "TAPS trial"). The block therefore has twelve multipliers: two halves, two lanes each, a gain term and two taps a lane. Placed cells at ``TAPS`` 1 to 4 were 18,047, 23,401, 29,821 and 34,774 on ASAP7 and 23,336, 32,886, 41,024 and 49,161 on SG13G2. One value cannot meet both planned sizes, so the planned size of the ASAP7 level is corrected to about 23,500 placed cells, and SG13G2 keeps about 30,000 (about 34,000 routed on the frozen outline).
+
+The grade keeps every limit of the released ASAP7 level but the sample clock. Its setup uncertainty is 3% of the
+period (24 ps), its port budgets are the same shares of the period (320 ps for the ADC and dither ports, 400 ps for
+the sample outputs), and its crossings and reset pins are bounded to one period. Its latency is the released
+level's 8 cycles. Its workload power may be at most 15.5 mW, which is release 2.0's energy per sample on ASAP7
+(13.34 mW at 2.25 GS/s, 5.93 pJ) at 2.5 GS/s and about 5% more.
 
 The RTL is frozen at ``TAPS`` 2, together with the outline given under Floorplan. A later change to the RTL needs a
 reason from a sign-off report, a design review entry or a failing test, and is recorded in the design review table.

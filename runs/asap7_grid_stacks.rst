@@ -84,8 +84,9 @@ select's ``AND5x1`` gates near the middle of the block. There the demand of the 
 wires, not the grid, sets the overflow, so the trial, which would also double the band's drop again, was not
 adopted.
 
-.. list-table:: Flow's placement (seed 1) before and after; sign-off before is run ``r20-asap7``, after is run
-   ``stacks-asap7`` (``--only routing,grid,ir,drc,slack``)
+.. list-table:: Flow's placement (seed 1) before and after; sign-off before is run ``r20-asap7``, after is the whole
+   run ``r21-asap7`` of release 2.1, whose layout also has the repair margins of the run record "Flow timing against
+   sign-off, endpoint by endpoint
    :header-rows: 1
 
    * - Figure
@@ -108,7 +109,7 @@ adopted.
      - 0.510%, 0.488%
    * - Setup slack at the slow corner, flow and sign-off
      - +45.9 ps, +51.8 ps
-     - +26.1 ps, +32.0 ps
+     - +27.3 ps, +33.0 ps
    * - Hold slack, sign-off
      - +11.0 ps
      - +11.8 ps
@@ -129,10 +130,11 @@ whole block read at most 1.21% on its own placement, so this figure moves with t
 stacks. The deck broke
 the same 17 stock rules as on release 2.0, with fewer markers because there are fewer stacks, and no other rule.
 
-Release 2.0's layout ended the flow at +45.9 ps of setup slack and this one at +26.1 ps, near the routed repair's
-margin of +26.8 ps, beyond which repair gives slack back as area. The one-track pads alone ended at +26.7 ps, so
-the change came with the new global routes and not with the thinning. Its paths were not traced. Sign-off's
-+32.0 ps meets the goal of +27.5 ps with 4.5 ps to spare.
+Release 2.0's layout ended the flow at +45.9 ps of setup slack and this one at +27.3 ps (+26.1 ps in the 4-thread
+trial), near the routed repair's margin of +26.8 ps, beyond which repair gives slack back as area. The one-track
+pads alone ended at +26.7 ps in the trial, so the change came with the new global routes and not with the thinning.
+Its paths were not traced. Sign-off's +33.0 ps meets the goal of +27.5 ps with 5.5 ps to spare, as the margin
+intends (sign-off reads at least 0.7 ps above the flow).
 
 What failed or was not adopted
 ------------------------------
@@ -151,9 +153,10 @@ What failed or was not adopted
 What is open
 ------------
 
-The goal of no edge over on three placements is not met: the flow's own placement keeps one edge, one track
-over, at x 41.0 um in the bank band beside the strap pair at 40.4 and 41.6 um. Its capacity is 20 tracks, about
-that of an average edge, so the stacks no longer explain it. Only seed 1 was routed in detail and signed off.
-Sign-off ran only the routing, grid, ir, drc and slack checks; LVS, the goals, power and the other checks were not
-run on this layout. SG13G2's floorplan was run once with the changed regions script and thins nothing; its global
-route was not run again.
+The goal of no edge over on three placements of each ASAP7 level is not met: the released level keeps one edge on
+the flow's placement (1, 0, 0), one track over at x 41.0 um in the bank band beside the strap pair at 40.4 and
+41.6 um, and the grade keeps three and two (3, 0, 2). Their capacity is 19 to 23 tracks, about that of an average
+edge, and in the one-in-three trial the edges left lay in GCells without stacks, so the stacks no longer explain
+them: the bank slots' multiplexers and the fetch select's gates meet in the middle of the band. The miss stays in
+the pending list. Only the flow's placements were routed in detail and signed off (runs ``r21-asap7`` and
+``r21-asap7_fast``, whole runs). SG13G2 thins nothing; its three placements leave 1, 1 and 0 edges.

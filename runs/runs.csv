@@ -120,3 +120,12 @@ ties-sg13g2,sg13g2,final,2,33362,567551.6,61.7,0.3000,0.0000,0.0531,3,0,"tie wir
 margins_asap7,asap7,final,2,23094,3722.7,61.0,0.0462,0.0000,0.0080,0,0,"repair margins from the measured gap: routed setup 26.8 ps, hold 8 ps (was 25 and 10)"
 margins_fast,asap7_fast,final,2,23483,3748.9,61.4,0.0264,0.0000,0.0089,10,0,"1.25 GHz grade with the repair margins from the measured gap: routed setup 0 ps, hold 8 ps"
 ties_margins_sg13g2,sg13g2,final,2,33204,566036.6,61.5,0.2238,0.0000,0.0530,3,0,"tie wire bound of 15 um a pin and routed setup margin 0.5 ns: 835 ties, check-ties passes (longest 107.5 um, 14.4 um a pin)"
+r21,asap7,final,2,23168,3719.0,60.9,0.0273,0.0000,0.0113,1,0,"release 2.1 ASAP7 layout: grid stacks, margins from the measured gap, scan_en tree repaired; SIGNOFF PASS with --record (run r21-asap7): 60.93%, +33.0 ps, hold +11.8 ps, 13.14 mW"
+r21,asap7_fast,final,2,23576,3754.3,61.5,0.0273,0.0000,0.0101,3,0,"release 2.1 grade at 800 ps: SIGNOFF OPEN with --record (run r21-asap7_fast) on the locked vectors cases only: 61.50%, +33.0 ps, hold +9.0 ps, 14.77 mW"
+r21,sg13g2,final,2,33141,565539.4,61.5,0.2514,0.0000,0.0516,1,0,"release 2.1 SG13G2 layout: tie wire bound, margins from the measured gap; SIGNOFF PASS with --record (run r21-sg13g2): 61.49%, +0.221 ns, hold +0.053 ns, 61.75 mW; check-ties passes"
+r21_seed3,asap7,global_route,2,23077,3702.2,60.7,0.0265,0.0000,0.0103,0,,"release 2.1 settings, global placement seed 3"
+r21_seed3,asap7_fast,global_route,2,23553,3757.1,61.5,0.0232,0.0000,0.0102,2,,"release 2.1 settings, global placement seed 3"
+r21_seed2,sg13g2,global_route,2,33302,567869.1,61.7,0.1263,0.0000,0.0687,1,,"release 2.1 settings, global placement seed 2"
+r21_seed3,sg13g2,global_route,2,33152,570971.7,62.1,-0.0195,-0.0195,0.0556,0,,"release 2.1 settings, global placement seed 3"
+r21_seed2,asap7,global_route,2,,,,,,,0,,"release 2.1 settings, global placement seed 2 (build not kept: edges over the adjusted capacity only)"
+r21_seed2,asap7_fast,global_route,2,,,,,,,0,,"release 2.1 settings, global placement seed 2 (build not kept: edges over the adjusted capacity only)"

@@ -48,6 +48,13 @@ Fix
   2.0's layout (above), on the layout of the grouping alone (11 nets over), with the bound set to 10 um (309 nets
   over), on the placed layout (774 nets without routed wire) and on ASAP7, which sets no bound.
 
+* In the layout of release 2.1 the clock tree stage also checks the nets again after its legalization, which moved
+  one register of the ring strip 11 um away from the tie just placed for it, and splits those still over, for three
+  passes at most. A single load whose tie the legalization keeps putting out of reach joins the nearest tie of its
+  region that stays within the bound with it. On the flow's placement 49 nets were split into 109 ties and one load
+  joined another tie. Four nets of one load were placed again in every pass without getting nearer, and their
+  routed wire still came out under the bound.
+
 ASAP7 sets no plan for its tie wire and keeps its grouping, and ``make final`` rebuilt its layout byte for byte.
 
 On the final layout of run ``ties-sg13g2``:
@@ -77,40 +84,52 @@ Sign-off (``placement``, ``routing``, ``slack``, ``electrical``, ``goals`` and `
 Result
 ------
 
-.. list-table:: Release 2.0 (run r20-sg13g2) against run ties-sg13g2
+.. list-table:: Release 2.0 (run r20-sg13g2) against run ties-sg13g2 (4 threads) and release 2.1 (run r21-sg13g2,
+   whole sign-off with the repair margin of 0.5 ns)
    :header-rows: 1
 
    * - Figure
      - Release 2.0
      - ``ties-sg13g2``
+     - ``r21-sg13g2``
    * - Ties, and their area
      - 584, 4,238 um2
      - 835, 6,060 um2
+     - 834
    * - Tie nets over 15 um a pin
      - 33
+     - 0
      - 0
    * - Longest tie net, and the most wire a pin
      - 191.0 um, 31.4 um
      - 107.5 um, 14.4 um
+     - 101.0 um, 14.4 um
    * - Utilization, sign-off's ``utilization_of_core_pct``
      - 61.73%
      - 61.70%
+     - 61.49%
    * - Placed cells
      - 33,258
      - 33,362
+     - 33,141
    * - Worst setup, slow corner (sign-off)
      - +0.238 ns
      - +0.271 ns
+     - +0.221 ns
    * - Worst hold (sign-off)
      - +0.059 ns
      - +0.052 ns
+     - +0.053 ns
    * - Workload power (sign-off ``power_mw``)
      - 62.70 mW
      - 61.91 mW
+     - 61.75 mW
    * - Global-route edges over the adjusted capacity, flow's placement
      - 0
      - 3
+     - 1
    * - Router markers
+     - 0
      - 0
      - 0
 
@@ -125,13 +144,12 @@ What was not run
 
 * No noise analysis. The bound rests on the estimate in the specification, with the tie's resistance inferred from
   an inverter and the reset pins' switching point taken as mid-supply.
-* Sign-off ran only the checks above, not the bench, equivalence, DRC, LVS, IR drop or clocks, and
-  ``make handoff`` (power at the three load points, gated share), the scan shift and reset simulations and the
-  exception reach were not run on this layout.
+* On the layout of ``ties-sg13g2`` sign-off ran only the checks above. The layout of release 2.1 passed the whole
+  sign-off with ``--record`` (``SIGNOFF PASS``, run ``r21-sg13g2``), ``make handoff`` and the project's own checks.
 * On global placement seed 2 the same flow left two nets of two pins over the bound (36.8 and 32.8 um), and that
   layout filled 62.1% of the core. Their loads lie where the split would have cut them, so they were moved apart
-  by the legalization that follows it. The bound is met on the flow's own placement, not by construction.
+  by the legalization that follows it. That trial came before the passes after legalization, which were not run on
+  seed 2. The bound is met on the flow's own placement, not by construction.
 * The check measures the router's own wire length of each net. The extracted coupling of the new tie nets was
   not read.
-* The 1.25 GHz grade of ASAP7 was not rebuilt. It takes ASAP7's settings, whose path through the tie scripts is
-  unchanged.
+* The 1.25 GHz grade of ASAP7 takes ASAP7's settings, whose path through the tie scripts is unchanged.
