@@ -85,6 +85,18 @@ layout with the grid change and the new margins, before the scan enable tree was
 electrical check there (0.43 ns at the loads of an ``INVx1``), and the final layout passes it. Power is 14.77 mW against the goal of 15.5 mW, 5.91 pJ a sample against the released level's
 5.84 pJ.
 
+What failed on the way
+----------------------
+
+* The first layout with the new grid and margins failed sign-off's electrical check (``slew/func/SS``, 9 pins over,
+  0.4297 ns at ``scan_enable_1_19/A`` against 0.32 ns). Repair had rebuilt part of the ``scan_en`` tree into an
+  ``INVx1`` that drove 37 um of it, and neither repair nor the flow's final report saw the net, because
+  ``scan_en`` is constant in both modes and the timer gives a constant net no slew.
+* Keeping the tree as built, with its nets marked as not to be touched, failed the same check at the tree's top
+  buffer (17 pins over, 0.3728 ns at ``scan_enable_2_6/A``), which drives 18 buffers across half the core.
+* Repair of slew and capacitance with ``scan_en`` free in the main mode, at placement, on global routes and after
+  routing, passed (design review R6-11). It left the released level's layout byte for byte as it was.
+
 What was not run or is open
 ---------------------------
 

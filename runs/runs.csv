@@ -129,3 +129,6 @@ r21_seed2,sg13g2,global_route,2,33302,567869.1,61.7,0.1263,0.0000,0.0687,1,,"rel
 r21_seed3,sg13g2,global_route,2,33152,570971.7,62.1,-0.0195,-0.0195,0.0556,0,,"release 2.1 settings, global placement seed 3"
 r21_seed2,asap7,global_route,2,,,,,,,0,,"release 2.1 settings, global placement seed 2 (build not kept: edges over the adjusted capacity only)"
 r21_seed2,asap7_fast,global_route,2,,,,,,,0,,"release 2.1 settings, global placement seed 2 (build not kept: edges over the adjusted capacity only)"
+release_2_1,asap7,final,2,23168,3719.0,60.9,0.0273,0.0000,0.0113,1,0,"make release in a clean clone at 04321f5: SIGNOFF PASS with --release on the released levels, SIGNOFF OPEN on the grade (locked vectors cases); record checks pass; own checks pass; 3149 s"
+release_2_1,asap7_fast,final,2,23576,3754.3,61.5,0.0273,0.0000,0.0101,3,0,"make release in a clean clone at 04321f5: SIGNOFF PASS with --release on the released levels, SIGNOFF OPEN on the grade (locked vectors cases); record checks pass; own checks pass; 3149 s"
+release_2_1,sg13g2,final,2,33141,565539.4,61.5,0.2514,0.0000,0.0516,1,0,"make release in a clean clone at 04321f5: SIGNOFF PASS with --release on the released levels, SIGNOFF OPEN on the grade (locked vectors cases); record checks pass; own checks pass; 3149 s"
