@@ -82,8 +82,8 @@ The final layout keeps +33.0 ps at the slow corner (``u_history.code[182]`` to l
 so the grade signs off its timing at 800 ps with the same limits, and no shorter period was sought. Its worst hold,
 +9.0 ps, is on a scan path inside the block, 1.1 ps under the flow's margin of 10 ps, within the measured gap. The
 layout with the grid change and the new margins, before the scan enable tree was repaired, failed sign-off's
-electrical check there (0.43 ns at the loads of an ``INVx1``), and the final layout passes it. Power is 14.77 mW against the goal of 15.5 mW, 5.91 pJ a sample against the released level's
-5.84 pJ.
+electrical check there (0.43 ns at the loads of an ``INVx1``), and the final layout passes it. Power is 14.77 mW
+against the goal of 15.5 mW, 5.91 pJ a sample against the released level's 5.84 pJ.
 
 What failed on the way
 ----------------------

@@ -38,8 +38,8 @@ Fix
   left 11 nets over.
 * The clock tree stage therefore checks every tie net once more after hold repair, before the cells that repair
   added are placed. A net whose spanning tree of loads and tie pin, taken 10% longer for the router's detours,
-  is over the bound is split again in the same way, and a net of one load gets its tie placed again at the load. That split 49 nets into
-  110 ties. Left as they were, ties of one load stood up to 21.5 um from their pin, and one net stayed over (row
+  is over the bound is split again in the same way, and a net of one load gets its tie placed again at the load.
+  That split 49 nets into 110 ties. Left as they were, ties of one load stood up to 21.5 um from their pin, and one net stayed over (row
   ``ties_keep_single``). Splitting after that stage's legalization instead, in up to three passes, also met the
   bound, but split the same few nets again in each pass and filled 61.9% of the core (row ``ties_split_after``).
 * ``checks/tie_wire.tcl`` reads the final layout and measures the routed wire of every net that a tie drives,
