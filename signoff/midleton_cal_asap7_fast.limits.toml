@@ -1,8 +1,3 @@
-# The 1.25 GHz speed grade of the ASAP7 block, for the faster grade of the oscilloscope SoC (2.5 GS/s per
-# channel). These are the specification's ASAP7 limits with the sample clock at 800 ps and its setup
-# uncertainty at 3% of that period. Port budgets stay shares of the period, and every other limit is the
-# released level's, at the same outline and pins. The lock holds the released levels' limits only, so this file is
-# the project's own, and sign-off's lock check does not compare it.
 kind = "block"
 kit = "asap7"
 cells = 47000
