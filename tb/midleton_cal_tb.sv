@@ -2622,6 +2622,7 @@ module midleton_cal_tb;
   task automatic run_vectors();
     string names [5];
     int    start;
+    int    config_from;
     bit    ok;
     names = '{"converge", "ranges", "clip_offset", "bursts", "frozen"};
     min_samples = 1000;
@@ -2636,6 +2637,7 @@ module midleton_cal_tb;
         fail($sformatf("tests/cases/%s.vec is missing or unreadable", names[i]));
         continue;
       end
+      config_from = model.edge_number - model.last_reset;
       apply_config(names[i], ok);
       if (!ok) begin
         fail($sformatf("tests/cases/%s.cfg is missing or unreadable", names[i]));
@@ -2643,6 +2645,8 @@ module midleton_cal_tb;
       end
       // line k of the file belongs to active edge START + k - 1, counted from 1 at the first active edge
       vector_base = model.last_reset + start;
+      note($sformatf("vectors %s: configuration from active edge %0d landed by %0d, START - 16 is %0d", names[i],
+                     config_from, model.edge_number - model.last_reset, start - 16));
       if (model.edge_number > vector_base - 16) begin
         fail($sformatf("%s: its configuration has landed only by active edge %0d, after START - 16 (%0d)", names[i],
                        model.edge_number - model.last_reset, start - 16));
