@@ -12,7 +12,7 @@ from converter import (HISTORY_EDGES, Converter, HalfConverter, Multitone, first
 from midleton_cal_model import CODE_MAX, CODE_MIN, OFFSETS, TAPS, MidletonCal, dither_ports  # noqa: E402
 from scenario import bursts  # noqa: E402
 
-START = 14000
+START = 18000
 
 
 def coefficient_address(range_set, half, phase, coefficient):
@@ -201,6 +201,63 @@ A ``.vec`` file begins with ``START <edge>``. Each following line gives the inpu
 from ``START`` on, and the outputs expected after it: ``adc_valid``, ``adc_range``, ``adc_p0a``, ``adc_p0b``,
 ``adc_p1a``, ``adc_p1b``, ``out_valid``, ``out_p0``, ``out_p1``, ``dither_p0a`` and ``dither_p1a``, in hex.
 Active edges are counted from the first one after reset, as the Resets section of the Midleton-CAL specification says.
+
+Start edge
+----------
+
+Every case starts its samples at active edge 18,000. The start is a property of the ``.vec`` files and not of the
+testbench, because the dither generators and the input signal run from the first active edge, so a case's codes
+and dither depend on it. A case's configuration takes a fixed number of ring cycles (20 ns each) at the bench's
+write spacing, which is 8 ring cycles for a sample period under 2 ns and 12 above. The faster the sample clock, the
+more active edges the configuration spans. We require every configuration to land by ``START - 16`` with at least
+10% of its own time (from its first frame to its landing) to spare.
+
+The ``vectors`` run prints the edges at which each configuration started and by which it had landed. On the RTL
+with these files, at the three levels' periods (sign-off's bench check on each level), they were as follows. The
+figures move by a few edges when an earlier case changes, because each case's reset then falls at another phase of
+the ring clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 0.800 ns, from / landed
+     - 0.889 ns, from / landed
+     - 5.46 ns, from / landed
+   * - ``converge``
+     - 106 / 565
+     - 95 / 508
+     - 16 / 95
+   * - ``ranges``
+     - 224 / 14,462
+     - 221 / 13,034
+     - 32 / 2,169
+   * - ``clip_offset``
+     - 246 / 909
+     - 203 / 799
+     - 32 / 158
+   * - ``bursts``
+     - 243 / 5,481
+     - 206 / 4,920
+     - 32 / 851
+   * - ``frozen``
+     - 240 / 14,078
+     - 210 / 12,662
+     - 32 / 2,082
+
+``ranges`` binds at every period. At 0.8 ns it needs ``START - 16`` of at least 14,462 + 0.1 x 14,238, so ``START``
+of at least 15,902. At 18,000 it has 3,522 edges to spare at 0.8 ns (25% of its own time), 4,950 at 0.889 ns (39%)
+and 15,815 at 5.46 ns. Its configuration lands about 11,580 ns after reset and starts about 190 ns after it, so at a
+period P under 2 ns it needs ``(1.1 x 11,580 - 0.1 x 190) / P + 16`` edges, and a start at 18,000 serves periods down
+to 0.71 ns.
+
+The earlier start at 14,000 left the configurations of ``ranges`` and ``frozen`` landing after ``START - 16`` at
+0.8 ns. Moving the start changed the codes and dither of every case, while the traffic, the configurations and the
+converters stayed the same. Of the figures below, only the count of pairs clipped by a neighbour in ``clip_offset``
+moved (614 before, 582 now), because the sine's phase and the dither near the rails differ.
+
+Cases
+-----
 
 The column of pairs clipped by a neighbour only counts the valid pairs whose own codes are inside the rails while a
 valid neighbour that a tap reads is at a rail. The clip rule in the Output stage section of the Midleton-CAL
