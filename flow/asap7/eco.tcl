@@ -10,11 +10,12 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set setup_goal [dict get {{} 27.5 fast 0.0} $grade]
 set routed_setup_margin [expr {max(0.0, $setup_goal - 0.7)}]
 
-# Hold needs the measured 2 ps, and the chip's timing of four placed copies reads hold inside a block a few ps
-# worse than the block alone, where the chip cannot repair it. Hold keeps 10 ps for both, as since design review
-# R5-2.
+# The chip's timing of four placed copies reads hold inside a block a few ps worse than the block alone, where
+# the chip cannot repair it, so sign-off must read at least 10 ps (design review R5-2). Sign-off's hold reads up to
+# 1.8 ps below the flow's final figure, so routed repair keeps 12 ps. The earlier stages keep 10 ps, because
+# routed repair has the last word.
 set repair_hold_options {-hold_margin 10}
-set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 10]
+set repair_routed_options [list -setup_margin $routed_setup_margin -hold_margin 12]
 
 # SCAN ENABLE TREE
 # Repair reaches the scan_en tree only with the port free, and left alone it once had an INVx1 drive 37 um of

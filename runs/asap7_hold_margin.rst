@@ -1,0 +1,84 @@
+Hold of the ASAP7 levels at sign-off
+====================================
+
+Design review R5-2 keeps 10 ps of hold inside an ASAP7 block at sign-off, because the chip's timing of four placed
+copies reads hold inside a block a few ps worse than the block alone, and the chip cannot repair a path inside a
+placed copy. Release 2.1's grade (run ``r21-asap7_fast``) read +9.0 ps at the fast corner, on one scan path inside
+the block. The routed repair of both ASAP7 levels now keeps 12 ps, and sign-off reads +11.6 ps on the grade and
++12.1 ps on the released level.
+
+Cause
+-----
+
+The flow's routed repair kept exactly 10 ps, and sign-off reads hold up to 1.8 ps below the flow's final figure
+(run record "Flow timing against sign-off, endpoint by endpoint"). On the grade two endpoints fell below 10 ps at
+sign-off, both scan inputs of the sample-side capture register, in ``func`` and in ``shift`` at the fast corner
+(``timing/func/FF/sta.tsv`` of run ``r21-asap7_fast``):
+
+.. code-block:: text
+
+   slack min hold 0 0.008958 u_sample_regs.capture[3]$_DFF_P_/SI  u_learner.g_slot[0].u_slot.coef[47]$_SDFFE_PP0P_/QN
+   slack min hold 0 0.009989 u_sample_regs.capture[23]$_DFF_P_/SI u_sample_regs.capture[8]$_DFF_P_/QN
+
+The released level read +11.8 ps, above the margin by chance of its layout rather than by construction.
+
+Fix
+---
+
+The measured gap sets the margin. Routed repair on both ASAP7 levels keeps 10 ps plus the 1.8 ps gap, rounded up
+to 12 ps (``flow/asap7/eco.tcl``). The earlier stages keep 10 ps, because routed repair acts last and sees the
+routed parasitics. Placement, the tree and global routing are unchanged, and global routing leaves the same edges
+over the adjusted capacity (1 on ASAP7 and 3 on the grade, as in release 2.1).
+
+The flow's routed repair log on the grade:
+
+.. code-block:: text
+
+   Routed: setup slack 27.301, total 0.000, hold slack 9.935, pins at or over limits 0.
+   Found 39 endpoints with hold violations.
+   Inserted 199 hold buffers.
+   Round 1 kept: setup slack 27.286, total 0.000, hold slack 12.206, pins at or over limits 0.
+
+Results
+-------
+
+Sign-off runs ``h12-asap7`` and ``h12-fast`` (placement, parasitics, corners, slack, clocks, electrical, routing
+and power only) against release 2.1's whole runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold, worst corner
+     - Setup
+     - Cells
+     - Cell area
+     - Workload power
+   * - ``midleton_cal_asap7``, release 2.1
+     - +11.8 ps
+     - +33.0 ps
+     - 23,168
+     - 3,719.0 um2
+     - 13.14 mW
+   * - ``midleton_cal_asap7``, routed hold margin 12 ps
+     - +12.1 ps
+     - +33.0 ps
+     - 23,220
+     - 3,722.8 um2
+     - 13.15 mW
+   * - ``midleton_cal_asap7_fast``, release 2.1
+     - +9.0 ps
+     - +33.0 ps
+     - 23,576
+     - 3,754.3 um2
+     - 14.77 mW
+   * - ``midleton_cal_asap7_fast``, routed hold margin 12 ps
+     - +11.6 ps
+     - +33.0 ps
+     - 23,656
+     - 3,760.3 um2
+     - 14.79 mW
+
+Sign-off read the grade's hold 0.6 ps and the released level's 0.1 ps below the flow's final figures (12.2 and
+12.1 ps), inside the measured gap. The power figures of these partial runs use the bench's activity of the runs
+before. The whole runs with ``--record`` of release 2.2 give the final figures (``runs/signoff.csv``).
