@@ -210,18 +210,13 @@ check-ties: $(BUILD_DIR)/final.def
 # checkout. make release passes --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
-# The 1.25 GHz grade has open items that only a change of the locked bench cases can close (signoff/pending), so
-# it is signed off without --release, where SIGNOFF OPEN exits 0 only when every failure is on the pending list.
-RELEASE_OPEN_LEVELS = asap7_fast
-
 release: SIGNOFF_FLAGS = --release
 release: signoff
 
 signoff:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory $(level_shell_args) final handoff || exit 1; done
 	status=0; for level in $(LEVELS); do \
-	  flags="$(SIGNOFF_FLAGS)"; case " $(RELEASE_OPEN_LEVELS) " in *" $$level "*) flags=;; esac; \
-	  signoff run signoff/midleton_cal_$$level.toml $$flags --out build/signoff/midleton_cal_$$level || status=1; \
+	  signoff run signoff/midleton_cal_$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$$level || status=1; \
 	  for check in check-scan check-reset-x check-exceptions; do \
 	    $(MAKE) --no-print-directory $(level_shell_args) $$check || status=1; \
 	  done; \
