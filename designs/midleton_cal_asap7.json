@@ -40,7 +40,8 @@
       "+test=freeze",
       "+test=reset",
       "+test=converter",
-      "+test=sat"
+      "+test=sat",
+      "+test=access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -220,15 +220,11 @@ module cal_ref_model (
   realtime     rst_rise_time = -1e9;
   logic [3:0]  status_open;                          // STATUS bits not yet known
   bit          hold_open;
-  bit          reg_alt_valid [256];
-  logic [23:0] reg_alt_old [256];
-  logic [23:0] reg_alt_new [256];
   bit          read_zero_pending;
   logic [7:0]  read_zero_seen;
   logic [23:0] hold_cand_a;
   logic [23:0] hold_cand_b;
-  bit          hold_adopt_valid;
-  logic [7:0]  hold_adopt_addr;
+  bit          hold_branch;                          // the HOLD candidates are the two outcomes of a cut write
   int          race_count;
 
   int          errors;
@@ -242,6 +238,112 @@ module cal_ref_model (
   int          other_status_bits;
   int          other_hold;
   int          other_register;
+
+  // both outcomes of a write cut by a ring reset
+  typedef struct {
+    int          edge_number;
+    int          last_reset;
+    bit          sample_ready;
+    int          reset_edges;
+    logic        capture_valid [DEPTH];
+    logic [1:0]  capture_tag [DEPTH];
+    int          capture_code [2][2][DEPTH];
+    int          capture_dither [2][2][DEPTH];
+    logic [22:0] lfsr [2];
+    int          dither_history [2][DEPTH];
+    logic        corr_en;
+    logic        learn_en;
+    logic        dither_en;
+    logic [2:0]  delay_r;
+    logic [2:0]  dlat_a;
+    logic [2:0]  dlat_b;
+    logic [3:0]  mu_r;
+    logic        run_r;
+    logic        sat_flag;
+    bit          sat_clear;
+    logic        corr_en_history [DEPTH];
+    logic        dither_en_history [DEPTH];
+    logic [2:0]  delay_history [DEPTH];
+    logic [3:0]  mu_history [DEPTH];
+    logic        run_history [DEPTH];
+    logic        switch_history [DEPTH];
+    int          tap_history [2][2][5][DEPTH];
+    int          centre_history [2][DEPTH];
+    int          active_history [DEPTH];
+    int          set_centre_history [4][2][DEPTH];
+    int          aligned_code [2][2][DEPTH];
+    int          aligned_dither [2][2][DEPTH];
+    logic        aligned_valid [2][2][DEPTH];
+    logic [1:0]  aligned_tag [2][2][DEPTH];
+    logic        pair_valid [2][DEPTH];
+    logic [1:0]  pair_tag [2][DEPTH];
+    int          pair_error [2][DEPTH];
+    logic        pair_clipped [2][DEPTH];
+    int          working [ENTRIES];
+    int          slot [3][ENTRIES];
+    int          slot_of [4];
+    int          active_set;
+    int          tap [2][2][5];
+    logic        request_sync1;
+    logic        request_sync2;
+    logic        ring_reset_sync1;
+    logic        ring_reset_sync2;
+    logic        ack;
+    logic [23:0] capture;
+    bit          cut_dropped;
+    int          updates_done;
+    int          switches_done;
+    int          landings;
+    int          held_landings;
+    int          landing_edge [$];
+    int          landing_due [$];
+    int          attempt_due;
+    int          ctrl_land_edge;
+    int          last_update_edge;
+    int          last_cross_edge;
+    logic        cross_history [DEPTH];
+    int          clipped_pairs;
+    int          centre_stops;
+    int          centre_wrong_signs;
+    int          saturated_updates;
+    bit          updated_at [UPDATE_LOG];
+    int          write_wins;
+    int          sat_set_edge;
+    int          sat_entries;
+    int          sat_clamps;
+    int          sat_dropped_edge;
+    int          sat_dropped_entries;
+    int          switch_drop_edge;
+    int          state_land_edge;
+    int          fetch_edge;
+    int          sat_clear_edge;
+    int          landing_set [$];
+    int          landing_active [$];
+    int          switch_edge [$];
+    int          switch_from [$];
+    int          switch_to [$];
+    logic        out_valid;
+    logic [15:0] out_p0;
+    logic [15:0] out_p1;
+    logic [5:0]  dither_p0a;
+    logic [5:0]  dither_p0b;
+    logic [5:0]  dither_p1a;
+    logic [5:0]  dither_p1b;
+  } branch_t;
+
+  branch_t     other_branch;                         // the outcome that the model does not show
+  branch_t     swap_space;
+  branch_t     before_edge;
+  bit          branch_live;                          // both outcomes are still open
+  bit          cut_open;                             // a cut write waits for the sample side
+  int          cut_decision;                         // 1 the write acted at this edge, 2 it was dropped
+  bit          cut_force;                            // the sample side acts in spite of the ring reset
+  bit          cut_dropped;                          // the sample side ignores the request until it falls
+  bit          shown_landed;                         // the outcome that the model shows has the write landed
+  int          cut_results [4];                      // open, landed, dropped, alike in both outcomes
+  int          cut_last;                             // outcome of the last cut write, as above
+  int          cut_fork_edge;                        // edge at which the outcomes parted
+  string       cut_shown_by;                         // the port that told the outcomes apart
   logic [7:0]  last_status;
   int          last_status_rcyc;
   bit          verbose;
@@ -317,14 +419,18 @@ module cal_ref_model (
     read_zero_seen = 0;
     hold_cand_a = 0;
     hold_cand_b = 0;
-    hold_adopt_valid = 0;
-    hold_adopt_addr = 0;
+    hold_branch = 0;
     race_count = 0;
-    for (int a = 0; a < 256; a++) begin
-      reg_alt_valid[a] = 0;
-      reg_alt_old[a] = 0;
-      reg_alt_new[a] = 0;
-    end
+    branch_live = 0;
+    cut_open = 0;
+    cut_decision = 0;
+    cut_force = 0;
+    cut_dropped = 0;
+    shown_landed = 0;
+    for (int i = 0; i < 4; i++) cut_results[i] = 0;
+    cut_last = 0;
+    cut_fork_edge = 0;
+    cut_shown_by = "";
     for (int i = 0; i < DEPTH; i++) clear_history(i);
     sample_state_reset();
     ring_state_reset();
@@ -480,13 +586,6 @@ module cal_ref_model (
     endcase
   endfunction
 
-  // Reads of a register whose last write raced a ring reset may show either value; the first read decides.
-  function automatic void sample_adopt(input logic [7:0] addr, input logic [23:0] value);
-    if (addr[7]) coef_store(int'(addr[6:5]), int'(addr[4:0]), int'($signed(value)));
-    else if (addr == 8'h14) sat_flag = value[5];
-    else config_write(addr, value[7:0]);
-  endfunction
-
   // ALIGNED SAMPLES
   function automatic bit alive(input int u);
     return u > last_reset;
@@ -502,7 +601,464 @@ module cal_ref_model (
   endfunction
 
   // SAMPLE DOMAIN STEP
-  always @(posedge clk) sample_step();
+  // A write that a ring reset cut before the sample side took it may land or be dropped. From the edge at which
+  // the sample side would act, the model runs both outcomes side by side, shows one and keeps the other in
+  // other_branch, until the outputs or a HOLD read tell them apart or they become alike.
+  always @(posedge clk) begin
+    if (sample_reset) cut_open = 0;
+    if (branch_live) begin
+      swap_branches();
+      sample_step();
+      swap_branches();
+    end
+    if (cut_open) keep_before_edge();
+    cut_decision = 0;
+    sample_step();
+    if (cut_decision != 0) open_branches();
+    if (branch_live && branches_alike()) begin
+      cut_shown_by = "no port";
+      close_branches(3);
+    end
+  end
+
+  function automatic void keep_before_edge();
+    before_edge.edge_number = edge_number;
+    before_edge.last_reset = last_reset;
+    before_edge.sample_ready = sample_ready;
+    before_edge.reset_edges = reset_edges;
+    before_edge.capture_valid = capture_valid;
+    before_edge.capture_tag = capture_tag;
+    before_edge.capture_code = capture_code;
+    before_edge.capture_dither = capture_dither;
+    before_edge.lfsr = lfsr;
+    before_edge.dither_history = dither_history;
+    before_edge.corr_en = corr_en;
+    before_edge.learn_en = learn_en;
+    before_edge.dither_en = dither_en;
+    before_edge.delay_r = delay_r;
+    before_edge.dlat_a = dlat_a;
+    before_edge.dlat_b = dlat_b;
+    before_edge.mu_r = mu_r;
+    before_edge.run_r = run_r;
+    before_edge.sat_flag = sat_flag;
+    before_edge.sat_clear = sat_clear;
+    before_edge.corr_en_history = corr_en_history;
+    before_edge.dither_en_history = dither_en_history;
+    before_edge.delay_history = delay_history;
+    before_edge.mu_history = mu_history;
+    before_edge.run_history = run_history;
+    before_edge.switch_history = switch_history;
+    before_edge.tap_history = tap_history;
+    before_edge.centre_history = centre_history;
+    before_edge.active_history = active_history;
+    before_edge.set_centre_history = set_centre_history;
+    before_edge.aligned_code = aligned_code;
+    before_edge.aligned_dither = aligned_dither;
+    before_edge.aligned_valid = aligned_valid;
+    before_edge.aligned_tag = aligned_tag;
+    before_edge.pair_valid = pair_valid;
+    before_edge.pair_tag = pair_tag;
+    before_edge.pair_error = pair_error;
+    before_edge.pair_clipped = pair_clipped;
+    before_edge.working = working;
+    before_edge.slot = slot;
+    before_edge.slot_of = slot_of;
+    before_edge.active_set = active_set;
+    before_edge.tap = tap;
+    before_edge.request_sync1 = request_sync1;
+    before_edge.request_sync2 = request_sync2;
+    before_edge.ring_reset_sync1 = ring_reset_sync1;
+    before_edge.ring_reset_sync2 = ring_reset_sync2;
+    before_edge.ack = ack;
+    before_edge.capture = capture;
+    before_edge.cut_dropped = cut_dropped;
+    before_edge.updates_done = updates_done;
+    before_edge.switches_done = switches_done;
+    before_edge.landings = landings;
+    before_edge.held_landings = held_landings;
+    before_edge.landing_edge = landing_edge;
+    before_edge.landing_due = landing_due;
+    before_edge.attempt_due = attempt_due;
+    before_edge.ctrl_land_edge = ctrl_land_edge;
+    before_edge.last_update_edge = last_update_edge;
+    before_edge.last_cross_edge = last_cross_edge;
+    before_edge.cross_history = cross_history;
+    before_edge.clipped_pairs = clipped_pairs;
+    before_edge.centre_stops = centre_stops;
+    before_edge.centre_wrong_signs = centre_wrong_signs;
+    before_edge.saturated_updates = saturated_updates;
+    before_edge.updated_at = updated_at;
+    before_edge.write_wins = write_wins;
+    before_edge.sat_set_edge = sat_set_edge;
+    before_edge.sat_entries = sat_entries;
+    before_edge.sat_clamps = sat_clamps;
+    before_edge.sat_dropped_edge = sat_dropped_edge;
+    before_edge.sat_dropped_entries = sat_dropped_entries;
+    before_edge.switch_drop_edge = switch_drop_edge;
+    before_edge.state_land_edge = state_land_edge;
+    before_edge.fetch_edge = fetch_edge;
+    before_edge.sat_clear_edge = sat_clear_edge;
+    before_edge.landing_set = landing_set;
+    before_edge.landing_active = landing_active;
+    before_edge.switch_edge = switch_edge;
+    before_edge.switch_from = switch_from;
+    before_edge.switch_to = switch_to;
+    before_edge.out_valid = out_valid;
+    before_edge.out_p0 = out_p0;
+    before_edge.out_p1 = out_p1;
+    before_edge.dither_p0a = dither_p0a;
+    before_edge.dither_p0b = dither_p0b;
+    before_edge.dither_p1a = dither_p1a;
+    before_edge.dither_p1b = dither_p1b;
+  endfunction
+
+  function automatic void swap_branches();
+    swap_space.edge_number = edge_number;
+    edge_number = other_branch.edge_number;
+    other_branch.edge_number = swap_space.edge_number;
+    swap_space.last_reset = last_reset;
+    last_reset = other_branch.last_reset;
+    other_branch.last_reset = swap_space.last_reset;
+    swap_space.sample_ready = sample_ready;
+    sample_ready = other_branch.sample_ready;
+    other_branch.sample_ready = swap_space.sample_ready;
+    swap_space.reset_edges = reset_edges;
+    reset_edges = other_branch.reset_edges;
+    other_branch.reset_edges = swap_space.reset_edges;
+    swap_space.capture_valid = capture_valid;
+    capture_valid = other_branch.capture_valid;
+    other_branch.capture_valid = swap_space.capture_valid;
+    swap_space.capture_tag = capture_tag;
+    capture_tag = other_branch.capture_tag;
+    other_branch.capture_tag = swap_space.capture_tag;
+    swap_space.capture_code = capture_code;
+    capture_code = other_branch.capture_code;
+    other_branch.capture_code = swap_space.capture_code;
+    swap_space.capture_dither = capture_dither;
+    capture_dither = other_branch.capture_dither;
+    other_branch.capture_dither = swap_space.capture_dither;
+    swap_space.lfsr = lfsr;
+    lfsr = other_branch.lfsr;
+    other_branch.lfsr = swap_space.lfsr;
+    swap_space.dither_history = dither_history;
+    dither_history = other_branch.dither_history;
+    other_branch.dither_history = swap_space.dither_history;
+    swap_space.corr_en = corr_en;
+    corr_en = other_branch.corr_en;
+    other_branch.corr_en = swap_space.corr_en;
+    swap_space.learn_en = learn_en;
+    learn_en = other_branch.learn_en;
+    other_branch.learn_en = swap_space.learn_en;
+    swap_space.dither_en = dither_en;
+    dither_en = other_branch.dither_en;
+    other_branch.dither_en = swap_space.dither_en;
+    swap_space.delay_r = delay_r;
+    delay_r = other_branch.delay_r;
+    other_branch.delay_r = swap_space.delay_r;
+    swap_space.dlat_a = dlat_a;
+    dlat_a = other_branch.dlat_a;
+    other_branch.dlat_a = swap_space.dlat_a;
+    swap_space.dlat_b = dlat_b;
+    dlat_b = other_branch.dlat_b;
+    other_branch.dlat_b = swap_space.dlat_b;
+    swap_space.mu_r = mu_r;
+    mu_r = other_branch.mu_r;
+    other_branch.mu_r = swap_space.mu_r;
+    swap_space.run_r = run_r;
+    run_r = other_branch.run_r;
+    other_branch.run_r = swap_space.run_r;
+    swap_space.sat_flag = sat_flag;
+    sat_flag = other_branch.sat_flag;
+    other_branch.sat_flag = swap_space.sat_flag;
+    swap_space.sat_clear = sat_clear;
+    sat_clear = other_branch.sat_clear;
+    other_branch.sat_clear = swap_space.sat_clear;
+    swap_space.corr_en_history = corr_en_history;
+    corr_en_history = other_branch.corr_en_history;
+    other_branch.corr_en_history = swap_space.corr_en_history;
+    swap_space.dither_en_history = dither_en_history;
+    dither_en_history = other_branch.dither_en_history;
+    other_branch.dither_en_history = swap_space.dither_en_history;
+    swap_space.delay_history = delay_history;
+    delay_history = other_branch.delay_history;
+    other_branch.delay_history = swap_space.delay_history;
+    swap_space.mu_history = mu_history;
+    mu_history = other_branch.mu_history;
+    other_branch.mu_history = swap_space.mu_history;
+    swap_space.run_history = run_history;
+    run_history = other_branch.run_history;
+    other_branch.run_history = swap_space.run_history;
+    swap_space.switch_history = switch_history;
+    switch_history = other_branch.switch_history;
+    other_branch.switch_history = swap_space.switch_history;
+    swap_space.tap_history = tap_history;
+    tap_history = other_branch.tap_history;
+    other_branch.tap_history = swap_space.tap_history;
+    swap_space.centre_history = centre_history;
+    centre_history = other_branch.centre_history;
+    other_branch.centre_history = swap_space.centre_history;
+    swap_space.active_history = active_history;
+    active_history = other_branch.active_history;
+    other_branch.active_history = swap_space.active_history;
+    swap_space.set_centre_history = set_centre_history;
+    set_centre_history = other_branch.set_centre_history;
+    other_branch.set_centre_history = swap_space.set_centre_history;
+    swap_space.aligned_code = aligned_code;
+    aligned_code = other_branch.aligned_code;
+    other_branch.aligned_code = swap_space.aligned_code;
+    swap_space.aligned_dither = aligned_dither;
+    aligned_dither = other_branch.aligned_dither;
+    other_branch.aligned_dither = swap_space.aligned_dither;
+    swap_space.aligned_valid = aligned_valid;
+    aligned_valid = other_branch.aligned_valid;
+    other_branch.aligned_valid = swap_space.aligned_valid;
+    swap_space.aligned_tag = aligned_tag;
+    aligned_tag = other_branch.aligned_tag;
+    other_branch.aligned_tag = swap_space.aligned_tag;
+    swap_space.pair_valid = pair_valid;
+    pair_valid = other_branch.pair_valid;
+    other_branch.pair_valid = swap_space.pair_valid;
+    swap_space.pair_tag = pair_tag;
+    pair_tag = other_branch.pair_tag;
+    other_branch.pair_tag = swap_space.pair_tag;
+    swap_space.pair_error = pair_error;
+    pair_error = other_branch.pair_error;
+    other_branch.pair_error = swap_space.pair_error;
+    swap_space.pair_clipped = pair_clipped;
+    pair_clipped = other_branch.pair_clipped;
+    other_branch.pair_clipped = swap_space.pair_clipped;
+    swap_space.working = working;
+    working = other_branch.working;
+    other_branch.working = swap_space.working;
+    swap_space.slot = slot;
+    slot = other_branch.slot;
+    other_branch.slot = swap_space.slot;
+    swap_space.slot_of = slot_of;
+    slot_of = other_branch.slot_of;
+    other_branch.slot_of = swap_space.slot_of;
+    swap_space.active_set = active_set;
+    active_set = other_branch.active_set;
+    other_branch.active_set = swap_space.active_set;
+    swap_space.tap = tap;
+    tap = other_branch.tap;
+    other_branch.tap = swap_space.tap;
+    swap_space.request_sync1 = request_sync1;
+    request_sync1 = other_branch.request_sync1;
+    other_branch.request_sync1 = swap_space.request_sync1;
+    swap_space.request_sync2 = request_sync2;
+    request_sync2 = other_branch.request_sync2;
+    other_branch.request_sync2 = swap_space.request_sync2;
+    swap_space.ring_reset_sync1 = ring_reset_sync1;
+    ring_reset_sync1 = other_branch.ring_reset_sync1;
+    other_branch.ring_reset_sync1 = swap_space.ring_reset_sync1;
+    swap_space.ring_reset_sync2 = ring_reset_sync2;
+    ring_reset_sync2 = other_branch.ring_reset_sync2;
+    other_branch.ring_reset_sync2 = swap_space.ring_reset_sync2;
+    swap_space.ack = ack;
+    ack = other_branch.ack;
+    other_branch.ack = swap_space.ack;
+    swap_space.capture = capture;
+    capture = other_branch.capture;
+    other_branch.capture = swap_space.capture;
+    swap_space.cut_dropped = cut_dropped;
+    cut_dropped = other_branch.cut_dropped;
+    other_branch.cut_dropped = swap_space.cut_dropped;
+    swap_space.updates_done = updates_done;
+    updates_done = other_branch.updates_done;
+    other_branch.updates_done = swap_space.updates_done;
+    swap_space.switches_done = switches_done;
+    switches_done = other_branch.switches_done;
+    other_branch.switches_done = swap_space.switches_done;
+    swap_space.landings = landings;
+    landings = other_branch.landings;
+    other_branch.landings = swap_space.landings;
+    swap_space.held_landings = held_landings;
+    held_landings = other_branch.held_landings;
+    other_branch.held_landings = swap_space.held_landings;
+    swap_space.landing_edge = landing_edge;
+    landing_edge = other_branch.landing_edge;
+    other_branch.landing_edge = swap_space.landing_edge;
+    swap_space.landing_due = landing_due;
+    landing_due = other_branch.landing_due;
+    other_branch.landing_due = swap_space.landing_due;
+    swap_space.attempt_due = attempt_due;
+    attempt_due = other_branch.attempt_due;
+    other_branch.attempt_due = swap_space.attempt_due;
+    swap_space.ctrl_land_edge = ctrl_land_edge;
+    ctrl_land_edge = other_branch.ctrl_land_edge;
+    other_branch.ctrl_land_edge = swap_space.ctrl_land_edge;
+    swap_space.last_update_edge = last_update_edge;
+    last_update_edge = other_branch.last_update_edge;
+    other_branch.last_update_edge = swap_space.last_update_edge;
+    swap_space.last_cross_edge = last_cross_edge;
+    last_cross_edge = other_branch.last_cross_edge;
+    other_branch.last_cross_edge = swap_space.last_cross_edge;
+    swap_space.cross_history = cross_history;
+    cross_history = other_branch.cross_history;
+    other_branch.cross_history = swap_space.cross_history;
+    swap_space.clipped_pairs = clipped_pairs;
+    clipped_pairs = other_branch.clipped_pairs;
+    other_branch.clipped_pairs = swap_space.clipped_pairs;
+    swap_space.centre_stops = centre_stops;
+    centre_stops = other_branch.centre_stops;
+    other_branch.centre_stops = swap_space.centre_stops;
+    swap_space.centre_wrong_signs = centre_wrong_signs;
+    centre_wrong_signs = other_branch.centre_wrong_signs;
+    other_branch.centre_wrong_signs = swap_space.centre_wrong_signs;
+    swap_space.saturated_updates = saturated_updates;
+    saturated_updates = other_branch.saturated_updates;
+    other_branch.saturated_updates = swap_space.saturated_updates;
+    swap_space.updated_at = updated_at;
+    updated_at = other_branch.updated_at;
+    other_branch.updated_at = swap_space.updated_at;
+    swap_space.write_wins = write_wins;
+    write_wins = other_branch.write_wins;
+    other_branch.write_wins = swap_space.write_wins;
+    swap_space.sat_set_edge = sat_set_edge;
+    sat_set_edge = other_branch.sat_set_edge;
+    other_branch.sat_set_edge = swap_space.sat_set_edge;
+    swap_space.sat_entries = sat_entries;
+    sat_entries = other_branch.sat_entries;
+    other_branch.sat_entries = swap_space.sat_entries;
+    swap_space.sat_clamps = sat_clamps;
+    sat_clamps = other_branch.sat_clamps;
+    other_branch.sat_clamps = swap_space.sat_clamps;
+    swap_space.sat_dropped_edge = sat_dropped_edge;
+    sat_dropped_edge = other_branch.sat_dropped_edge;
+    other_branch.sat_dropped_edge = swap_space.sat_dropped_edge;
+    swap_space.sat_dropped_entries = sat_dropped_entries;
+    sat_dropped_entries = other_branch.sat_dropped_entries;
+    other_branch.sat_dropped_entries = swap_space.sat_dropped_entries;
+    swap_space.switch_drop_edge = switch_drop_edge;
+    switch_drop_edge = other_branch.switch_drop_edge;
+    other_branch.switch_drop_edge = swap_space.switch_drop_edge;
+    swap_space.state_land_edge = state_land_edge;
+    state_land_edge = other_branch.state_land_edge;
+    other_branch.state_land_edge = swap_space.state_land_edge;
+    swap_space.fetch_edge = fetch_edge;
+    fetch_edge = other_branch.fetch_edge;
+    other_branch.fetch_edge = swap_space.fetch_edge;
+    swap_space.sat_clear_edge = sat_clear_edge;
+    sat_clear_edge = other_branch.sat_clear_edge;
+    other_branch.sat_clear_edge = swap_space.sat_clear_edge;
+    swap_space.landing_set = landing_set;
+    landing_set = other_branch.landing_set;
+    other_branch.landing_set = swap_space.landing_set;
+    swap_space.landing_active = landing_active;
+    landing_active = other_branch.landing_active;
+    other_branch.landing_active = swap_space.landing_active;
+    swap_space.switch_edge = switch_edge;
+    switch_edge = other_branch.switch_edge;
+    other_branch.switch_edge = swap_space.switch_edge;
+    swap_space.switch_from = switch_from;
+    switch_from = other_branch.switch_from;
+    other_branch.switch_from = swap_space.switch_from;
+    swap_space.switch_to = switch_to;
+    switch_to = other_branch.switch_to;
+    other_branch.switch_to = swap_space.switch_to;
+    swap_space.out_valid = out_valid;
+    out_valid = other_branch.out_valid;
+    other_branch.out_valid = swap_space.out_valid;
+    swap_space.out_p0 = out_p0;
+    out_p0 = other_branch.out_p0;
+    other_branch.out_p0 = swap_space.out_p0;
+    swap_space.out_p1 = out_p1;
+    out_p1 = other_branch.out_p1;
+    other_branch.out_p1 = swap_space.out_p1;
+    swap_space.dither_p0a = dither_p0a;
+    dither_p0a = other_branch.dither_p0a;
+    other_branch.dither_p0a = swap_space.dither_p0a;
+    swap_space.dither_p0b = dither_p0b;
+    dither_p0b = other_branch.dither_p0b;
+    other_branch.dither_p0b = swap_space.dither_p0b;
+    swap_space.dither_p1a = dither_p1a;
+    dither_p1a = other_branch.dither_p1a;
+    other_branch.dither_p1a = swap_space.dither_p1a;
+    swap_space.dither_p1b = dither_p1b;
+    dither_p1b = other_branch.dither_p1b;
+    other_branch.dither_p1b = swap_space.dither_p1b;
+  endfunction
+
+  function automatic bit branches_alike();
+    return other_branch.capture_dither == capture_dither && other_branch.dither_history == dither_history &&
+           other_branch.corr_en == corr_en && other_branch.learn_en == learn_en &&
+           other_branch.dither_en == dither_en && other_branch.delay_r == delay_r && other_branch.dlat_a == dlat_a &&
+           other_branch.dlat_b == dlat_b && other_branch.mu_r == mu_r && other_branch.run_r == run_r &&
+           other_branch.sat_flag == sat_flag && other_branch.sat_clear == sat_clear &&
+           other_branch.corr_en_history == corr_en_history && other_branch.dither_en_history == dither_en_history &&
+           other_branch.delay_history == delay_history && other_branch.mu_history == mu_history &&
+           other_branch.run_history == run_history && other_branch.switch_history == switch_history &&
+           other_branch.tap_history == tap_history && other_branch.centre_history == centre_history &&
+           other_branch.active_history == active_history && other_branch.set_centre_history == set_centre_history &&
+           other_branch.aligned_code == aligned_code && other_branch.aligned_dither == aligned_dither &&
+           other_branch.aligned_valid == aligned_valid && other_branch.aligned_tag == aligned_tag &&
+           other_branch.pair_valid == pair_valid && other_branch.pair_tag == pair_tag &&
+           other_branch.pair_error == pair_error && other_branch.pair_clipped == pair_clipped &&
+           other_branch.working == working && other_branch.slot == slot && other_branch.slot_of == slot_of &&
+           other_branch.active_set == active_set && other_branch.tap == tap && other_branch.ack == ack &&
+           other_branch.capture == capture && other_branch.cut_dropped == cut_dropped &&
+           other_branch.out_valid == out_valid && other_branch.out_p0 == out_p0 && other_branch.out_p1 == out_p1 &&
+           other_branch.dither_p0a == dither_p0a && other_branch.dither_p0b == dither_p0b &&
+           other_branch.dither_p1a == dither_p1a && other_branch.dither_p1b == dither_p1b;
+  endfunction
+
+  // before_edge holds the state before this edge, and the step just taken made the outcome cut_decision
+  function automatic void open_branches();
+    if (branch_live) report("a second write cut by a ring reset before the ports told the outcomes of the first apart");
+    shown_landed = cut_decision == 1;
+    other_branch = before_edge;
+    swap_branches();
+    if (shown_landed) cut_dropped = 1;
+    else cut_force = 1;
+    sample_step();
+    cut_force = 0;
+    swap_branches();
+    branch_live = 1;
+    cut_open = 0;
+    cut_fork_edge = edge_number;
+    cut_last = 0;
+    cut_results[0]++;
+  endfunction
+
+  // outcome 1 landed, 2 dropped, 3 alike; take_other shows the outcome that was kept aside
+  function automatic void close_branches(input int outcome);
+    bit take_other;
+    take_other = outcome != 3 && ((outcome == 1) != shown_landed);
+    if (take_other) begin
+      swap_branches();
+      other_register++;
+    end
+    if (hold_branch && outcome != 3) begin
+      hold = take_other ? hold_cand_b : hold_cand_a;
+      hold_open = 0;
+    end
+    hold_branch = 0;
+    branch_live = 0;
+    alt_resolved++;
+    cut_results[0]--;
+    cut_results[outcome]++;
+    cut_last = outcome;
+  endfunction
+
+  // Called by the bench with the design's outputs before it compares them, so that outputs that only one
+  // outcome gives decide between them.
+  function automatic void follow_outputs(input logic valid, input logic [15:0] p0, input logic [15:0] p1,
+                                         input logic [5:0] d0a, input logic [5:0] d0b, input logic [5:0] d1a,
+                                         input logic [5:0] d1b);
+    bit shown_fits;
+    bit other_fits;
+    if (!branch_live) return;
+    shown_fits = valid === out_valid && p0 === out_p0 && p1 === out_p1 && d0a === dither_p0a &&
+                 d0b === dither_p0b && d1a === dither_p1a && d1b === dither_p1b;
+    other_fits = valid === other_branch.out_valid && p0 === other_branch.out_p0 && p1 === other_branch.out_p1 &&
+                 d0a === other_branch.dither_p0a && d0b === other_branch.dither_p0b &&
+                 d1a === other_branch.dither_p1a && d1b === other_branch.dither_p1b;
+    if (shown_fits != other_fits) begin
+      cut_shown_by = $sformatf("the outputs at edge %0d, %0d edges after the acting edge", edge_number,
+                               edge_number - cut_fork_edge);
+      close_branches((shown_fits == shown_landed) ? 1 : 2);
+    end
+  endfunction
 
   function automatic void sample_step();
     bit          in_reset;
@@ -547,6 +1103,7 @@ module cal_ref_model (
       out_p1 = 0;
       ack = 0;
       attempt_due = -1;
+      cut_dropped = 0;
       request_sync2 = request_sync1;
       request_sync1 = request;
       ring_reset_sync2 = ring_reset_sync1;
@@ -576,9 +1133,11 @@ module cal_ref_model (
     write_set = 0;
     write_entry = 0;
     write_value = 0;
-    if (ring_reset_sync2) begin
+    if (!request_sync2) cut_dropped = 0;
+    if (ring_reset_sync2 && !cut_force) begin
+      if (cut_open && request_sync2 && !ack) cut_decision = 2;
       ack = 0;
-    end else if (request_sync2 && !ack) begin
+    end else if (request_sync2 && !ack && !cut_dropped) begin
       if (req_write) begin
         if (req_addr[7]) begin
           if (attempt_due < 0) attempt_due = edge_number;
@@ -588,6 +1147,7 @@ module cal_ref_model (
             write_entry = int'(req_addr[4:0]);
             write_value = int'($signed(req_data));
             ack = 1;
+            if (cut_open) cut_decision = 1;
           end
         end else begin
           config_write(req_addr, req_data[7:0]);
@@ -595,6 +1155,7 @@ module cal_ref_model (
           if (req_addr == 8'h14) state_land_edge = edge_number;
           if (sat_clear) sat_clear_edge = edge_number;
           ack = 1;
+          if (cut_open) cut_decision = 1;
         end
       end else begin
         capture = sample_value(req_addr);
@@ -896,7 +1457,7 @@ module cal_ref_model (
     request = 0;
     status_open = 0;
     hold_open = 0;
-    hold_adopt_valid = 0;
+    hold_branch = 0;
     read_zero_pending = 0;
   endfunction
 
@@ -912,18 +1473,6 @@ module cal_ref_model (
   function automatic bit sample_addr_writable(input logic [7:0] addr);
     if (addr[7]) return entry_mapped(int'(addr[4:0]));
     return addr >= 8'h10 && addr <= 8'h14;
-  endfunction
-
-  // value a fetch returns after a write of data
-  function automatic logic [23:0] written_value(input logic [7:0] addr, input logic [23:0] data);
-    case (addr)
-      8'h10: return {21'b0, data[2:0]};
-      8'h11: return {21'b0, data[2:0]};
-      8'h12: return {17'b0, data[6:4], 1'b0, data[2:0]};
-      8'h13: return {20'b0, data[3:0]};
-      8'h14: return {16'b0, config_value(8'h14) & ~{2'b0, data[5], 5'b0}};
-      default: return data;
-    endcase
   endfunction
 
   always @(posedge ring_clk) begin
@@ -1040,12 +1589,14 @@ module cal_ref_model (
       status_done = 1;
       if (!req_write) begin
         hold = capture;
-        if (reg_alt_valid[req_addr]) begin
+        if (branch_live && other_branch.capture != capture) begin
           hold_open = 1;
           hold_cand_a = capture;
-          hold_cand_b = (capture == reg_alt_new[req_addr]) ? reg_alt_old[req_addr] : reg_alt_new[req_addr];
-          hold_adopt_valid = 1;
-          hold_adopt_addr = req_addr;
+          hold_cand_b = other_branch.capture;
+          hold_branch = 1;
+        end else if (hold_branch) begin
+          hold_open = 0;
+          hold_branch = 0;
         end
       end
       handshake = 2;
@@ -1194,17 +1745,14 @@ module cal_ref_model (
           report($sformatf("HOLD byte %0d read %02h, expected %02h or %02h", hold_byte, seen,
                            hold_cand_a[8 * hold_byte +: 8], hold_cand_b[8 * hold_byte +: 8]));
         end else if (match_a != match_b) begin
-          if ((match_a ? hold_cand_a : hold_cand_b) != hold) begin
-            other_hold++;
-            if (hold_adopt_valid) other_register++;
-          end
-          hold = match_a ? hold_cand_a : hold_cand_b;
-          hold_open = 0;
-          alt_resolved++;
-          if (hold_adopt_valid) begin
-            sample_adopt(hold_adopt_addr, hold);
-            reg_alt_valid[hold_adopt_addr] = 0;
-            hold_adopt_valid = 0;
+          if ((match_a ? hold_cand_a : hold_cand_b) != hold) other_hold++;
+          if (hold_branch) begin
+            cut_shown_by = $sformatf("HOLD byte %0d", hold_byte);
+            close_branches((match_a == shown_landed) ? 1 : 2);
+          end else begin
+            hold = match_a ? hold_cand_a : hold_cand_b;
+            hold_open = 0;
+            alt_resolved++;
           end
         end
       end
@@ -1231,7 +1779,7 @@ module cal_ref_model (
         hold_open = 1;
         hold_cand_a = hold;
         hold_cand_b = capture;
-        hold_adopt_valid = 0;
+        hold_branch = 0;
       end
     end
   end
@@ -1239,9 +1787,7 @@ module cal_ref_model (
   // A write that the sample side had not yet taken when the ring reset arrived may land or be dropped.
   always @(negedge ring_rst_n) begin
     if (handshake == 1 && req_write && !ack) begin
-      reg_alt_valid[req_addr] = 1;
-      reg_alt_old[req_addr] = sample_value(req_addr);
-      reg_alt_new[req_addr] = written_value(req_addr, req_data);
+      cut_open = 1;
       race_count++;
     end
   end

@@ -395,6 +395,7 @@ module midleton_cal_tb;
     logic       v;
     logic [1:0] r;
     if (model.sample_ready) begin
+      model.follow_outputs(out_valid, out_p0, out_p1, dither_p0a, dither_p0b, dither_p1a, dither_p1b);
       compare_outputs();
       monitor_edge(model.edge_number);
       if (vector_active) check_vector_line();
@@ -912,6 +913,10 @@ module midleton_cal_tb;
     if (model.alt_resolved != 0)
       note($sformatf("run %s: the design took the other allowed outcome in %0d status answers, %0d STATUS reads, %0d HOLD reads and %0d registers after a ring-reset race",
                      test, model.other_status_answer, model.other_status_bits, model.other_hold, model.other_register));
+    if (model.race_count != 0)
+      note($sformatf("run %s: %0d writes cut by a ring reset before the sample side took them, %0d landed, %0d dropped, %0d alike either way, %0d open",
+                     test, model.race_count, model.cut_results[1], model.cut_results[2], model.cut_results[3],
+                     model.cut_results[0]));
     if (latency_count != 0) begin
       for (int k = -2; k <= 2; k++)
         if (latency_by_delay_count[k + 2] != 0)
@@ -967,6 +972,7 @@ module midleton_cal_tb;
     test_ready = 1;
     if (test != "workload" && test != "frozen" && test != "idle" && test != "vectors" && test != "align" &&
         test != "ring" && test != "switch" && test != "freeze" && test != "reset" && test != "converter" &&
+        test != "access" &&
         test != "sat") begin
       fail($sformatf("unknown run %s", test));
       carries_samples = 0;
@@ -1028,6 +1034,11 @@ module midleton_cal_tb;
   initial begin
     wait (test_ready);
     if (test == "sat") run_sat();
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "access") run_access();
   end
 
   // SUSTAINED LOAD POINTS
@@ -1862,12 +1873,80 @@ module midleton_cal_tb;
     if (sample_domain) set_ctrl(CORR | DITHER);
   endtask
 
+  // A sample-domain write cut by a ring reset, where R is the ring edge that takes its status byte. Placements 0
+  // to 3 drop ring_rst_n halfway from R to the first clk edge after it, or half a clk period after the first,
+  // second or third clk edge after R, and the program holds it low from the next falling ring edge. Placements
+  // 4 and 5 drop it with the program on the falling ring edge after R and one ring cycle later.
+  task automatic cut_write(input logic [7:0] addr, input logic [7:0] data, input int placement, output bit raced,
+                           output longint cut_fs, output longint act_fs);
+    int races_before;
+    int base;
+    races_before = model.race_count;
+    base = program_base;
+    cut_fs = 0;
+    act_fs = 0;
+    ring_program.delete();
+    add_frame({8'h01, addr, data, 8'h00}, 10);
+    add_ring_reset((placement < 4) ? 4 : placement, 4);
+    fork
+      run_program();
+      begin
+        longint r_fs;
+        longint first_fs;
+        longint t_fs;
+        real    now_ns;
+        do begin
+          @(posedge ring_clk);
+          #0.001;
+        end while (program_base == base || ring_edges != program_base + 3);
+        // The time goes through a real variable, because a cast of an expression with $realtime loses the
+        // fraction of a nanosecond in the simulator.
+        now_ns = $realtime;
+        r_fs = longint'(now_ns * 1.0e6) - 1000;
+        first_fs = clk_first_rise_fs + ((r_fs - clk_first_rise_fs) / clk_period_fs + 1) * clk_period_fs;
+        act_fs = first_fs + 2 * clk_period_fs - r_fs;
+        if (placement == 0) t_fs = (r_fs + first_fs) / 2;
+        else if (placement < 4) t_fs = first_fs + (placement - 1) * clk_period_fs + clk_period_fs / 2;
+        else t_fs = r_fs + (2 * placement - 7) * RING_HALF_FS;
+        if (placement < 4) t_fs = clear_of_edges(t_fs);
+        if (placement < 4 && t_fs < r_fs + RING_HALF_FS - 2000) begin
+          now_ns = $realtime;
+          #(real'(t_fs) * 1.0e-6 - now_ns);
+          ring_rst_n = 0;
+        end
+        cut_fs = t_fs - r_fs;
+      end
+    join
+    raced = model.race_count != races_before;
+    if (cut_fs >= RING_HALF_FS && placement < 4) cut_fs = RING_HALF_FS;
+    if (raced != (cut_fs < act_fs))
+      fail($sformatf("a ring reset %0d ps after the status byte of a write to %02h %s the sample side took it",
+                     cut_fs / 1000, addr, raced ? "came before" : "came after"));
+  endtask
+
+  // outcome of the last cut write, as the ports showed it
+  function automatic string cut_outcome(input bit raced);
+    string text;
+    if (!raced) return "taken before the reset";
+    text = "cut before the sample side took it, ";
+    if (model.branch_live) return {text, "still open"};
+    case (model.cut_last)
+      1: text = {text, "landed"};
+      2: text = {text, "dropped"};
+      3: text = {text, "alike either way"};
+      default: text = {text, "no outcome"};
+    endcase
+    return {text, " (shown by ", model.cut_shown_by, ")"};
+  endfunction
+
   task automatic run_reset();
     logic [7:0]  data;
     logic [7:0]  status;
     logic [23:0] value;
     int          start;
+    int          cut_races;
     min_samples = 2000;
+    cut_races = 0;
     power_on();
     set_converter(1.003, 2.0, 0.03, 0, 2, 2);
     configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
@@ -1983,6 +2062,60 @@ module midleton_cal_tb;
       ring_write(ADDR_STATUS, 8'h04, status);
       configure(CORR | DITHER, 0, 2, 2, 3);
     end
+
+    // writes to the active set with the learner running, cut by a ring reset around their status byte
+    // Before the sample side acts, the write may land or be dropped. The model follows the design's choice,
+    // which the outputs or the read-back show, and checks every cycle and the read-back against it.
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    traffic_mode = 1;
+    cycles(100);
+    for (int entry = 0 + loop_base; entry <= 20; entry += 20)
+      for (int placement = 0 + loop_base; placement < 6; placement++) begin
+        logic [23:0] written;
+        bit          raced;
+        longint      cut_fs;
+        longint      act_fs;
+        written = (entry == 0) ? 24'(32'h0002_0000 + 32'h0000_3111 * placement) :
+                                 24'(32'h0000_2000 + 32'h0000_0111 * placement);
+        stage(written);
+        cut_write(coef_addr(int'(traffic_range), entry), written[23:16], placement, raced, cut_fs, act_fs);
+        ring_cycles(2);
+        sample_read(coef_addr(int'(traffic_range), entry), value);
+        note($sformatf("write of %06h to entry %0d of the active set, ring reset %0d ps after the status byte, acting edge at %0d ps: %s, read back %06h",
+                       written, entry, cut_fs / 1000, act_fs / 1000, cut_outcome(raced), value));
+        if (model.branch_live) fail("the read-back did not settle the outcome of a cut write");
+        if (raced) cut_races++;
+      end
+
+    // clearing writes to STATE with SAT set and the learner off, cut in the same way
+    set_ctrl(CORR | DITHER);
+    for (int placement = 0 + loop_base; placement < 6; placement++) begin
+      bit     raced;
+      longint cut_fs;
+      longint act_fs;
+      // A centre of +2^22 holds the sign of phase 0 at -1, so the gain of half a on its upper rail clamps
+      // whenever its code is positive.
+      if (!model.sat_flag) begin
+        set_ctrl(CORR | LEARN | DITHER);
+        coef_write(int'(traffic_range), 20, 24'h40_0000);
+        coef_write(int'(traffic_range), 0, 24'h7F_FFFF);
+        sample_write(ADDR_MU, 8'h00, OK);
+        cycles(40);
+        set_ctrl(CORR | DITHER);
+        coef_write(int'(traffic_range), 0, 24'h0);
+        coef_write(int'(traffic_range), 20, 24'h0);
+        sample_write(ADDR_MU, 8'h03, OK);
+      end
+      if (!model.sat_flag) fail("SAT not set before a cut STATE write");
+      cut_write(ADDR_STATE, 8'h20, placement, raced, cut_fs, act_fs);
+      ring_cycles(2);
+      sample_read(ADDR_STATE, value);
+      note($sformatf("clearing write to STATE, ring reset %0d ps after the status byte, acting edge at %0d ps: %s, STATE %02h",
+                     cut_fs / 1000, act_fs / 1000, cut_outcome(raced), value[7:0]));
+      if (model.branch_live) fail("the read-back did not settle the outcome of a cut STATE write");
+      if (raced) cut_races++;
+    end
+    if (cut_races < 4) fail($sformatf("only %0d cut writes met the sample side before it acted", cut_races));
     traffic_mode = 0;
     finish_run();
   endtask
@@ -2661,6 +2794,144 @@ module midleton_cal_tb;
       note($sformatf("vectors %s: %0d lines checked", names[i], vector_checked));
     end
     if (vector_model_mismatch != 0) fail($sformatf("%0d vector lines depart from the bench model", vector_model_mismatch));
+    finish_run();
+  endtask
+
+  // SINGLE RING ACCESSES
+  task automatic run_access();
+    logic [31:0] frames [$];
+    int          starts [$];
+    logic [31:0] back [$];
+    int          returned [$];
+    logic [7:0]  first;
+    logic [7:0]  second;
+    logic [7:0]  status;
+    logic [23:0] value;
+    int          dropped_seen;
+    int          cut_in_flight;
+    min_samples = 1000;
+    power_on();
+    set_converter(1.003, 2.0, 0.03, 0, 2, 2);
+    configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    traffic_mode = 1;
+    cycles(200);
+
+    // a STATUS read in the frame right behind a sample-domain write
+    frames = '{
+      {8'h01, ADDR_MU, 8'h04, 8'h00},
+      {8'h02, ADDR_STATUS, 8'h00, 8'h00}
+    };
+    add_stream(frames, 1, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    if (back[1][8] !== 1'b1) fail($sformatf("STATUS read behind a write answered %02h, BUSY clear", back[1][15:8]));
+    wait_handshake_idle();
+
+    // unknown commands to the writable ring registers
+    frames = '{
+      {8'h03, ADDR_STATUS, 8'h00, 8'h00},
+      {8'h03, ADDR_STAGE_LO, 8'h00, 8'h00},
+      {8'h0F, ADDR_STAGE_MID, 8'h00, 8'h00}
+    };
+    add_stream(frames, 1, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    foreach (back[i])
+      if (returned[i] != 4 || back[i][7:0] !== ERROR)
+        fail($sformatf("unknown command to %02h answered %02h, expected ERROR", back[i][23:16], back[i][7:0]));
+
+    // a frame for the next node and an unknown command at address 0x03
+    stage(24'h00_5A_00);
+    frames = '{
+      {8'h11, 8'h03, 8'hC3, 8'h00},
+      {8'h03, 8'h03, 8'h3C, 8'h00},
+      {8'h02, ADDR_STAGE_MID, 8'h00, 8'h00}
+    };
+    add_stream(frames, 1, starts);
+    run_program();
+    returned_stream(starts, back, returned);
+    if (back[2][15:8] !== 8'h5A)
+      fail($sformatf("STAGE_MID %02h after frames not written to it, expected 5A", back[2][15:8]));
+
+    // a lone header byte, one idle cycle, then a whole frame
+    ring_program.delete();
+    ring_program.push_back({2'b11, 8'h02});
+    add_idle(1);
+    starts.delete();
+    starts.push_back(ring_program.size());
+    add_frame({8'h02, 8'h00, 8'h00, 8'h00}, 1);
+    run_program();
+    returned_stream(starts, back, returned);
+    if (returned[0] != 4 || back[0] !== {8'hE2, 8'h00, 8'h4D, OK})
+      fail($sformatf("ID read after a lone header came back as %08h with %0d bytes", back[0], returned[0]));
+
+    // a word of a stored set with bit 9 set, then another write to that set
+    coef_write(3, 7, 24'h12_3E_5A);
+    coef_write(3, 5, 24'h00_0200);
+    sample_read(coef_addr(3, 7), value);
+    if (value !== 24'h12_3E_5A) fail($sformatf("set 3 entry 7 read back %06h, written 123e5a", value));
+
+    // STATUS read twice while DROPPED is set
+    dropped_seen = 0;
+    for (int cycle = 0 + loop_base; cycle < 8; cycle++) begin
+      ring_program.delete();
+      add_frame({8'h01, ADDR_MU, 8'(8'h03 + cycle % 4), 8'h00}, 1);
+      add_idle(cycle + 4);
+      fork
+        run_program();
+        begin
+          repeat (cycle + 1) @(negedge ring_clk);
+          sample_reset_pulse(80.0);
+        end
+      join
+      ring_cycles(14);
+      ring_read(ADDR_STATUS, first, status);
+      ring_read(ADDR_STATUS, second, status);
+      if (first[2] === 1'b1) begin
+        dropped_seen++;
+        if (second[2] !== 1'b1) fail($sformatf("DROPPED cleared by a read of STATUS (%02h, then %02h)", first, second));
+      end
+      ring_write(ADDR_STATUS, 8'h04, status);
+      configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
+    end
+    if (dropped_seen == 0) fail("no sample reset dropped a write");
+
+    // a write to the active set with the learner running, cut by a ring reset while its request is up
+    // The reset starts 2 to 4 ring cycles after the status byte, once the sample side has taken the write. The
+    // reset run cuts writes before that.
+    cut_in_flight = 0;
+    for (int offset = 2 + loop_base; offset <= 4; offset++) begin
+      logic [23:0] written;
+      int          landings;
+      bit          met;
+      written = 24'(32'h0040_0000 + 32'h0001_0000 * offset);
+      stage(written);
+      landings = model.landings;
+      ring_program.delete();
+      add_frame({8'h01, coef_addr(0, 0), written[23:16], 8'h00}, 10);
+      add_ring_reset(3 + offset, 4);
+      fork
+        run_program();
+        begin
+          @(negedge ring_rst_n);
+          met = model.handshake == 1 && model.ack;
+        end
+      join
+      if (met) cut_in_flight++;
+      ring_cycles(6);
+      cycles(40);
+      if (model.landings != landings + 1)
+        fail($sformatf("gain write with a ring reset %0d ring cycles after its status byte landed %0d times", offset,
+                       model.landings - landings));
+      sample_read(coef_addr(0, 0), value);
+      note($sformatf("access: ring reset %0d ring cycles after the status byte, request up %0d, gain %06h read %06h",
+                     offset, met, written, value));
+    end
+    if (cut_in_flight == 0) fail("no ring reset met a taken write with its request up");
+
+    note($sformatf("run access: %0d of 8 sample resets dropped the write, %0d of 3 ring resets met a taken write",
+                   dropped_seen, cut_in_flight));
+    traffic_mode = 0;
     finish_run();
   endtask
 
