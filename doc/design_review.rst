@@ -15,7 +15,8 @@ release 2.0 was read in the same way and gives R5-1 to R5-6. Release 2.1 adds th
 of its own and answers four findings on release 2.0 (the ASAP7 global route beside the grid's stacks, the SG13G2
 ties on reset pins, the flow's timing against sign-off's, and the bench gaps). Its changes were read by a reader
 who had no part in them, against the requirements, the specification and the interface document; the findings and
-that reading give R6-1 to R6-11. Bench runs are named by their plusargs (``test=NAME``), model checks by their
+that reading give R6-1 to R6-11. Release 2.2 changes neither the RTL nor the architecture; R7-1 to R7-6 are the
+findings of its work on the test cases, the bench and the grade's hold, and no separate reader read them. Bench runs are named by their plusargs (``test=NAME``), model checks by their
 number in the model's own checks.
 
 .. list-table::
@@ -337,4 +338,44 @@ number in the model's own checks.
      - Repair of slew and capacitance, at placement, on global routes and after routing, and the final electrical
        report run with ``scan_en`` free in the main mode.
      - sign-off electrical of runs ``r21-*``, the flow's ``final.electrical.txt``
-
+   * - R7-1
+     - The test cases started their samples at active edge 14,000, a figure chosen for 889 ps. Their configurations
+       take a fixed time on the ring clock, so at 800 ps those of ``ranges`` and ``frozen`` landed after
+       ``START - 16`` (R6-4).
+     - medium
+     - The cases start at 18,000, derived from the landing edges that the bench prints at each level's period with
+       10% of each configuration's time to spare; this serves periods down to 0.71 ns.
+     - ``test=vectors`` on the three levels, ``tests/cases/README.rst`` (Start edge)
+   * - R7-2
+     - The grade's sign-off hold was +9.0 ps, under the 10 ps of R5-2, because routed repair kept exactly 10 ps
+       and sign-off reads up to 1.8 ps below the flow.
+     - medium
+     - Routed repair on both ASAP7 levels keeps 12 ps, the margin plus the measured gap.
+     - run record "Hold of the ASAP7 levels at sign-off", sign-off hold of runs ``r22-asap7`` and
+       ``r22-asap7_fast``
+   * - R7-3
+     - A coefficient write cut by a ring reset before the sample side acted was settled in the model by a later
+       fetch, which lost the learner's updates in between, so no run could cut a write to the active set with the
+       learner running. No run cut a ``STATE`` write at all.
+     - medium
+     - The model keeps both allowed outcomes until the ports tell them apart, and the ``reset`` run cuts gain,
+       centre and ``STATE`` writes at six placements each.
+     - ``test=reset`` on the three levels; copies of the model that land or drop every cut write fail it
+   * - R7-4
+     - Seven mutants of the draws with seeds 3 to 6 survived, each for want of one case in the bench.
+     - medium
+     - A twelfth run, ``access``, with a case for each.
+     - ``test=access``; each mutant's copy fails it at 0.889 and 5.46 ns; draws with seeds 1 to 6 (runs
+       ``seed22-*``)
+   * - R7-5
+     - Two terms of the saturation flag (a ring write on a clamping centre's update edge, a fetch on the edge after
+       a centre clamp) are seen by no run.
+     - low
+     - None: no input reaches them, because a second access acts more than 20 edges after the write that lets a
+       centre clamp, with or without a ring reset, at every level's period.
+     - ``tb/README.rst``, ``sat`` run
+   * - R7-6
+     - The grade's limits were the project's own copy (R6-8).
+     - medium
+     - The lock now holds them, and the pending row is gone.
+     - sign-off lock check of run ``r22-asap7_fast``

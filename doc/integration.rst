@@ -15,60 +15,63 @@ commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such fi
 reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
 on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
-Release 2.1 layouts
+Release 2.2 layouts
 -------------------
 
-Release 2.1 lays both kits out again from the RTL of release 2.0, at the same outline, with the same pins, supplies
-and straps, and adds a third level, ``midleton_cal_asap7_fast``, the 1.25 GHz grade of the ASAP7 block for the faster
-grade of the oscilloscope SoC (section The 1.25 GHz grade). Its layouts are the ones to integrate, and ``make
-handoff`` writes their views into ``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins,
-supplies, resets and bring-up holds for all three as written. The figures below that describe timing, clock
-arrivals, power and scan are those of release 1.2, and releases 2.0 and 2.1 change them as follows (runs
-``r20-*`` and ``r21-*``, ``make handoff`` on the same layouts).
+Release 2.1 laid both kits out again from the RTL of release 2.0, at the same outline, with the same pins, supplies
+and straps, and added a third level, ``midleton_cal_asap7_fast``, the 1.25 GHz grade of the ASAP7 block for the
+faster grade of the oscilloscope SoC (section The 1.25 GHz grade). Release 2.2 keeps that RTL and the SG13G2 layout,
+and routes the two ASAP7 levels again with 12 ps of hold margin in routed repair, where release 2.1 kept 10 ps (run
+record "Hold of the ASAP7 levels at sign-off"). Placement, the clock tree and global routing are those of release
+2.1. All three levels pass sign-off. The release 2.2 layouts are the ones to integrate, and ``make handoff`` writes
+their views into ``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins, supplies, resets
+and bring-up holds for all three as written. The figures below that describe timing, clock arrivals, power and scan
+are those of release 1.2, and the later releases change them as follows (runs ``r21-*`` and ``r22-*``, ``make
+handoff`` on the same layouts).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ASAP7, release 2.0 / 2.1
-     - ASAP7 grade, 2.1
-     - SG13G2, release 2.0 / 2.1
+     - ASAP7, release 2.1 / 2.2
+     - ASAP7 grade, 2.1 / 2.2
+     - SG13G2, release 2.1 and 2.2
    * - Sample clock
      - 889 ps
      - 800 ps
      - 5.46 ns
    * - Worst setup slack, slow corner
-     - +51.8 / +33.0 ps
-     - +33.0 ps
-     - +238 / +221 ps
+     - +33.0 / +33.0 ps
+     - +33.0 / +33.0 ps
+     - +221 ps
    * - Worst hold slack
-     - +11.0 / +11.8 ps
-     - +9.0 ps
-     - +59 / +53 ps
+     - +11.8 / +12.1 ps
+     - +9.0 / +11.6 ps
+     - +53 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 161.9 / 158.8 ps
-     - 167.8 ps
-     - 1,670 / 1,636 ps
+     - 158.8 / 158.8 ps
+     - 167.8 / 167.8 ps
+     - 1,636 ps
    * - Port-register skew from that mean
-     - 7.1 / 5.9 ps
-     - 8.4 ps
-     - 76.3 / 54.7 ps
+     - 5.9 / 5.9 ps
+     - 8.4 / 8.4 ps
+     - 54.7 ps
    * - Highest clock-pin slew, typical corner
-     - 49.1 / 48.1 ps
-     - 47.5 ps
-     - 85.8 / 93.4 ps
+     - 48.1 / 48.1 ps
+     - 47.5 / 47.5 ps
+     - 93.4 ps
    * - Static drop, worst rail, sign-off
-     - 0.57% / 0.51%
-     - 0.61%
-     - 0.39% / 0.38%
+     - 0.51% / 0.51%
+     - 0.61% / 0.61%
+     - 0.38%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.479, 7.469, 1.305 / 13.282, 7.416, 1.249 mW
-     - 14.923, 8.246, 1.437 mW
-     - 62.979, 37.651, 6.597 / 62.026, 36.817, 6.635 mW
+     - 13.282, 7.416, 1.249 / 13.294, 7.426, 1.250 mW
+     - 14.923, 8.246, 1.437 / 14.941, 8.256, 1.437 mW
+     - 62.026, 36.817, 6.635 mW
    * - Workload power at sign-off, and energy per sample
-     - 13.34 / 13.14 mW, 5.93 / 5.84 pJ
-     - 14.77 mW, 5.91 pJ
-     - 62.70 / 61.75 mW, 171 / 169 pJ
+     - 13.14 / 13.15 mW, 5.84 / 5.85 pJ
+     - 14.77 / 14.79 mW, 5.91 / 5.91 pJ
+     - 61.75 mW, 169 pJ
    * - Flops, of them behind clock gates
      - 4,620, 93.18%
      - 4,620, 93.18%
@@ -78,13 +81,15 @@ arrivals, power and scan are those of release 1.2, and releases 2.0 and 2.1 chan
      - as ASAP7
      - 0: 110; 7, 13, 19: 238; the others 237
 
-On ASAP7 the flow keeps 10 ps of hold slack in hand at the fast corner, on top of the specification's 8 ps
-uncertainty, and sign-off reads up to 1.8 ps less (run record "Flow timing against sign-off, endpoint by
-endpoint"). The grade's worst hold, +9.0 ps, is on a scan path inside the block (``u_learner.g_slot[0]`` to
-``u_sample_regs.capture[3]``). The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its
+On ASAP7 sign-off must read at least 10 ps of hold slack at the fast corner, on top of the specification's 8 ps
+uncertainty, because the chip's timing of four placed copies reads hold inside a block a few ps worse and cannot
+repair it there (design review R5-2). Sign-off reads up to 1.8 ps less than the flow (run record "Flow timing
+against sign-off, endpoint by endpoint"), so routed repair keeps 12 ps. The worst hold of both ASAP7 levels is now
+on a port path (``ring_in_data`` on the grade, +11.6 ps) or a scan path inside a kernel lane (released level, +12.1
+ps). The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its
 inverse.
 
-What release 2.1 changes for the chip:
+What releases 2.1 and 2.2 change for the chip:
 
 * Under the ASAP7 straps, each grid stack's M6 pad is one track tall, and in the bank band (y 23.7 to 40.7 um) each
   rail is fed from every other strap pair and from the outer pairs, alternating from rail to rail (run record "ASAP7
@@ -95,6 +100,8 @@ What release 2.1 changes for the chip:
   length, as both drop analyses assume.
 * On SG13G2 a tie serves at most 15 um of routed wire for each reset pin that it holds (specification, Ties on reset
   pins), with 834 ties against 584.
+* Release 2.2 adds 52 (ASAP7) and 80 (grade) hold buffers on routed paths inside the block. Pins, abstract and
+  straps are unchanged.
 * Firmware sees no change at the ports since release 2.0.
 
 The 1.25 GHz grade
@@ -102,9 +109,8 @@ The 1.25 GHz grade
 
 ``midleton_cal_asap7_fast`` is the same RTL on the same outline, with the same pins, supplies and abstract as
 ``midleton_cal_asap7``, so the SoC can place either in the same slots. Its Liberty views are libraries of their own
-(``midleton_cal_asap7_fast_slow`` and so on). Its latency is the released level's 8 cycles. It is not signed off:
-sign-off gives ``SIGNOFF OPEN``, because the locked test cases ``ranges`` and ``frozen`` cannot be configured over
-the ring before their samples start at 800 ps (README, and ``signoff/pending``). Every other check passes.
+(``midleton_cal_asap7_fast_slow`` and so on). Its latency is the released level's 8 cycles. It passes sign-off
+against its own limits (``SIGNOFF PASS``, run ``r22-asap7_fast``), bench, coverage and mutants included.
 
 Its port budgets are the released level's shares of the shorter period:
 
@@ -119,38 +125,38 @@ Its port budgets are the released level's shares of the shorter period:
    * - ``adc_valid``, ``adc_range``, ``adc_p0a`` to ``adc_p1b`` (in)
      - 40%
      - 320 ps
-     - +268.2 ps
-     - +15.3 ps
+     - +249.1 ps
+     - +13.9 ps
    * - ``dither_p0a`` to ``dither_p1b`` (out)
      - 40%
      - 320 ps
-     - +148.8 ps
-     - +55.6 ps
+     - +149.4 ps
+     - +56.9 ps
    * - ``out_valid``, ``out_p0``, ``out_p1`` (out)
      - 50%
      - 400 ps
      - +169.6 ps
-     - +57.9 ps
+     - +59.3 ps
    * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - 9 ns of ``ring_clk``
      - 9 ns
      - +9.80 ns, +10.16 ns
-     - +11.0 ps, +58.6 ps
+     - +11.6 ps, +58.6 ps
    * - ``scan_in``, ``scan_out``
      - 50%
      - 400 ps in ``func``, 5 ns in ``shift``
      -
      -
 
-The slacks are sign-off's, from its endpoint lists of run ``r21-asap7_fast``. The clock and hold notes of the sections
+The slacks are sign-off's, from its endpoint lists of run ``r22-asap7_fast``. The clock and hold notes of the sections
 Clocks and Minimum delays and hold hold as written: the budgets count from the mean ``clk`` arrival at the registers,
 167.8 ps at the slow corner, 122.0 ps at the typical and 96.6 ps at the fast corner, with every port register within
 8.4 ps of it against the window of 40 ps (5% of the period). The ADC inputs' hold again rests on a minimum input delay
-of 0 and leaves 15.3 ps at the fast corner, the ring inputs 11.0 ps.
+of 0 and leaves 13.9 ps at the fast corner, the ring inputs 11.6 ps.
 
-At full load the grade draws 14.923 mW at the typical corner (``make handoff``), and sign-off's workload power
-is 14.77 mW, 5.91 pJ a sample at 2.5 GS/s against the released level's 5.84 pJ at 2.25 GS/s. The SoC's four
-instances draw about 59.7 mW together. Its static drop at sign-off is 0.61% (``VDD``) and 0.59% (``VSS``), so
+At full load the grade draws 14.941 mW at the typical corner (``make handoff``), and sign-off's workload power
+is 14.79 mW, 5.91 pJ a sample at 2.5 GS/s against the released level's 5.85 pJ at 2.25 GS/s (runs
+``r22-asap7_fast`` and ``r22-asap7``). The SoC's four instances draw about 59.8 mW together. Its static drop at sign-off is 0.61% (``VDD``) and 0.59% (``VSS``), so
 the chip's grid may drop 1.39% and 1.41% to each instance's straps (section Static IR drop).
 
 Views
