@@ -134,3 +134,6 @@ release_2_1,asap7_fast,final,2,23576,3754.3,61.5,0.0273,0.0000,0.0101,3,0,"make 
 release_2_1,sg13g2,final,2,33141,565539.4,61.5,0.2514,0.0000,0.0516,1,0,"make release in a clean clone at 04321f5: SIGNOFF PASS with --release on the released levels, SIGNOFF OPEN on the grade (locked vectors cases); record checks pass; own checks pass; 3149 s"
 h12,asap7,final,2,23220,3722.8,61.0,0.0273,0.0000,0.0121,1,0,"routed hold margin 12 ps: sign-off (run h12-asap7, timing, layout and power only) hold +12.1 ps, setup +33.0 ps, 13.15 mW"
 h12,asap7_fast,final,2,23656,3760.3,61.6,0.0273,0.0000,0.0122,3,0,"routed hold margin 12 ps: sign-off (run h12-fast, timing, layout and power only) hold +11.6 ps, setup +33.0 ps, 14.79 mW"
+r22,asap7,final,2,23220,3722.8,61.0,0.0273,0.0000,0.0121,1,0,"release 2.2 ASAP7 layout: routed hold margin 12 ps; SIGNOFF PASS with --record (run r22-asap7): 60.99%, +33.0 ps, hold +12.1 ps, 13.15 mW"
+r22,asap7_fast,final,2,23656,3760.3,61.6,0.0273,0.0000,0.0122,3,0,"release 2.2 grade at 800 ps: routed hold margin 12 ps, cases from edge 18,000, bench of twelve runs; SIGNOFF PASS with --record (run r22-asap7_fast): 61.60%, +33.0 ps, hold +11.6 ps, 14.79 mW"
+r22,sg13g2,final,2,33141,565539.4,61.5,0.2514,0.0000,0.0516,1,0,"release 2.2 SG13G2 layout (release 2.1's): SIGNOFF PASS with --record (run r22-sg13g2) on the bench of twelve runs: 61.49%, +0.221 ns, hold +0.053 ns, 61.75 mW"
