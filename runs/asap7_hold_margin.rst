@@ -39,6 +39,25 @@ The flow's routed repair log on the grade:
    Inserted 199 hold buffers.
    Round 1 kept: setup slack 27.286, total 0.000, hold slack 12.206, pins at or over limits 0.
 
+Cell count
+----------
+
+The routed repair inserted 199 hold buffers on the grade, and the grade's layout has 80 cells more than release
+2.1's. The difference is the buffers that release 2.1's own routed repair had already inserted at 10 ps. Both
+repairs start from the same globally routed database, since placement, the tree and global routing are unchanged.
+We ran the grade's route stage again on release 2.2's ``global_route.odb`` with the routed hold margin set back to
+10 ps (scratch copy of the flow, not committed). It found one endpoint under the margin, inserted 119 hold buffers
+and ended with 23,576 cells, release 2.1's count:
+
+.. code-block:: text
+
+   margin 10 ps:  Found 1 endpoints with hold violations.   Inserted 119 hold buffers.
+                  Round 1 kept: setup slack 27.340, total 0.000, hold slack 10.086
+   margin 12 ps:  Found 39 endpoints with hold violations.  Inserted 199 hold buffers.
+                  Round 1 kept: setup slack 27.286, total 0.000, hold slack 12.206
+
+The 12 ps margin therefore cost 80 buffers beyond release 2.1's 119, and 199 in all.
+
 Results
 -------
 
