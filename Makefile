@@ -32,7 +32,7 @@ RTL_FILES = $(RTL_DIR)/cal_pkg.sv \
 
 export KIT GRADE LEVEL THREADS PLACE_SEED SDC BUILD_DIR FLOW_DIR KIT_DIR SYNTH_DIR RTL_FILES
 
-COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl report.tcl) \
+COMMON = $(addprefix $(FLOW_DIR)/common/,init.tcl design.tcl scan.tcl ties.tcl spares.tcl report.tcl) \
   $(KIT_DIR)/settings.tcl $(KIT_DIR)/setup.tcl $(LAYOUT_STEPS)
 
 .PHONY: synth floorplan global_place place cts global_route route final signoff release check check-exceptions \

@@ -442,20 +442,40 @@ proc is_reset_synchronizer {inst} {
   return 0
 }
 
+# Spare flops stand off the chains with their clock pin on a tie-low cell.
+proc is_tied_spare {inst} {
+  global scan_pins tie_low
+  if {[string first spare_ [$inst getName]] != 0} {
+    return 0
+  }
+  set net [[$inst findITerm [dict get $scan_pins clock]] getNet]
+  set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq [lindex $tie_low 0]}
+}
+
 set off_chain {}
 set reset_sync_on_chain {}
 set reset_sync_count 0
+set spares {}
+set spares_on_chain {}
 dict for {name inst} $registers {
   set reset_sync [is_reset_synchronizer $inst]
   incr reset_sync_count $reset_sync
-  if {$reset_sync && [dict exists $on_chains $name]} {
+  if {[is_tied_spare $inst]} {
+    lappend spares $name
+    if {[dict exists $on_chains $name]} {
+      lappend spares_on_chain $name
+    }
+  } elseif {$reset_sync && [dict exists $on_chains $name]} {
     lappend reset_sync_on_chain $name
   } elseif {!$reset_sync && ![dict exists $on_chains $name]} {
     lappend off_chain $name
   }
 }
 judge chains/full_scan [expr {![llength $off_chain]}] \
-  "[dict size $on_chains] of [dict size $registers] flops on chains, [llength $off_chain] others off them[some $off_chain]"
+  "[dict size $on_chains] of [dict size $registers] flops on chains, [llength $spares] spare flops and [llength $off_chain] others off them[some $off_chain]"
+judge chains/spares [expr {![llength $spares_on_chain]}] \
+  "[llength $spares] spare flops with a tied clock, [llength $spares_on_chain] of them on a chain[some $spares_on_chain]"
 judge chains/reset_synchronizers [expr {$reset_sync_count > 0 && ![llength $reset_sync_on_chain]}] \
   "$reset_sync_count reset synchronizer flops, [llength $reset_sync_on_chain] of them on a chain[some $reset_sync_on_chain]"
 

@@ -86,3 +86,22 @@ set channel_height 1.35
 # The bank band carries the fetch select's wires and the slots' wires to both neighbour bands along its
 # rows. Two free sites on each side of its cells give it more rows, and spread them over the whole band.
 set region_padding {banks 2}
+
+# SPARE CELLS
+# One group by role, cell and count (specification, section Spare cells). The library has no two-input
+# multiplexer, so an AO22 with one of the group's inverters on its select stands for one.
+set spare_group {
+  flop     SDFHx1_ASAP7_75t_R  1
+  inverter INVx1_ASAP7_75t_L   3
+  nand     NAND2x1_ASAP7_75t_L 2
+  nor      NOR2x1_ASAP7_75t_L  2
+  aoi      AOI21x1_ASAP7_75t_L 1
+  oai      OAI21x1_ASAP7_75t_L 1
+  mux      AO22x1_ASAP7_75t_L  1
+  xor      XOR2x1_ASAP7_75t_L  1
+  buffer   BUFx8_ASAP7_75t_L   1
+}
+set spare_tie_high {}
+# Largest distance in um from a register to the nearest complete group, at each grade's period
+set spare_reach 40.0
+set spare_reach_fast 40.0

@@ -30,7 +30,9 @@ repair_timing -hold {*}$repair_hold_options
 # Loads that moved since global placement can leave a tie net over its bound. Such nets are split
 # before the cells that repair added are placed.
 if {[info exists tie_planned_wire_per_pin]} {
-  split_long_tie_nets $tie_high $tie_fanout $tie_span
+  with_spares_free {
+    split_long_tie_nets $tie_high $tie_fanout $tie_span
+  }
 }
 adopt_new_cells
 detailed_placement
@@ -38,8 +40,10 @@ detailed_placement
 # Legalization moves loads too, so the nets still over their bound are split once more and the new ties
 # legalized, for three passes at most.
 if {[info exists tie_planned_wire_per_pin]} {
-  for {set pass 0} {$pass < 3 && [split_long_tie_nets $tie_high $tie_fanout $tie_span]} {incr pass} {
-    detailed_placement
+  with_spares_free {
+    for {set pass 0} {$pass < 3 && [split_long_tie_nets $tie_high $tie_fanout $tie_span]} {incr pass} {
+      detailed_placement
+    }
   }
 }
 check_placement -verbose

@@ -8,6 +8,9 @@ pad_regions
 set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 global_placement -timing_driven -density [region_density] -random_seed $seed
 
+# SPARE CELLS
+create_spare_groups
+
 # TIE CELLS
 share_tie_cells $tie_high $tie_fanout $tie_span
 share_tie_cells $tie_low $tie_fanout $tie_span
@@ -17,6 +20,7 @@ stitch_scan_chains $build_dir/scan_chains_placed.tsv
 file copy -force $build_dir/scan_chains_placed.tsv $build_dir/scan_chains.tsv
 build_scan_enable_tree scan_en $scan_enable_leaf_cell $buffer_cell $scan_enable_fanout
 adopt_new_cells
+hold_spare_cells 1
 
 global_connect
 write_stage_checks global_place

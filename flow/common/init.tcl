@@ -11,6 +11,7 @@ source $flow_dir/common/design.tcl
 source $kit_dir/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/ties.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/report.tcl
 source $::env(LAYOUT_STEPS)
 

@@ -38,6 +38,22 @@ set floorplan_bands {
   }
 }
 
+# Spare groups, by site and the region at whose centre each stands: the ring node, each lane's accumulators
+# with the learner's update and gate enables, each kernel lane and the output stage. None stands in the bank
+# band, whose middle is the most crowded part of global routing (specification, section Spare cells).
+set spare_sites {
+  ring        ring
+  learner_p0a accumulators_p0a
+  learner_p1a accumulators_p1a
+  learner_p0b accumulators_p0b
+  learner_p1b accumulators_p1b
+  kernel_p0a  kernel_p0a
+  kernel_p1a  kernel_p1a
+  kernel_p0b  kernel_p0b
+  kernel_p1b  kernel_p1b
+  output      output
+}
+
 # A kit's floorplan may list regions whose rails need fewer grid stacks.
 set thinned_stack_regions {}
 

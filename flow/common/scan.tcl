@@ -114,8 +114,9 @@ proc is_scan_master {master} {
         && [$master findMTerm [dict get $scan_pins enable]] ne "NULL"}
 }
 
+# Spare flops stay off the chains.
 proc is_scan_flop {inst} {
-  is_scan_master [$inst getMaster]
+  expr {[is_scan_master [$inst getMaster]] && ![is_spare $inst]}
 }
 
 # The clock that reaches a flop, traced back through clock gates and buffers to its port.

@@ -75,3 +75,21 @@ set channel_height 7.56
 # The bank band carries the fetch select's wires and the slots' wires to both neighbour bands along its
 # rows. A free site on each side of its cells gives it more rows, and spreads them over the whole band.
 set region_padding {banks 1}
+
+# SPARE CELLS
+# One group by role, cell and count (specification, section Spare cells)
+set spare_group {
+  flop     sg13g2_sdfrbpq_1 1
+  inverter sg13g2_inv_1     3
+  nand     sg13g2_nand2_1   2
+  nor      sg13g2_nor2_1    2
+  aoi      sg13g2_a21oi_1   1
+  oai      sg13g2_o21ai_1   1
+  mux      sg13g2_mux2_1    1
+  xor      sg13g2_xor2_1    1
+  buffer   sg13g2_buf_8     1
+}
+# The spare flop's reset is tied high like that of every flop without a reset, on the bounded tie nets.
+set spare_tie_high {RESET_B}
+# Largest distance in um from a register to the nearest complete group
+set spare_reach 400.0
