@@ -203,6 +203,21 @@ check-ties: $(BUILD_DIR)/final.def
 	  status=$$?; grep -E '^(PASS|FAIL) tie wire' $(LOG_DIR)/tie_wire.log | sed 's/^/$(LEVEL): /' \
 	  || echo "$(LEVEL) tie wire: FAIL, see $(LOG_DIR)/tie_wire.log"; exit $$status
 
+# SPARE CELLS
+# The spare groups of the final layout against the kit's plan: cells and masters, tied inputs and open
+# outputs in the DEF and the netlist, placement in the core, and the reach from every register to a group.
+SPARE_LEFS_asap7 = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS_asap7)
+SPARE_LEFS_sg13g2 = $(SG13G2_DIR)/lef/sg13g2_tech.lef $(PICTURE_LEFS_sg13g2)
+
+.PHONY: check-spares
+check-spares: $(BUILD_DIR)/final.def
+	@mkdir -p $(BUILD_DIR)/reports $(LOG_DIR)
+	@python3 checks/check_spares.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v \
+	  --lef $(SPARE_LEFS_$(KIT)) --settings $(KIT_DIR)/settings.tcl --regions $(FLOW_DIR)/common/regions.tcl \
+	  $(if $(GRADE),--grade $(GRADE)) --report $(BUILD_DIR)/reports/spares.txt > $(LOG_DIR)/spares.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(LOG_DIR)/spares.log | sed 's/^/$(LEVEL): /' \
+	  || echo "$(LEVEL) spares: FAIL, see $(LOG_DIR)/spares.log"; exit $$status
+
 # SIGN-OFF
 # Every level to GDS with its hand-off views, then the sign-off command on each, and the project's own
 # checks of what the command does not measure. The hand-off runs the power and gating checks and fails on a
@@ -220,6 +235,7 @@ signoff:
 	  for check in check-scan check-reset-x check-exceptions; do \
 	    $(MAKE) --no-print-directory $(level_shell_args) $$check || status=1; \
 	  done; \
+	  $(MAKE) --no-print-directory $(level_shell_args) check-spares || status=1; \
 	done; \
 	python3 checks/check_vt_share.py build/asap7/final.def || status=1; \
 	python3 checks/check_vt_share.py build/asap7_fast/final.def || status=1; \
