@@ -131,12 +131,16 @@ PICTURE_LEFS_sg13g2 = $(SG13G2_DIR)/lef/sg13g2_stdcell.lef
 REGION_PICTURES = $(BUILD_DIR)/regions.png $(BUILD_DIR)/congestion.png
 
 .PHONY: pictures
-pictures: $(REGION_PICTURES)
+pictures: $(REGION_PICTURES) $(BUILD_DIR)/spares.png
 
 $(REGION_PICTURES): $(BUILD_DIR)/global_route.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) --output $(BUILD_DIR)/regions.png
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) \
 	  --congestion $(BUILD_DIR)/reports/global_route.congestion.rpt --output $(BUILD_DIR)/congestion.png
+
+# The final layout with each spare cell drawn large in white over the placed cells.
+$(BUILD_DIR)/spares.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) --mark '^spare_' --output $@
 
 # BUDGETS
 # Cell area of the final layout by class, and its power by class at the three load points, from the power

@@ -16,6 +16,7 @@ BAND_COLOURS = [
 ]
 FREE_COLOUR = 0x909090
 HOT_COLOUR = 0xff0000
+MARK_COLOUR = 0xffffff
 
 
 def band_colour(name):
@@ -71,6 +72,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--congestion")
+    parser.add_argument("--mark", help="cells whose names match are drawn large in white")
     parser.add_argument("--skip", default=r"(FILL|fill|TAP|tap|DECAP|decap|PHY_EDGE)")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--output", required=True)
@@ -94,6 +96,7 @@ def main():
 
     # CELLS
     missing = set()
+    marked = []
     for name, master, x, y, orient in cells:
         if re.search(args.skip, master) or re.search(args.skip, name):
             continue
@@ -103,11 +106,15 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if args.mark and re.search(args.mark, name):
+            marked.append((x, y, x + width, y + height))
         region = members.get(name, "")
         top.shapes(layer_of(("cell", band_colour(region) if region else FREE_COLOUR))).insert(
             box(x, y, x + width, y + height))
     if missing:
         raise SystemExit("no LEF size for %s" % ", ".join(sorted(missing)))
+    if args.mark and not marked:
+        raise SystemExit("no cell matches %s" % args.mark)
 
     # REGIONS AND OUTLINE
     top.shapes(layer_of(("outline", 0xffffff))).insert(box(*die))
@@ -119,6 +126,10 @@ def main():
     grow = 0.004 * max(die[2] - die[0], die[3] - die[1])
     for x0, y0, x1, y1 in hot:
         top.shapes(layer_of(("hot", HOT_COLOUR))).insert(box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+
+    # MARKED CELLS
+    for x0, y0, x1, y1 in marked:
+        top.shapes(layer_of(("hot", MARK_COLOUR))).insert(box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
 
     # DRAWING
     view = lay.LayoutView()
@@ -133,7 +144,7 @@ def main():
         node.frame_color = colour
         node.fill_color = colour
         if kind == "cell":
-            node.dither_pattern = 0 if not hot else 2
+            node.dither_pattern = 0 if not (hot or marked) else 2
             node.width = 0
         elif kind == "hot":
             node.dither_pattern = 0
@@ -145,7 +156,8 @@ def main():
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.output, args.width, height)
-    print("%s: %d cells, %d regions, %d hot edges" % (args.output, len(cells), len(regions), len(hot)))
+    print("%s: %d cells, %d regions, %d hot edges, %d marked cells" % (args.output, len(cells), len(regions), len(hot),
+                                                                      len(marked)))
 
 
 if __name__ == "__main__":
