@@ -292,6 +292,9 @@ proc readers_of {net} {
   for {set depth 0} {$depth < 10000 && [llength $pending]} {incr depth} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach bterm [$net getBTerms] {
       lappend found [$bterm getName]
     }
