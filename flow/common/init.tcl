@@ -57,6 +57,9 @@ proc apply_design_settings {} {
   global rc_file dont_use
   source $rc_file
   set_dont_use $dont_use
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
   recover_area_on_slack
 
   # The ring's fetch select gathers every coefficient of every set into one word, and its wires
