@@ -7,6 +7,7 @@ import sys
 CLOCK_PIN = 'CLK'
 # Clock gates have a clock pin too, and are told apart by their gated clock output.
 GATED_CLOCK_PIN = 'GCLK'
+PLACES = ('centre', 'top', 'above')
 SHOWN = 20
 PORT = '<port>'
 ASSIGN = '<assign>'
@@ -126,16 +127,19 @@ class Plan:
             self.reach_name = name
 
         self.sites = []
-        for number, (site, region) in setting_rows(tcl_settings(regions_path, {'spare_sites'}), 'spare_sites',
-                                                   regions_path, 2):
+        for number, (site, region, place) in setting_rows(tcl_settings(regions_path, {'spare_sites'}), 'spare_sites',
+                                                          regions_path, 3):
             if site in [entry[0] for entry in self.sites]:
                 raise InputError('%s line %d: site %s is listed twice' % (regions_path, number, site))
-            self.sites.append((site, region))
+            if place not in PLACES:
+                raise InputError('%s line %d: site %s is placed "%s", not %s'
+                                 % (regions_path, number, site, place, ' or '.join(PLACES)))
+            self.sites.append((site, region, place))
         if not self.sites:
             raise InputError('%s: spare_sites is empty' % regions_path)
 
         self.instances = {}
-        for site, region in self.sites:
+        for site, region, place in self.sites:
             for role, master, count in self.roles:
                 for index in range(1, count + 1):
                     self.instances['spare_%s_%s_%d' % (site, role, index)] = (site, role, master)
@@ -537,12 +541,12 @@ def check_groups(plan, layout, netlist, macros, spares, report):
 
     groups = {}
     as_planned = 0
-    header = ['site', 'region'] + [role for role, master, count in plan.roles]
-    header += ['centre (um)', 'off region centre', 'complete and placed']
+    header = ['site', 'region', 'place'] + [role for role, master, count in plan.roles]
+    header += ['centre (um)', 'offset (um)', 'complete and placed']
     table = [header]
-    for site, region in plan.sites:
+    for site, region, place in plan.sites:
         boxes = []
-        row = [site, region]
+        row = [site, region, place]
         complete = True
         for role, master, count in plan.roles:
             present = 0
@@ -564,7 +568,8 @@ def check_groups(plan, layout, netlist, macros, spares, report):
         offset = '-'
         if centre and region in layout.regions:
             x0, y0, x1, y1 = [value / layout.units for value in layout.regions[region]]
-            offset = '%.1f' % (abs(centre[0] - (x0 + x1) / 2) + abs(centre[1] - (y0 + y1) / 2))
+            y = (y0 + y1) / 2 if place == 'centre' else y1
+            offset = '%.1f' % (abs(centre[0] - (x0 + x1) / 2) + abs(centre[1] - y))
         row += ['(%.1f, %.1f)' % centre if centre else '-', offset, 'yes' if complete else 'no']
         table.append(row)
         if complete:
@@ -573,6 +578,8 @@ def check_groups(plan, layout, netlist, macros, spares, report):
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     for row in table:
         report.say('  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    report.say('offset in x plus y from the centre of the region, or from the middle of its top edge for a group '
+               'in its top rows')
     report.details(problems)
     cells = sum(count for role, master, count in plan.roles)
     report.verdict('spare groups', not problems,

@@ -96,7 +96,7 @@ set region_padding {banks 2}
 # multiplexer, so an AO22 with one of the group's inverters on its select stands for one.
 set spare_group {
   flop     SDFHx1_ASAP7_75t_R  1
-  inverter INVx1_ASAP7_75t_L   3
+  inverter INVx1_ASAP7_75t_L   5
   nand     NAND2x1_ASAP7_75t_L 2
   nor      NOR2x1_ASAP7_75t_L  2
   aoi      AOI21x1_ASAP7_75t_L 1
@@ -106,6 +106,11 @@ set spare_group {
   buffer   BUFx8_ASAP7_75t_L   1
 }
 set spare_tie_high {}
-# Largest distance in um from a register to the nearest complete group, at each grade's period
-set spare_reach 40.0
-set spare_reach_fast 40.0
+# The channels are five rows tall here, so the sample-side group stands in the channel above the bank band rather
+# than in the band's top rows. In the band it left the grade's clock tree with 105 more buffers and the layout at
+# 62.07% (run record "Spare cells in the base layers").
+set spare_places {sample_regs above}
+# Largest distance in um from a register to the nearest complete group at each grade's period, from
+# scripts/spare_reach.tcl (specification, Spare cells)
+set spare_reach 60.2
+set spare_reach_fast 56.2

@@ -38,20 +38,23 @@ set floorplan_bands {
   }
 }
 
-# Spare groups, by site and the region at whose centre each stands: the ring node, each lane's accumulators
-# with the learner's update and gate enables, each kernel lane and the output stage. None stands in the bank
-# band, whose middle is the most crowded part of global routing (specification, section Spare cells).
+# Spare groups, by site, the region in which each stands, and where: at the region's centre or in its top rows.
+# The sites serve the ring node, the sample-side registers of the ring (CTRL and its gate sit in the middle of the
+# bank band, and the group stands in the band's top rows, above the crowded rows of global routing), each lane's
+# accumulators with the learner's update and gate enables, each kernel lane and the output stage (specification,
+# section Spare cells).
 set spare_sites {
-  ring        ring
-  learner_p0a accumulators_p0a
-  learner_p1a accumulators_p1a
-  learner_p0b accumulators_p0b
-  learner_p1b accumulators_p1b
-  kernel_p0a  kernel_p0a
-  kernel_p1a  kernel_p1a
-  kernel_p0b  kernel_p0b
-  kernel_p1b  kernel_p1b
-  output      output
+  ring        ring             centre
+  sample_regs banks            top
+  learner_p0a accumulators_p0a centre
+  learner_p1a accumulators_p1a centre
+  learner_p0b accumulators_p0b centre
+  learner_p1b accumulators_p1b centre
+  kernel_p0a  kernel_p0a       centre
+  kernel_p1a  kernel_p1a       centre
+  kernel_p0b  kernel_p0b       centre
+  kernel_p1b  kernel_p1b       centre
+  output      output           centre
 }
 
 # A kit's floorplan may list regions whose rails need fewer grid stacks.

@@ -1,15 +1,17 @@
 # SPARE CELLS
-# Each site holds one group of the kit's spare_group, side by side in a row at the centre of its placement region,
-# and the group joins that region so that legalization keeps it there. Every input is tied: the pins that the kit
-# lists in spare_tie_high go high and all others low, clock pins too, so a spare flop stays off the clock tree and
-# off the chains. Each tied pin gets a tie of its own here, as synthesis gives every tied pin, and the tie sharing
-# that follows groups them with the region's other tied pins. Outputs stay open.
+# Each site holds one group of the kit's spare_group, side by side in a row at the centre of its placement region
+# or in the region's top rows, where the group joins the region so that legalization keeps it there, or in the
+# channel above the region. A kit's spare_places may move a site to another of these places. Every
+# input is tied: the pins that the kit lists in spare_tie_high go high and all others low, clock pins too, so a
+# spare flop stays off the clock tree and off the chains. Each tied pin gets a tie of its own here, as synthesis
+# gives every tied pin, and the tie sharing that follows groups them with the region's other tied pins.
+# Outputs stay open.
 proc is_spare {inst} {
   expr {[string first spare_ [$inst getName]] == 0}
 }
 
 proc create_spare_groups {} {
-  global spare_sites spare_group spare_tie_high tie_high tie_low
+  global spare_sites spare_places spare_group spare_tie_high tie_high tie_low channel_height
   set db [ord::get_db]
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -32,22 +34,34 @@ proc create_spare_groups {} {
   }
 
   set created 0
-  foreach {site region_name} $spare_sites {
+  foreach {site region_name place} $spare_sites {
+    if {[info exists spare_places] && [dict exists $spare_places $site]} {
+      set place [dict get $spare_places $site]
+    }
     set region [$block findRegion $region_name]
     set group [$block findGroup $region_name]
-    if {$region eq "NULL" || $group eq "NULL"} {
-      error "Spares: no region $region_name for site $site"
+    if {$region eq "NULL" || $group eq "NULL" || $place ni {centre top above}} {
+      error "Spares: no region $region_name or no place $place for site $site"
     }
     set box [lindex [$region getBoundaries] 0]
     set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$place eq "centre"} {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {$place eq "top"} {
+      set y [expr {[$box yMax] - 2 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + round($channel_height * $unit / 2)}]
+      set group ""
+    }
     set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
     foreach {suffix master} $cells {
       set inst [odb::dbInst_create $block $master spare_${site}_$suffix]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      $group addInst $inst
+      if {$group ne ""} {
+        $group addInst $inst
+      }
       incr x [$master getWidth]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
@@ -68,7 +82,7 @@ proc create_spare_groups {} {
     puts [format "Spares: group %s at (%.2f, %.2f) um in region %s" $site \
       [expr {($x - $width) / double($unit)}] [expr {$y / double($unit)}] $region_name]
   }
-  puts "Spares: $created cells in [expr {[llength $spare_sites] / 2}] groups"
+  puts "Spares: $created cells in [expr {[llength $spare_sites] / 3}] groups"
 }
 
 # Every spare keeps its size and ties through repair, which would otherwise give each tied pin of a free spare a

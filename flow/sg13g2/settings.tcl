@@ -77,7 +77,8 @@ set channel_height 7.56
 set region_padding {banks 1}
 
 # SPARE CELLS
-# One group by role, cell and count (specification, section Spare cells)
+# One group by role, cell and count (specification, section Spare cells). The diode takes an antenna of a rerouted
+# net, since a change in metal can place none.
 set spare_group {
   flop     sg13g2_sdfrbpq_1 1
   inverter sg13g2_inv_1     3
@@ -88,8 +89,9 @@ set spare_group {
   mux      sg13g2_mux2_1    1
   xor      sg13g2_xor2_1    1
   buffer   sg13g2_buf_8     1
+  diode    sg13g2_antennanp 1
 }
 # The spare flop's reset is tied high like that of every flop without a reset, on the bounded tie nets.
 set spare_tie_high {RESET_B}
-# Largest distance in um from a register to the nearest complete group
-set spare_reach 400.0
+# Largest distance in um from a register to the nearest complete group, from scripts/spare_reach.tcl
+set spare_reach 574.2
