@@ -27,6 +27,7 @@ CLASSES = [
     "tie cells",
     "taps",
     "antenna diodes",
+    "spare cells",
 ]
 
 UNITS = [
@@ -88,6 +89,8 @@ def classify(name, master):
     base = re.sub(r"__eco$", "_", name.split(".")[-1])
     if "fill" in lower or "decap" in lower:
         return None
+    if name.startswith("spare_"):
+        return "spare cells"
     if "tap" in lower:
         return "taps"
     if "tie" in lower:
