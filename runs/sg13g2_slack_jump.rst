@@ -33,19 +33,33 @@ second gained 8 ps on ``u_front.align_x[41]`` for 0.4% of area and was undone, a
 short. In ``ed98a78`` the second round gained 0.17 ns with 580 buffers, and in ``freeze`` the second and third
 gained 0.09 and 0.16 ns, the third with 550 buffers, so each was kept.
 
-.. code-block:: text
+.. list-table:: Worst setup slack of the routed repair, in ns, by round (the flow's extraction)
+   :header-rows: 1
 
-   aaeae10  [INFO RCX-0910] Routed: setup slack -0.271, total -0.427, hold slack 0.060
-            [INFO RCX-0911] Round 1 kept: setup slack 0.375, total 0.000, hold slack 0.060
-            [INFO RCX-0912] Round 2 undone: too little gain.
-   ed98a78  [INFO RCX-0910] Routed: setup slack 0.044, total 0.000, hold slack 0.024
-            [INFO RCX-0911] Round 1 kept: setup slack 0.426, total 0.000, hold slack 0.038
-            [INFO RCX-0911] Round 2 kept: setup slack 0.595, total 0.000, hold slack 0.038
-            [INFO RCX-0958] Setup misses its target by under 2 % of the period: rounds are also made for small gains.
-            [INFO RCX-0912] Round 3 undone: too little gain.
-   freeze   [INFO RCX-0911] Round 2 kept: setup slack 0.390, total 0.000, hold slack 0.090
-            [INFO RCX-0911] Round 3 kept: setup slack 0.551, total 0.000, hold slack 0.090
-            [INFO RCX-0912] Round 4 undone: too little gain.
+   * - Run
+     - Routed
+     - Round 1
+     - Round 2
+     - Round 3
+     - Round 4
+   * - ``aaeae10``
+     - -0.271
+     - 0.375, kept
+     - undone
+     -
+     -
+   * - ``ed98a78``
+     - 0.044
+     - 0.426, kept
+     - 0.595, kept
+     - undone
+     -
+   * - ``freeze``
+     -
+     -
+     - 0.390, kept
+     - 0.551, kept
+     - undone
 
 A round that is undone leaves no stale figure. The route stage extracts the layout again after the repair, and its
 figure is that of the last round kept (0.375 and 0.376 ns in ``aaeae10``, whose cell area returns from the undone
