@@ -84,14 +84,33 @@ if {[llength $test_pins] > 0} {
 lappend lines "clock gates: [llength $gate_cells], test inputs held at 1 and set to 0: [llength $test_pins]"
 
 sta::with_output_to_variable text {
-  check_setup -unconstrained_endpoints -no_clock
+  check_setup -unconstrained_endpoints
 }
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
-  lappend failures "$count endpoints are unconstrained"
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> found]} {
+  lappend failures "$found endpoints are unconstrained"
 }
-if {[regexp {There (?:are|is) (\d+) unclocked register} $text -> count]} {
-  lappend failures "$count registers have no clock"
+
+# Spare flops have their clock pin tied, so they are registers without a clock by design and are counted apart.
+sta::with_output_to_variable text {
+  check_setup -verbose -no_clock
 }
+set unclocked {}
+set tied_clocks 0
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied_clocks
+  } else {
+    lappend unclocked $name
+  }
+}
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] registers have no clock"
+}
+lappend lines "registers with a tied clock pin: $tied_clocks"
 
 # PROCEDURES
 # Worst path to each endpoint, as a dict of endpoint to {slack bounded}
