@@ -3,40 +3,40 @@ midleton_cal_asap7,bench_latency_cycles,8
 midleton_cal_asap7,bench_samples_per_cycle,2
 midleton_cal_asap7,bench_steady_from_ns,1150
 midleton_cal_asap7,bench_steady_to_ns,14485
-midleton_cal_asap7,cell_area_um2,3722.83
+midleton_cal_asap7,cell_area_um2,3729.18
 midleton_cal_asap7,core_area_um2,6143.81
 midleton_cal_asap7,die_area_um2,6317.78
 midleton_cal_asap7,excepted_endpoints,5796
 midleton_cal_asap7,exceptions,8
-midleton_cal_asap7,hold_slack_ns,0.012066
+midleton_cal_asap7,hold_slack_ns,0.012011
 midleton_cal_asap7,latency_spread_cycles,0
 midleton_cal_asap7,max_delays_ns,0.889
 midleton_cal_asap7,period_ns,0.889
-midleton_cal_asap7,power_mw,13.1533
-midleton_cal_asap7,setup_slack_ns,0.03295
+midleton_cal_asap7,power_mw,13.1126
+midleton_cal_asap7,setup_slack_ns,0.031971
 midleton_cal_asap7,synth_cells,21094
 midleton_cal_asap7,timed_endpoints,18830
-midleton_cal_asap7,utilization_of_core_pct,60.5948
-midleton_cal_asap7,wire_length_um,155332
+midleton_cal_asap7,utilization_of_core_pct,60.6983
+midleton_cal_asap7,wire_length_um,155352
 midleton_cal_asap7_fast,bench_latency_cycles,8
 midleton_cal_asap7_fast,bench_samples_per_cycle,2
 midleton_cal_asap7_fast,bench_steady_from_ns,1133
 midleton_cal_asap7_fast,bench_steady_to_ns,13133
-midleton_cal_asap7_fast,cell_area_um2,3760.27
+midleton_cal_asap7_fast,cell_area_um2,3770.67
 midleton_cal_asap7_fast,core_area_um2,6143.81
 midleton_cal_asap7_fast,die_area_um2,6317.78
 midleton_cal_asap7_fast,excepted_endpoints,5796
 midleton_cal_asap7_fast,exceptions,8
-midleton_cal_asap7_fast,hold_slack_ns,0.011605
+midleton_cal_asap7_fast,hold_slack_ns,0.011581
 midleton_cal_asap7_fast,latency_spread_cycles,0
 midleton_cal_asap7_fast,max_delays_ns,0.8
 midleton_cal_asap7_fast,period_ns,0.8
-midleton_cal_asap7_fast,power_mw,14.7865
-midleton_cal_asap7_fast,setup_slack_ns,0.03298
+midleton_cal_asap7_fast,power_mw,14.6995
+midleton_cal_asap7_fast,setup_slack_ns,0.029372
 midleton_cal_asap7_fast,synth_cells,21587
 midleton_cal_asap7_fast,timed_endpoints,18830
-midleton_cal_asap7_fast,utilization_of_core_pct,61.2042
-midleton_cal_asap7_fast,wire_length_um,154238
+midleton_cal_asap7_fast,utilization_of_core_pct,61.3734
+midleton_cal_asap7_fast,wire_length_um,153829
 midleton_cal_asap7_sat,bench_latency_cycles,8
 midleton_cal_asap7_sat,bench_samples_per_cycle,2
 midleton_cal_asap7_sat,bench_steady_from_ns,1150
@@ -59,21 +59,21 @@ midleton_cal_sg13g2,bench_latency_cycles,8
 midleton_cal_sg13g2,bench_samples_per_cycle,2
 midleton_cal_sg13g2,bench_steady_from_ns,2064
 midleton_cal_sg13g2,bench_steady_to_ns,83964
-midleton_cal_sg13g2,cell_area_um2,565539
+midleton_cal_sg13g2,cell_area_um2,569542
 midleton_cal_sg13g2,core_area_um2,919797
 midleton_cal_sg13g2,die_area_um2,962690
 midleton_cal_sg13g2,excepted_endpoints,5796
 midleton_cal_sg13g2,exceptions,8
-midleton_cal_sg13g2,hold_slack_ns,0.052581
+midleton_cal_sg13g2,hold_slack_ns,0.06235
 midleton_cal_sg13g2,latency_spread_cycles,0
 midleton_cal_sg13g2,max_delays_ns,5.46
 midleton_cal_sg13g2,period_ns,5.46
-midleton_cal_sg13g2,power_mw,61.7541
-midleton_cal_sg13g2,setup_slack_ns,0.221492
+midleton_cal_sg13g2,power_mw,62.6093
+midleton_cal_sg13g2,setup_slack_ns,0.239313
 midleton_cal_sg13g2,synth_cells,28589
 midleton_cal_sg13g2,timed_endpoints,18830
-midleton_cal_sg13g2,utilization_of_core_pct,61.4852
-midleton_cal_sg13g2,wire_length_um,2.07693e+06
+midleton_cal_sg13g2,utilization_of_core_pct,61.9204
+midleton_cal_sg13g2,wire_length_um,2.06926e+06
 midleton_cal_sg13g2_sat,bench_latency_cycles,8
 midleton_cal_sg13g2_sat,bench_samples_per_cycle,2
 midleton_cal_sg13g2_sat,bench_steady_from_ns,2064
