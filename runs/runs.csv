@@ -137,3 +137,6 @@ h12,asap7_fast,final,2,23656,3760.3,61.6,0.0273,0.0000,0.0122,3,0,"routed hold m
 r22,asap7,final,2,23220,3722.8,61.0,0.0273,0.0000,0.0121,1,0,"release 2.2 ASAP7 layout: routed hold margin 12 ps; SIGNOFF PASS with --record (run r22-asap7): 60.99%, +33.0 ps, hold +12.1 ps, 13.15 mW"
 r22,asap7_fast,final,2,23656,3760.3,61.6,0.0273,0.0000,0.0122,3,0,"release 2.2 grade at 800 ps: routed hold margin 12 ps, cases from edge 18,000, bench of twelve runs; SIGNOFF PASS with --record (run r22-asap7_fast): 61.60%, +33.0 ps, hold +11.6 ps, 14.79 mW"
 r22,sg13g2,final,2,33141,565539.4,61.5,0.2514,0.0000,0.0516,1,0,"release 2.2 SG13G2 layout (release 2.1's): SIGNOFF PASS with --record (run r22-sg13g2) on the bench of twelve runs: 61.49%, +0.221 ns, hold +0.053 ns, 61.75 mW"
+r23,asap7,final,2,23448,3729.2,61.1,0.0275,0.0000,0.0126,0,0,"release 2.3 ASAP7 layout: eleven spare groups, hold repair with the kit's hold buffer; SIGNOFF PASS with --record (run r23-asap7): 61.09%, +32.0 ps, hold +12.0 ps, 13.11 mW; global route seeds 2 and 3: 2, 0 edges"
+r23,asap7_fast,final,2,23912,3770.7,61.8,0.0224,0.0000,0.0120,0,0,"release 2.3 grade at 800 ps: eleven spare groups, hold repair with the kit's hold buffer; SIGNOFF PASS with --record (run r23-asap7_fast): 61.77%, +29.4 ps, hold +11.6 ps, 14.70 mW; global route seeds 2 and 3: 1, 1 edges"
+r23,sg13g2,final,2,33418,569542.0,61.9,0.2698,0.0000,0.0615,9,0,"release 2.3 SG13G2 layout: eleven spare groups with diodes; SIGNOFF PASS with --record (run r23-sg13g2): 61.92%, +0.239 ns, hold +0.062 ns, 62.61 mW; global route seeds 2 and 3: 3, 4 edges"
