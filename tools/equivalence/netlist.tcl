@@ -28,6 +28,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SPARE CELLS
+# Nothing reads a spare cell, which make check-spares holds on the final layout, so the spares are left out
+# of the proof, whose registers are paired one to one and which would find no partner for a spare flop.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string first spare_ [$inst getName]] == 0} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
+puts "Equivalence: $spares spare cells left out"
+
 # NAME CLASHES
 # Port buffers, shared ties and the scan enable tree give a cell and its output net one name, which
 # Verilog refuses in one module. Such a net takes a suffix here.
