@@ -16,8 +16,11 @@ of its own and answers four findings on release 2.0 (the ASAP7 global route besi
 ties on reset pins, the flow's timing against sign-off's, and the bench gaps). Its changes were read by a reader
 who had no part in them, against the requirements, the specification and the interface document; the findings and
 that reading give R6-1 to R6-11. Release 2.2 changes neither the RTL nor the architecture; R7-1 to R7-6 are the
-findings of its work on the test cases, the bench and the grade's hold, and no separate reader read them. Bench runs are named by their plusargs (``test=NAME``), model checks by their
-number in the model's own checks.
+findings of its work on the test cases, the bench and the grade's hold, and no separate reader read them. Release
+2.3 adds spare cells to the base layers of the three levels. Its spare plan (specification, Spare cells) was read
+by a reader who had no part in it, who worked the sizing change, the reach, the scan and clock connections and the
+costs through it on the layouts; that reading gives R8-1 to R8-9. Bench runs are named by their plusargs
+(``test=NAME``), model checks by their number in the model's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +382,72 @@ number in the model's own checks.
      - medium
      - The lock now holds them, and the pending row is gone.
      - sign-off lock check of run ``r22-asap7_fast``
+   * - R8-1
+     - The reach counted only the group's buffer, but most legs of a change are driven by x1 cells. With an
+       ``INVx1`` on both legs a detour fits 5% of the period only up to 17.0 um on ASAP7 (14.9 um on the grade,
+       137.4 um on SG13G2), where the plan gave 60.2, 56.2 and 574.2 um.
+     - high
+     - Partly. The plan gives both reaches and says that a leg beyond the x1 reach takes the group's buffer, or the
+       buffer of a second group. The buffer's reach stays the checked bound, because bringing every register within
+       the x1 reach would take two to three times the groups, for which the 62% leaves no room on the grade and
+       SG13G2.
+     - ``make check-spares``, ``scripts/spare_reach.tcl`` with ``DRIVER=inverter``
+   * - R8-2
+     - The control bit that sizes the group sits beside ``CTRL`` in the middle of the bank band, 588 um from the
+       ring group on SG13G2, and the nearest free-running leaf to the ring group is of ``ring_clk``, so a bit
+       clocked there would cross into the sample domain unsynchronized.
+     - high
+     - A group ``sample_regs`` stands at the top of the bank band above ``CTRL``, and the plan makes the bit a
+       sample-domain register on ``CTRL``'s clock.
+     - ``make check-spares`` (eleven groups), run record "Spare cells in the base layers"
+   * - R8-3
+     - A used spare flop must join a chain, and on SG13G2 553 of the 622 nets that feed scan enables already carry
+       the fanout limit of eight, the nearest free one 13 to 51 um away.
+     - medium
+     - The plan says how the flop joins a chain and takes its scan enable, on SG13G2 through the group's buffer as
+       a new leaf. Tying the spare enables to the ``scan_en`` tree in the base layers was built and taken out
+       again, because it gave the grade's tree 77 more buffers (6.5 um2) with no room at 62%.
+     - the next change's scan check and sign-off
+   * - R8-4
+     - A spare flop clocked from the nearest free-running ``clk`` leaf on SG13G2 stands 158 to 288 um from it, at
+       105 to 159 ps of slew at the typical corner against the limit of 150 ps, and moves that leaf's registers by
+       up to 95 ps at the slow corner.
+     - medium
+     - The flop takes the clock of the registers whose function it extends, on a leaf with a free load.
+     - the next change's sign-off (clocks check)
+   * - R8-5
+     - No change in metal has been made with the spares, and the project's ECO scripts take out the fill and add
+       cells, which the frozen comparison of the base layers would fail.
+     - medium
+     - None in this release: the change in metal and its frozen comparison are the next work, and
+       ``make check-spares`` will then take the list of used spares.
+     - open
+   * - R8-6
+     - The utilization left for the spares is thinner than the spread between placements: the grade and SG13G2
+       read 61.93% and 61.94% with the first groups, and cell area moved by up to 0.5% of the core between runs
+       with the same groups.
+     - medium
+     - ASAP7 hold repair takes the kit's hold buffer, which gave the grade's hold buffers a fifth less area, and
+       the SG13G2 group carries the three inverters that its change needs. The measured figures are in the
+       specification.
+     - sign-off goals ``utilisation_pct`` and ``utilization_of_core_pct``
+   * - R8-7
+     - A new bit that gates a clock gate's enable and resets to 0 closes the gate during reset, so the registers
+       behind it miss their synchronous reset.
+     - medium
+     - The plan puts such a gate ahead of the term that forces the gate on during reset, or resets the bit to 1.
+     - specification, Spare cells
+   * - R8-8
+     - A net rerouted in metal on SG13G2 can break the antenna rule (about 240 um of Metal2 on an ``sg13g2_inv_1``
+       input), and a change in metal cannot place a diode.
+     - medium
+     - Every SG13G2 group holds an ``sg13g2_antennanp``, tied low until it is used.
+     - ``make check-spares``
+   * - R8-9
+     - The plan called LVT the main threshold on ASAP7 (the layouts are mostly RVT), said that spare pins share the
+       design's ties (most share ties of their own), and its check reads neither the repair hold on the spares nor
+       the reach script.
+     - low
+     - The text is corrected. The hold against repair is in the database and not in the DEF, so the check does
+       not read it. The reach figures are those of the script, whose command the specification gives.
+     - specification, Spare cells

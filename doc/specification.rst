@@ -492,6 +492,279 @@ Release 2.0 shared its ties within 80 um with no bound on their wire. Its tie ne
 584 were over the bound, up to 31.4 um of wire per pin (run ``r20-sg13g2``). The layout of run ``ties-sg13g2`` has
 835 ties, and its longest tie net is 107.5 um, with at most 14.4 um of wire per pin.
 
+Spare cells
+-----------
+
+The base layers hold eleven groups of spare cells, so that a change to the logic can be made in the metal layers
+alone once the base layers are committed. The flow creates the groups after global placement, each as a row of
+cells in a placement region, which it joins, or in the channel above one. Every group of a kit is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Count
+     - ASAP7 cell
+     - Area (um2)
+     - SG13G2 cell
+     - Area (um2)
+   * - flop
+     - 1
+     - ``SDFHx1_ASAP7_75t_R``
+     - 0.365
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+   * - inverter
+     - 5 (ASAP7), 3 (SG13G2)
+     - ``INVx1_ASAP7_75t_L``
+     - 0.044
+     - ``sg13g2_inv_1``
+     - 5.44
+   * - nand
+     - 2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 0.087
+     - ``sg13g2_nand2_1``
+     - 7.26
+   * - nor
+     - 2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 0.087
+     - ``sg13g2_nor2_1``
+     - 7.26
+   * - aoi
+     - 1
+     - ``AOI21x1_ASAP7_75t_L``
+     - 0.117
+     - ``sg13g2_a21oi_1``
+     - 9.07
+   * - oai
+     - 1
+     - ``OAI21x1_ASAP7_75t_L``
+     - 0.117
+     - ``sg13g2_o21ai_1``
+     - 9.07
+   * - mux
+     - 1
+     - ``AO22x1_ASAP7_75t_L``
+     - 0.131
+     - ``sg13g2_mux2_1``
+     - 18.14
+   * - xor
+     - 1
+     - ``XOR2x1_ASAP7_75t_L``
+     - 0.175
+     - ``sg13g2_xor2_1``
+     - 14.52
+   * - buffer
+     - 1
+     - ``BUFx8_ASAP7_75t_L``
+     - 0.175
+     - ``sg13g2_buf_8``
+     - 23.59
+   * - diode
+     - 1 (SG13G2)
+     - none
+     -
+     - ``sg13g2_antennanp``
+     - 5.44
+
+Areas are the cells' LEF sizes. The flop is the scan flop of the ring registers and the learner's control. On
+ASAP7 it has no reset pin, because the design resets synchronously, and only the inverted output ``QN``. The ASAP7
+library has no two-input multiplexer, so an AO22 with its select and the select's complement stands for one. The
+ASAP7 gates are LVT, so that a gate added to a sample path costs little delay, and the flop is RVT like most of the
+design's registers. The SG13G2 diode takes the antenna of a rerouted net, since a change in metal cannot place one.
+
+Every input of a spare cell is tied low, the clock pin and the scan enable included. The one exception is
+``RESET_B`` of the SG13G2 flop, which is tied high on the bounded tie nets of the section Ties on reset pins. The tie
+sharing groups tied pins by place, so the pins of a group share ties of their own, and the SG13G2 reset pins share
+ties with the design's flops nearby. Outputs are left open. The spare flop is on no scan chain and off the clock
+tree, so it draws no clock power and the tree is built as without it. Every spare cell is kept from repair, which
+would otherwise give each tied pin of a free cell a tie of its own. Cells are named ``spare_<site>_<role>_<n>``
+(for example ``spare_kernel_p0a_nand_2``).
+
+Group contents
+~~~~~~~~~~~~~~
+
+The group is sized for the largest change that we expect, a new ring-writable control bit with its read-back, which
+gates an existing enable. Counted in full on ASAP7, it takes the flop and ten gates:
+
+* the write enable, the decode hit AND the write strobe (a NAND2 and an inverter, which give the multiplexer its
+  select in both polarities)
+* the bit's hold or load select in front of its flop (the AO22), with an inverter that turns ``QN`` into the held
+  value
+* the synchronous reset, a NOR2 of the reset and the inverted next value (with an inverter)
+* the read-back into the OR of the read data (an AOI21 and an inverter)
+* the gate on the existing enable (a NAND2 and an inverter)
+
+That is five inverters, two NAND2, one NOR2, the AOI21 and the AO22, and the group keeps the XOR, the buffer, a
+NOR2 and the OAI21 free. On SG13G2 the flop has ``Q`` and the multiplexer takes the NAND2's output as its select
+with its inputs swapped, so the same change takes three inverters, and the group carries three.
+
+The new bit is a sample-domain register beside ``CTRL``, clocked by ``clk`` and written through the existing
+handshake, so it needs no synchronizer. Where it gates a clock gate's enable, the gate goes on an input of the
+enable's logic ahead of the term that forces the gate on during reset, or the bit resets to 1, because a gate
+closed during reset would keep its registers from their synchronous reset (section Resets).
+
+The other changes that we expect invert or gate one bit of a data path or a control, near the learner's update and
+gate enables, in a kernel lane or in the output stage, and take one or two gates. The XOR inverts a bit under
+control, the NOR2 and the OAI21 give the other polarity, and the buffer drives the detour of a long net.
+
+Sites
+~~~~~
+
+Each group stands in one placement region, at its centre or in its top rows, or in the channel above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Region
+     - Change it serves
+   * - ``ring``
+     - ``ring`` (west strip), centre
+     - a change in the ring node, on ``ring_clk``
+   * - ``sample_regs``
+     - ``banks``, top rows (SG13G2) or the channel above (ASAP7)
+     - a new ring-writable bit beside ``CTRL``, its decode and read-back
+   * - ``learner_p0a``, ``learner_p1a``, ``learner_p0b``, ``learner_p1b``
+     - ``accumulators_p0a`` to ``accumulators_p1b``, centre
+     - each lane's coefficient update and its gate enables
+   * - ``kernel_p0a``, ``kernel_p1a``, ``kernel_p0b``, ``kernel_p1b``
+     - ``kernel_p0a`` to ``kernel_p1b``, centre
+     - each kernel lane
+   * - ``output``
+     - ``output``, centre
+     - the output stage
+
+``CTRL``, its clock gate and the write decode of the sample side were placed in the middle of the bank band, and
+the capture and acknowledge registers of the handshake in its west half, from x = 6.6 um to 41.5 um on ASAP7 and
+from 93 um to 660 um on SG13G2 (runs ``r22-asap7`` and ``r22-sg13g2``). Global routing is one track over capacity
+on some placements in the lower half of that band, under its middle, where the fetch select's wires run along it
+(run record "Spare cells in the base layers"). The ``sample_regs`` group therefore stands at the top of the band,
+above ``CTRL``. On ASAP7, whose channels are five rows tall, it stands in the channel above the band. On SG13G2 the
+channels are two rows and carry the tree's trunks, and the group stands in the band's top rows.
+
+Reach of a group
+~~~~~~~~~~~~~~~~
+
+A change made in metal routes a signal from the point where it changes out to a group and back, so its detour is
+twice the distance ``d`` from the register to the group, counted in x plus y. We bound ``d`` by the wire that the
+group's buffer can drive at the level's period. The wire may add at most 5% of the period at the slow corner to the
+buffer's delay with no wire (44.5 ps at 889 ps, 40 ps at 800 ps and 273 ps at 5.46 ns), and the slew at the far end
+must stay within the limit to which repair holds every net, the Liberty limit less 10%. The spare gate's own delay
+is not counted, because it is the same wherever its group stands.
+
+The 5% is a choice. In the release 2.2 layouts 99.7% of the endpoints of ``clk`` on both ASAP7 levels and 99.9% on
+SG13G2 have more setup slack than that, and 95% to 97% have 10% of the period. The endpoints that cannot take 5%
+are mostly the learner's increment registers on ASAP7 (all 13 at 889 ps and 9 of 12 at 800 ps) and three capture
+registers of the sample side on SG13G2. These figures count the data, clock gate, reset and port endpoints of
+``clk`` (4,671 per level) without the scan inputs. They come from the router's timer on sign-off's slow corner
+extraction of runs ``r22-asap7``, ``r22-asap7_fast`` and ``r22-sg13g2`` with the functional constraints, whose worst
+slack agrees with sign-off's.
+
+The length comes from the router's timer (``scripts/spare_reach.tcl``, with ``KIT=sg13g2 PERIOD_NS=5.46`` for
+SG13G2, ``PERIOD_NS=0.800`` for the grade, and ``DRIVER=inverter`` for a spare inverter as the driver)::
+
+   KIT=asap7 PERIOD_NS=0.889 openroad -no_init -exit scripts/spare_reach.tcl
+
+The script builds a block of an input port, the driver and one spare inverter as the load, placed a length ``L``
+from the driver along a row. It estimates the wire from the kit's RC values as the flow does, applies the
+constraints' late derate of 5%, and bisects ``L``. The input slew is the median slew at the cell inputs of the
+release 2.2 layouts at the slow corner, 68 ps on ASAP7 and 169 ps on SG13G2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, driver
+     - Driver with no wire
+     - Driver and wire at ``L``
+     - Detour ``L``
+     - Reach ``d``
+     - Far-end slew (limit)
+   * - ASAP7 at 889 ps, ``BUFx8``
+     - 44.4 ps
+     - 88.9 ps
+     - 120.3 um
+     - 60.2 um
+     - 112.8 ps (288 ps)
+   * - ASAP7 at 800 ps, ``BUFx8``
+     - 44.4 ps
+     - 84.4 ps
+     - 112.5 um
+     - 56.2 um
+     - 100.8 ps (288 ps)
+   * - SG13G2 at 5.46 ns, ``sg13g2_buf_8``
+     - 176.2 ps
+     - 449.2 ps
+     - 1,148.5 um
+     - 574.2 um
+     - 405.4 ps (2,259 ps)
+   * - ASAP7 at 889 ps, ``INVx1``
+     - 18.3 ps
+     - 62.8 ps
+     - 33.9 um
+     - 17.0 um
+     - 91.0 ps (288 ps)
+   * - ASAP7 at 800 ps, ``INVx1``
+     - 18.3 ps
+     - 58.3 ps
+     - 29.9 um
+     - 14.9 um
+     - 82.6 ps (288 ps)
+   * - SG13G2 at 5.46 ns, ``sg13g2_inv_1``
+     - 86.0 ps
+     - 359.0 ps
+     - 274.8 um
+     - 137.4 um
+     - 326.8 ps (2,259 ps)
+
+The buffer's reach is the kit's ``spare_reach`` in the flow's settings, and ``make check-spares`` holds every
+register of the final layout to it. On the layouts of release 2.3 the farthest register is 28.1 um from its group on ASAP7, 28.4 um on the grade and 341.0 um on SG13G2, all of them bank slot registers (runs ``r23-asap7``, ``r23-asap7_fast`` and ``r23-sg13g2``). A corner of the
+core lies 80 um from its centre on ASAP7 and 979 um on SG13G2, so one group at the centre would not serve the whole
+core on either kit, and the count of eleven comes from the changes above.
+
+Most legs of a change are driven by an x1 cell, the design's own driver on the way out and a spare gate on the way
+back, and such a leg reaches much less far (the ``INVx1`` and ``sg13g2_inv_1`` rows). A change whose detour is
+longer than that puts the group's buffer on its longest leg, and a change with two such legs takes the buffer of a
+second group or a path with more slack. On the same layouts 73% of the registers lie within the x1 reach on ASAP7, 61% on the grade and 42% on SG13G2. Bringing every register within the x1 reach would take two to three
+times the groups, for which the 62% leaves no room on the grade or on SG13G2. The bound also leaves out the 12% of
+extra capacitance at which sign-off extracts the SG13G2 slow corner.
+
+Cost
+~~~~
+
+One group takes 1.648 um2 on ASAP7 and 188.7 um2 on SG13G2. The eleven groups take 18.1 um2 on both ASAP7 levels,
+0.29% of the core, and 2,075.7 um2 on SG13G2, 0.23%. Their tied pins took 45 to 47 more ties on ASAP7 (about 2 um2), where
+the design had almost none, and 11 more on SG13G2, whose reset pins already had ties nearby. The leakage of the eleven groups
+at the typical corner is about 162 nW on ASAP7 and 27 nW on SG13G2, beside 13.15 mW and 61.75 mW of full load (runs
+``r22-asap7`` and ``r22-sg13g2``). Each cell's figure is the Liberty's leakage state with its inputs as tied, and
+the flop's the mean over its stored value (ASAP7 TT Liberty files, SG13G2 ``typ_1p20V_25C``).
+
+By sign-off's figure, which counts the taps, the layouts with the spares fill 61.09% of the core on ASAP7, 61.77% on
+the grade and 61.92% on SG13G2, against 60.99%, 61.60% and 61.49% without them in release 2.2. The rest of the
+change is repair and the clock tree on a new placement, which moved the cell area by up to half a percent of the
+core between runs with the same groups (run record "Spare cells in the base layers").
+
+Using a group
+~~~~~~~~~~~~~
+
+A change in metal takes cells from the nearest complete group:
+
+* The ties of the inputs that it uses are cut, and the inputs and outputs are connected in metal. The ties stay in
+  place.
+* A spare flop takes the clock of the registers whose function it extends (for the new control bit, the gated clock
+  of ``CTRL``), on a leaf with a free load (eight at most on SG13G2). The free-running leaves stand 158 to 288 um from
+  the SG13G2 groups, so a flop joined to one would be clocked late by up to 95 ps.
+* The flop joins the nearest chain in metal: its scan input takes the chain's previous scan output, the next flop's
+  scan input takes the spare's output, and the chain list and the hand-off's scan view follow. Its scan enable takes
+  a leaf of the ``scan_en`` tree with a free load. On SG13G2 most leaves are at the fanout limit of eight, so the
+  group's buffer is put on a trunk net of the tree as a new leaf.
+* On SG13G2 a rerouted net that breaks the antenna rule takes the group's diode.
+* Every name starts with ``spare_``, so that the change script and the comparison against the frozen layout find
+  the spare cells and tell them from the design's own. ``make check-spares`` then needs the list of the cells that
+  the change used.
+
 Clock tree
 ----------
 
