@@ -15,81 +15,83 @@ commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such fi
 reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
 on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
 
-Release 2.2 layouts
+Release 2.3 layouts
 -------------------
 
 Release 2.1 laid both kits out again from the RTL of release 2.0, at the same outline, with the same pins, supplies
 and straps, and added a third level, ``midleton_cal_asap7_fast``, the 1.25 GHz grade of the ASAP7 block for the
-faster grade of the oscilloscope SoC (section The 1.25 GHz grade). Release 2.2 keeps that RTL and the SG13G2 layout,
-and routes the two ASAP7 levels again with 12 ps of hold margin in routed repair, where release 2.1 kept 10 ps (run
-record "Hold of the ASAP7 levels at sign-off"). Placement, the clock tree and global routing are those of release
-2.1. All three levels pass sign-off. The release 2.2 layouts are the ones to integrate, and ``make handoff`` writes
-their views into ``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins, supplies, resets
-and bring-up holds for all three as written. The figures below that describe timing, clock arrivals, power and scan
-are those of release 1.2, and the later releases change them as follows (runs ``r21-*`` and ``r22-*``, ``make
-handoff`` on the same layouts).
+faster grade of the oscilloscope SoC (section The 1.25 GHz grade). Release 2.2 routed the two ASAP7 levels again
+with 12 ps of hold margin in routed repair (run record "Hold of the ASAP7 levels at sign-off"). Release 2.3 keeps
+that RTL and outline and places and routes all three levels again with eleven groups of spare cells in the base
+layers (specification, Spare cells), so that a later fix can be made in metal only. All three levels pass sign-off.
+The release 2.3 layouts are the ones to integrate, and ``make handoff`` writes their views into
+``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins, supplies, resets and bring-up
+holds for all three as written. The figures below that describe timing, clock arrivals, power and scan are those of
+release 1.2, and the later releases change them as follows (runs ``r22-*`` and ``r23-*``, ``make handoff`` on the
+same layouts).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ASAP7, release 2.1 / 2.2
-     - ASAP7 grade, 2.1 / 2.2
-     - SG13G2, release 2.1 and 2.2
+     - ASAP7, release 2.2 / 2.3
+     - ASAP7 grade, 2.2 / 2.3
+     - SG13G2, release 2.2 / 2.3
    * - Sample clock
      - 889 ps
      - 800 ps
      - 5.46 ns
    * - Worst setup slack, slow corner
-     - +33.0 / +33.0 ps
-     - +33.0 / +33.0 ps
-     - +221 ps
+     - +33.0 / +32.0 ps
+     - +33.0 / +29.4 ps
+     - +221 / +239 ps
    * - Worst hold slack
-     - +11.8 / +12.1 ps
-     - +9.0 / +11.6 ps
-     - +53 ps
+     - +12.1 / +12.0 ps
+     - +11.6 / +11.6 ps
+     - +53 / +62 ps
    * - Mean ``clk`` arrival at the port registers, slow corner
-     - 158.8 / 158.8 ps
-     - 167.8 / 167.8 ps
-     - 1,636 ps
+     - 158.8 / 167.1 ps
+     - 167.8 / 163.9 ps
+     - 1,636 / 1,782 ps
    * - Port-register skew from that mean
-     - 5.9 / 5.9 ps
-     - 8.4 / 8.4 ps
-     - 54.7 ps
+     - 5.9 / 7.3 ps
+     - 8.4 / 5.1 ps
+     - 54.7 / 74.3 ps
    * - Highest clock-pin slew, typical corner
-     - 48.1 / 48.1 ps
-     - 47.5 / 47.5 ps
-     - 93.4 ps
+     - 48.1 / 53.9 ps
+     - 47.5 / 48.6 ps
+     - 93.4 / 92.7 ps
    * - Static drop, worst rail, sign-off
-     - 0.51% / 0.51%
+     - 0.51% / 0.69%
      - 0.61% / 0.61%
-     - 0.38%
+     - 0.38% / 0.38%
    * - Power at full load, frozen and idle (``make handoff``)
-     - 13.282, 7.416, 1.249 / 13.294, 7.426, 1.250 mW
-     - 14.923, 8.246, 1.437 / 14.941, 8.256, 1.437 mW
-     - 62.026, 36.817, 6.635 mW
+     - 13.294, 7.426, 1.250 / 13.254, 7.391, 1.282 mW
+     - 14.941, 8.256, 1.437 / 14.854, 8.183, 1.445 mW
+     - 62.026, 36.817, 6.635 / 62.883, 37.600, 6.892 mW
    * - Workload power at sign-off, and energy per sample
-     - 13.14 / 13.15 mW, 5.84 / 5.85 pJ
-     - 14.77 / 14.79 mW, 5.91 / 5.91 pJ
-     - 61.75 mW, 169 pJ
+     - 13.15 / 13.11 mW, 5.85 / 5.83 pJ
+     - 14.79 / 14.70 mW, 5.91 / 5.88 pJ
+     - 61.75 / 62.61 mW, 169 / 171 pJ
    * - Flops, of them behind clock gates
-     - 4,620, 93.18%
-     - 4,620, 93.18%
-     - 4,620, 93.18%
+     - 4,620, 93.18% / 4,631, 92.96%
+     - 4,620, 93.18% / 4,631, 92.96%
+     - 4,620, 93.18% / 4,631, 92.96%
    * - Scan chains (flops)
      - 0: 110; 7, 13, 19: 238; the others 237
      - as ASAP7
      - 0: 110; 7, 13, 19: 238; the others 237
 
+The eleven flops that release 2.3 adds are the spare flops, which have their clock pin tied and stand on no chain.
 On ASAP7 sign-off must read at least 10 ps of hold slack at the fast corner, on top of the specification's 8 ps
 uncertainty, because the chip's timing of four placed copies reads hold inside a block a few ps worse and cannot
 repair it there (design review R5-2). Sign-off reads up to 1.8 ps less than the flow (run record "Flow timing
-against sign-off, endpoint by endpoint"), so routed repair keeps 12 ps. The worst hold of both ASAP7 levels is now
-on a port path (``ring_in_data`` on the grade, +11.6 ps) or a scan path inside a kernel lane (released level, +12.1
-ps). The ASAP7 chains of 238 flops deliver what was shifted in, and those of 237 its
-inverse.
+against sign-off, endpoint by endpoint"), so routed repair keeps 12 ps. The worst hold of the released ASAP7 level is
+on a port path (``ring_in_data`` into the ring node's address register, +12.0 ps), and that of the grade on a scan
+path of the sample side's capture register (+11.6 ps). The ASAP7 chains of 238 flops deliver what was shifted in,
+and those of 237 its inverse.
 
-What releases 2.1 and 2.2 change for the chip:
+What releases 2.1 to 2.3 change for the chip:
 
 * Under the ASAP7 straps, each grid stack's M6 pad is one track tall, and in the bank band (y 23.7 to 40.7 um) each
   rail is fed from every other strap pair and from the outer pairs, alternating from rail to rail (run record "ASAP7
@@ -99,9 +101,12 @@ What releases 2.1 and 2.2 change for the chip:
   unfed or feeds through a long path costs more there than elsewhere. The chip must feed all 26 straps along their
   length, as both drop analyses assume.
 * On SG13G2 a tie serves at most 15 um of routed wire for each reset pin that it holds (specification, Ties on reset
-  pins), with 834 ties against 584.
-* Release 2.2 adds 52 (ASAP7) and 80 (grade) hold buffers on routed paths inside the block. Pins, abstract and
-  straps are unchanged.
+  pins), with 845 ties in release 2.3.
+* Release 2.3 adds 165 spare cells on each ASAP7 level and 154 on SG13G2, named ``spare_*``, with their inputs on
+  ties and their outputs open. They appear in the hand-off netlist and draw leakage only. They add no pin, and the
+  abstract, the Liberty views and the supply straps are unchanged in function. A later fix in metal uses them, and
+  the chip's own spare cells are not needed for a fix inside the block.
+* ASAP7 hold repair uses the kit's hold buffer ``HB1xp67`` since release 2.3, about 600 of them on each level.
 * Firmware sees no change at the ports since release 2.0.
 
 The 1.25 GHz grade
@@ -110,7 +115,7 @@ The 1.25 GHz grade
 ``midleton_cal_asap7_fast`` is the same RTL on the same outline, with the same pins, supplies and abstract as
 ``midleton_cal_asap7``, so the SoC can place either in the same slots. Its Liberty views are libraries of their own
 (``midleton_cal_asap7_fast_slow`` and so on). Its latency is the released level's 8 cycles. It passes sign-off
-against its own limits (``SIGNOFF PASS``, run ``r22-asap7_fast``), bench, coverage and mutants included.
+against its own limits (``SIGNOFF PASS``, run ``r23-asap7_fast``), bench, coverage and mutants included.
 
 Its port budgets are the released level's shares of the shorter period:
 
@@ -125,39 +130,40 @@ Its port budgets are the released level's shares of the shorter period:
    * - ``adc_valid``, ``adc_range``, ``adc_p0a`` to ``adc_p1b`` (in)
      - 40%
      - 320 ps
-     - +249.1 ps
-     - +13.9 ps
+     - +234.5 ps
+     - +14.3 ps
    * - ``dither_p0a`` to ``dither_p1b`` (out)
      - 40%
      - 320 ps
-     - +149.4 ps
-     - +56.9 ps
+     - +178.6 ps
+     - +58.3 ps
    * - ``out_valid``, ``out_p0``, ``out_p1`` (out)
      - 50%
      - 400 ps
-     - +169.6 ps
-     - +59.3 ps
+     - +155.5 ps
+     - +60.8 ps
    * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - 9 ns of ``ring_clk``
      - 9 ns
-     - +9.80 ns, +10.16 ns
-     - +11.6 ps, +58.6 ps
+     - +9.79 ns, +10.17 ns
+     - +13.6 ps, +60.1 ps
    * - ``scan_in``, ``scan_out``
      - 50%
      - 400 ps in ``func``, 5 ns in ``shift``
      -
      -
 
-The slacks are sign-off's, from its endpoint lists of run ``r22-asap7_fast``. The clock and hold notes of the sections
+The slacks are sign-off's, from its endpoint lists of run ``r23-asap7_fast``. The clock and hold notes of the sections
 Clocks and Minimum delays and hold hold as written: the budgets count from the mean ``clk`` arrival at the registers,
-167.8 ps at the slow corner, 122.0 ps at the typical and 96.6 ps at the fast corner, with every port register within
-8.4 ps of it against the window of 40 ps (5% of the period). The ADC inputs' hold again rests on a minimum input delay
-of 0 and leaves 13.9 ps at the fast corner, the ring inputs 11.6 ps.
+163.9 ps at the slow corner, 119.0 ps at the typical and 94.1 ps at the fast corner, with every port register within
+5.1 ps of it against the window of 40 ps (5% of the period). The ADC inputs' hold again rests on a minimum input delay
+of 0 and leaves 14.3 ps at the fast corner, the ring inputs 13.6 ps.
 
-At full load the grade draws 14.941 mW at the typical corner (``make handoff``), and sign-off's workload power
-is 14.79 mW, 5.91 pJ a sample at 2.5 GS/s against the released level's 5.85 pJ at 2.25 GS/s (runs
-``r22-asap7_fast`` and ``r22-asap7``). The SoC's four instances draw about 59.8 mW together. Its static drop at sign-off is 0.61% (``VDD``) and 0.59% (``VSS``), so
-the chip's grid may drop 1.39% and 1.41% to each instance's straps (section Static IR drop).
+At full load the grade draws 14.854 mW at the typical corner (``make handoff``), and sign-off's workload power
+is 14.70 mW, 5.88 pJ a sample at 2.5 GS/s against the released level's 5.83 pJ at 2.25 GS/s (runs
+``r23-asap7_fast`` and ``r23-asap7``). The SoC's four instances draw about 59.4 mW together. Its static drop at
+sign-off is 0.61% (``VDD``) and 0.61% (``VSS``), so the chip's grid may drop 1.39% and 1.39% to each instance's straps
+(section Static IR drop).
 
 Views
 -----
@@ -693,7 +699,7 @@ Static IR drop
 The block's drop adds to the chip's, because the chip's grid sets the voltage at the straps and the block drops
 further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) therefore covers both levels together.
 
-.. list-table:: Static drop at the typical corner, release 2.1 (runs ``r21-*``)
+.. list-table:: Static drop at the typical corner, release 2.3 (runs ``r23-*``)
    :header-rows: 1
 
    * - Figure
@@ -701,34 +707,34 @@ further from there. The specification's limit (2% on ASAP7, 3% on SG13G2) theref
      - ASAP7 grade, ``VDD``, ``VSS``
      - SG13G2, ``VDD``, ``VSS``
    * - Block, sign-off, full-load activity
-     - 0.51%, 0.49% (3.57, 3.42 mV)
-     - 0.61%, 0.59% (4.30, 4.15 mV)
-     - 0.38%, 0.38% (4.53, 4.56 mV)
+     - 0.58%, 0.69% (4.06, 4.82 mV)
+     - 0.61%, 0.61% (4.24, 4.25 mV)
+     - 0.38%, 0.37% (4.54, 4.41 mV)
    * - Block, flow's estimate (``final.ir_*.txt``), default activity
-     - 1.35%, 1.50% at 36.1 mW
-     - 1.81%, 1.68% at 36.5 mW
-     - 0.57%, 0.47% at 56.8 mW
+     - 1.35%, 1.19% at 34.8 mW
+     - 1.54%, 1.45% at 36.3 mW
+     - 0.60%, 0.50% at 57.6 mW
    * - Block's share
-     - 0.51%, 0.49%
-     - 0.61%, 0.59%
-     - 0.57%, 0.47%
+     - 0.58%, 0.69%
+     - 0.61%, 0.61%
+     - 0.60%, 0.50%
    * - Left to the chip's grid
-     - 1.49%, 1.51% (10.4, 10.6 mV)
-     - 1.39%, 1.41% (9.7, 9.9 mV)
-     - 2.43%, 2.53% (29.2, 30.4 mV)
+     - 1.42%, 1.31% (9.9, 9.2 mV)
+     - 1.39%, 1.39% (9.7, 9.7 mV)
+     - 2.40%, 2.50% (28.8, 30.0 mV)
 
 Both analyses take every strap as an ideal supply along its whole length. Sign-off's figure rests on the testbench's
 full-load activity, as the specification's limit does. The flow's estimate at its final stage takes the timer's
 default activity, which draws 2.7 (ASAP7) and 2.5 (grade) times the workload's power there. Scaled to the workload's
-power it reads 0.49% and 0.55% on ASAP7 and 0.73% and 0.68% on the grade, within 0.12 points of sign-off's figures,
-so on ASAP7 the block's share is sign-off's figure. On SG13G2 the flow's estimate reads higher at a lower power than
+power it reads 0.51% and 0.45% on ASAP7 and 0.62% and 0.59% on the grade, at or under sign-off's figures, so on ASAP7
+the block's share is sign-off's figure. On SG13G2 the flow's estimate reads higher at a lower power than
 the workload's, which was not traced, so the block is held there to the larger of the two figures. The chip's grid
 may drop at most the last row of the table, from its supply to the block's straps, with the block at full load. On
 the SoC that holds at the straps of each of the four instances.
 
 Release 2.1 gave the ASAP7 stacks M6 pads one track tall and feeds each bank band rail from every other strap pair
-(section Release 2.1 layouts). Sign-off's worst ``VDD`` point moved into the bank band (0.51% at
-``u_learner.u_gate_centre``), and the worst ``VSS`` point is in the kernel band, as before. Release 1.1 had
+(section Release 2.3 layouts). In release 2.3 sign-off's worst ``VDD`` point is at the top of the bank band (0.58% at
+a leaf buffer of the clock tree), and the worst ``VSS`` point is in the kernel band, as before. Release 1.1 had
 narrowed the stacks to two cuts and release 1.2 to three on ASAP7 (run record "Global-route overflow").
 
 Resets and bring-up
