@@ -235,7 +235,8 @@ check-spares: $(BUILD_DIR)/final.def
 # whose inputs changed, and all of them in a clean checkout. make release passes --release to the sign-off
 # command, except on an ECO with open items in signoff/pending, which --release fails by definition; there
 # SIGNOFF OPEN exits 0 only when every failure is on the pending list.
-ECOS = sat_hold
+# ECOS names the ECOs made on the current base layers, and is empty until a change is asked for as an ECO.
+ECOS =
 SIGNOFF_FLAGS ?=
 LEVEL_CHECKS_asap7 = python3 checks/check_vt_share.py build/$(1)/final.def
 LEVEL_CHECKS_sg13g2 = $(PYTHON_EXE) checks/check_topmetal2.py build/$(1)/final.gds && \

@@ -15,6 +15,7 @@ module cal_sample_regs
   output logic                cfg_corr_en,
   output logic                cfg_learn_en,
   output logic                cfg_dither_en,
+  output logic                cfg_sat_hold,
   output logic [DELAY_W-1:0]  cfg_delay,
   output logic [DLAT_W-1:0]   cfg_dlat_a,
   output logic [DLAT_W-1:0]   cfg_dlat_b,
@@ -82,7 +83,7 @@ module cal_sample_regs
   logic                delay_clk;
   logic                dlat_clk;
   logic                mu_clk;
-  logic [2:0]          ctrl;
+  logic [3:0]          ctrl;
 
   assign config_write = act & request_write;
 
@@ -118,7 +119,7 @@ module cal_sample_regs
     if (sample_reset) begin
       ctrl <= '0;
     end else begin
-      ctrl <= request_data[2:0];
+      ctrl <= request_data[3:0];
     end
   end
 
@@ -154,6 +155,7 @@ module cal_sample_regs
   assign cfg_corr_en = ctrl[0];
   assign cfg_learn_en = ctrl[1];
   assign cfg_dither_en = ctrl[2];
+  assign cfg_sat_hold = ctrl[3];
 
   // FETCH
   logic             capture_clk;
@@ -161,7 +163,7 @@ module cal_sample_regs
 
   always_comb begin
     case (request_addr)
-      ADDR_CTRL:  fetch_value = {21'b0, ctrl};
+      ADDR_CTRL:  fetch_value = {20'b0, ctrl};
       ADDR_DELAY: fetch_value = {21'b0, cfg_delay};
       ADDR_DLAT:  fetch_value = {17'b0, cfg_dlat_b, 1'b0, cfg_dlat_a};
       ADDR_MU:    fetch_value = {20'b0, cfg_mu};

@@ -64,6 +64,7 @@ module midleton_cal
   logic cfg_corr_en;
   logic cfg_learn_en;
   logic cfg_dither_en;
+  logic cfg_sat_hold;
   logic [DELAY_W-1:0] cfg_delay;
   logic [DLAT_W-1:0] cfg_dlat_a;
   logic [DLAT_W-1:0] cfg_dlat_b;
@@ -185,7 +186,7 @@ module midleton_cal
     .sum_pair_valid  (sum_pair_valid),
     .sum_pair_tag    (sum_pair_tag),
     .sum_clip        (sum_clip),
-    .cfg_run_request (cfg_corr_en & cfg_learn_en & cfg_dither_en),
+    .cfg_run_request (cfg_corr_en & cfg_learn_en & cfg_dither_en & ~(cfg_sat_hold & sat)),
     .cfg_mu          (cfg_mu),
     .tap             (tap),
     .active_set      (active_set),
@@ -240,6 +241,7 @@ module midleton_cal
     .cfg_corr_en   (cfg_corr_en),
     .cfg_learn_en  (cfg_learn_en),
     .cfg_dither_en (cfg_dither_en),
+    .cfg_sat_hold  (cfg_sat_hold),
     .cfg_delay     (cfg_delay),
     .cfg_dlat_a    (cfg_dlat_a),
     .cfg_dlat_b    (cfg_dlat_b),

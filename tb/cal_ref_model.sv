@@ -110,6 +110,7 @@ module cal_ref_model (
   logic        corr_en;
   logic        learn_en;
   logic        dither_en;
+  logic        sat_hold;
   logic [2:0]  delay_r;
   logic [2:0]  dlat_a;
   logic [2:0]  dlat_b;
@@ -179,6 +180,8 @@ module cal_ref_model (
   int          state_land_edge;                      // last edge a STATE write landed
   int          fetch_edge;                           // last edge a fetch captured its value
   int          sat_clear_edge;                       // last edge a STATE write with bit 5 landed
+  int          run_fall_edge;                        // last edge at which RUN fell
+  int          run_rise_edge;                        // last edge at which RUN rose
   int          landing_set    [$];
   int          landing_active    [$];                // active set before the landing edge
   int          switch_edge [$];
@@ -254,6 +257,7 @@ module cal_ref_model (
     logic        corr_en;
     logic        learn_en;
     logic        dither_en;
+    logic        sat_hold;
     logic [2:0]  delay_r;
     logic [2:0]  dlat_a;
     logic [2:0]  dlat_b;
@@ -317,6 +321,8 @@ module cal_ref_model (
     int          state_land_edge;
     int          fetch_edge;
     int          sat_clear_edge;
+    int          run_fall_edge;
+    int          run_rise_edge;
     int          landing_set [$];
     int          landing_active [$];
     int          switch_edge [$];
@@ -394,6 +400,8 @@ module cal_ref_model (
     state_land_edge = 0;
     fetch_edge = 0;
     sat_clear_edge = 0;
+    run_fall_edge = 0;
+    run_rise_edge = 0;
     sat_clear = 0;
     for (int i = 0; i < UPDATE_LOG; i++) updated_at[i] = 0;
     for (int i = 0; i < DEPTH; i++) cross_history[i] = 0;
@@ -516,6 +524,7 @@ module cal_ref_model (
     corr_en = 0;
     learn_en = 0;
     dither_en = 0;
+    sat_hold = 0;
     delay_r = 0;
     dlat_a = 0;
     dlat_b = 0;
@@ -554,7 +563,7 @@ module cal_ref_model (
 
   function automatic logic [7:0] config_value(input logic [7:0] addr);
     case (addr)
-      8'h10: return {5'b0, dither_en, learn_en, corr_en};
+      8'h10: return {4'b0, sat_hold, dither_en, learn_en, corr_en};
       8'h11: return {5'b0, delay_r};
       8'h12: return {1'b0, dlat_b, 1'b0, dlat_a};
       8'h13: return {4'b0, mu_r};
@@ -574,6 +583,7 @@ module cal_ref_model (
         corr_en = data[0];
         learn_en = data[1];
         dither_en = data[2];
+        sat_hold = data[3];
       end
       8'h11: delay_r = data[2:0];
       8'h12: begin
@@ -635,6 +645,7 @@ module cal_ref_model (
     before_edge.corr_en = corr_en;
     before_edge.learn_en = learn_en;
     before_edge.dither_en = dither_en;
+    before_edge.sat_hold = sat_hold;
     before_edge.delay_r = delay_r;
     before_edge.dlat_a = dlat_a;
     before_edge.dlat_b = dlat_b;
@@ -698,6 +709,8 @@ module cal_ref_model (
     before_edge.state_land_edge = state_land_edge;
     before_edge.fetch_edge = fetch_edge;
     before_edge.sat_clear_edge = sat_clear_edge;
+    before_edge.run_fall_edge = run_fall_edge;
+    before_edge.run_rise_edge = run_rise_edge;
     before_edge.landing_set = landing_set;
     before_edge.landing_active = landing_active;
     before_edge.switch_edge = switch_edge;
@@ -752,6 +765,9 @@ module cal_ref_model (
     swap_space.dither_en = dither_en;
     dither_en = other_branch.dither_en;
     other_branch.dither_en = swap_space.dither_en;
+    swap_space.sat_hold = sat_hold;
+    sat_hold = other_branch.sat_hold;
+    other_branch.sat_hold = swap_space.sat_hold;
     swap_space.delay_r = delay_r;
     delay_r = other_branch.delay_r;
     other_branch.delay_r = swap_space.delay_r;
@@ -941,6 +957,12 @@ module cal_ref_model (
     swap_space.sat_clear_edge = sat_clear_edge;
     sat_clear_edge = other_branch.sat_clear_edge;
     other_branch.sat_clear_edge = swap_space.sat_clear_edge;
+    swap_space.run_fall_edge = run_fall_edge;
+    run_fall_edge = other_branch.run_fall_edge;
+    other_branch.run_fall_edge = swap_space.run_fall_edge;
+    swap_space.run_rise_edge = run_rise_edge;
+    run_rise_edge = other_branch.run_rise_edge;
+    other_branch.run_rise_edge = swap_space.run_rise_edge;
     swap_space.landing_set = landing_set;
     landing_set = other_branch.landing_set;
     other_branch.landing_set = swap_space.landing_set;
@@ -983,6 +1005,7 @@ module cal_ref_model (
     return other_branch.capture_dither == capture_dither && other_branch.dither_history == dither_history &&
            other_branch.corr_en == corr_en && other_branch.learn_en == learn_en &&
            other_branch.dither_en == dither_en && other_branch.delay_r == delay_r && other_branch.dlat_a == dlat_a &&
+           other_branch.sat_hold == sat_hold &&
            other_branch.dlat_b == dlat_b && other_branch.mu_r == mu_r && other_branch.run_r == run_r &&
            other_branch.sat_flag == sat_flag && other_branch.sat_clear == sat_clear &&
            other_branch.corr_en_history == corr_en_history && other_branch.dither_en_history == dither_en_history &&
@@ -1065,6 +1088,9 @@ module cal_ref_model (
     bit          corr_en_before;
     bit          learn_en_before;
     bit          dither_en_before;
+    bit          sat_hold_before;
+    bit          sat_before;
+    bit          run_before;
     bit          switching;
     int          switch_tag;
     bit          write_lands;
@@ -1115,6 +1141,9 @@ module cal_ref_model (
     corr_en_before = corr_en;
     learn_en_before = learn_en;
     dither_en_before = dither_en;
+    sat_hold_before = sat_hold;
+    sat_before = sat_flag;
+    run_before = run_r;
 
     // range switch for the aligned cycle two edges back
     switching = 0;
@@ -1170,7 +1199,10 @@ module cal_ref_model (
     ring_reset_sync2 = ring_reset_sync1;
     ring_reset_sync1 = ring_reset;
 
-    run_r = corr_en_before && learn_en_before && dither_en_before;
+    // SAT_HOLD stops the learner while SAT stands, from the edge after the clamp
+    run_r = corr_en_before && learn_en_before && dither_en_before && !(sat_hold_before && sat_before);
+    if (run_before && !run_r) run_fall_edge = edge_number;
+    if (!run_before && run_r) run_rise_edge = edge_number;
 
     // input registers and dither attach
     capture_valid[here] = adc_valid;

@@ -1,146 +1,0 @@
-include = "signoff/midleton_cal_asap7.limits.toml"
-design = "designs/midleton_cal_asap7_sat_hold.json"
-
-[files]
-synth = "build/asap7_sat_hold/synth/synth.v"
-def = "build/asap7_sat_hold/final.def"
-gds = "build/asap7_sat_hold/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/asap7/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/asap7/shift.sdc"]
-
-# BOUNDS AND PORT BUDGETS
-# Crossings and reset pins are bounded to one sample period.
-[timing]
-max_delay_ns = 0.889
-
-# Scan ports leave half of their chain's clock period to the chip, in both modes.
-[[timing.port]]
-name = ["scan_in*"]
-input_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_pct = [0.0, 50.0]
-
-# In shift mode the functional ports keep their functional share of the slower period.
-[[timing.port]]
-name = ["adc_*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["dither_*"]
-modes = ["shift"]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["shift"]
-output_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = ["ring_in_*"]
-modes = ["shift"]
-input_pct = [0.0, 45.0]
-
-[[timing.port]]
-name = ["ring_out_*"]
-modes = ["shift"]
-output_pct = [0.0, 45.0]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "both resets assert asynchronously and are released through the reset synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request", "u_sample_regs.acknowledge", "u_ring_reset_sync.stage2", "u_sample_reset_sync.stage2"]
-reason = "request, acknowledge and each domain's reset state cross as single bits through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "the request's address, data and direction are held while the request is raised and are read once it is synchronized"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sample_regs.capture"]
-to = ["u_ring_node.hold"]
-reason = "the fetch result is held from the acknowledge until the request falls, and the ring side loads it once the acknowledge is synchronized"
-
-# POWER
-# The full-load run, over its steady window
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
-
-# RELEASE 2.0 TARGETS
-# Utilization at most the specification's 62%, by the formula of the target and by the command's own figure, which
-# also counts the taps. Workload power and worst setup no worse than release 1.3's sign-off (runs eco-asap7 and
-# eco-sg13g2).
-[[goal]]
-figure = "utilization_of_core_pct"
-value = "100 * cell_area_um2 / core_area_um2"
-max = 62.0
-
-[[goal]]
-figure = "utilisation_pct"
-max = 62.0
-
-[[goal]]
-figure = "power_mw"
-max = 13.6187
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.027477
-
-# SAT_HOLD ECO
-# The change is made in metal on the level's release 2.3 layout, from the spare cells of the sample_regs group
-# (change list eco/sat_hold_metal.tcl). The used spare flop becomes a sink of CTRL's gated clock, so the clock
-# tree differs from the start by that one spare.
-[frozen]
-start = "build/asap7/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_sample_regs_flop_1"]
-reason = "the spare flop that holds SAT_HOLD is clocked from CTRL's gated clock, a new sink of the tree"
-
-# The ECO's own targets: no cell added, removed, resized or moved, and no net routed again beyond those whose
-# pins the change list moves (run record "Saturation hold ECO").
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 19
