@@ -84,8 +84,8 @@ module cal_learner
 
   logic read_active;
   logic [SLOTS-1:0] read_slot;
-  logic [LANES-1:0][COEFS-1:0][ACC_W-1:0] read_coef;
-  logic [1:0][ACC_W-1:0] read_centre;
+  (* keep *) logic [LANES-1:0][ACC_W-1:0] lane_rdata;  // one lane's words of every set
+  (* keep *) logic [ACC_W-1:0] centre_rdata;
 
   // RUN
   // The counter of consecutive RUN edges gives the window that an update needs, so a
@@ -330,34 +330,54 @@ module cal_learner
   end
 
   // READ
+  // The words of one lane (its working accumulators and its words in every slot) are selected
+  // first, and only those results are combined across lanes. The kept wires hold that order through
+  // synthesis, so that no gate of the first levels takes words of lanes that are placed far apart.
+  localparam int LANE_WORDS = (SLOTS + 1) * COEFS;
+  localparam int CENTRE_WORDS = (SLOTS + 1) * 2;
+
+  function automatic logic [ACC_W-1:0] select_word(input logic [LANE_WORDS-1:0][ACC_W-1:0] words,
+                                                   input logic [LANE_WORDS-1:0] select);
+    select_word = '0;
+    for (int w = 0; w < LANE_WORDS; w++) begin
+      select_word = select_word | (words[w] & {ACC_W{select[w]}});
+    end
+  endfunction
+
   assign read_active = coef_set == active_set;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_read_slot
     assign read_slot[k] = coef_set == set_of_slot[k];
   end
 
-  always_comb begin
-    read_coef = working_coef & {(LANES*COEFS*ACC_W){read_active}};
-    read_centre = centre & {(2*ACC_W){read_active}};
-    for (int k = 0; k < SLOTS; k++) begin
-      read_coef = read_coef | (slot_coef[k] & {(LANES*COEFS*ACC_W){read_slot[k]}});
-      read_centre = read_centre | (slot_centre[k] & {(2*ACC_W){read_slot[k]}});
+  for (genvar l = 0; l < LANES; l++) begin : g_read_lane
+    logic [LANE_WORDS-1:0][ACC_W-1:0] words;
+    logic [LANE_WORDS-1:0] select;
+    assign words[COEFS-1:0] = working_coef[l];
+    assign select[COEFS-1:0] = entry_coef_hit[l] & {COEFS{read_active}};
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      assign words[(k+1)*COEFS +: COEFS] = slot_coef[k][l];
+      assign select[(k+1)*COEFS +: COEFS] = entry_coef_hit[l] & {COEFS{read_slot[k]}};
     end
+    assign lane_rdata[l] = select_word(words, select);
   end
 
+  logic [LANE_WORDS-1:0][ACC_W-1:0] centre_words;
+  logic [LANE_WORDS-1:0] centre_select;
+  assign centre_words[1:0] = centre;
+  assign centre_select[1:0] = entry_centre_hit & {2{read_active}};
+  for (genvar k = 0; k < SLOTS; k++) begin : g_read_centre
+    assign centre_words[(k+1)*2 +: 2] = slot_centre[k];
+    assign centre_select[(k+1)*2 +: 2] = entry_centre_hit & {2{read_slot[k]}};
+  end
+  assign centre_words[LANE_WORDS-1:CENTRE_WORDS] = '0;
+  assign centre_select[LANE_WORDS-1:CENTRE_WORDS] = '0;
+  assign centre_rdata = select_word(centre_words, centre_select);
+
   always_comb begin
-    coef_rdata = '0;
+    coef_rdata = centre_rdata;
     for (int l = 0; l < LANES; l++) begin
-      for (int j = 0; j < COEFS; j++) begin
-        if (entry_coef_hit[l][j]) begin
-          coef_rdata = read_coef[l][j];
-        end
-      end
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (entry_centre_hit[p]) begin
-        coef_rdata = read_centre[p];
-      end
+      coef_rdata = coef_rdata | lane_rdata[l];
     end
   end
 
