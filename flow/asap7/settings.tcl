@@ -29,9 +29,9 @@ foreach {corner suffix} {slow SS typical TT fast FF} {
 # CELLS
 # Fractional drive strengths crowd the pins, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
-# The kit's hold buffer is a delay cell of fractional drive, which hold repair may use. It takes 0.0583 um2 against
-# the 0.0729 um2 of a BUFx2 and gives more delay, and cut the grade's hold buffer area by a fifth (run record "Spare
-# cells in the base layers").
+# The kit's hold buffer is a delay cell of fractional drive, which only hold repair may use. It takes 0.0583 um2
+# against the 0.0729 um2 of a BUFx2 and gives more delay, and cut the grade's hold buffer area by a fifth (run record
+# "Spare cells in the base layers").
 set hold_delay_cells {HB1xp67_ASAP7_75t_*}
 set synthesis_dont_use [concat $dont_use {SDF*_ASAP7*}]
 set clock_gate_cells {ICG*_ASAP7*}

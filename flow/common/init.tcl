@@ -52,14 +52,27 @@ proc with_scan_enable_free {script} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# A kit's hold delay cells are free only while hold is repaired, so that port buffers, setup repair and the
+# scan_en tree take ordinary buffers. Routed repair mends setup and hold in one command and keeps them barred.
+proc repair_hold {options} {
+  if {![info exists ::hold_delay_cells]} {
+    repair_timing -hold {*}$options
+    return
+  }
+  set cells [get_lib_cells $::hold_delay_cells]
+  if {[llength $cells] == 0} {
+    error "Hold repair: no cell matches $::hold_delay_cells"
+  }
+  unset_dont_use $cells
+  repair_timing -hold {*}$options
+  set_dont_use $cells
+}
+
 # Every stage after synthesis times and repairs the same way, so these follow each read of the design.
 proc apply_design_settings {} {
   global rc_file dont_use
   source $rc_file
   set_dont_use $dont_use
-  if {[info exists ::hold_delay_cells]} {
-    unset_dont_use [get_lib_cells $::hold_delay_cells]
-  }
   recover_area_on_slack
 
   # The ring's fetch select gathers every coefficient of every set into one word, and its wires
