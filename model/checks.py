@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from converter import HalfConverter, Converter, PORT_ORDER, first_order_response, sine, spread_multitone  # noqa: E402
-from midleton_cal_model import (ADDR_STATE, CENTRE_ENTRY, OFFSETS, SAT_BIT, TAPS, MidletonCal,  # noqa: E402
+from midleton_cal_model import (ADDR_STATE, CENTRE_ENTRY, OFFSETS, SAT_BIT, SAT_HOLD, TAPS, MidletonCal,  # noqa: E402
                                 entry_number)
 from scenario import Scenario, bursts, full_load, pair_errors, recorded  # noqa: E402
 
@@ -21,6 +21,7 @@ QUANTIZATION_POWER = 1.0 / 12
 
 CTRL_ALL = 0x07
 CTRL_FROZEN = 0x05
+CTRL_HOLD = 0x0F
 
 results = []
 
@@ -402,6 +403,13 @@ def equivalence_scenarios(cycles):
                     Converter(signal, halves, delay=1, seed=74), recorded(valid, ranges)),
            cycles // 10)
 
+    # The p0a gain's optimum lies beyond its rail, so the learner clamps it and stops after about 1,700 edges.
+    halves = dict(halves, p0a=HalfConverter(gain=1.10, offset=3.0, noise=0.7))
+    yield ('SAT_HOLD set, p0a 10% high, full load in range 0, MU 0',
+           Scenario([(0x10, CTRL_HOLD), (0x13, 0), (0x80, 0xC00000)],
+                    Converter(spread_multitone(3000), halves, seed=75), full_load(0)),
+           cycles // 10)
+
 
 # Seen to fail with the compiled tap registers copied after the update instead of before.
 def check_fast_equivalence(cycles):
@@ -423,11 +431,18 @@ def check_fast_equivalence(cycles):
         words = all(model.word(s, e) == fast.word(s, e) for s in range(4) for e in range(32))
         if not words:
             mismatched.append('final words')
+        if (model.sat, model.run) != (fast.sat(), fast.run_flag()):
+            mismatched.append('final SAT and RUN %d %d against %d %d'
+                              % (model.sat, model.run, fast.sat(), fast.run_flag()))
+        held = any(address == 0x10 and value & SAT_HOLD for address, value in scenario.config)
+        if held and model.run:
+            mismatched.append('a learner that never stopped')
         switches = int(np.count_nonzero(np.diff(expected['hash']) != 0))
-        print('    %s: %d edges, %d valid outputs, %d clipped pairs, %d edges that changed a word, python %.1f s: %s'
+        print('    %s: %d edges, %d valid outputs, %d clipped pairs, %d edges that changed a word, SAT %d, RUN %d, '
+              'python %.1f s: %s'
               % (label, count, int(np.sum(expected['out_valid'])),
                  int(np.sum((expected['pair_flags'] & 3) == 3) + np.sum((expected['pair_flags'] & 12) == 12)),
-                 switches, python_seconds, 'equal' if not mismatched else ', '.join(mismatched)))
+                 switches, model.sat, model.run, python_seconds, 'equal' if not mismatched else ', '.join(mismatched)))
         if mismatched:
             failures.append(label)
     record(name, not failures, 'differs in ' + '; '.join(failures))
@@ -495,7 +510,7 @@ def check_register_writes():
     # Configuration fields, unmapped entries and the state register.
     model = fresh()
     model.step(0, 0, codes[0], writes=[(0x10, 0xFF), (0x11, 0xFF), (0x12, 0xFF), (0x13, 0xFF)])
-    expect([model.read(a) for a in (0x10, 0x11, 0x12, 0x13)] == [0x07, 0x07, 0x77, 0x0F],
+    expect([model.read(a) for a in (0x10, 0x11, 0x12, 0x13)] == [0x0F, 0x07, 0x77, 0x0F],
            'configuration read-back %s' % [model.read(a) for a in (0x10, 0x11, 0x12, 0x13)])
     expect(model.read(word_address(0, 4)) is None and model.read(word_address(2, 25)) is None,
            'unused entries answer')
@@ -674,6 +689,176 @@ def check_saturation_flag():
     record(name, not failures, '; '.join(failures))
 
 
+# CHECK 11: SATURATION HOLD
+
+def state_flags(model):
+    state = model.read(ADDR_STATE)
+    return state >> 4 & 1, state >> SAT_BIT & 1
+
+
+# Seen to fail with RUN loaded without SAT_HOLD and CTRL read back with three bits.
+def check_saturation_hold():
+    name = 'saturation_hold'
+    print('%s: a clamp with SAT_HOLD set and clear, the clearing write, a CTRL write of each value of bit 3 and '
+          'the read-back of CTRL' % name)
+    rng = np.random.default_rng(111)
+    codes = rng.integers(-3000, 3000, size=(260, 4)).tolist()
+    entry = 0
+    failures = []
+
+    def expect(condition, text):
+        print('    %s %s' % ('ok  ' if condition else 'MISS', text))
+        if not condition:
+            failures.append(text)
+
+    def fresh(ctrl):
+        model = MidletonCal()
+        for address, value in ((0x10, ctrl), (0x13, 4)):
+            assert model.configure(address, value)
+        return model
+
+    def advance(model, last, writes=None):
+        """Runs to edge last; returns the working words after each edge, keyed by edge."""
+        words = {}
+        while model.edge < last:
+            t = model.edge + 1
+            model.step(1, 0, codes[t - 1], writes=(writes or {}).get(t, ()))
+            words[t] = list(model.working)
+        return words
+
+    def still(words, first, last):
+        """The first edge from first to last at which a word changed, or None."""
+        for t in range(first, last + 1):
+            if words[t] != words[t - 1]:
+                return t
+        return None
+
+    # CTRL read-back
+    model = fresh(CTRL_HOLD)
+    expect(model.read(0x10) == 0x0F, 'CTRL 0x%02X after a configuration write of 0x0F (expected 0x0F)'
+           % model.read(0x10))
+    readings = []
+    for value in (0xFF, 0x08, 0x07):
+        advance(model, model.edge + 1, {model.edge + 1: [(0x10, value)]})
+        readings.append(model.read(0x10))
+    expect(readings == [0x0F, 0x08, 0x07], 'CTRL after writes of 0xFF, 0x08 and 0x07: %s (expected 0x0F, 0x08, 0x07)'
+           % ', '.join('0x%02X' % value for value in readings))
+    model.reset()
+    expect(model.read(0x10) == 0x00, 'CTRL 0x%02X after a sample reset (expected 0x00)' % model.read(0x10))
+
+    # Positive steps of the p0a gain on a run without writes, one followed by a step down and one by a step up
+    twin = fresh(CTRL_HOLD)
+    words = advance(twin, 200)
+    steps = {t: words[t][entry] - words[t - 1][entry] for t in range(21, 201)}
+    down = [t for t in range(21, 200) if steps[t] > 0 and steps[t + 1] < 0]
+    up = [t for t in range(21, 200) if steps[t] > 0 and steps[t + 1] > 0]
+    if not down or not up:
+        raise RuntimeError('no pair of p0a gain steps of the needed signs')
+
+    def arming(edge):
+        """A ring write one edge before edge, so that the p0a gain update of edge clamps by one."""
+        return {edge - 1: [(word_address(0, entry), RAIL_HIGH - steps[edge] + 1)]}
+
+    clamp = down[0]
+    setup = arming(clamp)
+    text = 'gain p0a at %d plus step %+d at edge %d' % (RAIL_HIGH - steps[clamp] + 1, steps[clamp], clamp)
+
+    # Held at the clamp
+    held = fresh(CTRL_HOLD)
+    free = fresh(CTRL_ALL)
+    held_words = advance(held, clamp - 1, setup)
+    advance(free, clamp - 1, setup)
+    flags = {}
+    for t in range(clamp, clamp + 3):
+        held_words.update(advance(held, t))
+        flags[t] = state_flags(held)
+    free_words = advance(free, clamp + 1)
+    expect(held_words[clamp][entry] == RAIL_HIGH and flags[clamp] == (1, 1),
+           '%s, SAT_HOLD set: word %d, RUN and SAT %s after the clamp (expected %d and (1, 1))'
+           % (text, held_words[clamp][entry], flags[clamp], RAIL_HIGH))
+    expect(flags[clamp + 1] == (0, 1) and flags[clamp + 2] == (0, 1),
+           'RUN and SAT %s one edge and %s two edges after the clamp (expected (0, 1) twice)'
+           % (flags[clamp + 1], flags[clamp + 2]))
+    expect(held_words[clamp + 1] != held_words[clamp] and held_words[clamp + 1] == free_words[clamp + 1],
+           'the updates due one edge after the clamp land as with SAT_HOLD clear: %s'
+           % ('yes' if held_words[clamp + 1] == free_words[clamp + 1] else 'no')
+           + ('' if held_words[clamp + 1] != held_words[clamp] else ', but none changed a word'))
+    tap_registers = list(held.coefficient)
+    written = clamp + 20
+    cleared = clamp + 30
+    held_words.update(advance(held, written - 1))
+    moved = still(held_words, clamp + 2, written - 1)
+    expect(moved is None and held.coefficient == tap_registers,
+           'no word or tap register changes from edge %d to %d: %s'
+           % (clamp + 2, written - 1, 'first change at edge %d' % moved if moved else
+              'tap registers %s' % ('equal' if held.coefficient == tap_registers else 'changed')))
+
+    # Clearing write
+    flags_cleared = []
+    schedule = {written: [(word_address(0, entry), 0)], cleared: [(ADDR_STATE, 1 << SAT_BIT)]}
+    for t in (cleared, cleared + 1):
+        held_words.update(advance(held, t, schedule))
+        flags_cleared.append(state_flags(held))
+    expect(held_words[written][entry] == 0 and
+           all(held_words[written][e] == held_words[clamp + 1][e] for e in range(32) if e != entry),
+           'ring write of 0 to the gain at edge %d lands while held, and no other word moves' % written)
+    held_words.update(advance(held, cleared + 40))
+    moved = still(held_words, written + 1, cleared + 40)
+    expect(flags_cleared == [(0, 0), (1, 0)] and moved == cleared + 12 and state_flags(held) == (1, 0),
+           'SAT write of 0x20 at edge %d: RUN and SAT %s and %s at that edge and the next, first word change at edge '
+           '%s, %s 40 edges later (expected (0, 0), (1, 0), edge %d, (1, 0))'
+           % (cleared, flags_cleared[0], flags_cleared[1], moved, state_flags(held), cleared + 12))
+
+    # CTRL write with bit 3 clear
+    landed = clamp + 10
+    model = fresh(CTRL_HOLD)
+    model_words = advance(model, landed - 1, setup)
+    flags_landed = []
+    for t in (landed, landed + 1):
+        model_words.update(advance(model, t, {landed: [(0x10, CTRL_ALL)]}))
+        flags_landed.append(state_flags(model))
+    model_words.update(advance(model, landed + 20))
+    moved = still(model_words, clamp + 2, landed + 20)
+    expect(flags_landed == [(0, 1), (1, 1)] and moved == landed + 12,
+           'CTRL write of 0x07 at edge %d while held: RUN and SAT %s and %s at that edge and the next, first word '
+           'change at edge %s (expected (0, 1), (1, 1) and edge %d)'
+           % (landed, flags_landed[0], flags_landed[1], moved, landed + 12))
+
+    # Clearing writes at the clamp's edge and the next
+    cases = [
+        (clamp, 0, 'step down', [(1, 1), (0, 1), (0, 1)]),
+        (clamp, 1, 'step down', [(1, 1), (0, 0), (1, 0)]),
+        (up[0], 1, 'step up that clamps again', [(1, 1), (0, 1), (0, 1)]),
+    ]
+    for edge, offset, label, expected in cases:
+        model = fresh(CTRL_HOLD)
+        schedule = arming(edge)
+        schedule[edge + offset] = [(ADDR_STATE, 1 << SAT_BIT)]
+        seen = []
+        for t in range(edge, edge + 3):
+            advance(model, t, schedule)
+            seen.append(state_flags(model))
+        expect(seen == expected, 'clamp at edge %d with a %s at the next, SAT write of 0x20 at edge %d: RUN and SAT '
+               '%s from the clamp on (expected %s)' % (edge, label, edge + offset, seen, expected))
+
+    # SAT_HOLD clear through the clamp, then set while SAT stands
+    free_words.update(advance(free, clamp + 20))
+    running = state_flags(free) == (1, 1)
+    moves = [t for t in range(clamp + 2, clamp + 21) if free_words[t] != free_words[t - 1]]
+    expect(running and len(moves) > 10,
+           '%s, SAT_HOLD clear: RUN and SAT %s 20 edges later, words changed at %d of the 19 edges after the clamp\'s '
+           'next one (expected (1, 1) and most)' % (text, state_flags(free), len(moves)))
+    armed = clamp + 20
+    free_words.update(advance(free, armed + 30, {armed + 1: [(0x10, CTRL_HOLD)]}))
+    moved = still(free_words, armed + 3, armed + 30)
+    expect(free_words[armed + 2] != free_words[armed + 1] and moved is None and state_flags(free) == (0, 1),
+           'CTRL write of 0x0F at edge %d with SAT standing: updates land one edge later, no word changes from edge '
+           '%d to %d (%s), RUN and SAT %s (expected (0, 1))'
+           % (armed + 1, armed + 3, armed + 30, 'first at %d' % moved if moved else 'none', state_flags(free)))
+
+    record(name, not failures, '; '.join(failures))
+
+
 # MAIN
 
 def main():
@@ -693,6 +878,7 @@ def main():
             ('fast_equals_python', lambda: check_fast_equivalence(100_000)),
             ('register_writes', check_register_writes),
             ('saturation_flag', check_saturation_flag),
+            ('saturation_hold', check_saturation_hold),
             ('tap_sums_clipped_peaks', lambda: check_tap_sums(4_000_000, 8)),
         ]
     else:

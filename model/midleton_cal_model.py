@@ -32,12 +32,13 @@ ADDR_STATE = 0x14
 ADDR_COEFFICIENT = 0x80
 SAT_BIT = 5
 CENTRE_ENTRY = 20
-CONFIG_MASK = {ADDR_CTRL: 0x07, ADDR_DELAY: 0x07, ADDR_DLAT: 0x77, ADDR_MU: 0x0F}
+CONFIG_MASK = {ADDR_CTRL: 0x0F, ADDR_DELAY: 0x07, ADDR_DLAT: 0x77, ADDR_MU: 0x0F}
 CONFIG_RESET = {ADDR_CTRL: 0x00, ADDR_DELAY: 0x00, ADDR_DLAT: 0x00, ADDR_MU: 0x08}
 
 CORR_EN = 1
 LEARN_EN = 2
 DITHER_EN = 4
+SAT_HOLD = 8
 
 
 # NUMBER FORMATS
@@ -287,8 +288,10 @@ class MidletonCal:
         ctrl = self.config[ADDR_CTRL]
 
         # dither and run
+        # SAT is the flag of the last edge, clamps included, so a held learner stops one edge after its clamp.
         enables = CORR_EN | LEARN_EN | DITHER_EN
-        self.run = 1 if ctrl & enables == enables else 0
+        held = ctrl & SAT_HOLD and self.sat
+        self.run = 1 if ctrl & enables == enables and not held else 0
         for p in range(2):
             state = self.lfsr[p]
             for _ in range(STEPS_PER_EDGE):
@@ -396,7 +399,7 @@ class MidletonCal:
             self.pending = []
 
         # saturation flag
-        # A clamp wins over a clearing write at the same edge. The compiled loop does not track SAT.
+        # A clamp wins over a clearing write at the same edge. The compiled loop takes no writes and never clears SAT.
         self.sat = 1 if clamped or (self.sat and not sat_clear) else 0
 
         # kernels and pair stage for cycle t - 2

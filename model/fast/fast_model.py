@@ -33,8 +33,9 @@ def load(path=None):
         getattr(library, name).restype = ctypes.c_int
         getattr(library, name).argtypes = [pointer, ctypes.c_int]
     library.cal_clear_extremes.argtypes = [pointer]
-    library.cal_active.restype = ctypes.c_int
-    library.cal_active.argtypes = [pointer]
+    for name in ('cal_active', 'cal_sat', 'cal_run_flag'):
+        getattr(library, name).restype = ctypes.c_int
+        getattr(library, name).argtypes = [pointer]
     library.cal_state_hash.restype = ctypes.c_int64
     library.cal_state_hash.argtypes = [pointer]
     optional = [ctypes.c_void_p] * 6
@@ -99,6 +100,12 @@ class FastModel:
 
     def active(self):
         return self.library.cal_active(self.handle)
+
+    def sat(self):
+        return self.library.cal_sat(self.handle)
+
+    def run_flag(self):
+        return self.library.cal_run_flag(self.handle)
 
     def state_hash(self):
         return self.library.cal_state_hash(self.handle)

@@ -11,7 +11,8 @@ enum {
     CODE_MIN = -8192,
     CODE_MAX = 8191,
     CORR_EN = 1,
-    DITHER_EN = 4
+    DITHER_EN = 4,
+    SAT_HOLD = 8
 };
 
 static const int offsets[MAX_TAPS] = {-1, 1, -2, 2};
@@ -23,6 +24,7 @@ typedef struct {
     int64_t edge;
     int ctrl, delay, dlat, mu;
     int run, run_count;
+    int sat;                        /* set by a clamp and never cleared, as the loop takes no writes */
 
     uint32_t lfsr[2];
     int dither[2];
@@ -135,7 +137,7 @@ static int32_t *word_place(cal_model *m, int range_set, int entry)
 int cal_configure(cal_model *m, int address, int value)
 {
     switch (address) {
-    case 0x10: m->ctrl = value & 0x07; return 1;
+    case 0x10: m->ctrl = value & 0x0F; return 1;
     case 0x11: m->delay = value & 0x07; return 1;
     case 0x12: m->dlat = value & 0x77; return 1;
     case 0x13:
@@ -183,6 +185,16 @@ int cal_active(cal_model *m)
     return m->active;
 }
 
+int cal_sat(cal_model *m)
+{
+    return m->sat;
+}
+
+int cal_run_flag(cal_model *m)
+{
+    return m->run;
+}
+
 int64_t cal_state_hash(cal_model *m)
 {
     int64_t total = m->active;
@@ -205,7 +217,7 @@ static void step(cal_model *m, int valid, int range_tag, const int16_t *codes)
     int ti = (int)(t & 0xFFFFF);         /* ring indices only need t modulo a multiple of 32 */
 
     /* dither and run */
-    m->run = (m->ctrl & 7) == 7;
+    m->run = (m->ctrl & 7) == 7 && !((m->ctrl & SAT_HOLD) && m->sat);
     for (int p = 0; p < 2; p++) {
         uint32_t state = m->lfsr[p];
         for (int k = 0; k < 6; k++)
@@ -306,7 +318,9 @@ static void step(cal_model *m, int valid, int range_tag, const int16_t *codes)
             m->coefficient[e] = floor_shift(m->working[e], 12);
         for (int a = 0; a < update_count; a++) {
             int e = update_entry[a];
-            m->working[e] = saturate(m->working[e] + update_change[a], 24);
+            int32_t total = m->working[e] + update_change[a];
+            m->working[e] = saturate(total, 24);
+            m->sat |= m->working[e] != total;
         }
     }
     for (int e = 0; e < COEFFICIENTS; e++) {
