@@ -24,11 +24,9 @@ faster grade of the oscilloscope SoC (section The 1.25 GHz grade). Release 2.2 r
 with 12 ps of hold margin in routed repair (run record "Hold of the ASAP7 levels at sign-off"). Release 2.3 keeps
 that RTL and outline and places and routes all three levels again with eleven groups of spare cells in the base
 layers (specification, Spare cells), so that a later fix can be made in metal only. All three levels pass sign-off.
-The release 2.3 layouts are the ones to integrate, and ``make handoff`` writes their views into
-``build/LEVEL/handoff/``. Everything that these notes say about the outline, pins, supplies, resets and bring-up
-holds for all three as written. The figures below that describe timing, clock arrivals, power and scan are those of
-release 1.2, and the later releases change them as follows (runs ``r22-*`` and ``r23-*``, ``make handoff`` on the
-same layouts).
+Everything that these notes say about the outline, pins, supplies, resets and bring-up holds for all three as
+written. The figures below that describe timing, clock arrivals, power and scan are those of release 1.2, and the
+later releases change them as follows (runs ``r22-*`` and ``r23-*``, ``make handoff`` on the same layouts).
 
 .. list-table::
    :header-rows: 1
@@ -109,25 +107,6 @@ What releases 2.1 to 2.3 change for the chip:
 * ASAP7 hold repair uses the kit's hold buffer ``HB1xp67`` since release 2.3, about 600 of them on each level.
 * Firmware sees no change at the ports from release 2.0 to 2.3.
 
-Release 2.4 layouts
--------------------
-
-Release 2.4 makes ``CTRL`` bit 3, ``SAT_HOLD``, as an ECO in metal on the release 2.3 layouts of the three levels
-(run record "Saturation hold ECO"). The base layers, cells, places, pins, abstract and supply straps are those of
-release 2.3, and the hand-off views of the ECO layouts are in ``build/LEVEL_sat_hold/handoff/``. What changes for the
-chip:
-
-* Firmware gets ``SAT_HOLD`` (section Resets and bring-up, specification, Saturation hold). A firmware that writes
-  ``CTRL`` with bit 3 clear sees release 2.3's behaviour.
-* The used spare flop joins chain 13 of ASAP7 at position 82, chain 12 of the grade at position 225 and chain 13 of
-  SG13G2 at position 64, so those chains are one flop longer (the scan view of the hand-off lists them). On ASAP7
-  the spare flop has only ``QN``, so the flops behind it in its chain see the shifted data inverted once more.
-* The output ports' slacks at sign-off move by at most 2 ps on the ASAP7 levels and 0.02 ns on SG13G2 against
-  release 2.3 (runs ``r24-*_sat_hold`` and ``r23-*``), through the coupling of the new wires, workload power by at
-  most 0.02 mW, and the static drop not at all. On SG13G2 the ECO misses setup inside the block by 0.014 ns at the
-  fetch register of bit 3 and is not signed off (``signoff/pending``); the release 2.3 layout of SG13G2 stays signed
-  off without the bit.
-
 The 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~
 
@@ -183,6 +162,24 @@ is 14.70 mW, 5.88 pJ a sample at 2.5 GS/s against the released level's 5.83 pJ a
 ``r23-asap7_fast`` and ``r23-asap7``). The SoC's four instances draw about 59.4 mW together. Its static drop at
 sign-off is 0.61% (``VDD``) and 0.61% (``VSS``), so the chip's grid may drop 1.39% and 1.39% to each instance's straps
 (section Static IR drop).
+
+Release 3.0
+-----------
+
+Release 3.0 lays out the base layers of all three levels again, from an RTL in which ``SAT_HOLD`` is bit 3 of
+``CTRL`` like the three enables (specification, Saturation hold) and which reads the coefficients lane by lane
+(specification, Floorplan). What changes for the chip:
+
+* The base layers are new, with a new placement, clock tree and scan chains. The scan view of the hand-off lists
+  the chains.
+* The ports, the pin positions, layers and order, the outline and the die area are those of release 2.3.
+* Firmware sees the same ``SAT_HOLD`` as on release 2.4 (section Resets and bring-up). A firmware that writes
+  ``CTRL`` with bit 3 clear sees release 2.3's behaviour.
+
+``make handoff`` writes the views of the release 3.0 layouts into ``build/LEVEL/handoff/``. Release 2.4, the
+``SAT_HOLD`` ECO in metal on the release 2.3 layouts, is rebuilt from its own commit fcc0ed3 with
+``make ECO=sat_hold KIT=k [GRADE=fast] eco`` there, and ``make ECO=sat_hold KIT=k [GRADE=fast] eco-handoff`` writes
+its views into ``build/LEVEL_sat_hold/handoff/`` (run record "Saturation hold ECO").
 
 Views
 -----
@@ -785,15 +782,14 @@ After reset the block averages the halves of each phase with correction, learnin
 coefficient zero. The absolute gain settles in a few million samples at ``MU`` = 2. Coefficients learned for one
 range set can be read back and written again after a reset, since every set is reachable through the register map.
 
-From release 2.4, firmware that wants the coefficients as the first clamp left them sets ``SAT_HOLD`` (``CTRL`` bit
-3) in the same write as the three enables. Once ``STATE`` reads ``SAT`` 1 and ``RUN`` 0, the learner is held and no
-set changes, except by a ring write, until it runs again. ``SAT`` names neither the set nor the entry, and a range
-switch can move the clamped set to its bank slot, so the firmware reads ``STATE`` and then every set in use. A
-write of 1 to ``STATE`` bit 5 clears ``SAT`` and lets the learner run again, and so does a write of ``CTRL`` with
-bit 3 clear, which leaves ``SAT`` at 1. A write that sets bit 3 while ``SAT`` is 1 stops the learner at once. To arm
-the hold again, the firmware therefore writes ``CTRL`` with bit 3 set first and then clears ``SAT``, so that a clamp
-between the two writes still freezes the coefficients. The exact edges are in the specification (section Saturation
-hold).
+Firmware that wants the coefficients as the first clamp left them sets ``SAT_HOLD`` (``CTRL`` bit 3) in the same
+write as the three enables. Once ``STATE`` reads ``SAT`` 1 and ``RUN`` 0, the learner is held and no set changes,
+except by a ring write, until it runs again. ``SAT`` names neither the set nor the entry, and a range switch can
+move the clamped set to its bank slot, so the firmware reads ``STATE`` and then every set in use. A write of 1 to
+``STATE`` bit 5 clears ``SAT`` and lets the learner run again, and so does a write of ``CTRL`` with bit 3 clear,
+which leaves ``SAT`` at 1. A write that sets bit 3 while ``SAT`` is 1 stops the learner at once. To arm the hold
+again, the firmware therefore writes ``CTRL`` with bit 3 set first and then clears ``SAT``, so that a clamp between
+the two writes still freezes the coefficients. The exact edges are in the specification (section Saturation hold).
 
 Either reset can also be applied alone (specification, section Resets):
 

@@ -179,7 +179,7 @@ domain and are reached through a four-phase request and acknowledge handshake.
      - RW
      - 0x00
      - bit 0 ``CORR_EN``, bit 1 ``LEARN_EN``, bit 2 ``DITHER_EN``, bit 3 ``SAT_HOLD``, which holds the learner while
-       ``SAT`` is set (release 2.4 on, where earlier releases read it as zero)
+       ``SAT`` is set
    * - 0x11
      - ``DELAY``
      - RW

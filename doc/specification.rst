@@ -265,10 +265,9 @@ Saturation hold
 ~~~~~~~~~~~~~~~
 
 ``SAT_HOLD`` (bit 3 of ``CTRL``) stops the learner at the first clamp, so that the firmware can read ``SAT`` and the
-coefficients as the clamp left them. It was added in release 2.4 as a metal-only ECO on the release 2.3 layouts,
-built from the spare cells as section Spare cells plans for a new bit beside ``CTRL`` (Using a group). The
-gate-level changes are in the run record "Saturation hold ECO". With ``SAT_HOLD`` clear the block behaves exactly as
-in release 2.3.
+coefficients as the clamp left them. It is a bit of ``CTRL`` like the three enables, written, read back and reset
+with them, and it acts on the learner through ``RUN`` (section Learner). With ``SAT_HOLD`` clear the block behaves
+exactly as in release 2.3. Its history is in the run record "Saturation hold ECO".
 
 We call ``c`` the edge at which a clamped update lands and sets ``SAT`` (``c = u + 10`` of its pair), with
 ``SAT_HOLD`` set and ``SAT`` 0 before. ``SAT`` is seen from ``c`` on, so:
@@ -427,8 +426,9 @@ corrected samples leave. The ring node has a strip in the middle of the west edg
 sit on the east edge. The core is cut into bands from south to north (input and alignment, histories and operands,
 accumulators, bank slots and tap registers, multipliers, kernel sums and the output stage) and into slices by half
 converter in the pin order ``p0a``, ``p1a``, ``p0b``, ``p1b``. The sample-side register block sits in the bank band,
-beside the words that its read multiplexer selects, because in the west strip its inputs (1,728 bits at ``TAPS`` = 3,
-when this was seen, and 1,344 at 2) overflowed global routing (run record "Congestion at the west strip").
+beside the words that the coefficient read selects, because in the west strip the read's inputs (1,728 bits at
+``TAPS`` = 3, when this was seen, and 1,344 at 2) overflowed global routing (run record "Congestion at the west
+strip").
 
 The outline is a rectangle of 1.5:1, sized for 62% utilization from the cell area of a routed layout after scan,
 ties, the clock tree and all repair. It was sized twice, because a tighter core needs less repair: first from the
@@ -462,12 +462,24 @@ tracks on ASAP7 and left global routing over its adjusted capacity across the st
 
 Every band is a placement region, and all of them are sized for one density: the one at which the bands and the
 channels between them (two rows on SG13G2, five on ASAP7) fill the core's height, 72 to 73% on both kits. Global
-placement aims at the same density, so that each band is filled evenly. The bank band's slot registers and fetch
-select send their wires along the band across the whole width, so its cells keep free sites on each side (one on
-SG13G2, two on ASAP7, and three for the fetch select's cells, whose 1,344 inputs converge on them), which count as
-their area and give the band its rows. Cells of no region (port buffers, repair and scan enable buffers, glue between
-units) take the channels between bands, and a cell that repair or the clock tree adds joins the region of the cells
-that it drives (run records "Global-route overflow" and "Area and power recovery").
+placement aims at the same density, so that each band is filled evenly. The bank band's slot registers send their
+wires to the bands on both sides of it, and the coefficient read gathers their words, so its cells keep free sites
+on each side (one on SG13G2, two on ASAP7, and three for the cells of the sample-side register block, whose fetch
+multiplexer takes the read's results), which count as their area and give the band its rows. Cells of no region
+(port buffers, repair and scan enable buffers, glue between units) take the channels between bands, and a cell that
+repair or the clock tree adds joins the region of the cells that it drives (run records "Global-route overflow" and
+"Area and power recovery").
+
+The coefficient read selects lane by lane. Each lane's twelve words (its working accumulators and its words in the
+three bank slots) are selected into a lane result, and the eight centre words into a centre result. Only then are
+the four lane results and the centre result combined by an OR and taken by the fetch multiplexer in front of the
+fetch capture register (``capture``). The entry and set hits are one-hot, so the OR gives the addressed word. The
+first gates of the read therefore take the words of one lane only, and their wires stay within that lane's part of
+the band. Only the five results cross it. The lane and centre results are wires with the ``keep`` attribute, so that
+synthesis holds this order. Up to release 2.4, synthesis flattened the read into one AND-OR of all 56 words, whose
+first-level gates combined words of lanes placed far apart. Their wires ran along the band and left global-route
+edges one track over capacity on some placements (run record "Spare cells in the base layers", section Global
+routing on other placements).
 
 On ASAP7, synthesis and repair are offered all three thresholds at the slow corner and choose each cell's by slack,
 so LVT and SLVT go only to the paths that need them. The layout of run ``r20-asap7`` is 78.4% RVT, 12.1% LVT and
@@ -677,11 +689,12 @@ Each group stands in one placement region, at its centre or in its top rows, or 
 
 ``CTRL``, its clock gate and the write decode of the sample side were placed in the middle of the bank band, and
 the capture and acknowledge registers of the handshake in its west half, from x = 6.6 um to 41.5 um on ASAP7 and
-from 93 um to 660 um on SG13G2 (runs ``r22-asap7`` and ``r22-sg13g2``). Global routing is one track over capacity
-on some placements in the lower half of that band, under its middle, where the fetch select's wires run along it
-(run record "Spare cells in the base layers"). The ``sample_regs`` group therefore stands at the top of the band,
-above ``CTRL``. On ASAP7, whose channels are five rows tall, it stands in the channel above the band. On SG13G2 the
-channels are two rows and carry the tree's trunks, and the group stands in the band's top rows.
+from 93 um to 660 um on SG13G2 (runs ``r22-asap7`` and ``r22-sg13g2``). Global routing was one track over capacity
+on some placements in the lower half of that band, under its middle, where the wires of the read ran along it before
+it was built lane by lane (section Floorplan, run record "Spare cells in the base layers"). The ``sample_regs``
+group therefore stands at the top of the band, above ``CTRL``. On ASAP7, whose channels are five rows tall, it
+stands in the channel above the band. On SG13G2 the channels are two rows and carry the tree's trunks, and the group
+stands in the band's top rows.
 
 Reach of a group
 ~~~~~~~~~~~~~~~~
