@@ -11,6 +11,12 @@ proc balance_clock_tree {max_skew} {
   repair_clock_tree -max_skew $max_skew -no_timing
 }
 
+# HOLD CELLS
+# Cells reserved for hold repair are taken by no other step.
+proc reserve_for_hold_repair {cells} {
+  set_hold_only $cells
+}
+
 # ROUTED REPAIR
 # Each round extracts, repairs setup, hold and the electrical limits, and routes the changes again. A
 # round is kept for any gain, since rounds of small gains were dropped short of the margin.
