@@ -24,7 +24,7 @@ report_port_registers cts_tree $timing_scenes $port_register_window
 
 # SETUP AND HOLD REPAIR
 repair_timing -setup {*}$repair_timing_options
-repair_hold $repair_hold_options
+repair_timing -hold {*}$repair_hold_options
 
 # TIE WIRE
 # Loads that moved since global placement can leave a tie net over its bound. Such nets are split

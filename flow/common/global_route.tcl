@@ -29,7 +29,7 @@ with_scan_enable_free {
   repair_design {*}$repair_design_options
 }
 repair_timing -setup {*}$repair_timing_options
-repair_hold $repair_hold_options
+repair_timing -hold {*}$repair_hold_options
 adopt_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt

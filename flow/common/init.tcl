@@ -52,31 +52,27 @@ proc with_scan_enable_free {script} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# A kit's hold delay cells are free only while hold is repaired, so that port buffers, setup repair and the
-# scan_en tree take ordinary buffers. Routed repair mends setup and hold in one command and keeps them barred.
-proc repair_hold {options} {
-  if {![info exists ::hold_delay_cells]} {
-    repair_timing -hold {*}$options
-    return
-  }
-  set cells [get_lib_cells $::hold_delay_cells]
-  if {[llength $cells] == 0} {
-    error "Hold repair: no cell matches $::hold_delay_cells"
-  }
-  unset_dont_use $cells
-  repair_timing -hold {*}$options
-  set_dont_use $cells
-}
-
 # Every stage after synthesis times and repairs the same way, so these follow each read of the design.
 proc apply_design_settings {} {
   global rc_file dont_use
   source $rc_file
   set_dont_use $dont_use
+
+  # A kit's hold delay cells serve hold repair alone, routed repair's included, so that port buffers, setup
+  # repair and the scan_en tree take ordinary buffers.
+  if {[info exists ::hold_delay_cells]} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    if {[llength $cells] == 0} {
+      error "Hold repair: no cell matches $::hold_delay_cells"
+    }
+    unset_dont_use $cells
+    reserve_for_hold_repair $cells
+  }
   recover_area_on_slack
 
-  # The ring's fetch select gathers every coefficient of every set into one word, and its wires
-  # converged beyond the bank band's routing tracks. Three free sites on each side spread its cells.
+  # The fetch multiplexer gathers the coefficient read's lane results and the configuration registers into
+  # one word, and its wires converge on it from the whole bank band. Three free sites on each side spread
+  # its cells.
   set fetch_select [get_cells -quiet u_sample_regs.*]
   if {[llength $fetch_select] == 0} {
     error "Padding: no cell of u_sample_regs"
