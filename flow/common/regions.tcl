@@ -253,6 +253,12 @@ proc thin_grid_stacks {name} {
         if {abs($y - $core_bottom - $rail * $row_height) > $row_height / 4} {
           continue
         }
+
+        # A rail on the region's edge also feeds the channel, and keeps every stack whole.
+        set rail_y [expr {$core_bottom + $rail * $row_height}]
+        if {$rail_y <= [$box yMin] || $rail_y >= [$box yMax]} {
+          continue
+        }
         set index [lsearch -exact [lmap strap $straps {
           lassign $strap left right
           expr {$x >= $left && $x <= $right && [$shape getDX] <= $right - $left}
