@@ -84,8 +84,8 @@ module cal_learner
 
   logic read_active;
   logic [SLOTS-1:0] read_slot;
-  (* keep *) logic [LANES-1:0][ACC_W-1:0] lane_rdata;  // one lane's words of every set
-  (* keep *) logic [ACC_W-1:0] centre_rdata;
+  (* keep *) logic [LANES-1:0][ACC_W-1:0] lane_rdata_n;  // one lane's words of every set, complemented
+  (* keep *) logic [ACC_W-1:0] centre_rdata_n;
 
   // RUN
   // The counter of consecutive RUN edges gives the window that an update needs, so a
@@ -333,6 +333,7 @@ module cal_learner
   // The words of one lane (its working accumulators and its words in every slot) are selected
   // first, and only those results are combined across lanes. The kept wires hold that order through
   // synthesis, so that no gate of the first levels takes words of lanes that are placed far apart.
+  // They carry the complements, which ASAP7's scan flops give without an inverter per word.
   localparam int LANE_WORDS = (SLOTS + 1) * COEFS;
   localparam int CENTRE_WORDS = (SLOTS + 1) * 2;
 
@@ -359,7 +360,7 @@ module cal_learner
       assign words[(k+1)*COEFS +: COEFS] = slot_coef[k][l];
       assign select[(k+1)*COEFS +: COEFS] = entry_coef_hit[l] & {COEFS{read_slot[k]}};
     end
-    assign lane_rdata[l] = select_word(words, select);
+    assign lane_rdata_n[l] = ~select_word(words, select);
   end
 
   logic [LANE_WORDS-1:0][ACC_W-1:0] centre_words;
@@ -372,12 +373,12 @@ module cal_learner
   end
   assign centre_words[LANE_WORDS-1:CENTRE_WORDS] = '0;
   assign centre_select[LANE_WORDS-1:CENTRE_WORDS] = '0;
-  assign centre_rdata = select_word(centre_words, centre_select);
+  assign centre_rdata_n = ~select_word(centre_words, centre_select);
 
   always_comb begin
-    coef_rdata = centre_rdata;
+    coef_rdata = ~centre_rdata_n;
     for (int l = 0; l < LANES; l++) begin
-      coef_rdata = coef_rdata | lane_rdata[l];
+      coef_rdata = coef_rdata | ~lane_rdata_n[l];
     end
   end
 
