@@ -138,6 +138,19 @@ $(REGION_PICTURES): $(BUILD_DIR)/global_route.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) \
 	  --congestion $(BUILD_DIR)/reports/global_route.congestion.rpt --output $(BUILD_DIR)/congestion.png
 
+# Global routing of the same netlist on the global placements of other seeds, each in a folder of its own, with
+# its edges over the adjusted capacity and its pictures. The flow's own placement is seed 1.
+OTHER_SEEDS = 2 3 4
+
+.PHONY: congestion-seeds
+congestion-seeds:
+	@for seed in $(OTHER_SEEDS); do \
+	  $(MAKE) --no-print-directory BUILD_DIR=build/$(LEVEL)_seed$$seed PLACE_SEED=$$seed \
+	    build/$(LEVEL)_seed$$seed/congestion.png > /dev/null || exit 1; \
+	  printf '%s seed %s: %s gcell edges over the adjusted capacity\n' $(LEVEL) $$seed \
+	    $$(grep -c '^violation type' build/$(LEVEL)_seed$$seed/reports/global_route.congestion.rpt); \
+	done
+
 # The final layout with each spare cell drawn large in white over the placed cells.
 $(BUILD_DIR)/spares.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS_$(KIT)) --mark '^spare_' --output $@
@@ -177,6 +190,14 @@ check: $(BUILD_DIR)/place.def
 
 ci-place:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory $(level_shell_args) place check || exit 1; done
+
+# COEFFICIENT READ
+# The synthesized netlist keeps the coefficient read lane by lane: words of two lanes meet only as whole lane
+# results (specification, Floorplan).
+.PHONY: check-read-lanes
+check-read-lanes: $(SYNTH_DIR)/synth.v
+	@python3 checks/read_lanes.py --netlist $< --lef $(PICTURE_LEFS_$(KIT)) --package $(RTL_DIR)/cal_pkg.sv \
+	  > $(LOG_DIR)/read_lanes.log 2>&1; status=$$?; sed 's/^/$(LEVEL): /' $(LOG_DIR)/read_lanes.log; exit $$status
 
 # EXCEPTION REACH
 # Each exception's endpoints, and no path between registers of one clock under any exception, on the final
@@ -238,6 +259,17 @@ check-spares: $(BUILD_DIR)/final.def
 # ECOS names the ECOs made on the current base layers, and is empty until a change is asked for as an ECO.
 ECOS =
 SIGNOFF_FLAGS ?=
+
+# Sign-off runs side by side are bounded by memory as well as by cores: a run waits for one of SIGNOFF_SLOTS slots.
+# One run peaked at SIGNOFF_RUN_GB of resident memory at most, over the levels (run record "Release 3.0"), and each
+# slot gets that with a quarter more in hand, out of the machine's memory less SIGNOFF_RESERVE_GB for the layouts
+# and the project's own checks that run beside them.
+SIGNOFF_RUN_GB = 12
+SIGNOFF_RESERVE_GB = 8
+MEMORY_GB := $(shell awk '/^MemTotal:/ { print int($$2 / 1048576) }' /proc/meminfo)
+SIGNOFF_SLOTS ?= $(shell echo $$(( ($(MEMORY_GB) - $(SIGNOFF_RESERVE_GB)) * 4 / (5 * $(SIGNOFF_RUN_GB)) )) | \
+  awk '{ print ($$1 < 1) ? 1 : $$1 }')
+signoff_in_slot = scripts/memory_slot.sh $(SIGNOFF_SLOTS) build/signoff/slots signoff run
 LEVEL_CHECKS_asap7 = python3 checks/check_vt_share.py build/$(1)/final.def
 LEVEL_CHECKS_sg13g2 = $(PYTHON_EXE) checks/check_topmetal2.py build/$(1)/final.gds && \
   $(MAKE) -j1 --no-print-directory KIT=sg13g2 check-ties
@@ -258,8 +290,8 @@ signoff-build-%:
 
 signoff-base-%: signoff-build-%
 	status=0; \
-	signoff run signoff/midleton_cal_$*.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$* || status=1; \
-	for check in check-scan check-reset-x check-exceptions check-spares; do \
+	$(signoff_in_slot) signoff/midleton_cal_$*.toml $(SIGNOFF_FLAGS) --out build/signoff/midleton_cal_$* || status=1; \
+	for check in check-scan check-reset-x check-exceptions check-spares check-read-lanes; do \
 	  $(MAKE) -j1 --no-print-directory $(call level_args,$*) $$check || status=1; \
 	done; \
 	$(call LEVEL_CHECKS_$(firstword $(subst _, ,$*)),$*) || status=1; \
@@ -269,7 +301,7 @@ signoff-eco-%: signoff-build-%
 	status=0; for eco in $(ECOS); do \
 	  $(MAKE) -j1 --no-print-directory $(call level_args,$*) ECO=$$eco eco eco-handoff || exit 1; \
 	  flags="$(SIGNOFF_FLAGS)"; grep -q "^midleton_cal_$*_$$eco:" signoff/pending && flags=; \
-	  signoff run signoff/midleton_cal_$*_$$eco.toml $$flags --out build/signoff/midleton_cal_$*_$$eco \
+	  $(signoff_in_slot) signoff/midleton_cal_$*_$$eco.toml $$flags --out build/signoff/midleton_cal_$*_$$eco \
 	    || status=1; \
 	  $(MAKE) -j1 --no-print-directory $(call level_args,$*) ECO=$$eco eco-checks || status=1; \
 	done; \

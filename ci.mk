@@ -2,7 +2,7 @@
 # Each check runs for every level, side by side where it can, and ci fails if any of them fails. A
 # check that reads a placed layout waits for ci-place, and does not run when ci-place fails.
 CI_CHECKS = $(foreach level,$(LEVELS),ci-design-$(level) ci-equivalence-$(level) ci-early-$(level) \
-  ci-floorplan-$(level) ci-scan-$(level) ci-reset-x-$(level) ci-design-eco-$(level))
+  ci-floorplan-$(level) ci-scan-$(level) ci-reset-x-$(level) ci-read-lanes-$(level) ci-design-eco-$(level))
 CHECK_TOOL = openroad -no_init -no_splash -exit
 
 .PHONY: ci ci-eco-sources
@@ -43,6 +43,10 @@ ci-floorplan-%: ci-place
 # Every scan chain of the placed netlist shifts a pattern through.
 ci-scan-%: ci-place
 	$(MAKE) --no-print-directory $(call level_args,$*) check-scan
+
+# The coefficient read of the synthesized netlist, lane by lane.
+ci-read-lanes-%: ci-place
+	$(MAKE) --no-print-directory $(call level_args,$*) check-read-lanes
 
 # No control output is unknown after the minimum reset, on the RTL and the placed netlist.
 ci-reset-x-%: ci-place
