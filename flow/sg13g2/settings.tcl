@@ -93,5 +93,9 @@ set spare_group {
 }
 # The spare flop's reset is tied high like that of every flop without a reset, on the bounded tie nets.
 set spare_tie_high {RESET_B}
+# The sample-side group stands at the centre of the bank band, among CTRL, the RUN request gate and the low bits of
+# the fetch register, within the reach of its x1 gates of all three. At the band's top a new control bit's read-back
+# and its gate into RUN missed setup (run record "Saturation hold ECO").
+set spare_places {sample_regs centre}
 # Largest distance in um from a register to the nearest complete group, from scripts/spare_reach.tcl
 set spare_reach 574.2
