@@ -304,6 +304,14 @@ Wherever two requests can meet on one register, accumulator or resource, the out
    * - A ``CTRL`` write that sets ``SAT_HOLD`` while ``SAT`` is 1
      - ``RUN`` is 0 from the edge after the write lands, as after a write that clears ``LEARN_EN``. The updates due
        at that edge land and none after them. ``SAT`` is left as it is.
+   * - A clamped learner update with ``SAT_HOLD`` set and a ``CTRL`` write that clears ``SAT_HOLD`` and keeps the
+       three enables, landing at one edge
+     - ``SAT`` is 1 after that edge, but the write comes before the hold. ``RUN`` stays 1 and its count does not
+       restart, so the updates of the next edges land as with ``SAT_HOLD`` clear.
+   * - A clamped learner update and a ``CTRL`` write that sets ``SAT_HOLD`` landing at one edge, with ``SAT`` 0
+       before
+     - ``SAT`` and ``SAT_HOLD`` are 1 after that edge, so the learner is held as if the bit had been set earlier.
+       ``RUN`` is 0 from the next edge. The updates due at that edge land and none after them.
    * - A range switch at the edge at which ``RUN`` falls after a clamp with ``SAT_HOLD`` set
      - The switch is made and drops the updates due at that edge, which would otherwise land. The set that clamped
        goes to its bank slot as the clamp's edge left it, and ``ACT`` names the new set. The learner stays held.

@@ -282,8 +282,8 @@ reads carry the updates of ``c + 1`` as well, at most one more for each entry of
 left. While held, the learner stops as with ``RUN`` clear (section Learner), and ``STATE`` reads ``SAT`` 1 and
 ``RUN`` 0.
 
-The learner runs again after a write that lands at edge ``L`` in the sample domain (interface document, Handshake
-timing) and is one of these:
+A held learner runs again after a write that lands in the sample domain at an edge ``L`` from ``c + 1`` on
+(interface document, Handshake timing) and is one of these:
 
 * a clearing write to ``STATE`` bit 5, unless a clamp lands at ``L`` and keeps ``SAT`` at 1
 * a write of ``CTRL`` with bit 3 clear, which leaves ``SAT`` as it is
@@ -294,8 +294,13 @@ can shift again from ``L + 2``. The first update that can land reads its regress
 ``L + 3``, so no sample from before ``L + 1`` reaches an update. A clearing write at ``c + 1`` clears the clamp of
 ``c``, and the learner runs again by the same rule unless an update that lands at ``c + 1`` clamps.
 
-A write of ``CTRL`` that sets bit 3 while ``SAT`` is already 1 stops the learner as a write that clears ``LEARN_EN``
-does. ``RUN`` is 0 from ``L + 1``, the updates due at ``L + 1`` land, and none after them.
+A write of ``CTRL`` with bit 3 clear and the three enables set that lands at ``c`` itself comes before the hold.
+``RUN`` stays 1 and its count does not restart, so the updates of ``c + 1``, ``c + 2`` and later land as with
+``SAT_HOLD`` clear. ``SAT`` is 1 from ``c`` as usual.
+
+A write of ``CTRL`` that sets bit 3 while ``SAT`` is already 1, or at the edge at which a clamp sets it, stops the
+learner as a write that clears ``LEARN_EN`` does. ``RUN`` is 0 from ``L + 1``, the updates due at ``L + 1`` land,
+and none after them.
 
 Range sets and banks
 --------------------

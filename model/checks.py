@@ -696,11 +696,12 @@ def state_flags(model):
     return state >> 4 & 1, state >> SAT_BIT & 1
 
 
-# Seen to fail with RUN loaded without SAT_HOLD and CTRL read back with three bits.
+# Seen to fail with RUN loaded without SAT_HOLD, with SAT_HOLD taken one edge late, and with CTRL read back with three
+# bits.
 def check_saturation_hold():
     name = 'saturation_hold'
-    print('%s: a clamp with SAT_HOLD set and clear, the clearing write, a CTRL write of each value of bit 3 and '
-          'the read-back of CTRL' % name)
+    print('%s: a clamp with SAT_HOLD set and clear, the clearing write, a CTRL write of each value of bit 3, also at '
+          'the clamp\'s edge, and the read-back of CTRL' % name)
     rng = np.random.default_rng(111)
     codes = rng.integers(-3000, 3000, size=(260, 4)).tolist()
     entry = 0
@@ -840,6 +841,47 @@ def check_saturation_hold():
             seen.append(state_flags(model))
         expect(seen == expected, 'clamp at edge %d with a %s at the next, SAT write of 0x20 at edge %d: RUN and SAT '
                '%s from the clamp on (expected %s)' % (edge, label, edge + offset, seen, expected))
+
+    # CTRL writes at the clamp's edge
+    reference = fresh(CTRL_ALL)
+    reference_words = advance(reference, clamp + 30, setup)
+
+    model = fresh(CTRL_HOLD)
+    schedule = dict(setup)
+    schedule[clamp] = [(0x10, CTRL_ALL)]
+    model_words = advance(model, clamp - 1, schedule)
+    seen = []
+    for t in range(clamp, clamp + 3):
+        model_words.update(advance(model, t, schedule))
+        seen.append(state_flags(model))
+    model_words.update(advance(model, clamp + 30))
+    moved = still(model_words, clamp + 2, clamp + 11)
+    same = all(model_words[t] == reference_words[t] for t in range(clamp, clamp + 31))
+    expect(seen == [(1, 1)] * 3 and moved is not None and same,
+           '%s, SAT_HOLD set, CTRL write of 0x07 at that edge: RUN and SAT %s from the clamp on, first word change '
+           'from edge %d to %d %s, words %s SAT_HOLD clear to edge %d (expected (1, 1) three times, a change, the '
+           'same)' % (text, seen, clamp + 2, clamp + 11, 'at %d' % moved if moved else 'none',
+                      'as with' if same else 'not as with', clamp + 30))
+
+    model = fresh(CTRL_ALL)
+    schedule = dict(setup)
+    schedule[clamp] = [(0x10, CTRL_HOLD)]
+    model_words = advance(model, clamp - 1, schedule)
+    seen = []
+    for t in range(clamp, clamp + 3):
+        model_words.update(advance(model, t, schedule))
+        seen.append(state_flags(model))
+    tap_registers = list(model.coefficient)
+    model_words.update(advance(model, clamp + 30))
+    moved = still(model_words, clamp + 2, clamp + 30)
+    expect(seen == [(1, 1), (0, 1), (0, 1)] and model_words[clamp + 1] == reference_words[clamp + 1]
+           and model_words[clamp + 1] != model_words[clamp] and moved is None and model.coefficient == tap_registers,
+           '%s, SAT_HOLD clear, CTRL write of 0x0F at that edge: RUN and SAT %s from the clamp on, updates of edge %d '
+           '%s, word change from edge %d to %d %s, tap registers %s (expected (1, 1), (0, 1), (0, 1), landed, none, '
+           'unchanged)' % (text, seen, clamp + 1,
+                           'landed' if model_words[clamp + 1] == reference_words[clamp + 1] else 'not as with '
+                           'SAT_HOLD clear', clamp + 2, clamp + 30, 'at %d' % moved if moved else 'none',
+                           'unchanged' if model.coefficient == tap_registers else 'changed'))
 
     # SAT_HOLD clear through the clamp, then set while SAT stands
     free_words.update(advance(free, clamp + 20))
