@@ -87,7 +87,8 @@ def setting_rows(settings, name, path, width):
 class Plan:
     def __init__(self, settings_path, regions_path, grade):
         reach_names = ['spare_reach'] + (['spare_reach_' + grade] if grade else [])
-        names = {'spare_group', 'spare_tie_high', 'tie_high', 'tie_low'} | set(reach_names)
+        names = {'spare_group', 'spare_tie_high', 'tie_high', 'tie_low', 'spare_control_reach', 'spare_places'}
+        names |= set(reach_names)
         settings = tcl_settings(settings_path, names)
 
         self.roles = []
@@ -126,6 +127,15 @@ class Plan:
                 raise InputError('%s line %d: %s is not above zero' % (settings_path, number, name))
             self.reach_name = name
 
+        # A bound on the control points' distance to a group is optional, and a kit without one is reported only.
+        self.control_reach = None
+        if 'spare_control_reach' in settings:
+            value, number = settings['spare_control_reach']
+            try:
+                self.control_reach = float(value)
+            except ValueError:
+                raise InputError('%s line %d: spare_control_reach "%s" is not a number' % (settings_path, number, value))
+
         self.sites = []
         for number, (site, region, place) in setting_rows(tcl_settings(regions_path, {'spare_sites'}), 'spare_sites',
                                                           regions_path, 3):
@@ -137,6 +147,28 @@ class Plan:
             self.sites.append((site, region, place))
         if not self.sites:
             raise InputError('%s: spare_sites is empty' % regions_path)
+
+        # The kit may move a site to another place, or to a point of its region given as shares ("at X Y").
+        self.shares = {}
+        if 'spare_places' in settings:
+            value, number = settings['spare_places']
+            moves = re.findall(r'(\w+)\s+(\{[^}]*\}|\S+)', value)
+            if not moves:
+                raise InputError('%s line %d: spare_places "%s" names no site' % (settings_path, number, value))
+            for site, place in moves:
+                words = place.strip('{}').split()
+                index = [entry[0] for entry in self.sites].index(site) if site in [e[0] for e in self.sites] else -1
+                if index < 0:
+                    raise InputError('%s line %d: spare_places names no site %s' % (settings_path, number, site))
+                if words[0] == 'at' and len(words) == 3:
+                    try:
+                        self.shares[site] = (float(words[1]), float(words[2]))
+                    except ValueError:
+                        raise InputError('%s line %d: %s is not "at" and two shares' % (settings_path, number, place))
+                elif len(words) != 1 or words[0] not in PLACES:
+                    raise InputError('%s line %d: site %s is moved to "%s", not %s or at X Y'
+                                     % (settings_path, number, site, place, ' or '.join(PLACES)))
+                self.sites[index] = (site, self.sites[index][1], words[0])
 
         self.instances = {}
         for site, region, place in self.sites:
@@ -742,8 +774,12 @@ def check_groups(plan, layout, netlist, macros, spares, report):
         offset = '-'
         if centre and region in layout.regions:
             x0, y0, x1, y1 = [value / layout.units for value in layout.regions[region]]
+            x = (x0 + x1) / 2
             y = (y0 + y1) / 2 if place == 'centre' else y1
-            offset = '%.1f' % (abs(centre[0] - (x0 + x1) / 2) + abs(centre[1] - y))
+            if place == 'at':
+                x = x0 + plan.shares[site][0] * (x1 - x0)
+                y = y0 + plan.shares[site][1] * (y1 - y0)
+            offset = '%.1f' % (abs(centre[0] - x) + abs(centre[1] - y))
         row += ['(%.1f, %.1f)' % centre if centre else '-', offset, 'yes' if complete else 'no']
         table.append(row)
         if complete:
@@ -752,8 +788,8 @@ def check_groups(plan, layout, netlist, macros, spares, report):
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     for row in table:
         report.say('  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    report.say('offset in x plus y from the centre of the region, or from the middle of its top edge for a group '
-               'in its top rows')
+    report.say('offset in x plus y from the centre of the region, from the middle of its top edge for a group '
+               'in its top rows or above it, or from the point that its shares give')
     report.details(problems)
     cells = sum(count for role, master, count in plan.roles)
     report.verdict('spare groups', not problems,
@@ -885,6 +921,106 @@ def check_reach(plan, layout, macros, groups, used_sites, report):
     report.verdict('spare reach', not problems, text)
 
 
+# CONTROL POINTS
+# A new control bit with a read-back touches CTRL and its clock gate, the gate where CTRL's enables form RUN's
+# request, and the fetch register's last gate of CTRL's next bit.
+CTRL_REGISTER = re.compile(r'^u_sample_regs\.ctrl\[(\d+)\]')
+CTRL_GATE = re.compile(r'^u_sample_regs\.u_gate_ctrl\.')
+RUN_REGISTER = re.compile(r'^u_learner\.run(\$|$)')
+CAPTURE_REGISTER = re.compile(r'^u_sample_regs\.capture\[(\d+)\]')
+REQUEST_DEPTH = 6
+
+
+def control_points(layout, netlist, macros):
+    def output_nets(inst):
+        macro = macros.get(netlist.masters.get(inst))
+        if macro is None:
+            return []
+        return [netlist.pin_net[(inst, pin)] for pin in macro.signal_pins('OUTPUT') if (inst, pin) in netlist.pin_net]
+
+    def input_nets(inst):
+        macro = macros.get(netlist.masters.get(inst))
+        if macro is None:
+            return []
+        return [netlist.pin_net[(inst, pin)] for pin in macro.signal_pins('INPUT') if (inst, pin) in netlist.pin_net]
+
+    def driver(net):
+        for inst, pin in netlist.net_pins.get(net, []):
+            if inst in (PORT, ASSIGN):
+                continue
+            macro = macros.get(netlist.masters.get(inst))
+            if macro and macro.pins.get(pin, ('',))[0] == 'OUTPUT':
+                return inst
+        return None
+
+    ctrl = {name: int(CTRL_REGISTER.match(plain_name(name)).group(1)) for name in netlist.masters
+            if CTRL_REGISTER.match(plain_name(name))}
+    gates = [name for name in netlist.masters if CTRL_GATE.match(plain_name(name))]
+    runs = [name for name in netlist.masters if RUN_REGISTER.match(plain_name(name))]
+    if not ctrl or not gates or len(runs) != 1:
+        raise InputError('the netlist has %d CTRL registers, %d CTRL clock gates and %d RUN registers'
+                         % (len(ctrl), len(gates), len(runs)))
+    ctrl_nets = {net for name in ctrl for net in output_nets(name)}
+
+    requests = set()
+    front = [driver(net) for net in input_nets(runs[0]) if driver(net)]
+    for depth in range(REQUEST_DEPTH):
+        following = []
+        for inst in front:
+            if inst in ctrl:
+                continue
+            inputs = input_nets(inst)
+            if ctrl_nets & set(inputs):
+                requests.add(inst)
+            following += [driver(net) for net in inputs if driver(net)]
+        front = following
+    if not requests:
+        raise InputError('no gate within %d levels before RUN reads a CTRL register' % REQUEST_DEPTH)
+
+    next_bit = max(ctrl.values()) + 1
+    captures = [name for name in netlist.masters if CAPTURE_REGISTER.match(plain_name(name))
+                and int(CAPTURE_REGISTER.match(plain_name(name)).group(1)) == next_bit]
+    fetch = [driver(net) for name in captures for net in input_nets(name)
+             if driver(net) and netlist.pin_net.get((name, 'D')) == net]
+    if not fetch:
+        raise InputError('no gate drives the data input of fetch register bit %d' % next_bit)
+
+    points = [('CTRL bit %d' % bit, name) for name, bit in sorted(ctrl.items(), key=lambda item: item[1])]
+    points += [('CTRL clock gate', name) for name in sorted(gates)]
+    points += [('RUN request gate', name) for name in sorted(requests)]
+    points += [('fetch gate of bit %d' % next_bit, name) for name in fetch]
+    points = [(label, plain_name(name)) for label, name in points]
+    missing = [name for label, name in points if name not in layout.components]
+    if missing:
+        raise InputError('control points not in the DEF: %s' % ' '.join(missing[:5]))
+    return points
+
+
+def check_control_reach(plan, layout, netlist, macros, groups, report):
+    try:
+        points = control_points(layout, netlist, macros)
+    except InputError as error:
+        report.verdict('control reach', False, str(error))
+        return
+    problems = []
+    worst = None
+    for label, name in points:
+        x0, y0, x1, y1 = layout.box(name, macros)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance, site = min((abs(x - centre[0]) + abs(y - centre[1]), site) for site, centre in groups.items())
+        report.say('  %-22s %-44s (%.1f, %.1f) um, %.1f um from group %s' % (label, name, x, y, distance, site))
+        if worst is None or distance > worst[0]:
+            worst = (distance, label, site)
+        if plan.control_reach is not None and distance > plan.control_reach:
+            problems.append('%s %s is %.1f um from the nearest complete group' % (label, name, distance))
+    report.details(problems)
+    text = 'farthest %s %.1f um from group %s' % (worst[1], worst[0], worst[2])
+    if plan.control_reach is None:
+        report.say('control reach: %s; the kit sets no bound' % text)
+        return
+    report.verdict('control reach', not problems, '%s, spare_control_reach %.1f um' % (text, plan.control_reach))
+
+
 def check_placement(layout, macros, sites, spares, report):
     problems = []
     core = layout.core(sites)
@@ -970,12 +1106,14 @@ def main():
         check_used(plan, views, macros, spares, used, used_sites, report)
     reach_groups = {site: centre for site, centre in groups.items() if site not in used_sites}
     check_reach(plan, layout, macros, reach_groups, used_sites, report)
+    if reach_groups:
+        check_control_reach(plan, layout, netlist, macros, reach_groups, report)
     try:
         check_placement(layout, macros, sites, planned, report)
     except InputError as error:
         report.verdict('spare placement', False, str(error))
 
-    items = 6 if changes else 5
+    items = (6 if changes else 5) + (1 if plan.control_reach is not None else 0)
     if report.failed:
         report.verdict('spares', False, '%d of %d items failed (%s)'
                        % (len(report.failed), items, ', '.join(report.failed)))

@@ -1,7 +1,8 @@
 # SPARE CELLS
 # Each site holds one group of the kit's spare_group, side by side in a row at the centre of its placement region
 # or in the region's top rows, where the group joins the region so that legalization keeps it there, or in the
-# channel above the region. A kit's spare_places may move a site to another of these places. Every
+# channel above the region. A kit's spare_places may move a site to another of these places, or to a point of
+# the region given as shares of its width and height ("at X Y"). Every
 # input is tied: the pins that the kit lists in spare_tie_high go high and all others low, clock pins too, so a
 # spare flop stays off the clock tree and off the chains. Each tied pin gets a tie of its own here, as synthesis
 # gives every tied pin, and the tie sharing that follows groups them with the region's other tied pins.
@@ -38,16 +39,22 @@ proc create_spare_groups {} {
     if {[info exists spare_places] && [dict exists $spare_places $site]} {
       set place [dict get $spare_places $site]
     }
+    lassign $place place x_share y_share
     set region [$block findRegion $region_name]
     set group [$block findGroup $region_name]
-    if {$region eq "NULL" || $group eq "NULL" || $place ni {centre top above}} {
+    if {$region eq "NULL" || $group eq "NULL" || $place ni {centre top above at}} {
       error "Spares: no region $region_name or no place $place for site $site"
     }
     set box [lindex [$region getBoundaries] 0]
     set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+    if {$place eq "at"} {
+      set x [expr {round([$box xMin] + $x_share * [$box dx] - $width / 2.0)}]
+    }
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
     if {$place eq "centre"} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {$place eq "at"} {
+      set y [expr {round([$box yMin] + $y_share * [$box dy])}]
     } elseif {$place eq "top"} {
       set y [expr {[$box yMax] - 2 * $row_height}]
     } else {

@@ -93,9 +93,13 @@ set spare_group {
 }
 # The spare flop's reset is tied high like that of every flop without a reset, on the bounded tie nets.
 set spare_tie_high {RESET_B}
-# The sample-side group stands at the centre of the bank band, among CTRL, the RUN request gate and the low bits of
-# the fetch register, within the reach of its x1 gates of all three. At the band's top a new control bit's read-back
-# and its gate into RUN missed setup (run record "Saturation hold ECO").
-set spare_places {sample_regs centre}
+# The sample-side group stands in the bank band among CTRL, its clock gate, the RUN request gate and the fetch gate
+# of CTRL's next bit, which the placer puts a little east of the band's middle and in its lower half. At the band's
+# top a new control bit's read-back and its gate into RUN missed setup (run record "Saturation hold ECO"), and at its
+# centre the RUN request gate and CTRL's low bits were up to 159 um away (run record "Release 3.0").
+set spare_places {sample_regs {at 0.57 0.35}}
+# Largest distance in um from a control point of a new CTRL bit (CTRL, its clock gate, the RUN request gate, the
+# fetch gate of the next bit) to a complete group: the reach of the group's x1 gates (specification, Spare cells)
+set spare_control_reach 137.4
 # Largest distance in um from a register to the nearest complete group, from scripts/spare_reach.tcl
 set spare_reach 574.2
