@@ -36,3 +36,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 1.64 -spacing 36.16 -pitch 75.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 pdngen
+
+# The slot words cross from the bank band into each lane's accumulator band, and global routing left an edge one
+# track over beside the stacks at that band's top on some placements (run record "Release 3.0"). Both bands draw
+# little current, so their rails keep a stack under every other strap pair only, alternating from rail to rail.
+set thinned_stack_regions {banks accumulators_p0a accumulators_p1a accumulators_p0b accumulators_p1b}
