@@ -22,8 +22,12 @@ by a reader who had no part in it, who worked the sizing change, the reach, the 
 costs through it on the layouts; that reading gives R8-1 to R8-9. Release 2.4 makes CTRL bit 3 ``SAT_HOLD`` as an
 ECO in metal from those spares. Its function and its change list were read, before any layout run, by a reader who
 had no part in them, who evaluated each named net on the netlists and worked the cases through the change; that
-reading gives R9-1 to R9-7, and the layout work and a reading of the release 2.3 netlists give R9-8 to R9-11. Bench
-runs are named by their plusargs
+reading gives R9-1 to R9-7, and the layout work and a reading of the release 2.3 netlists give R9-8 to R9-11.
+Release 3.0 respins the base layers with ``SAT_HOLD`` in the RTL, the coefficient read built lane by lane, the hold
+buffer reserved for hold repair and the SG13G2 spare plan revised. Those changes were read by a reader who had no part
+in them, against the specification, the interface document and the earlier rows, with the first trial placements
+of the new netlist and no sign-off run; that reading gives R10-1 to R10-5, and the layout work gives R10-6 to R10-10.
+Bench runs are named by their plusargs
 (``test=NAME``), model checks by their number in the model's own checks.
 
 .. list-table::
@@ -530,5 +534,56 @@ runs are named by their plusargs
      - medium
      - None in metal, since no cell may be resized. At the next respin the cell stays on the dont-use list and
        is freed only around hold repair, and the port buffers, repair and the ``scan_en`` tree take ordinary
-       buffers.
-     - next respin of the base layers
+       buffers. Done in release 3.0 (R10-1).
+     - runs ``r30-asap7`` and ``r30-asap7_fast``
+   * - R10-1
+     - With ``HB1xp67`` on the dont-use list outside the hold repair of two stages, routed repair mended hold with
+       ``BUFx2``: the grade's trial layout took 139 of them and reached 62.14% of the core, over the 62% goal.
+     - high
+     - The cell is reserved for hold repair in every stage, routed repair included, and no other step takes it.
+       ``HB1xp67`` is then only a hold buffer: 561 on ASAP7 and 529 on the grade, against R9-11's 521 hold, 96
+       repair, 70 port and 4 ``scan_en`` buffers on ASAP7 and 540, 91, 70, 1 and 5 on the grade.
+     - sign-off goals of runs ``r30-asap7`` and ``r30-asap7_fast``; the area budget (61.97% on the grade)
+   * - R10-2
+     - On ASAP7 the ``sample_regs`` group in the channel above the bank band stands 19 to 25 um from ``CTRL``, its
+       clock gate, the RUN request gate and the fetch gate of ``CTRL``'s next bit, beyond the x1 reach of 17.0 um
+       (14.9 um on the grade), so each leg of a new bit needs a buffer of the group.
+     - medium
+     - None. The buffer reach (60.2 and 56.2 um) holds, and release 2.4 closed its ECO on both ASAP7 levels this way
+       (R9-6). ``make check-spares`` reports the distances of these points on every level.
+     - ``make check-spares`` (control points, reported without a bound on ASAP7)
+   * - R10-3
+     - On SG13G2 a group at the bank band's centre leaves the RUN request gate 158.5 um and ``CTRL`` bits 0 to 2 up to
+       156 um from it, beyond the x1 reach of 137.4 um, and the fit rests on where the placer puts ``CTRL``.
+     - medium
+     - The group stands at a point of the band given as shares of its width and height, among those cells, and
+       ``make check-spares`` fails on SG13G2 when one of them is beyond the x1 reach. It was seen to fail on the
+       centre placement.
+     - ``make check-spares`` on run ``r30-sg13g2``
+   * - R10-4
+     - The kept lane results of the coefficient read do not keep their names through synthesis, so nothing shows or
+       holds the lane-first order in a netlist.
+     - low
+     - ``make check-read-lanes`` traces the fetch register's input cone of each synthesized netlist and fails where a
+       gate takes part of a lane beside another lane. It fails on release 2.3's netlists (449 gates on ASAP7, 412 on
+       SG13G2) and passes on release 3.0's. It runs in CI and in ``make signoff``.
+     - CI, ``make signoff``
+   * - R10-5
+     - A ``CTRL`` write that clears ``SAT_HOLD`` at the clamp's own edge keeps the learner running, which the rule for
+       a write after the clamp did not say, and a write that sets it at that edge had no row either.
+     - low
+     - The specification (Saturation hold) applies the rule to a held learner and states both cases, and the
+       interface document has a collision row for each.
+     - model check 11; the locked bench has no case for them (``tb/README.rst``, open points)
+   * - R10-6
+     - Kept lane results in true polarity cost ASAP7 an inverter on most slot and accumulator words, whose scan flops
+       give only the inverted output: 562 more inverters and 10 um2 more synthesis area.
+     - low
+     - The kept results carry the complements.
+     - synthesis area 3,188.2 um2 against 3,198.2 (release 2.3: 3,182.4)
+   * - R10-7
+     - With the bank band's top on a rail, the ASAP7 grid thinning took part of five stacks on that rail, left the
+       rest cut off, and the final stage's grid check stopped.
+     - medium
+     - The rails on a thinned region's edges, which also feed the channels, keep their stacks whole.
+     - the final stage's grid check; sign-off grid and ir of runs ``r30-asap7`` and ``r30-asap7_fast``

@@ -463,7 +463,10 @@ The rails are fed from the top straps through via stacks, because the straps on 
 and would feed only the rails under them. Each stack is three cuts wide on ASAP7 and two on SG13G2 and sits on the
 routing tracks, so that it closes few signal tracks. Stacks as wide as the straps took a fifth of the vertical
 tracks on ASAP7 and left global routing over its adjusted capacity across the strap columns (run record
-"Global-route overflow").
+"Global-route overflow"). In the bank band, and on SG13G2 also in the accumulator bands, each rail keeps a stack under
+every other strap pair only, alternating from rail to rail, because those bands draw little current and their wires
+run short of tracks beside the stacks. The rails on the edges of those bands also feed the channels and keep every
+stack (run record "Release 3.0").
 
 Every band is a placement region, and all of them are sized for one density: the one at which the bands and the
 channels between them (two rows on SG13G2, five on ASAP7) fill the core's height, 72 to 73% on both kits. Global
@@ -481,7 +484,9 @@ the four lane results and the centre result combined by an OR and taken by the f
 fetch capture register (``capture``). The entry and set hits are one-hot, so the OR gives the addressed word. The
 first gates of the read therefore take the words of one lane only, and their wires stay within that lane's part of
 the band. Only the five results cross it. The lane and centre results are wires with the ``keep`` attribute, so that
-synthesis holds this order. Up to release 2.4, synthesis flattened the read into one AND-OR of all 56 words, whose
+synthesis holds this order, and they carry the complements, which ASAP7's scan flops give without an inverter per
+word. Their names do not survive synthesis, so ``make check-read-lanes`` traces the fetch register's input cone in
+each synthesized netlist and fails where a gate takes part of a lane beside another lane. Up to release 2.4, synthesis flattened the read into one AND-OR of all 56 words, whose
 first-level gates combined words of lanes placed far apart. Their wires ran along the band and left global-route
 edges one track over capacity on some placements (run record "Spare cells in the base layers", section Global
 routing on other placements).
@@ -680,7 +685,7 @@ Each group stands in one placement region, at its centre or in its top rows, or 
      - ``ring`` (west strip), centre
      - a change in the ring node, on ``ring_clk``
    * - ``sample_regs``
-     - ``banks``, top rows (SG13G2) or the channel above (ASAP7)
+     - ``banks``, at 0.57 of its width and 0.35 of its height (SG13G2) or in the channel above (ASAP7)
      - a new ring-writable bit beside ``CTRL``, its decode and read-back
    * - ``learner_p0a``, ``learner_p1a``, ``learner_p0b``, ``learner_p1b``
      - ``accumulators_p0a`` to ``accumulators_p1b``, centre
@@ -692,14 +697,20 @@ Each group stands in one placement region, at its centre or in its top rows, or 
      - ``output``, centre
      - the output stage
 
-``CTRL``, its clock gate and the write decode of the sample side were placed in the middle of the bank band, and
-the capture and acknowledge registers of the handshake in its west half, from x = 6.6 um to 41.5 um on ASAP7 and
-from 93 um to 660 um on SG13G2 (runs ``r22-asap7`` and ``r22-sg13g2``). Global routing was one track over capacity
-on some placements in the lower half of that band, under its middle, where the wires of the read ran along it before
-it was built lane by lane (section Floorplan, run record "Spare cells in the base layers"). The ``sample_regs``
-group therefore stands at the top of the band, above ``CTRL``. On ASAP7, whose channels are five rows tall, it
-stands in the channel above the band. On SG13G2 the channels are two rows and carry the tree's trunks, and the group
-stands in the band's top rows.
+``CTRL``, its clock gate and the write decode of the sample side are placed in the bank band, a little east of its
+middle, and the capture and acknowledge registers of the handshake in its west half. Before release 3.0 the global
+route was one track over capacity on some placements in the lower half of that band, where the wires of the
+coefficient read ran along it, and the ``sample_regs`` group stood at the top of the band, above ``CTRL``. On ASAP7,
+whose channels are five rows tall, it stands in the channel above the band.
+
+On SG13G2 that place was too far for a new bit. The ECO of release 2.4 (run record "Saturation hold ECO") had its
+read-back and its gate into ``RUN`` 240 to 680 um from the group, which the kit's x1 gates cannot drive in time, and
+missed setup. The group now stands at a point of the band given as shares of its width and height (0.57 and 0.35),
+among the cells that a new ``CTRL`` bit changes: ``CTRL`` and its clock gate, the gate where the enables form
+``RUN``'s request, and the fetch register's last gate of the next bit. At the band's centre the request gate and
+``CTRL``'s low bits stood up to 159 um away. ``make check-spares`` reports the distance of each of these points to
+the nearest complete group on every level, and fails on SG13G2 where one is beyond the x1 reach (``spare_control_reach``
+in the kit's settings).
 
 Reach of a group
 ~~~~~~~~~~~~~~~~
