@@ -261,10 +261,10 @@ ECOS =
 SIGNOFF_FLAGS ?=
 
 # Sign-off runs side by side are bounded by memory as well as by cores: a run waits for one of SIGNOFF_SLOTS slots.
-# One run peaked at SIGNOFF_RUN_GB of resident memory at most, over the levels (run record "Release 3.0"), and each
-# slot gets that with a quarter more in hand, out of the machine's memory less SIGNOFF_RESERVE_GB for the layouts
-# and the project's own checks that run beside them.
-SIGNOFF_RUN_GB = 12
+# One run peaked at 9.5 GB of resident memory on SG13G2 and less on ASAP7 (run record "Release 3.0"), so each slot
+# gets SIGNOFF_RUN_GB with a quarter more in hand, out of the machine's memory less SIGNOFF_RESERVE_GB for the layouts
+# and the project's own checks that run beside them. A machine of 47 GB gets three slots.
+SIGNOFF_RUN_GB = 10
 SIGNOFF_RESERVE_GB = 8
 MEMORY_GB := $(shell awk '/^MemTotal:/ { print int($$2 / 1048576) }' /proc/meminfo)
 SIGNOFF_SLOTS ?= $(shell echo $$(( ($(MEMORY_GB) - $(SIGNOFF_RESERVE_GB)) * 4 / (5 * $(SIGNOFF_RUN_GB)) )) | \

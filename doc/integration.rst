@@ -175,6 +175,10 @@ Release 3.0 lays out the base layers of all three levels again, from an RTL in w
 * The ports, the pin positions, layers and order, the outline and the die area are those of release 2.3.
 * Firmware sees the same ``SAT_HOLD`` as on release 2.4 (section Resets and bring-up). A firmware that writes
   ``CTRL`` with bit 3 clear sees release 2.3's behaviour.
+* On SG13G2 the rails of the bank band and of the accumulator bands are fed from every other strap pair, as the ASAP7
+  bank band's are, so those bands depend on half of the TopMetal1 straps. The straps, which are the supply pins, have
+  not moved, and the chip must feed all of them along their length.
+* ASAP7's hold buffer ``HB1xp67`` now serves hold repair alone: 561 on ASAP7 and 529 on the grade.
 
 ``make handoff`` writes the views of the release 3.0 layouts into ``build/LEVEL/handoff/``. Release 2.4, the
 ``SAT_HOLD`` ECO in metal on the release 2.3 layouts, is rebuilt from its own commit fcc0ed3 with

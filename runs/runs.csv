@@ -143,3 +143,10 @@ r23,sg13g2,final,2,33418,569542.0,61.9,0.2698,0.0000,0.0615,9,0,"release 2.3 SG1
 r24,asap7_sat_hold,final,2,23448,3729.2,61.1,0.0275,0.0000,0.0126,0,0,"SAT_HOLD ECO in metal on release 2.3's ASAP7 layout: 6 spare cells of the sample_regs group, 19 nets routed again, no cell added, removed, moved or resized; SIGNOFF PASS with --record (run r24-asap7_sat_hold): +31.8 ps, hold +12.0 ps, 61.09%, 13.11 mW"
 r24,asap7_fast_sat_hold,final,2,23912,3770.7,61.8,0.0225,0.0000,0.0120,0,0,"SAT_HOLD ECO in metal on release 2.3's grade layout: 8 spare cells of the sample_regs group, 23 nets routed again, no cell added, removed, moved or resized; SIGNOFF PASS with --record (run r24-asap7_fast_sat_hold): +29.4 ps, hold +11.6 ps, 61.77%, 14.70 mW"
 r24,sg13g2_sat_hold,final,2,33418,569542.0,61.9,-0.0188,-0.0188,0.0627,0,0,"SAT_HOLD ECO in metal on release 2.3's SG13G2 layout: 10 spare cells of five groups, 31 nets routed again, no cell added, removed, moved or resized; SIGNOFF OPEN with --record (run r24-sg13g2_sat_hold): setup -0.014 ns at the fetch register of bit 3, hold +0.064 ns, 61.92%, 62.63 mW"
+r30,asap7,final,2,23401,3722.2,61.0,0.0336,0.0000,0.0123,0,0,"release 3.0 ASAP7 layout: SAT_HOLD in the RTL, coefficient read lane by lane, hold buffer reserved for hold repair; SIGNOFF PASS with --record (run r30-asap7): 60.98%, +40.5 ps, hold +12.0 ps, 13.12 mW; global route seeds 2, 3, 4: 0, 0, 0 edges"
+r30,asap7_fast,final,2,24094,3783.1,62.0,0.0247,0.0000,0.0128,0,0,"release 3.0 grade at 800 ps: as ASAP7; SIGNOFF PASS with --record (run r30-asap7_fast): 61.97%, +29.9 ps, hold +12.5 ps, 14.82 mW; global route seeds 2, 3, 4: 1, 0, 0 edges"
+r30,sg13g2,final,2,33298,569084.7,61.9,0.3244,0.0000,0.0650,0,0,"release 3.0 SG13G2 layout: SAT_HOLD in the RTL, coefficient read lane by lane, sample-side spare group at 0.57 and 0.35 of the bank band, stacks thinned in the bank and accumulator bands; SIGNOFF PASS with --record (run r30-sg13g2): 61.87%, +0.294 ns, hold +0.075 ns, 62.34 mW, IHP extra rules run with no marker; global route seeds 2, 3, 4: 0, 1, 0 edges"
+r30-A3,sg13g2,global_route,2,32869,563999.0,61.3,0.1270,0.0000,0.0302,0,,"SG13G2 congestion variant: sample_regs group at 0.57 and 0.50 of the bank band and channels of three rows; global route edges over the adjusted capacity on seeds 1 to 4: 0, 2, 0, 1"
+r30-B,sg13g2,global_route,2,33204,567355.6,61.7,0.1164,0.0000,0.0556,0,,"SG13G2 congestion variant: grid stacks under every other strap pair in the bank and accumulator bands (taken); global route edges over the adjusted capacity on seeds 1 to 4: 0, 0, 1, 0"
+r30-C,sg13g2,global_route,2,32951,564933.4,61.4,0.1051,0.0000,0.0530,0,,"SG13G2 congestion variant: thinned stacks and channels of three rows; global route edges over the adjusted capacity on seeds 1 to 4: 0, 1, 0, 0"
+r30-D,sg13g2,global_route,2,33261,569721.6,61.9,0.0798,0.0000,0.0457,0,,"SG13G2 congestion variant: thinned stacks and the sample_regs group at 0.57 and 0.50; global route edges over the adjusted capacity on seeds 1 to 4: 0, 0, 1, 0"
