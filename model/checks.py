@@ -846,14 +846,18 @@ def check_saturation_hold():
     reference = fresh(CTRL_ALL)
     reference_words = advance(reference, clamp + 30, setup)
 
-    model = fresh(CTRL_HOLD)
-    schedule = dict(setup)
-    schedule[clamp] = [(0x10, CTRL_ALL)]
-    model_words = advance(model, clamp - 1, schedule)
-    seen = []
-    for t in range(clamp, clamp + 3):
-        model_words.update(advance(model, t, schedule))
-        seen.append(state_flags(model))
+    def write_ctrl_at_clamp(start, written):
+        model = fresh(start)
+        schedule = dict(setup)
+        schedule[clamp] = [(0x10, written)]
+        model_words = advance(model, clamp - 1, schedule)
+        seen = []
+        for t in range(clamp, clamp + 3):
+            model_words.update(advance(model, t, schedule))
+            seen.append(state_flags(model))
+        return model, model_words, seen
+
+    model, model_words, seen = write_ctrl_at_clamp(CTRL_HOLD, CTRL_ALL)
     model_words.update(advance(model, clamp + 30))
     moved = still(model_words, clamp + 2, clamp + 11)
     same = all(model_words[t] == reference_words[t] for t in range(clamp, clamp + 31))
@@ -863,14 +867,7 @@ def check_saturation_hold():
            'same)' % (text, seen, clamp + 2, clamp + 11, 'at %d' % moved if moved else 'none',
                       'as with' if same else 'not as with', clamp + 30))
 
-    model = fresh(CTRL_ALL)
-    schedule = dict(setup)
-    schedule[clamp] = [(0x10, CTRL_HOLD)]
-    model_words = advance(model, clamp - 1, schedule)
-    seen = []
-    for t in range(clamp, clamp + 3):
-        model_words.update(advance(model, t, schedule))
-        seen.append(state_flags(model))
+    model, model_words, seen = write_ctrl_at_clamp(CTRL_ALL, CTRL_HOLD)
     tap_registers = list(model.coefficient)
     model_words.update(advance(model, clamp + 30))
     moved = still(model_words, clamp + 2, clamp + 30)

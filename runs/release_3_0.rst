@@ -14,7 +14,7 @@ Changes
   bit (model check 11), and the review added the two cases of a ``CTRL`` write at the clamp's own edge (R10-5).
 * **Coefficient read.** Each lane's twelve words are selected first, the lanes after, with the lane results as kept
   wires carrying their complements (specification, Floorplan). On the synthesized netlists, the gates where one lane's
-  words meet another lane's fell from 412 to 26 on ASAP7 and from 370 to 48 on SG13G2, all of them now in the last
+  words meet another lane's fell from 412 to 26 on ASAP7 and from 370 to 49 on SG13G2, all of them now in the last
   OR and the fetch multiplexer. ``make check-read-lanes`` holds each synthesized netlist to that order. It passes on
   all three levels and fails on release 2.3's netlists (449 gates on ASAP7, 412 on SG13G2).
 * **Hold buffer.** ``HB1xp67`` is reserved for hold repair in every stage, routed repair included (R10-1).
@@ -29,8 +29,8 @@ changes, made on the first trial placements of the new netlist before any sign-o
 First layouts
 -------------
 
-The first layouts of the new RTL, with the hold buffer barred from every step but the hold repair of two stages,
-read:
+The first layouts of the new RTL, with the hold buffer barred from every step but the hold repair of two stages
+(on SG13G2, the second trial, with the lane results complemented and the group at the band's centre), read:
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ read:
      - routed repair mended hold with 139 ``BUFx2`` and the layout went over 62% (R10-1)
    * - SG13G2
      - 61.9%
-     - +0.243 ns
+     - +0.301 ns
      - a group at the band's centre left the RUN request gate 158.5 um from it (R10-3)
 
 With the complemented lane results and the hold buffer reserved, the ASAP7 final stage stopped on the grid check:
@@ -64,7 +64,7 @@ The lane-first read took the horizontal edges out of the bank band's lower half,
 remained on SG13G2 are single vertical edges, one track over, at the top of the accumulator band of lane ``p0b``
 (x = 763 to 914 um, y = 273.6 to 288 um), where the slot words of that lane come down to its load multiplexer beside
 the grid's stacks. The stacks under the TopMetal1 straps leave 17 vertical tracks in their gcell, against 21 beside
-it. We judged four changes at global route, each on the flow's placement (seed 1) and on the global placements of
+it. We judged three changes and their pairs at global route, each on the flow's placement (seed 1) and on the global placements of
 seeds 2 to 4 (``make congestion-seeds``). Edges over the adjusted capacity:
 
 .. list-table::
@@ -76,7 +76,7 @@ seeds 2 to 4 (``make congestion-seeds``). Edges over the adjusted capacity:
      - 1, 1, 6, not run
    * - group at 0.57 and 0.50 (rows higher, leaving the band's lower rows to the slot words)
      - 0, 1, 4, not run
-   * - channels of three rows (room for the repair buffers that gather in the channel above lane ``p0b``)
+   * - channels of three rows (room for the repair buffers that gather in the channel above lane ``p0b``'s accumulator band)
      - 1, 0, 0, not run
    * - both of the above
      - 0, 2, 0, 1
