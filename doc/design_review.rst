@@ -26,7 +26,7 @@ reading gives R9-1 to R9-7, and the layout work and a reading of the release 2.3
 Release 3.0 respins the base layers with ``SAT_HOLD`` in the RTL, the coefficient read built lane by lane, the hold
 buffer reserved for hold repair and the SG13G2 spare plan revised. Those changes were read by a reader who had no part
 in them, against the specification, the interface document and the earlier rows, with the first trial placements
-of the new netlist and no sign-off run; that reading gives R10-1 to R10-5, and the layout work gives R10-6 to R10-10.
+of the new netlist and no sign-off run; that reading gives R10-1 to R10-5, and the layout work gives R10-6 to R10-9.
 Bench runs are named by their plusargs
 (``test=NAME``), model checks by their number in the model's own checks.
 
@@ -587,3 +587,18 @@ Bench runs are named by their plusargs
      - medium
      - The rails on a thinned region's edges, which also feed the channels, keep their stacks whole.
      - the final stage's grid check; sign-off grid and ir of runs ``r30-asap7`` and ``r30-asap7_fast``
+   * - R10-8
+     - With the lane-first read the horizontal edges in the bank band were gone, but single vertical edges stayed at the
+       top of an accumulator band, where a lane's slot words come down beside the grid's stacks: 1, 1 and 6 on SG13G2's
+       seeds 1 to 3.
+     - medium
+     - On SG13G2 the rails of the bank and accumulator bands keep a stack under every other strap pair only: 0, 0, 1
+       and 0 on seeds 1 to 4. The grade keeps one edge on seed 2. The row stays open with these figures.
+     - ``make congestion-seeds``; ``signoff/pending``; run record "Release 3.0"
+   * - R10-9
+     - A clean-clone ``make release`` of release 2.4's documents lost the router of the grade's routing check to the
+       out-of-memory killer, with six sign-off runs side by side on 47 GB.
+     - medium
+     - Each sign-off run waits for one of ``SIGNOFF_SLOTS`` slots, set from the machine's memory and one run's peak
+       (9.5 GB on SG13G2, planned as 10 GB with a quarter in hand): three on 47 GB.
+     - ``make release`` of release 3.0 and its peak (run record "Release 3.0")
