@@ -311,6 +311,45 @@ up to 10 GB with a quarter more in hand. On 47 GB that gives three slots, so the
 and at most 37.5 GB is planned for their sign-off. A tool that the system stops still fails its check, and the
 release is then run again.
 
+Release run
+-----------
+
+Release 3.0 is commit 8a484de. We cloned main into a fresh folder beside the working checkout, gave the clone an
+empty build folder, and ran::
+
+   make release
+
+This rebuilt the three levels from synthesis to GDS with their hand-off views, ran the sign-off command with
+``--release`` on the three configurations in three memory slots, and ran the project's own checks on the three
+layouts, the levels side by side. It took 1,790 s on 15 cores with 8 threads per layout step and ended with exit 0.
+The machine's memory in use peaked at 33.7 GB of 47 GB, sampled every 2 s. The three final DEFs are byte for byte
+those of the working builds that runs ``r30-*`` signed off with ``--record`` (md5 01a69a24..., 22189a25... and
+bb4d1997...), and the ``record`` check found the figures of ``runs/signoff.csv`` again on all three.
+
+::
+
+   PASS  drc          3 of 3 items passed, 689 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS midleton_cal_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+     SCAN SHIFT PASS: 20 chains, 4617 flops, 762 shifts at 40.0 ns
+   sg13g2: PASS control reach: farthest CTRL clock gate 87.1 um from group sample_regs, spare_control_reach 137.4 um
+   sg13g2: PASS read lanes: lanes meet only as whole lane results
+   sg13g2: PASS tie wire: 876 tie nets of sg13g2, bound 15.0 um a load pin; longest tie_l_hi_487_net 108.7 um on 8 pins
+   PASS topmetal2: no line wider than 5 um runs over 50 um within 5 um of another
+   SIGNOFF PASS midleton_cal_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SCAN SHIFT PASS: 20 chains, 4617 flops, 762 shifts at 10.0 ns
+     RESET X PASS: 4483 clk and 200 ring_clk cycles after an 80 ns reset, no unknown output
+   asap7: PASS spares: 5 of 5 items pass
+   PASS vt_share: SLVT 10.1% of cells, at most 25%
+   SIGNOFF PASS midleton_cal_asap7_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   asap7_fast: PASS read lanes: lanes meet only as whole lane results
+   PASS vt_share: SLVT 9.0% of cells, at most 25%
+   signoff passed on asap7 sg13g2 asap7_fast and their ECOs
+
+At ``--release`` the SG13G2 DRC left out the extra rules, as the command does at this size; the ``--record`` run above
+ran them.
+
 What was not run
 ----------------
 
