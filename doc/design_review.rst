@@ -27,6 +27,10 @@ Release 3.0 respins the base layers with ``SAT_HOLD`` in the RTL, the coefficien
 buffer reserved for hold repair and the SG13G2 spare plan revised. Those changes were read by a reader who had no part
 in them, against the specification, the interface document and the earlier rows, with the first trial placements
 of the new netlist and no sign-off run; that reading gives R10-1 to R10-5, and the layout work gives R10-6 to R10-9.
+Release 3.1 changes the sample side of the ring handshake, so that a coefficient write held by a range switch
+survives a ring reset alone (R11-1). The change and the documents were read by a reader who had no part in them, who
+worked reset orders, lengths and clock periods through the RTL in a small simulation of the ring node and the sample
+side; that reading gives R11-2 to R11-5.
 Bench runs are named by their plusargs
 (``test=NAME``), model checks by their number in the model's own checks.
 
@@ -602,3 +606,42 @@ Bench runs are named by their plusargs
      - Each sign-off run waits for one of ``SIGNOFF_SLOTS`` slots, set from the machine's memory and one run's peak
        (9.5 GB on SG13G2, planned as 10 GB with a quarter in hand): three on 47 GB.
      - ``make release`` of release 3.0 and its peak (run record "Release 3.0")
+   * - R11-1
+     - A coefficient write held by a range switch was dropped by a ring reset alone, although its request had been
+       synchronized, and the ring node then loaded the next sample-domain frame's address, data and command, which
+       the sample side carried out in the held write's place.
+     - high
+     - The sample side keeps a taken request in a flop of its own until it acts, and raises the acknowledge for it
+       during a ring reset, so that the ring node leaves its reset busy and keeps the request registers until the
+       write has landed.
+     - ``test=access`` (held-write case and variants), which fails on release 3.0's RTL on every level
+   * - R11-2
+     - A held write, a ring reset and then a sample reset: the documents promised ``DROPPED`` or completion, and the
+       RTL drops the write with neither ``DONE`` nor ``DROPPED`` set, because the ring side no longer has its
+       request up.
+     - medium
+     - The specification (Resets, ``rst_n`` alone and both) and the interface document (Collisions) state that
+       outcome. The data outcome does no harm, since the sample reset clears the banks.
+     - ``test=access`` (held write with a sample reset)
+   * - R11-3
+     - The rule names the first ``clk`` edge after ``R`` as an exact boundary, but the request and the ring reset
+       pass separate synchronizers, so near that edge either can be taken one edge late and either outcome occurs.
+     - low
+     - The documents say that an edge of ``ring_rst_n`` within one ``clk`` period of that edge can give either
+       outcome. The bench runs without delays, where the edge decides exactly.
+     - Reading only
+   * - R11-4
+     - The held write's request registers stay stable only if the ring node sees the busy acknowledge before its
+       first edge out of reset, a condition that the specification did not derive, and the crossing's reason in
+       ``signoff/`` no longer described the design.
+     - low
+     - The specification (Resets) derives it: at 5.46 ns the acknowledge is seen at most 81.8 ns after
+       ``ring_rst_n`` falls, and the node's first edge out of a reset of 80 ns comes at least 120 ns after it. The
+       crossing's reason now names the hold across a ring reset.
+     - ``test=access`` (ring resets of 80 ns at every level's period)
+   * - R11-5
+     - The integration notes gave ``BUSY`` until the held write lands, the interface document until its
+       acknowledge is seen low; and the handshake timing gave the acknowledge's rise only at the acting edge.
+     - low
+     - Both now give the acknowledge seen low, and the handshake timing gives the earlier rise for a held write.
+     - Reading only

@@ -801,8 +801,11 @@ Either reset can also be applied alone (specification, section Resets):
   frames. A sample-domain request in flight is dropped and sets ``STATUS.DROPPED``, unless its acknowledge reaches
   the ring side first.
 * ``ring_rst_n`` alone clears the ring node, and correction and learning go on with their configuration. The ring
-  outputs are idle during the reset. A write in flight either completes intact or is dropped, and is never
-  corrupted.
+  outputs are idle during the reset. A write in flight completes intact when ``ring_rst_n`` falls after the first
+  ``clk`` edge after its status byte, also while a range switch holds it, and is dropped when ``ring_rst_n`` falls
+  before that edge (either outcome within one ``clk`` period of it). It is never corrupted. A write still held when
+  the reset ends keeps ``STATUS.BUSY`` set until it has landed and its acknowledge has been seen low, and ``DONE``
+  stays clear for it.
 
 The register ring needs at least one idle cycle between frames. A sample-domain write is never answered ``BUSY`` when
 it starts at least 8 ``ring_clk`` cycles (ASAP7) or 12 cycles (SG13G2) after the previous sample-domain frame. A

@@ -110,8 +110,8 @@ with ``ring_in_valid`` high, and frames are separated by at least one idle cycle
    * - 3, status
      - the executing node's status, sent as 0 by the ring master
 
-Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count of
-zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
+Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count
+of zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
 restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
 fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
 its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
@@ -221,15 +221,16 @@ sample-domain write like one to ``CTRL``, and only its bit 5 has an effect. A re
 and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
 ``HOLD``. A second frame collects ``HOLD_LO`` (and ``HOLD_MID``, ``HOLD_HI`` for a coefficient) once ``DONE`` is set.
 
-**Handshake timing.** The request register rises at the ``ring_clk`` edge ``R`` at which the status byte arrives.
-The sample side passes it through a two-flop synchronizer and acts at the third ``clk`` edge after ``R``: a write
-lands there (or later, held by a range switch), and a fetch captures the value that the register holds before that
-edge. The acknowledge rises at the same edge. The ring side takes the acknowledge through a two-flop synchronizer and,
-at the third ``ring_clk`` edge after the acknowledge rises, lowers the request, sets ``DONE`` and, for a fetch, loads
-``HOLD``. The acknowledge falls at the third ``clk`` edge after the request falls, and the request is idle again at
-the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R`` until then. A status byte carries the value that
-``STATUS`` holds before the edge at which it leaves, so one that leaves at the edge where the request becomes idle
-still shows ``BUSY``.
+**Handshake timing.** The request register rises at the ``ring_clk`` edge ``R`` at which the status byte arrives. The
+sample side passes it through a two-flop synchronizer and acts at the third ``clk`` edge after ``R``: a write lands
+there (or later, held by a range switch), and a fetch captures the value that the register holds before that edge. The
+acknowledge rises at the same edge, or, for a write that a range switch holds when the sample side sees a ring reset,
+at the edge after it sees the reset, and then falls at the edge after the write lands. The ring side takes the
+acknowledge through a two-flop synchronizer and, at the third ``ring_clk`` edge after the acknowledge rises, lowers
+the request, sets ``DONE`` and, for a fetch, loads ``HOLD``. The acknowledge falls at the third ``clk`` edge after the
+request falls, and the request is idle again at the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R``
+until then. A status byte carries the value that ``STATUS`` holds before the edge at which it leaves, so one that
+leaves at the edge where the request becomes idle still shows ``BUSY``.
 
 The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
 only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
@@ -273,10 +274,15 @@ Wherever two requests can meet on one register, accumulator or resource, the out
      - A request that the sample side has not acknowledged is dropped and ``DROPPED`` is set. One that it has
        acknowledged, but whose ``DONE`` is not yet set, either completes or is dropped, depending on whether the
        ring side sees the acknowledge or the reset first. One that has completed (``DONE`` set) only returns to idle
-       and never sets ``DROPPED``.
+       and never sets ``DROPPED``. A write that a range switch holds after a ring reset is dropped, and neither
+       ``DONE`` nor ``DROPPED`` is set, because the ring side no longer has its request up.
    * - A ring reset while a write is in flight
-     - The write completes intact if the sample side has already synchronized its request, and is dropped
-       otherwise. It is never corrupted, because the held request registers are not reset or reloaded.
+     - A write completes intact when ``ring_rst_n`` falls after the first ``clk`` edge after ``R``, also while a
+       range switch holds it, and is dropped when ``ring_rst_n`` falls before that edge. The request and the reset
+       pass separate synchronizers, so an edge of ``ring_rst_n`` within one ``clk`` period of that edge can give
+       either outcome. A write that is still held when the ring reset ends keeps the ring side busy: sample-domain
+       frames answer ``BUSY`` until the write has landed and its acknowledge has been seen low, and ``DONE`` stays
+       clear. The request registers are neither reset nor reloaded meanwhile, so the write is never corrupted.
    * - A frame that starts within three ``ring_clk`` cycles after ``ring_rst_n`` rises
      - It is neither forwarded nor executed. The node waits for an idle cycle.
    * - A sample-domain frame while the previous request is in flight

@@ -337,21 +337,28 @@ the synchronous reset reaches every gated register. Each reset is also synchroni
        the banks, the tap registers, ``ACT``, ``SAT`` and the map. The ring keeps forwarding frames. Sample-domain accesses
        answer ``IN_RESET`` from when the ring side sees the reset until it sees the release, at most 4 ``ring_clk``
        cycles after each edge of ``rst_n``. A request that has not completed (``DONE`` not yet set) is dropped and
-       ``DROPPED`` is set, unless its acknowledge reaches the ring side first, in which case it completes. A request
-       that has completed only finishes its return to idle. Nothing is captured from the ADC ports while the reset
-       is asserted.
+       ``DROPPED`` is set, unless its acknowledge reaches the ring side first, in which case it completes. A write
+       that a range switch still holds after a ring reset is dropped, and neither ``DONE`` nor ``DROPPED`` is set,
+       because the ring side no longer has its request up. A request that has completed only finishes its return to
+       idle. Nothing is captured from the ADC ports while the reset is asserted.
    * - ``ring_rst_n`` alone
-     - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side of the handshake. The ring
-       outputs are idle during the reset. Correction and learning go on with their configuration. A write whose request
-       the sample side has already synchronized completes intact; otherwise it is dropped. It is never corrupted.
+     - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side
+       of the handshake. The ring outputs are idle during the reset. Correction and learning go on with their
+       configuration. A write completes intact when ``ring_rst_n`` falls after the first ``clk`` edge after ``R``
+       (interface document, Handshake timing), also while a range switch holds it, and is dropped when
+       ``ring_rst_n`` falls before that edge. The request and the reset pass separate synchronizers, so an edge of
+       ``ring_rst_n`` within one ``clk`` period of that edge can give either outcome. The write is never corrupted.
    * - both
-     - Both of the above. This is the power-on reset.
+     - Both of the above, and the sample reset drops a write that a range switch holds. This is the power-on reset.
 
 The minimum length of each reset is 4 ``ring_clk`` cycles (80 ns). The reset synchronizer of the ring domain needs two
 ``ring_clk`` edges, and the handshake logic of the ring side needs one more edge to drop a request and raise
 ``SAMPLE_RESET``. The cross-domain synchronizer of the other reset needs two edges of the slower clock and one edge of
 margin for its asynchronous phase. The sample domain needs at least three ``clk`` edges of forced-on gates (90 ASAP7
-and 14 SG13G2 cycles fit into 80 ns).
+and 14 SG13G2 cycles fit into 80 ns). A write that a range switch still holds when a ring reset ends keeps the request
+registers only if the ring side sees its acknowledge before its first edge out of the reset. At 5.46 ns, with each
+synchronizer one edge late, the acknowledge rises at most 21.8 ns after ``ring_rst_n`` falls and is seen at most 81.8
+ns after it, and the ring node's first edge out of a reset of 80 ns comes at least 120 ns after it.
 
 Clocks and scan
 ---------------

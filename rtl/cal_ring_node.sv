@@ -132,8 +132,8 @@ module cal_ring_node
   assign complete = request & acknowledge_seen & !sample_reset_seen;
   assign drop = request & sample_reset_seen;
 
-  // The reset leaves the node waiting for the acknowledge to be seen low, because the sample side may still
-  // hold it high from a request that the reset cut off.
+  // The reset leaves the node waiting for the acknowledge to be seen low. The sample side may still hold it high
+  // from a request that the reset cut off, or for a request that it took before the reset and has not yet acted on.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       request <= 1'b0;

@@ -50,23 +50,29 @@ module cal_sample_regs
   );
 
   // HANDSHAKE
-  // A ring reset seen here drops a request that has not been acted on yet, and the ring side lowers the
-  // request long before the ring reset is seen released.
+  // A request taken before the ring reset is seen is kept in held until it acts, also while range switches hold
+  // it past the ring reset. The acknowledge is raised for it during the ring reset, so the ring side leaves its
+  // reset busy and keeps the request registers until the held request has acted and the acknowledge falls.
   logic pending;
+  logic held;
   logic coefficient_access;
   logic act;
 
-  assign pending = request_seen & !acknowledge & !ring_reset_seen & !sample_reset;
+  assign pending = (held | request_seen & !acknowledge & !ring_reset_seen) & !sample_reset;
   assign coefficient_access = request_addr[7];
   assign act = pending & (!coefficient_access | coef_done);
 
   always_ff @(posedge clk) begin
-    if (sample_reset | ring_reset_seen) begin
+    if (sample_reset) begin
+      held <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (act) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+    end else begin
+      held <= pending & !act;
+      if (act | held & ring_reset_seen) begin
+        acknowledge <= 1'b1;
+      end else if (ring_reset_seen | !request_seen & !held) begin
+        acknowledge <= 1'b0;
+      end
     end
   end
 

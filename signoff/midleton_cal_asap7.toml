@@ -76,7 +76,7 @@ reason = "request, acknowledge and each domain's reset state cross as single bit
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_node.request_write"]
-reason = "the request's address, data and direction are held while the request is raised and are read once it is synchronized"
+reason = "the request's address, data and direction load only while the handshake is idle and stay until the acknowledge is seen low, also across a ring reset while a write waits out a range switch, and are read once the request is synchronized"
 
 [[crossing]]
 scheme = "qualified"

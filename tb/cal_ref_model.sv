@@ -152,6 +152,9 @@ module cal_ref_model (
   logic        ring_reset_sync2;
   logic        ack;
   logic [23:0] capture;
+  bit          held;                                 // a taken coefficient write waits for an edge without a switch
+  logic [7:0]  held_addr;
+  logic [23:0] held_data;
 
   // bench visibility
   int          updates_done;
@@ -294,6 +297,9 @@ module cal_ref_model (
     logic        ring_reset_sync2;
     logic        ack;
     logic [23:0] capture;
+    bit          held;
+    logic [7:0]  held_addr;
+    logic [23:0] held_data;
     bit          cut_dropped;
     int          updates_done;
     int          switches_done;
@@ -377,6 +383,9 @@ module cal_ref_model (
     sample_reset_sync2 = 0;
     capture = 0;
     ack = 0;
+    held = 0;
+    held_addr = 0;
+    held_data = 0;
     request = 0;
     req_addr = 0;
     req_data = 0;
@@ -611,9 +620,9 @@ module cal_ref_model (
   endfunction
 
   // SAMPLE DOMAIN STEP
-  // A write that a ring reset cut before the sample side took it may land or be dropped. From the edge at which
-  // the sample side would act, the model runs both outcomes side by side, shows one and keeps the other in
-  // other_branch, until the outputs or a HOLD read tell them apart or they become alike.
+  // A write that a ring reset cut before any clk edge sampled its request may land or be dropped. From the edge
+  // at which the sample side would act, the model runs both outcomes side by side, shows one and keeps the other
+  // in other_branch, until the outputs or a HOLD read tell them apart or they become alike.
   always @(posedge clk) begin
     if (sample_reset) cut_open = 0;
     if (branch_live) begin
@@ -682,6 +691,9 @@ module cal_ref_model (
     before_edge.ring_reset_sync2 = ring_reset_sync2;
     before_edge.ack = ack;
     before_edge.capture = capture;
+    before_edge.held = held;
+    before_edge.held_addr = held_addr;
+    before_edge.held_data = held_data;
     before_edge.cut_dropped = cut_dropped;
     before_edge.updates_done = updates_done;
     before_edge.switches_done = switches_done;
@@ -876,6 +888,15 @@ module cal_ref_model (
     swap_space.capture = capture;
     capture = other_branch.capture;
     other_branch.capture = swap_space.capture;
+    swap_space.held = held;
+    held = other_branch.held;
+    other_branch.held = swap_space.held;
+    swap_space.held_addr = held_addr;
+    held_addr = other_branch.held_addr;
+    other_branch.held_addr = swap_space.held_addr;
+    swap_space.held_data = held_data;
+    held_data = other_branch.held_data;
+    other_branch.held_data = swap_space.held_data;
     swap_space.cut_dropped = cut_dropped;
     cut_dropped = other_branch.cut_dropped;
     other_branch.cut_dropped = swap_space.cut_dropped;
@@ -1020,6 +1041,7 @@ module cal_ref_model (
            other_branch.working == working && other_branch.slot == slot && other_branch.slot_of == slot_of &&
            other_branch.active_set == active_set && other_branch.tap == tap && other_branch.ack == ack &&
            other_branch.capture == capture && other_branch.cut_dropped == cut_dropped &&
+           other_branch.held == held && other_branch.held_addr == held_addr && other_branch.held_data == held_data &&
            other_branch.out_valid == out_valid && other_branch.out_p0 == out_p0 && other_branch.out_p1 == out_p1 &&
            other_branch.dither_p0a == dither_p0a && other_branch.dither_p0b == dither_p0b &&
            other_branch.dither_p1a == dither_p1a && other_branch.dither_p1b == dither_p1b;
@@ -1128,6 +1150,7 @@ module cal_ref_model (
       out_p0 = 0;
       out_p1 = 0;
       ack = 0;
+      held = 0;
       attempt_due = -1;
       cut_dropped = 0;
       request_sync2 = request_sync1;
@@ -1158,12 +1181,26 @@ module cal_ref_model (
     end
 
     // sample side of the handshake
+    // A coefficient write taken at a switch edge keeps its own address and data and lands at the first edge
+    // without a switch, whether or not a ring reset came in between. While the ring reset is seen, the
+    // acknowledge is raised for it, so the ring side leaves its reset busy and stays so until the write has landed.
     write_lands = 0;
     write_set = 0;
     write_entry = 0;
     write_value = 0;
     if (!request_sync2) cut_dropped = 0;
-    if (ring_reset_sync2 && !cut_force) begin
+    if (held) begin
+      if (!switching) begin
+        write_lands = 1;
+        write_set = int'(held_addr[6:5]);
+        write_entry = int'(held_addr[4:0]);
+        write_value = int'($signed(held_data));
+        held = 0;
+        ack = 1;
+      end else if (ring_reset_sync2) begin
+        ack = 1;
+      end
+    end else if (ring_reset_sync2 && !cut_force) begin
       if (cut_open && request_sync2 && !ack) cut_decision = 2;
       ack = 0;
     end else if (request_sync2 && !ack && !cut_dropped) begin
@@ -1176,8 +1213,12 @@ module cal_ref_model (
             write_entry = int'(req_addr[4:0]);
             write_value = int'($signed(req_data));
             ack = 1;
-            if (cut_open) cut_decision = 1;
+          end else begin
+            held = 1;
+            held_addr = req_addr;
+            held_data = req_data;
           end
+          if (cut_open) cut_decision = 1;
         end else begin
           config_write(req_addr, req_data[7:0]);
           if (req_addr == 8'h10) ctrl_land_edge = edge_number;
@@ -1485,7 +1526,8 @@ module cal_ref_model (
     status_done = 0;
     status_dropped = 0;
     status_sample_reset = 0;
-    handshake = 0;
+    // The ring side leaves its reset waiting for the acknowledge to be seen low, which a held write keeps high.
+    handshake = 2;
     request = 0;
     status_open = 0;
     hold_open = 0;
@@ -1816,9 +1858,10 @@ module cal_ref_model (
     end
   end
 
-  // A write that the sample side had not yet taken when the ring reset arrived may land or be dropped.
+  // A write whose request no clk edge has sampled yet when the ring reset arrives may land or be dropped. Once
+  // the first clk edge after R has sampled it, the write completes, held by range switches if need be.
   always @(negedge ring_rst_n) begin
-    if (handshake == 1 && req_write && !ack) begin
+    if (handshake == 1 && req_write && !request_sync1) begin
       cut_open = 1;
       race_count++;
     end

@@ -1880,12 +1880,14 @@ module midleton_cal_tb;
   // 4 and 5 drop it with the program on the falling ring edge after R and one ring cycle later.
   task automatic cut_write(input logic [7:0] addr, input logic [7:0] data, input int placement, output bit raced,
                            output longint cut_fs, output longint act_fs);
-    int races_before;
-    int base;
+    int     races_before;
+    int     base;
+    longint sampled_fs;
     races_before = model.race_count;
     base = program_base;
     cut_fs = 0;
     act_fs = 0;
+    sampled_fs = 0;
     ring_program.delete();
     add_frame({8'h01, addr, data, 8'h00}, 10);
     add_ring_reset((placement < 4) ? 4 : placement, 4);
@@ -1906,6 +1908,7 @@ module midleton_cal_tb;
         r_fs = longint'(now_ns * 1.0e6) - 1000;
         first_fs = clk_first_rise_fs + ((r_fs - clk_first_rise_fs) / clk_period_fs + 1) * clk_period_fs;
         act_fs = first_fs + 2 * clk_period_fs - r_fs;
+        sampled_fs = first_fs - r_fs;
         if (placement == 0) t_fs = (r_fs + first_fs) / 2;
         else if (placement < 4) t_fs = first_fs + (placement - 1) * clk_period_fs + clk_period_fs / 2;
         else t_fs = r_fs + (2 * placement - 7) * RING_HALF_FS;
@@ -1920,16 +1923,16 @@ module midleton_cal_tb;
     join
     raced = model.race_count != races_before;
     if (cut_fs >= RING_HALF_FS && placement < 4) cut_fs = RING_HALF_FS;
-    if (raced != (cut_fs < act_fs))
-      fail($sformatf("a ring reset %0d ps after the status byte of a write to %02h %s the sample side took it",
+    if (raced != (cut_fs < sampled_fs))
+      fail($sformatf("a ring reset %0d ps after the status byte of a write to %02h %s the first clk edge sampled it",
                      cut_fs / 1000, addr, raced ? "came before" : "came after"));
   endtask
 
   // outcome of the last cut write, as the ports showed it
   function automatic string cut_outcome(input bit raced);
     string text;
-    if (!raced) return "taken before the reset";
-    text = "cut before the sample side took it, ";
+    if (!raced) return "sampled before the reset";
+    text = "cut before a clk edge sampled it, ";
     if (model.branch_live) return {text, "still open"};
     case (model.cut_last)
       1: text = {text, "landed"};
@@ -2065,8 +2068,9 @@ module midleton_cal_tb;
     end
 
     // writes to the active set with the learner running, cut by a ring reset around their status byte
-    // Before the sample side acts, the write may land or be dropped. The model follows the design's choice,
-    // which the outputs or the read-back show, and checks every cycle and the read-back against it.
+    // Before the first clk edge after R, the write may land or be dropped. The model follows the design's
+    // choice, which the outputs or the read-back show, and checks every cycle and the read-back against it.
+    // From that edge on, the write must land.
     configure(CORR | LEARN | DITHER, 0, 2, 2, 3);
     traffic_mode = 1;
     cycles(100);
@@ -2085,7 +2089,7 @@ module midleton_cal_tb;
         note($sformatf("write of %06h to entry %0d of the active set, ring reset %0d ps after the status byte, acting edge at %0d ps: %s, read back %06h",
                        written, entry, cut_fs / 1000, act_fs / 1000, cut_outcome(raced), value));
         if (model.branch_live) fail("the read-back did not settle the outcome of a cut write");
-        if (raced) cut_races++;
+        if (cut_fs < act_fs) cut_races++;
       end
 
     // clearing writes to STATE with SAT set and the learner off, cut in the same way
@@ -2114,7 +2118,7 @@ module midleton_cal_tb;
       note($sformatf("clearing write to STATE, ring reset %0d ps after the status byte, acting edge at %0d ps: %s, STATE %02h",
                      cut_fs / 1000, act_fs / 1000, cut_outcome(raced), value[7:0]));
       if (model.branch_live) fail("the read-back did not settle the outcome of a cut STATE write");
-      if (raced) cut_races++;
+      if (cut_fs < act_fs) cut_races++;
     end
     if (cut_races < 4) fail($sformatf("only %0d cut writes met the sample side before it acted", cut_races));
     traffic_mode = 0;
@@ -3028,6 +3032,162 @@ module midleton_cal_tb;
   endtask
 
   // SINGLE RING ACCESSES
+  // A coefficient write held by a range switch on every edge, with ring_rst_n pulsed alone about 3 ns after the
+  // status byte of the BUSY frame behind it. Variant 1 sends a write to 0x81 and variant 2 a read of CTRL while
+  // the write is still held. Both must answer BUSY and be made only when sent again after the landing. Variant 3
+  // pulses rst_n alone in place of ring_rst_n, and variant 4 pulses it once the ring reset has ended. The sample
+  // reset drops the held write in both.
+  task automatic held_write_case(input logic [7:0] addr, input int variant);
+    logic [31:0] back;
+    int          count;
+    int          base;
+    int          stop_edge;
+    int          landed_edge;
+    logic [7:0]  data;
+    logic [7:0]  status;
+    logic [7:0]  after_reset;
+    logic [23:0] value;
+
+    coef_write(int'(addr[6:5]), int'(addr[4:0]), 24'h0);
+    if (variant == 1) coef_write(0, 1, 24'h0);
+    stage(24'h12_3456);
+
+    // a switch on every edge
+    traffic_mode = 3;
+    traffic_range = 0;
+    toggle_range = 1;
+    toggle_period = 1;
+    cycles(10);
+
+    // the write, the BUSY frame, and the reset from 3 ns after the BUSY frame's status byte
+    ring_program.delete();
+    add_frame({8'h01, addr, 8'h12, 8'h00}, 1);
+    add_frame({8'h02, ADDR_MU, 8'h00, 8'h00}, 0);
+    add_idle(8);
+    if (variant != 3) add_ring_reset(9, 4);
+    base = program_base;
+    fork
+      run_program();
+      begin
+        do begin
+          @(posedge ring_clk);
+          #0.001;
+        end while (program_base == base || ring_edges != program_base + 8);
+        #3;
+        if (variant == 3) begin
+          fork
+            sample_reset_pulse(80.0);
+            begin
+              @(negedge rst_n);
+              if (!model.held || model.handshake != 1)
+                fail($sformatf("the write to %02h was not held with its request up when rst_n fell", addr));
+            end
+          join
+        end else begin
+          ring_rst_n = 0;
+          if (!model.held) fail($sformatf("the write to %02h was not held when ring_rst_n fell", addr));
+        end
+      end
+    join
+    back = returned_frame(0, count);
+    if (count != 4 || back[7:0] !== OK)
+      fail($sformatf("held write to %02h answered %02h with %0d bytes, expected OK", addr, back[7:0], count));
+    back = returned_frame(5, count);
+    if (count != 4 || back[7:0] !== BUSY)
+      fail($sformatf("read of MU behind the held write to %02h answered %02h, expected BUSY", addr, back[7:0]));
+
+    // still in flight after the ring reset: BUSY set, DONE clear
+    if (variant != 3) begin
+      ring_read(ADDR_STATUS, data, status);
+      if (data[1:0] !== 2'b01)
+        fail($sformatf("STATUS %02h after a ring reset with the write to %02h held, expected BUSY set and DONE clear",
+                       data, addr));
+    end
+
+    // rst_n alone while the write is still held, after the ring reset
+    if (variant == 4) begin
+      fork
+        sample_reset_pulse(80.0);
+        begin
+          @(negedge rst_n);
+          if (!model.held || model.handshake != 2)
+            fail($sformatf("the write to %02h was not held behind a ring reset when rst_n fell", addr));
+        end
+      join
+    end
+
+    // STATUS after the sample reset
+    // Read once the ring side has seen the release. With the request still up, DROPPED must be set. Once the ring
+    // reset has lowered the request, neither DONE nor DROPPED is set, and BUSY clears when the acknowledge is seen low.
+    if (variant >= 3) begin
+      ring_cycles(6);
+      ring_read(ADDR_STATUS, after_reset, status);
+      if (variant == 3 && after_reset[3:0] !== 4'b0100)
+        fail($sformatf("STATUS %02h after a sample reset with the write to %02h held, expected DROPPED set and BUSY, DONE and SAMPLE_RESET clear",
+                       after_reset, addr));
+      if (variant == 4 && after_reset[3:0] !== 4'b0000)
+        fail($sformatf("STATUS %02h after a sample reset with the write to %02h held behind a ring reset, expected BUSY, DONE, DROPPED and SAMPLE_RESET clear",
+                       after_reset, addr));
+      if (after_reset[2] === 1'b1) begin
+        ring_write(ADDR_STATUS, 8'h04, status);
+        expect_status(status, OK, "write of 1 to DROPPED");
+      end
+      configure(CORR | DITHER, 0, 1, 1, 8);
+    end
+    if (variant == 1) begin
+      stage(24'h65_4321);
+      ring_write(coef_addr(0, 1), 8'h65, status);
+      expect_status(status, BUSY, "write to 81 while a write is held across a ring reset");
+    end
+    if (variant == 2) begin
+      ring_read(ADDR_CTRL, data, status);
+      expect_status(status, BUSY, "read of CTRL while a write is held across a ring reset");
+    end
+    cycles(200);
+
+    // no switch from here on
+    stop_edge = model.edge_number;
+    traffic_mode = 1;
+    traffic_range = 0;
+    wait_handshake_idle();
+    if (variant >= 3) begin
+      sample_read(addr, value);
+      if (value !== 24'h0)
+        fail($sformatf("write to %02h dropped by a sample reset read back %06h, expected 000000", addr, value));
+      if (variant == 3)
+        note($sformatf("access: write to %02h held, rst_n pulsed alone, STATUS %02h after the reset, read back %06h",
+                       addr, after_reset, value));
+      else
+        note($sformatf("access: write to %02h held, rst_n pulsed after a ring reset, STATUS %02h after the reset, read back %06h",
+                       addr, after_reset, value));
+      return;
+    end
+    landed_edge = (model.landing_edge.size() == 0) ? 0 : model.landing_edge[$];
+    if (landed_edge <= stop_edge) fail($sformatf("the write to %02h landed before the switching stopped", addr));
+    ring_read(ADDR_STATUS, data, status);
+    if (data[1:0] !== 2'b00)
+      fail($sformatf("STATUS %02h after the held write to %02h landed, expected BUSY and DONE clear", data, addr));
+    sample_read(addr, value);
+    if (value !== 24'h12_3456)
+      fail($sformatf("write to %02h held across a ring reset read back %06h, expected 123456", addr, value));
+    if (variant == 1) begin
+      sample_read(coef_addr(0, 1), value);
+      if (value !== 24'h0) fail($sformatf("the BUSY write to 81 was made, 81 reads %06h", value));
+      coef_write(0, 1, 24'h65_4321);
+      sample_read(coef_addr(0, 1), value);
+      if (value !== 24'h65_4321) fail($sformatf("write to 81 sent again read back %06h, expected 654321", value));
+      sample_read(addr, value);
+      if (value !== 24'h12_3456)
+        fail($sformatf("%02h reads %06h after the write to 81, expected 123456", addr, value));
+    end
+    if (variant == 2) begin
+      sample_read(ADDR_CTRL, value);
+      if (value !== 24'(CORR | DITHER)) fail($sformatf("CTRL fetched again read %02h, expected 05", value[7:0]));
+    end
+    note($sformatf("access: write to %02h held across a ring reset, variant %0d, landed at edge %0d, %0d edges after the switching stopped",
+                   addr, variant, landed_edge, landed_edge - stop_edge));
+  endtask
+
   task automatic run_access();
     logic [31:0] frames [$];
     int          starts [$];
@@ -3158,6 +3318,14 @@ module midleton_cal_tb;
                      offset, met, written, value));
     end
     if (cut_in_flight == 0) fail("no ring reset met a taken write with its request up");
+
+    // writes held by range switches across a ring reset or a sample reset, with the learner off
+    configure(CORR | DITHER, 0, 1, 1, 8);
+    held_write_case(coef_addr(1, 6), 0);
+    held_write_case(coef_addr(0, 0), 1);
+    held_write_case(coef_addr(0, 0), 2);
+    held_write_case(coef_addr(1, 6), 3);
+    held_write_case(coef_addr(0, 0), 4);
 
     note($sformatf("run access: %0d of 8 sample resets dropped the write, %0d of 3 ring resets met a taken write",
                    dropped_seen, cut_in_flight));
