@@ -111,13 +111,13 @@ with ``ring_in_valid`` high, and frames are separated by at least one idle cycle
      - the executing node's status, sent as 0 by the ring master
 
 Every node forwards the header with the hop count decremented by one (modulo 16). The node that receives a hop count
-of zero executes the frame. A read answer replaces the data byte as it passes, and the status replaces byte 3. A node
-restarts its byte count on every idle cycle. A frame cut short by an idle cycle is not executed, and bytes beyond the
-fourth are neither forwarded nor executed. The side effects of a frame (a write, a fetch, a request) take place when
-its status byte arrives, so a frame cut short has none. After its own reset a node forwards nothing until it has seen
-an idle cycle on ``ring_in_valid`` at or after its first edge out of reset. Because the release passes through the
-node's two-flop reset synchronizer, the ring master sends at least three idle cycles after ``ring_rst_n`` rises. A
-frame that starts earlier is dropped, neither forwarded nor executed.
+of zero executes the frame. A read answer replaces the data byte as it passes, also in a frame that an idle cycle then
+cuts short, and the status replaces byte 3. A node restarts its byte count on every idle cycle. A frame cut short by
+an idle cycle is not executed, and bytes beyond the fourth are neither forwarded nor executed. The side effects of a
+frame (a write, a fetch, a request) take place when its status byte arrives, so a frame cut short has none. After its
+own reset a node forwards nothing until it has seen an idle cycle on ``ring_in_valid`` at or after its first edge out
+of reset. Because the release passes through the node's two-flop reset synchronizer, the ring master sends at least
+three idle cycles after ``ring_rst_n`` rises. A frame that starts earlier is dropped, neither forwarded nor executed.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ frame that starts earlier is dropped, neither forwarded nor executed.
    * - 0x02 ``BUSY``
      - a sample-domain request is still in flight, and the access was not made
    * - 0x03 ``IN_RESET``
-     - the sample domain is in reset, and the access was not made
+     - the sample domain is in reset, and the access was not made. It takes precedence over ``BUSY``.
    * - 0x04 ``ERROR``
      - unmapped address or unknown command
 
@@ -154,11 +154,11 @@ domain and are reached through a four-phase request and acknowledge handshake.
      - block identifier
    * - 0x01
      - ``STATUS``
-     - R, W1C
+     - R, W1C (``DROPPED`` only)
      - 0x00
      - bit 0 ``BUSY`` (a request is in flight), bit 1 ``DONE`` (the last request completed; cleared when a request
        starts), bit 2 ``DROPPED`` (a request was dropped by a sample reset; write 1 to clear), bit 3 ``SAMPLE_RESET``
-       (the sample domain is in reset)
+       (the sample domain is in reset, as the ring side sees ``rst_n``, and a ring reset does not clear it)
    * - 0x02
      - ``STAGE_LO``
      - RW
@@ -215,7 +215,7 @@ is the gain and ``j = 1`` to ``TAPS`` are the taps ``t[j-1]``. Entries 20 and 21
 register starts a request with the address and data; a coefficient write carries the 24-bit word
 ``{data, STAGE_MID, STAGE_LO}`` and commits all 24 bits in one sample edge, so the kernel never sees a torn
 coefficient. Writes to ``ID``, ``HOLD_LO``, ``HOLD_MID`` and ``HOLD_HI`` answer ``ERROR``. A write to ``STATE`` is a
-sample-domain write like one to ``CTRL``, and only its bit 5 has an effect. A read that answers ``ERROR`` or starts a fetch puts 0x00 in the data byte, and a write or an unknown command passes the data byte on unchanged. A fetch of an 8-bit register leaves ``HOLD_MID`` and ``HOLD_HI`` at zero.
+sample-domain write like one to ``CTRL``, and only its bit 5 has an effect. A read of any address other than 0x00 to 0x06 puts 0x00 in the data byte, whatever it answers, and a write or an unknown command passes the data byte on unchanged. A fetch of an 8-bit register leaves ``HOLD_MID`` and ``HOLD_HI`` at zero.
 
 **Reads.** A read of a ring register answers its value. A read of a sample-domain register answers 0x00 with ``OK``
 and starts a fetch of the whole word (24 bits for a coefficient, 8 bits for a configuration register), which lands in
@@ -229,8 +229,10 @@ at the edge after it sees the reset, and then falls at the edge after the write 
 acknowledge through a two-flop synchronizer and, at the third ``ring_clk`` edge after the acknowledge rises, lowers
 the request, sets ``DONE`` and, for a fetch, loads ``HOLD``. The acknowledge falls at the third ``clk`` edge after the
 request falls, and the request is idle again at the third ``ring_clk`` edge after that. ``BUSY`` is set from ``R``
-until then. A status byte carries the value that ``STATUS`` holds before the edge at which it leaves, so one that
-leaves at the edge where the request becomes idle still shows ``BUSY``.
+until then. After a drop, ``BUSY`` clears at the first ``ring_clk`` edge after the drop that finds the synchronized
+acknowledge low, one edge after the drop at the earliest. A status byte carries the value that ``STATUS`` holds before
+the edge at which it leaves, so one that leaves at the edge where the request becomes idle still shows ``BUSY``, and a
+read answer carries the value that its register holds before the edge at which the data byte leaves.
 
 The address and data registers of a request and the sample-side capture register of a fetch have no reset, and load
 only while their handshake is idle, so that neither reset can change a value that the other side is about to take.
@@ -283,6 +285,8 @@ Wherever two requests can meet on one register, accumulator or resource, the out
        either outcome. A write that is still held when the ring reset ends keeps the ring side busy: sample-domain
        frames answer ``BUSY`` until the write has landed and its acknowledge has been seen low, and ``DONE`` stays
        clear. The request registers are neither reset nor reloaded meanwhile, so the write is never corrupted.
+   * - A drop and a write of 1 to ``DROPPED`` at one edge
+     - ``DROPPED`` is 1 after that edge, so that no drop goes unreported.
    * - A frame that starts within three ``ring_clk`` cycles after ``ring_rst_n`` rises
      - It is neither forwarded nor executed. The node waits for an idle cycle.
    * - A sample-domain frame while the previous request is in flight

@@ -342,7 +342,7 @@ the synchronous reset reaches every gated register. Each reset is also synchroni
        because the ring side no longer has its request up. A request that has completed only finishes its return to
        idle. Nothing is captured from the ADC ports while the reset is asserted.
    * - ``ring_rst_n`` alone
-     - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` and the ring side
+     - Clears the ring node: framing, ``STAGE``, ``HOLD``, ``STATUS`` (all but ``SAMPLE_RESET``) and the ring side
        of the handshake. The ring outputs are idle during the reset. Correction and learning go on with their
        configuration. A write completes intact when ``ring_rst_n`` falls after the first ``clk`` edge after ``R``
        (interface document, Handshake timing), also while a range switch holds it, and is dropped when
