@@ -42,8 +42,10 @@ set tie_span 5.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set threshold_pattern {_ASAP7_75t_(SL|L|R)$}
 set buffer_cell BUFx4_ASAP7_75t_L
-# scan_en is held constant in both modes, so the leaves of its tree need only the smallest buffer that
-# drives sixteen loads within the slew limit. The trunk's longer wires keep the larger buffer.
+# scan_en is held constant in both modes, so the leaves of its tree need only the smallest buffer, and each drives
+# 32 loads within the slew limit (266 ps at the slow corner against 320 ps). Leaves of 16 made a tree of 316 buffers
+# that only the repair which gives slack back thinned, so the 1.25 GHz grade kept all of them. The trunk's longer
+# wires keep the larger buffer.
 set scan_enable_leaf_cell BUFx2_ASAP7_75t_L
 
 # SCAN
@@ -57,7 +59,7 @@ foreach tag {L R SL} {
 set scan_pins {clock CLK enable SE input SI}
 set async_reset_pins {RESETN SETN}
 set scan_outputs {QN}
-set scan_enable_fanout 16
+set scan_enable_fanout 32
 # Once the tree stands, each chain takes the flops of one clock leaf in a row, which halved the hold
 # buffers on scan paths. Leaves span at most 20 um here.
 set order_scan_by_clock_leaf 1
