@@ -30,7 +30,7 @@ of the new netlist and no sign-off run; that reading gives R10-1 to R10-5, and t
 Release 3.1 changes the sample side of the ring handshake, so that a coefficient write held by a range switch
 survives a ring reset alone (R11-1). The change and the documents were read by a reader who had no part in them, who
 worked reset orders, lengths and clock periods through the RTL in a small simulation of the ring node and the sample
-side; that reading gives R11-2 to R11-5.
+side; that reading gives R11-2 to R11-5, and the layout work gives R11-6.
 Bench runs are named by their plusargs
 (``test=NAME``), model checks by their number in the model's own checks.
 
@@ -645,3 +645,10 @@ Bench runs are named by their plusargs
      - low
      - Both now give the acknowledge seen low, and the handshake timing gives the earlier rise for a held write.
      - Reading only
+   * - R11-6
+     - With the new netlist the grade read 62.09% and SG13G2 62.11% of the core, over the goal of 62%, where the
+       change itself adds one flop and a few gates.
+     - medium
+     - ASAP7's ``scan_en`` leaves drive 32 loads, and SG13G2's routed repair extracts with the slow corner's
+       capacitance scale and keeps margins set from its measured gap to sign-off (run record "Release 3.1").
+     - ``--record`` sign-off runs ``r31-*``

@@ -153,3 +153,26 @@ proc read_timing_scenes {} {
   }
   source $::rc_file
 }
+
+# A copy of the extraction rules with every capacitance scaled: each table row is a distance, a coupling and a
+# fringe capacitance, and a resistance.
+proc write_scaled_rules {rules scale copy} {
+  set in [open $rules]
+  set out [open $copy w]
+  set rows 0
+  while {[gets $in line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+      lassign $fields distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+      incr rows
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$rows == 0} {
+    error "Extraction rules: no table row in $rules"
+  }
+  puts "Extraction rules: $rows rows of $rules scaled by $scale into $copy"
+}

@@ -9,8 +9,15 @@ detailed_route \
 
 # ROUTED REPAIR
 # Setup, hold and the electrical limits are repaired on extracted wires, and each round is routed again.
+# Where sign-off extracts the slow corner with the rules' capacitance scaled, the repair extracts with the
+# same scale, so that its setup slack is read as sign-off reads it.
+set repair_rules $extraction_rules
+if {[dict exists $rc_corner_scale slow]} {
+  set repair_rules $build_dir/repair_slow.rules
+  write_scaled_rules $extraction_rules [dict get $rc_corner_scale slow] $repair_rules
+}
 with_scan_enable_free {
-  repair_routed $extraction_rules $repair_routed_options
+  repair_routed $repair_rules $repair_routed_options
 }
 
 # CHECKS
