@@ -150,3 +150,16 @@ r30-A3,sg13g2,global_route,2,32869,563999.0,61.3,0.1270,0.0000,0.0302,0,,"SG13G2
 r30-B,sg13g2,global_route,2,33204,567355.6,61.7,0.1164,0.0000,0.0556,0,,"SG13G2 congestion variant: grid stacks under every other strap pair in the bank and accumulator bands (taken); global route edges over the adjusted capacity on seeds 1 to 4: 0, 0, 1, 0"
 r30-C,sg13g2,global_route,2,32951,564933.4,61.4,0.1051,0.0000,0.0530,0,,"SG13G2 congestion variant: thinned stacks and channels of three rows; global route edges over the adjusted capacity on seeds 1 to 4: 0, 1, 0, 0"
 r30-D,sg13g2,global_route,2,33261,569721.6,61.9,0.0798,0.0000,0.0457,0,,"SG13G2 congestion variant: thinned stacks and the sample_regs group at 0.57 and 0.50; global route edges over the adjusted capacity on seeds 1 to 4: 0, 0, 1, 0"
+r31-T2,sg13g2,final,2,33628,570839.3,62.1,0.3304,0.0000,0.0516,1,0,"release 3.1 trial on the new RTL: synthesis aimed at area; 62.06%, dropped"
+r31-T3,sg13g2,global_route,2,33405,568375.3,61.8,0.1640,0.0000,0.0671,0,,"release 3.1 trial: clock leaves aimed at 115 ps of slew; 1,373 clock buffers against 1,276, dropped"
+r31-T4,sg13g2,final,2,34268,576556.4,62.7,0.2222,0.0000,0.0790,0,0,"release 3.1 trial: clock leaves driven by sg13g2_buf_1; 1,955 clock buffers, dropped"
+r31-T5,sg13g2,final,2,33468,571240.3,62.1,0.2917,0.0000,0.0768,0,0,"release 3.1 trial: tree skew bound 0.03 of the period; the same tree and figures as the first layout (62.11%), dropped"
+r31-T6,sg13g2,final,2,33393,569507.5,61.9,0.1166,0.0000,0.0768,0,0,"release 3.1 trial: routed repair with the vias' resistance from the LEF and 0.25 ns setup margin; gap to sign-off still 0.39 ns, sign-off +0.120 ns, dropped"
+r31-T7,sg13g2,final,2,33399,570075.4,62.0,0.2340,0.0000,0.0768,0,0,"release 3.1 trial: routed repair on the nominal rules with 0.4 ns setup margin, below the measured need of 0.5 ns; dropped"
+r31-E,sg13g2,final,2,33394,569581.9,61.9,0.2031,0.0000,0.0768,0,0,"release 3.1 trial: routed repair on the rules with the slow corner's capacitance scale, margins 0.2 and 0.03 ns; sign-off setup +0.224 ns, hold +0.0765 ns; its gaps to sign-off set the margins (0.054 setup, 0.036 hold)"
+r31-A,asap7,final,2,23442,3732.0,61.1,0.0296,0.0000,0.0120,0,0,"release 3.1 first layout: the held-write mend through release 3.0's flow; sign-off without --record (run so1-asap7): 61.14% with taps, +36.7 ps, hold +11.6 ps"
+r31-A,asap7_fast,final,2,24183,3790.6,62.1,0.0214,0.0000,0.0130,0,0,"release 3.1 first layout of the grade: sign-off without --record (run so1-asap7_fast) failed the goal at 62.09% with taps; 413 clock buffers for 316 scan enable buffers"
+r31-A,sg13g2,final,2,33468,571240.3,62.1,0.2917,0.0000,0.0768,0,0,"release 3.1 first SG13G2 layout: sign-off without --record (run so1-sg13g2) failed the goal at 62.105%; +0.263 ns, hold +0.0765 ns"
+r31,asap7,final,2,23404,3730.8,61.1,0.0287,0.0000,0.0120,0,0,"release 3.1 ASAP7 layout: held-write mend, scan enable leaves of 32 loads; SIGNOFF PASS with --record (run r31-asap7): 61.12%, +35.6 ps, hold +10.7 ps, 13.08 mW; global route seeds 2, 3, 4: 0, 0, 0 edges"
+r31,asap7_fast,final,2,23909,3763.0,61.6,0.0272,0.0000,0.0122,0,0,"release 3.1 grade at 800 ps: as ASAP7; SIGNOFF PASS with --record (run r31-asap7_fast): 61.64%, +31.8 ps, hold +11.1 ps, 14.71 mW; global route seeds 2, 3, 4: 0, 0, 0 edges"
+r31,sg13g2,final,2,33397,569667.2,61.9,0.2272,0.0000,0.0768,0,0,"release 3.1 SG13G2 layout: held-write mend, routed repair on the slow corner's capacitance scale with 0.2 and 0.04 ns margins; SIGNOFF PASS with --record (run r31-sg13g2): 61.93%, +0.228 ns, hold +0.077 ns, 63.80 mW, IHP extra rules run with no marker; global route seeds 2, 3, 4: 0, 0, 0 edges"

@@ -1,0 +1,232 @@
+Release 3.1
+===========
+
+Release 3.1 lays out the three levels again with one change to the RTL: a coefficient write that a range switch
+holds on the sample side now survives a ring reset alone. Two flow changes keep SG13G2 and the 1.25 GHz grade under
+62% of the core with the new netlist. The outline, die area, ports, pin positions, layers and order are those of
+release 3.0.
+
+The fault
+---------
+
+A coefficient write waits on the sample side while every ``clk`` edge is a range switch. In release 3.0 the sample
+side kept no record that it had taken such a request: it acted while the synchronized request was up, the
+acknowledge low and no ring reset seen. A ring reset alone therefore dropped the held write two ``clk`` edges after
+``ring_rst_n`` fell, although its request had been synchronized long before. After its reset the ring node waited only
+for the acknowledge to be seen low, which it already was, so it took the next sample-domain frame and loaded the
+request registers with that frame's address, data and command. A write of 0x123456 held on set 1 entry 6 read back
+0x000000 after the switching stopped, and a newer write to entry 1, or a fetch of ``CTRL``, was carried out in the
+held write's place and answered ``OK``. Firmware cannot see the loss, because the ring reset clears ``STATUS``.
+
+The mend is in the sample side. A flop ``held`` keeps a request that the sample side has taken and not yet acted on,
+until it acts, whatever the ring reset does. While a write is held and the sample side sees a ring reset, the
+acknowledge is raised, and it falls at the edge after the write lands. The ring node's logic is unchanged: after its
+reset it waits for the acknowledge to be seen low, so it answers sample-domain frames ``BUSY`` and leaves the request
+registers alone until the held write has landed. The specification (Resets), the interface document (Handshake
+timing, Collisions) and the integration notes state the rule: a write completes intact when ``ring_rst_n`` falls
+after the first ``clk`` edge after ``R``, also while a range switch holds it, and is dropped when it falls before
+that edge. A reading by a reader who had no part in the mend worked the reset orders and lengths through the RTL
+and found no fault in it, and four faults in the documents (design review R11-2 to R11-5).
+
+Bench
+-----
+
+The ``access`` run gained the held-write case and its variants, the reference model the rule (``tb/README.rst``).
+On release 3.0's RTL the ``access`` run fails on every level, first at the model's comparison of the ``STATUS`` read
+after the ring reset:
+
+.. code-block:: text
+
+   asap7       ERROR model t=27253300252: STATUS read 00, expected 01 (open bits 0000)
+   asap7_fast  ERROR model t=27233400002: STATUS read 00, expected 01 (open bits 0000)
+   sg13g2      ERROR model t=28753305002: STATUS read 00, expected 01 (open bits 0000)
+               STATUS 00 after a ring reset with the write to a6 held, expected BUSY set and DONE clear
+               write to a6 held across a ring reset read back 000000, expected 123456
+
+Two further writes are held in the same way and dropped by ``rst_n`` pulsed alone, once while the request is up
+(``STATUS`` must then read ``DROPPED``) and once after a ring reset (``STATUS`` must read 0x00, as the specification now
+says, design review R11-2). A copy of the design whose sample reset leaves the held write in place fails the
+``access`` run on every level, first at the outputs (``out_p0/out_p1 1630/366d, expected 1630/3654 at edge 46944`` at
+0.889 ns), because the write lands after the release. On the mended RTL the twelve runs pass on all three levels, with
+coverage and mutants (figures below).
+
+First layouts
+-------------
+
+The new RTL through release 3.0's flow gave these layouts (sign-off runs without ``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization, taps included
+     - Setup (sign-off)
+     - Clock tree buffers
+     - Scan enable tree
+   * - ASAP7
+     - 61.14%
+     - +36.7 ps
+     - 300
+     - 188
+   * - Grade
+     - 62.09% (goal at most 62%)
+     - +31.4 ps
+     - 413
+     - 316
+   * - SG13G2
+     - 62.11% (goal at most 62%)
+     - +0.263 ns
+     - 1,321
+     - 663
+
+The change itself adds one flop and a few gates. The rest is the spread of the flow: synthesis draws its cells in
+an order that a change of the text draws anew, and the tree builder's clusters follow the room in the rows. On
+SG13G2 the bank slots' hold multiplexers took 181 more inverters on their flops' outputs than in release 3.0, and
+global routing read 61.91%, 61.91% and 61.58% on placement seeds 1 to 3, against 61.68% and 61.81% for release 3.0
+on seeds 1 and 2. On the grade the tree builder made leaves of at most eleven registers where release 3.0's took up
+to sixteen, 365 leaves against 279 for ``clk``, and the grade read 61.95%, 61.59% and 61.71% at global routing on seeds
+1 to 3. Both levels sit at 62% within that spread, so each needed a change that lowers the area for a reason of its
+own, not another draw.
+
+Flow changes
+------------
+
+* **ASAP7 scan enable tree.** Its leaves drove 16 loads each, 316 buffers on both ASAP7 levels. The repair that gives
+  slack back thinned the base level's tree to 188 cells, and the grade, which has no slack to give, kept all 316
+  (23.0 um2, 0.37% of the core). ``scan_en`` is constant in both modes, so a ``BUFx2`` leaf now drives 32 loads. The
+  highest slew at a scan enable pin is 266 ps at the slow corner, against the kit's 320 ps (178 ps with leaves of
+  16), at the test enable of a clock gate. The grade's tree has 152 cells (11.2 um2), the base level's 104.
+* **SG13G2 routed repair on sign-off's capacitance.** Sign-off extracts the slow corner with 12% more capacitance
+  than the rules give, and the final stage already reads its slow scene so. The routed repair extracted at the
+  rules' nominal values, and at sign-off's hundred worst endpoints it read up to 0.41 ns more setup slack than
+  sign-off, so it kept 0.5 ns in hand and sized 264 cells up and added 77 buffers to reach it (+1,789 um2). The
+  repair now extracts from a copy of the rules with every capacitance scaled by the slow corner's factor, written
+  into the build folder at run time. On that view it read at most 0.054 ns more setup slack than sign-off, and at
+  most 0.036 ns more hold slack, at sign-off's hundred worst endpoints (``scripts/timing_endpoints.tcl`` and
+  ``scripts/compare_endpoints.py``, on the layout of trial ``r31-E``). The routed margins are now 0.2 ns of setup,
+  release 1.3's +0.093 ns and the gap with 0.05 ns in hand, and 0.04 ns of hold.
+
+Trials that were dropped, each judged on the SG13G2 layout of seed 1 unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Synthesis with four draws, the best kept by the tool's estimate
+     - the same netlist on both kits (the first draw rated best)
+   * - Synthesis aimed at area
+     - 705 um2 less at synthesis, 62.06% at the end
+   * - Clock leaves aimed at 115 ps of slew instead of the library's 84 ps
+     - 1,373 clock buffers against 1,276, the same tree area
+   * - Clock leaves driven by ``sg13g2_buf_1``
+     - 1,955 clock buffers, skew 154 ps
+   * - Tree skew bound of 164 ps instead of 109 ps
+     - the same tree: the bound did not bind
+   * - Routed repair with the vias' resistance from the LEF, 0.25 ns margin
+     - 61.92%, but the gap to sign-off stayed at 0.39 ns (coefficient words of the bank slots), and sign-off would
+       read +0.120 ns
+   * - Routed repair on the nominal rules with a 0.4 ns margin
+     - 61.98%, below the 0.5 ns that the measured gap asks for
+   * - The router's quick extraction with 12% more capacitance
+     - refused by the routed repair (its extraction judges no net)
+
+Results
+-------
+
+.. list-table:: Sign-off figures, runs ``r31-*`` against ``r30-*``
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7 3.1
+     - ASAP7 3.0
+     - Grade 3.1
+     - Grade 3.0
+     - SG13G2 3.1
+     - SG13G2 3.0
+   * - Setup, slow corner
+     - +35.6 ps
+     - +40.5 ps
+     - +31.8 ps
+     - +29.9 ps
+     - +0.228 ns
+     - +0.294 ns
+   * - Hold, worst corner
+     - +10.7 ps
+     - +12.0 ps
+     - +11.1 ps
+     - +12.5 ps
+     - +0.077 ns
+     - +0.075 ns
+   * - Placed cells
+     - 23,404
+     - 23,401
+     - 23,909
+     - 24,094
+     - 33,397
+     - 33,298
+   * - Utilization, taps included
+     - 61.12%
+     - 60.98%
+     - 61.64%
+     - 61.97%
+     - 61.93%
+     - 61.87%
+   * - Workload power
+     - 13.08 mW
+     - 13.12 mW
+     - 14.71 mW
+     - 14.82 mW
+     - 63.80 mW
+     - 62.34 mW
+   * - Scan enable tree, cells
+     - 104
+     - 188
+     - 152
+     - 316
+     - 663
+     - 663
+
+SG13G2's workload power rose by 1.46 mW, within its goal of 65.27 mW: the clock's share rose from 13.44 to 14.71 mW
+(sign-off's power check on release 3.0's layout, rebuilt here bit for bit, against this one). Its tree has 1,321
+buffers against 1,285, with 166 ``sg13g2_buf_8`` against 86, and its upper levels balance the free-running branch
+against the gated ones. The setup that SG13G2's routed repair no longer keeps in hand, 0.066 ns, is what the margin
+change gives back; the goal is +0.093 ns.
+
+Global routing on other placements
+----------------------------------
+
+``make congestion-seeds`` routed each level globally on the placements of seeds 2 to 4. With the flow's own placement
+(seed 1), no level leaves an edge over the adjusted capacity on any of the four (release 3.0: 0, 0, 0, 0 on ASAP7; 0,
+1, 0, 0 on the grade; 0, 0, 1, 0 on SG13G2), so the pending row of these placements is closed. The edges of release
+3.0 lay at the top of an accumulator band; no change here aimed at them, and the spread of the flow moves such single
+edges, so the row can open again with another netlist.
+
+Sign-off
+--------
+
+Each level ran the sign-off command whole with ``--record -j 4``, the three side by side on a loaded machine, from
+clean clones of commit 64ec67c (the committed RTL, bench, flow and configurations of this release):
+
+.. code-block:: text
+
+   SIGNOFF PASS midleton_cal_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS midleton_cal_asap7_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS midleton_cal_sg13g2: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  goals        8 of 8 items passed          (each level)
+   PASS  drc          3 of 3 items passed, 2827 s  (SG13G2: ran 862 KLayout rules, the IHP extra rules included)
+
+Coverage is 541 of 544 lines and 166 of 172 branches on each level, and the default mutant draw catches 30 of 30 and
+20 of 20. Peak resident memory of one run was 7.5 GB on ASAP7, 8.3 GB on the grade and 9.7 GB on SG13G2. The figures
+are in ``runs/signoff.csv``. The sign-off command's density check was not run, as in earlier releases.
+
+What was not done
+-----------------
+
+* The held-write case runs in the ``access`` run only, at the placements that it names. No case puts a ring reset
+  between the first ``clk`` edge after ``R`` and the acting edge of a held write, and no held write lands while the
+  ring side is still in reset; the reading above worked both through the RTL.
+* Near the first ``clk`` edge after ``R`` either outcome can occur in silicon. The bench runs without delays, where the
+  edge decides exactly, and its model still accepts a landing for a write cut before that edge.
+* The SG13G2 utilization lies 0.07 points under the goal. A change that draws the netlist or the tree anew can cross
+  it again, since the spread of the flow is about 0.3 points.
