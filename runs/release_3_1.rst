@@ -220,6 +220,35 @@ Coverage is 541 of 544 lines and 166 of 172 branches on each level, and the defa
 20 of 20. Peak resident memory of one run was 7.5 GB on ASAP7, 8.3 GB on the grade and 9.7 GB on SG13G2. The figures
 are in ``runs/signoff.csv``. The sign-off command's density check was not run, as in earlier releases.
 
+Release run
+-----------
+
+``make release`` ran in a clean clone of commit c6967dc with an empty build folder. It rebuilt the three levels, and
+their layouts are byte for byte those of runs ``r31-*``. The sign-off command gave ``SIGNOFF PASS`` with ``--release``
+on all three levels, and every one of the project's own checks passed on both ASAP7 levels. Two of them failed on
+SG13G2, so make ended with exit 2 after 3,364 s, at a peak of 32.2 GB of the machine's 47 GB in use (sampled every
+2 s):
+
+.. code-block:: text
+
+   sg13g2: FAIL control reach: farthest fetch gate of bit 4 283.9 um from group ring, spare_control_reach 137.4 um
+   sg13g2: FAIL tie wire: 2 tie nets over the bound, such as tie_l_hi_884_net 30.2 um on 2 pins, tie_l_hi_881_net 17.5 um on 1 pins
+
+These checks had not been run on the layouts before the release run; the ``--record`` runs do not include them.
+
+* **Control reach.** The fetch gate of ``CTRL``'s next bit is the last gate before the sample side's capture register
+  of bit 4 (``u_sample_regs._149_``). With the new netlist the placer put it at (320.6, 396.9) um, west of the bank
+  band's middle and 389 um from the sample-side group at (709.4, 359.1) um; the nearest complete group, the ring's,
+  is 283.9 um away, against the x1 reach of 137.4 um. Release 3.0's farthest control point was 87.1 um. A new
+  ``CTRL`` bit's read-back would take a group's buffer there, as on ASAP7 (design review R10-2).
+* **Tie wire.** Two of the 878 tie nets end over 15 um of routed wire a reset pin. Ties are grouped at global
+  placement on a spanning tree 3 um a pin under the bound, and the clock tree stage splits those that the router's
+  detour of 1.1 would take over it. The router took these two further.
+
+Both are placements that the flow could equally have made, and a fix moves the placement of SG13G2, and with it its
+utilization of 61.93% against the goal of 62%. They stand as pending rows ``sg13g2_control_reach`` and
+``sg13g2_tie_wire``, and SG13G2 is not signed off.
+
 What was not done
 -----------------
 
