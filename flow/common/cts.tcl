@@ -44,6 +44,16 @@ if {[info exists tie_planned_wire_per_pin]} {
     for {set pass 0} {$pass < 3 && [split_long_tie_nets $tie_high $tie_fanout $tie_span]} {incr pass} {
       detailed_placement
     }
+
+    # Where the rows about a load are full, legalization puts its tie back at the same far site in every pass.
+    # Such ties go against their loads and stay there while their neighbours are legalized.
+    set held_ties [place_ties_at_loads $tie_high]
+    if {[llength $held_ties]} {
+      detailed_placement
+      foreach inst $held_ties {
+        $inst setPlacementStatus PLACED
+      }
+    }
   }
 }
 check_placement -verbose

@@ -266,3 +266,93 @@ proc split_long_tie_nets {tie max_fanout max_span} {
     others split into $count ties"
   return [expr {[llength $long] / 2}]
 }
+
+# A tie that legalization keeps far from its loads, because the rows around them are full, is replaced by a tie
+# against each load, in the load's row on the side of its pin, and held there as FIRM while the cells that it
+# overlaps are legalized around it. The ties so placed are returned, so that they can be released after that.
+proc place_ties_at_loads {tie} {
+  global tie_wire_per_pin tie_detour
+  lassign $tie cell pin
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  set core [$block getCoreArea]
+
+  set index 0
+  set long {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set number 0
+    regexp {_([0-9]+)$} [$inst getName] -> number
+    set index [expr {max($index, $number)}]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points [lmap iterm [net_loads $net] { list $iterm {*}[pin_center $iterm] }]
+    set length [tie_tree_length $points [pin_center [$inst findITerm $pin]]]
+    if {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]} {
+      lappend long $inst
+    }
+  }
+
+  set placed {}
+  set taken {}
+  foreach inst $long {
+    set net [[$inst findITerm $pin] getNet]
+    set loads [net_loads $net]
+    odb::dbInst_destroy $inst
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+
+    foreach load $loads {
+      set owner [$load getInst]
+      set box [$owner getBBox]
+      set y [$box yMin]
+      set pin_x [lindex [pin_center $load] 0]
+      set group [$owner getGroup]
+      set limits [list [$core xMin] [$core xMax]]
+      if {$group ne "NULL"} {
+        set area [lindex [[$group getRegion] getBoundaries] 0]
+        set limits [list [expr {max([$core xMin], [$area xMin])}] [expr {min([$core xMax], [$area xMax])}]]
+      }
+      set sides [expr {$pin_x - [$box xMin] <= [$box xMax] - $pin_x ? {west east} : {east west}}]
+      set x ""
+      foreach side $sides {
+        set trial [expr {$side eq "west" ? [$box xMin] - $width : [$box xMax]}]
+        set free [expr {$trial >= [lindex $limits 0] && $trial + $width <= [lindex $limits 1]}]
+        foreach span [dict get [dict merge [dict create $y {}] $taken] $y] {
+          if {$trial < [lindex $span 1] && $trial + $width > [lindex $span 0]} {
+            set free 0
+          }
+        }
+        if {$free} {
+          set x $trial
+          break
+        }
+      }
+      if {$x eq ""} {
+        puts "Ties: no place against [$owner getName]"
+        set x [$box xMax]
+      }
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+
+      set name tie_[string tolower $pin]_[incr index]
+      set new [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $new setOrient [expr {[$owner getOrient] in {R0 MY} ? "R0" : "MX"}]
+      $new setLocation $x $y
+      $new setPlacementStatus FIRM
+      [$new findITerm $pin] connect $new_net
+      $load connect $new_net
+      lappend placed $new
+    }
+  }
+  puts "Ties: [llength $long] nets of $cell still over the bound, [llength $placed] ties placed against their loads"
+  return $placed
+}
