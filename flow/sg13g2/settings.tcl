@@ -94,10 +94,10 @@ set spare_group {
 # The spare flop's reset is tied high like that of every flop without a reset, on the bounded tie nets.
 set spare_tie_high {RESET_B}
 # The sample-side group stands in the bank band among CTRL, its clock gate, the RUN request gate and the fetch gate
-# of CTRL's next bit, which the placer puts a little east of the band's middle and in its lower half. At the band's
-# top a new control bit's read-back and its gate into RUN missed setup (run record "Saturation hold ECO"), and at its
-# centre the RUN request gate and CTRL's low bits were up to 159 um away (run record "Release 3.0").
-set spare_places {sample_regs {at 0.57 0.35}}
+# of CTRL's next bit. The placer puts CTRL, its gate and the RUN request gate in the band's top rows a sixth of the
+# way along, toward the ring node, and the fetch gate lower and further east. The site is the point whose largest
+# distance to these is least, 105 um (run record "Release 3.1").
+set spare_places {sample_regs {at 0.175 0.78}}
 # Largest distance in um from a control point of a new CTRL bit (CTRL, its clock gate, the RUN request gate, the
 # fetch gate of the next bit) to a complete group: the reach of the group's x1 gates (specification, Spare cells)
 set spare_control_reach 137.4
