@@ -39,10 +39,9 @@ set floorplan_bands {
 }
 
 # Spare groups, by site, the region in which each stands, and where: at the region's centre or in its top rows.
-# The sites serve the ring node, the sample-side registers of the ring (CTRL and its gate sit in the middle of the
-# bank band, and the group stands in the band's top rows, above the crowded rows of global routing), each lane's
-# accumulators with the learner's update and gate enables, each kernel lane and the output stage (specification,
-# section Spare cells).
+# The sites serve the ring node, the sample-side registers of the ring (CTRL and its gate in the bank band, where
+# each kit's spare_places sets the group's place), each lane's accumulators with the learner's update and gate
+# enables, each kernel lane and the output stage (specification, section Spare cells).
 set spare_sites {
   ring        ring             centre
   sample_regs banks            top

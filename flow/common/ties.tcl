@@ -179,20 +179,14 @@ proc share_tie_cells {tie max_fanout max_span} {
   }
 }
 
-# Detailed placement and the clock tree move some loads far from where their tie was planned. A tie net
-# whose spanning tree, over the router's detour, is longer than the bound is split again by
-# tie_clusters, each new tie at the centre of its group. A net of one load so gets its tie placed again,
-# at the load, which the placement that follows legalized nearer than the tie had been.
-proc split_long_tie_nets {tie max_fanout max_span} {
-  global tie_wire_per_pin tie_planned_wire_per_pin tie_detour
-  lassign $tie cell pin
+# Every tie of master that drives a net, with the net's loads as points and whether the net's spanning tree from the
+# tie's pin, over the router's detour, is longer than the bound; and the highest number that ends a tie's name.
+proc measure_tie_nets {master pin} {
+  global tie_wire_per_pin tie_detour
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell]
-
   set index 0
-  set long {}
-  set short {}
+  set nets {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} {
       continue
@@ -206,7 +200,27 @@ proc split_long_tie_nets {tie max_fanout max_span} {
     }
     set points [lmap iterm [net_loads $net] { list $iterm {*}[pin_center $iterm] }]
     set length [tie_tree_length $points [pin_center [$inst findITerm $pin]]]
-    if {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]} {
+    lappend nets $inst $points [expr {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]}]
+  }
+  list $index $nets
+}
+
+# Detailed placement and the clock tree move some loads far from where their tie was planned. A tie net
+# whose spanning tree, over the router's detour, is longer than the bound is split again by
+# tie_clusters, each new tie at the centre of its group. A net of one load so gets its tie placed again,
+# at the load, which the placement that follows legalized nearer than the tie had been.
+proc split_long_tie_nets {tie max_fanout max_span} {
+  global tie_wire_per_pin tie_planned_wire_per_pin tie_detour
+  lassign $tie cell pin
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+
+  lassign [measure_tie_nets $master $pin] index nets
+  set long {}
+  set short {}
+  foreach {inst points over} $nets {
+    if {$over} {
       lappend long $inst $points
     } elseif {[llength $points] < $max_fanout} {
       dict set short $inst $points
@@ -271,30 +285,16 @@ proc split_long_tie_nets {tie max_fanout max_span} {
 # against each load, in the load's row on the side of its pin, and held there as FIRM while the cells that it
 # overlaps are legalized around it. The ties so placed are returned, so that they can be released after that.
 proc place_ties_at_loads {tie} {
-  global tie_wire_per_pin tie_detour
   lassign $tie cell pin
   set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
   set width [$master getWidth]
   set core [$block getCoreArea]
 
-  set index 0
+  lassign [measure_tie_nets $master $pin] index nets
   set long {}
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} {
-      continue
-    }
-    set number 0
-    regexp {_([0-9]+)$} [$inst getName] -> number
-    set index [expr {max($index, $number)}]
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set points [lmap iterm [net_loads $net] { list $iterm {*}[pin_center $iterm] }]
-    set length [tie_tree_length $points [pin_center [$inst findITerm $pin]]]
-    if {$length * $tie_detour > $tie_wire_per_pin * $unit * [llength $points]} {
+  foreach {inst points over} $nets {
+    if {$over} {
       lappend long $inst
     }
   }
