@@ -562,8 +562,9 @@ Bench runs are named by their plusargs
      - medium
      - The group stands at a point of the band given as shares of its width and height, among those cells, and
        ``make check-spares`` fails on SG13G2 when one of them is beyond the x1 reach. It was seen to fail on the
-       centre placement.
-     - ``make check-spares`` on run ``r30-sg13g2``
+       centre placement, and on release 3.1's first layouts, whose netlist put these cells further west; the point
+       then moved with them.
+     - ``make check-spares`` on runs ``r30-sg13g2`` and ``r31b-sg13g2``
    * - R10-4
      - The kept lane results of the coefficient read do not keep their names through synthesis, so nothing shows or
        holds the lane-first order in a netlist.

@@ -99,7 +99,7 @@ What releases 2.1 to 2.3 change for the chip:
   unfed or feeds through a long path costs more there than elsewhere. The chip must feed all 26 straps along their
   length, as both drop analyses assume.
 * On SG13G2 a tie serves at most 15 um of routed wire for each reset pin that it holds (specification, Ties on reset
-  pins), with 845 ties in release 2.3.
+  pins), with 875 ties in release 3.1.
 * Release 2.3 adds 165 spare cells on each ASAP7 level and 154 on SG13G2, named ``spare_*``, with their inputs on
   ties and their outputs open. They appear in the hand-off netlist and draw leakage only. They add no pin, and the
   abstract, the Liberty views and the supply straps are unchanged in function. A later fix in metal uses them, and

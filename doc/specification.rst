@@ -512,8 +512,10 @@ A tie (``sg13g2_tiehi``) serves at most eight such pins of one placement region,
 routed wire of its net is at most 15 um for every pin that it serves (120 um at eight pins). The pins are grouped
 at global placement on a spanning-tree estimate of 12 um a pin, which leaves room for the router's detours and
 most moves of detailed placement. After the clock tree's hold repair every tie net whose estimate has grown over
-the bound is split again, and the routed length of every tie net is measured on the final layout against the
-bound (run record "Tie wire on SG13G2 reset pins").
+the bound is split again. Where the rows about a load are full, legalization can keep its tie beyond the bound, and
+such a net then gets one tie against each load, in the load's row on the side of its reset pin. The routed length
+of every tie net is measured on the final layout against the bound (run records "Tie wire on SG13G2 reset pins" and
+"Release 3.1").
 
 The bound keeps a coupled dip on these nets well away from the point where a register resets. A neighbouring
 wire that falls couples charge onto the tie net. The tie cannot hold the net against such an edge, because its
@@ -692,7 +694,7 @@ Each group stands in one placement region, at its centre or in its top rows, or 
      - ``ring`` (west strip), centre
      - a change in the ring node, on ``ring_clk``
    * - ``sample_regs``
-     - ``banks``, at 0.57 of its width and 0.35 of its height (SG13G2) or in the channel above (ASAP7)
+     - ``banks``, at 0.175 of its width and 0.78 of its height (SG13G2) or in the channel above (ASAP7)
      - a new ring-writable bit beside ``CTRL``, its decode and read-back
    * - ``learner_p0a``, ``learner_p1a``, ``learner_p0b``, ``learner_p1b``
      - ``accumulators_p0a`` to ``accumulators_p1b``, centre
@@ -704,20 +706,20 @@ Each group stands in one placement region, at its centre or in its top rows, or 
      - ``output``, centre
      - the output stage
 
-``CTRL``, its clock gate and the write decode of the sample side are placed in the bank band, a little east of its
-middle, and the capture and acknowledge registers of the handshake in its west half. Before release 3.0 the global
-route was one track over capacity on some placements in the lower half of that band, where the wires of the
-coefficient read ran along it, and the ``sample_regs`` group stood at the top of the band, above ``CTRL``. On ASAP7,
-whose channels are five rows tall, it stands in the channel above the band.
+``CTRL`` and its clock gate are placed in the west half of the bank band, as are the capture and acknowledge
+registers of the handshake. On ASAP7, whose channels are five rows tall, the ``sample_regs`` group stands in the
+channel above the band.
 
-On SG13G2 that place was too far for a new bit. The ECO of release 2.4 (run record "Saturation hold ECO") had its
-read-back and its gate into ``RUN`` 240 to 680 um from the group, which the kit's x1 gates cannot drive in time, and
-missed setup. The group now stands at a point of the band given as shares of its width and height (0.57 and 0.35),
-among the cells that a new ``CTRL`` bit changes: ``CTRL`` and its clock gate, the gate where the enables form
-``RUN``'s request, and the fetch register's last gate of the next bit. At the band's centre the request gate and
-``CTRL``'s low bits stood up to 159 um away. ``make check-spares`` reports the distance of each of these points to
-the nearest complete group on every level, and fails on SG13G2 where one is beyond the x1 reach (``spare_control_reach``
-in the kit's settings).
+On SG13G2 the kit's x1 gates cannot drive a new bit's read-back and its gate into ``RUN`` over a few hundred um in
+time (in the ECO of release 2.4 they were 240 to 680 um from the group and missed setup, run record "Saturation hold
+ECO"). The group therefore stands at a point of the band given as shares of its width and height, among the cells
+that a new ``CTRL`` bit changes: ``CTRL`` and its clock gate, the gate where the enables form ``RUN``'s request, and
+the fetch register's last gate of the next bit. The placer puts ``CTRL``, its gate and the request gate in the band's
+top rows a sixth of the way from its west end, and the fetch gate lower and further east. The point (0.175 and 0.78)
+is the one whose largest distance to these cells is least on this placement (105 um), and it must be chosen again
+when a new netlist places them elsewhere (run record "Release 3.1"). ``make check-spares`` reports the distance of
+each of these points to the nearest complete group on every level, and fails on SG13G2 where one is beyond the x1
+reach (``spare_control_reach`` in the kit's settings).
 
 Reach of a group
 ~~~~~~~~~~~~~~~~

@@ -3,8 +3,9 @@ Release 3.1
 
 Release 3.1 lays out the three levels again with one change to the RTL: a coefficient write that a range switch
 holds on the sample side now survives a ring reset alone. Two flow changes keep SG13G2 and the 1.25 GHz grade under
-62% of the core with the new netlist. The outline, die area, ports, pin positions, layers and order are those of
-release 3.0.
+62% of the core with the new netlist, and two more, made after the first release run, move SG13G2's sample-side
+spare group to the new placement of ``CTRL`` and place the ties that legalization keeps far from their loads. The
+outline, die area, ports, pin positions, layers and order are those of release 3.0.
 
 The fault
 ---------
@@ -243,11 +244,103 @@ These checks had not been run on the layouts before the release run; the ``--rec
   ``CTRL`` bit's read-back would take a group's buffer there, as on ASAP7 (design review R10-2).
 * **Tie wire.** Two of the 878 tie nets end over 15 um of routed wire a reset pin. Ties are grouped at global
   placement on a spanning tree 3 um a pin under the bound, and the clock tree stage splits those that the router's
-  detour of 1.1 would take over it. The router took these two further.
+  detour of 1.1 would take over it. We first put these two down to the router's detour, but legalization had
+  already placed them so (section SG13G2 spare site and ties).
 
 Both are placements that the flow could equally have made, and a fix moves the placement of SG13G2, and with it its
-utilization of 61.93% against the goal of 62%. They stand as pending rows ``sg13g2_control_reach`` and
-``sg13g2_tie_wire``, and SG13G2 is not signed off.
+utilization of 61.93% against the goal of 62%. They stood as pending rows ``sg13g2_control_reach`` and
+``sg13g2_tie_wire`` until the changes of the next section closed them.
+
+SG13G2 spare site and ties
+--------------------------
+
+Both misses of the release run came from placement. We read the layout of run ``r31-sg13g2`` again and changed the
+flow for each cause.
+
+* **Control reach.** All ten control points of a new ``CTRL`` bit were beyond the x1 reach, not only the fetch gate
+  that the check names as the farthest. With the held-write netlist the placer put ``CTRL``, its clock gate and the
+  ``RUN`` request gate in the bank band's top rows at x = 207 to 265 um, 159 to 192 um from the nearest group, and
+  the fetch gate of bit 4 at (321.8, 398.8) um. The ``sample_regs`` group at 0.57 and 0.35 of the band stood near
+  release 3.0's placement of these cells, 390 to 500 um east of the new one. The group now stands at 0.175 and 0.78
+  of the band, the point whose largest distance in x plus y to the ten points is least (105 um on the old placement).
+* **Tie wire.** The router added nothing to the two nets: the spanning tree from the tie's placed pin was 17.5 um for
+  ``tie_l_hi_881_net`` (routed 17.5 um) and 32.1 um for ``tie_l_hi_884_net`` (routed 30.2 um), already at the clock
+  tree stage. That stage left five nets over the bound after its three passes of splitting, because each pass
+  legalized the new tie to the same far site: the rows about the loads were full, and the tie of
+  ``tie_l_hi_881_net`` stood three rows below its load. A net still over the bound after the passes now gets one tie against each
+  load, in the load's row on the side of its reset pin. Those ties are held (``FIRM``) while their neighbours are
+  legalized, and released after. On the new layout one net of two pins took this way, and the neighbours moved at
+  most 6.7 um.
+
+Only SG13G2 sets a tie bound, so the tie change does not run on ASAP7; both ASAP7 levels rebuilt byte for byte as runs
+``r31-asap7`` and ``r31-asap7_fast``. The new SG13G2 layout is run ``r31b-sg13g2``:
+
+.. list-table:: SG13G2, run ``r31b-sg13g2`` against run ``r31-sg13g2``
+   :header-rows: 1
+
+   * - Figure
+     - ``r31b-sg13g2``
+     - ``r31-sg13g2``
+   * - Farthest control point from a complete group (x1 reach 137.4 um)
+     - 103.3 um, fetch gate of bit 4
+     - 283.9 um, fetch gate of bit 4
+   * - Tie nets over the bound, most wire a pin (bound 15 um)
+     - 0 of 875, 14.4 um
+     - 2 of 878, 17.5 um
+   * - Setup, slow corner (sign-off)
+     - +0.232 ns
+     - +0.228 ns
+   * - Hold, worst corner (sign-off)
+     - +0.075 ns
+     - +0.077 ns
+   * - Placed cells
+     - 33,256
+     - 33,397
+   * - Utilization, taps included
+     - 61.69%
+     - 61.93%
+   * - Clock tree buffers (``sg13g2_buf_16``, ``sg13g2_buf_8``)
+     - 1,214 (88, 149)
+     - 1,321 (124, 166)
+   * - Workload power, of it the clock
+     - 62.09 mW, 13.03 mW
+     - 63.80 mW, 14.71 mW
+
+The moved group changed the placement around it, and the tree builder drew a smaller tree on it, so utilization and
+power fell. That is the spread of the flow (section First layouts), not an effect of either change. Global routing
+leaves no edge over the adjusted capacity on placement seeds 1 to 4 of the new layout (``make congestion-seeds``).
+Every one of the project's own checks passes on it: scan shift through 20 chains, the reset from unknown on the RTL
+and the netlist, the reach of the timing exceptions, the spares (6 of 6 items), the lane-first read, the tie wire
+and TopMetal2. ``make handoff`` gave 62.372 mW at full load, frozen 59.6% and idle 10.8% of it, and 92.94% of flops
+behind clock gates.
+
+The sign-off command ran whole with ``--record -j 4`` on this layout, from a clean clone of commit f914b64, beside
+the project's own checks and the ASAP7 rebuilds:
+
+.. code-block:: text
+
+   SIGNOFF PASS midleton_cal_sg13g2: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2504 s  (ran 862 KLayout rules, the IHP extra rules included)
+
+Its peak resident memory was 8.7 GB, and its figures replace those of run ``r31-sg13g2`` in ``runs/signoff.csv``.
+
+Second release run
+------------------
+
+``make release`` of commit 9bab5ae, in a clean clone with an empty build folder, rebuilt the three layouts byte for
+byte as runs ``r31-asap7``, ``r31-asap7_fast`` and ``r31b-sg13g2``. Its SG13G2 sign-off then failed one item:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 62.09, recorded as 63.796 (within 1.28)
+   SIGNOFF FAIL midleton_cal_sg13g2 (not signed off): 28 passed; failed: record; not applicable: frozen, macros, rebuilt, levels, faults
+
+With ``--release`` the command holds each figure to the one recorded in ``runs/signoff.csv``, and that commit still
+held run ``r31-sg13g2``'s figures; the merge of run ``r31b-sg13g2``'s was not yet committed. We stopped the run and
+committed the figures with these documents. The own checks that had run by then passed on SG13G2 (scan shift, the
+reset from unknown, the spares).
+
 
 What was not done
 -----------------
@@ -257,5 +350,11 @@ What was not done
   ring side is still in reset; the reading above worked both through the RTL.
 * Near the first ``clk`` edge after ``R`` either outcome can occur in silicon. The bench runs without delays, where the
   edge decides exactly, and its model still accepts a landing for a write cut before that edge.
-* The SG13G2 utilization lies 0.07 points under the goal. A change that draws the netlist or the tree anew can cross
-  it again, since the spread of the flow is about 0.3 points.
+* The SG13G2 utilization lies 0.31 points under the goal and the grade's 0.36 points. A change that draws the
+  netlist or the tree anew can cross it, since the spread of the flow is about 0.3 points.
+* The spare site on SG13G2 is a fixed point of the band, chosen from this netlist's placement. Another netlist can
+  put ``CTRL`` elsewhere again, and ``make check-spares`` then fails as it did here.
+* The ties placed against their loads were tried on two layouts only, release 3.1's tree stage (five nets, in a
+  trial) and run ``r31b-sg13g2`` (one net). Where neither side of a load is free, at the edge of its region or
+  beside another tie so placed, the tie still goes on the east side with a line in the log, and two held ties
+  that overlap would stop legalization. Neither layout had such a load.

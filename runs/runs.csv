@@ -163,3 +163,4 @@ r31-A,sg13g2,final,2,33468,571240.3,62.1,0.2917,0.0000,0.0768,0,0,"release 3.1 f
 r31,asap7,final,2,23404,3730.8,61.1,0.0287,0.0000,0.0120,0,0,"release 3.1 ASAP7 layout: held-write mend, scan enable leaves of 32 loads; SIGNOFF PASS with --record (run r31-asap7): 61.12%, +35.6 ps, hold +10.7 ps, 13.08 mW; global route seeds 2, 3, 4: 0, 0, 0 edges"
 r31,asap7_fast,final,2,23909,3763.0,61.6,0.0272,0.0000,0.0122,0,0,"release 3.1 grade at 800 ps: as ASAP7; SIGNOFF PASS with --record (run r31-asap7_fast): 61.64%, +31.8 ps, hold +11.1 ps, 14.71 mW; global route seeds 2, 3, 4: 0, 0, 0 edges"
 r31,sg13g2,final,2,33397,569667.2,61.9,0.2272,0.0000,0.0768,0,0,"release 3.1 SG13G2 layout: held-write mend, routed repair on the slow corner's capacitance scale with 0.2 and 0.04 ns margins; SIGNOFF PASS with --record (run r31-sg13g2): 61.93%, +0.228 ns, hold +0.077 ns, 63.80 mW, IHP extra rules run with no marker; global route seeds 2, 3, 4: 0, 0, 0 edges"
+r31b,sg13g2,final,2,33256,567430.0,61.7,0.2174,0.0000,0.0753,0,0,"release 3.1 SG13G2 layout after the first release run: sample-side spare group at 0.175 and 0.78 of the bank band, ties still over their bound after the tree stage placed against their loads; SIGNOFF PASS with --record (run r31b-sg13g2): 61.69%, +0.232 ns, hold +0.075 ns, 62.09 mW, IHP extra rules run with no marker; control reach 103.3 um, tie wire at most 14.4 um a pin; global route seeds 2, 3, 4: 0, 0, 0 edges"

@@ -59,21 +59,21 @@ midleton_cal_sg13g2,bench_latency_cycles,8
 midleton_cal_sg13g2,bench_samples_per_cycle,2
 midleton_cal_sg13g2,bench_steady_from_ns,2064
 midleton_cal_sg13g2,bench_steady_to_ns,83964
-midleton_cal_sg13g2,cell_area_um2,569667
+midleton_cal_sg13g2,cell_area_um2,567430
 midleton_cal_sg13g2,core_area_um2,919797
 midleton_cal_sg13g2,die_area_um2,962690
 midleton_cal_sg13g2,excepted_endpoints,5808
 midleton_cal_sg13g2,exceptions,8
-midleton_cal_sg13g2,hold_slack_ns,0.076518
+midleton_cal_sg13g2,hold_slack_ns,0.075029
 midleton_cal_sg13g2,latency_spread_cycles,0
 midleton_cal_sg13g2,max_delays_ns,5.46
 midleton_cal_sg13g2,period_ns,5.46
-midleton_cal_sg13g2,power_mw,63.7963
-midleton_cal_sg13g2,setup_slack_ns,0.227793
+midleton_cal_sg13g2,power_mw,62.0897
+midleton_cal_sg13g2,setup_slack_ns,0.232238
 midleton_cal_sg13g2,synth_cells,28533
 midleton_cal_sg13g2,timed_endpoints,18840
-midleton_cal_sg13g2,utilization_of_core_pct,61.934
-midleton_cal_sg13g2,wire_length_um,1.8911e+06
+midleton_cal_sg13g2,utilization_of_core_pct,61.6908
+midleton_cal_sg13g2,wire_length_um,1.88634e+06
 midleton_cal_sg13g2_sat,bench_latency_cycles,8
 midleton_cal_sg13g2_sat,bench_samples_per_cycle,2
 midleton_cal_sg13g2_sat,bench_steady_from_ns,2064
