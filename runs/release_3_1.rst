@@ -324,8 +324,8 @@ the project's own checks and the ASAP7 rebuilds:
 
 Its peak resident memory was 8.7 GB, and its figures replace those of run ``r31-sg13g2`` in ``runs/signoff.csv``.
 
-Second release run
-------------------
+Second and third release runs
+-----------------------------
 
 ``make release`` of commit 9bab5ae, in a clean clone with an empty build folder, rebuilt the three layouts byte for
 byte as runs ``r31-asap7``, ``r31-asap7_fast`` and ``r31b-sg13g2``. Its SG13G2 sign-off then failed one item:
@@ -340,6 +340,23 @@ With ``--release`` the command holds each figure to the one recorded in ``runs/s
 held run ``r31-sg13g2``'s figures; the merge of run ``r31b-sg13g2``'s was not yet committed. We stopped the run and
 committed the figures with these documents. The own checks that had run by then passed on SG13G2 (scan shift, the
 reset from unknown, the spares).
+
+``make release`` of commit 4d5afe9, which carries them, ran in a fresh clone with an empty build folder. It rebuilt
+the three layouts byte for byte as the runs above and ended with exit 0 after 3,102 s, at a peak resident memory of
+34.5 GB for its processes (sampled every 2 s) on the machine's 47 GB:
+
+.. code-block:: text
+
+   SIGNOFF PASS midleton_cal_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS midleton_cal_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS midleton_cal_asap7_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   sg13g2: PASS control reach: farthest fetch gate of bit 4 103.3 um from group sample_regs, spare_control_reach 137.4 um
+   sg13g2: PASS tie wire: 875 tie nets of sg13g2, bound 15.0 um a load pin; longest tie_l_hi_646_net 105.8 um on 8 pins; most wire a pin tie_l_hi_483_net 14.4 um a pin on 2 pins
+   signoff passed on asap7 sg13g2 asap7_fast and their ECOs
+
+Every one of the project's own checks passed on every level: scan shift, the reset from unknown on the RTL and the
+netlist, the exception reach, the spares, the lane-first read, the SLVT share on both ASAP7 levels, and TopMetal2 and
+the tie wire on SG13G2. ``--release`` leaves out the IHP deck's extra rules, which run ``r31b-sg13g2`` ran.
 
 
 What was not done
