@@ -12,8 +12,8 @@ the chip needs beyond them.
 Every figure below names the run that made it. Timing, clock arrivals and static drop come from the sign-off runs
 ``stack3-asap7`` on the ASAP7 layout built from commit e953acb and ``route-sg13g2`` on the SG13G2 layout built from
 commit 398bc38 (both ``SIGNOFF PASS``). Where the sign-off report has no such figure, it comes from the flow's final
-reports of the same layout (``build/KIT/reports/final.*.txt``). Power and the scan chains come from ``make handoff``
-on the same layouts, and the scan shift simulation from ``make check-scan`` on them.
+reports of the same layout (``build/KIT/reports/final.*.txt``). Power comes from ``make handoff`` on the same
+layouts. The section Scan describes the release 3.1 layouts and names its own runs.
 
 Release 2.3 layouts
 -------------------
@@ -25,7 +25,7 @@ with 12 ps of hold margin in routed repair (run record "Hold of the ASAP7 levels
 that RTL and outline and places and routes all three levels again with eleven groups of spare cells in the base
 layers (specification, Spare cells), so that a later fix can be made in metal only. All three levels pass sign-off.
 Everything that these notes say about the outline, pins, supplies, resets and bring-up holds for all three as
-written. The figures below that describe timing, clock arrivals, power and scan are those of release 1.2, and the
+written. The figures below that describe timing, clock arrivals and power are those of release 1.2, and the
 later releases change them as follows (runs ``r22-*`` and ``r23-*``, ``make handoff`` on the same layouts).
 
 .. list-table::
@@ -75,10 +75,6 @@ later releases change them as follows (runs ``r22-*`` and ``r23-*``, ``make hand
      - 4,620, 93.18% / 4,631, 92.96%
      - 4,620, 93.18% / 4,631, 92.96%
      - 4,620, 93.18% / 4,631, 92.96%
-   * - Scan chains (flops)
-     - 0: 110; 7, 13, 19: 238; the others 237
-     - as ASAP7
-     - 0: 110; 7, 13, 19: 238; the others 237
 
 The eleven flops that release 2.3 adds are the spare flops, which have their clock pin tied and stand on no chain.
 On ASAP7 sign-off must read at least 10 ps of hold slack at the fast corner, on top of the specification's 8 ps
@@ -86,8 +82,7 @@ uncertainty, because the chip's timing of four placed copies reads hold inside a
 repair it there (design review R5-2). Sign-off reads up to 1.8 ps less than the flow (run record "Flow timing
 against sign-off, endpoint by endpoint"), so routed repair keeps 12 ps. The worst hold of the released ASAP7 level is
 on a port path (``ring_in_data`` into the ring node's address register, +12.0 ps), and that of the grade on a scan
-path of the sample side's capture register (+11.6 ps). The ASAP7 chains of 238 flops deliver what was shifted in,
-and those of 237 its inverse.
+path of the sample side's capture register (+11.6 ps).
 
 What releases 2.1 to 2.3 change for the chip:
 
@@ -815,40 +810,45 @@ and ``HOLD_HI`` for a coefficient) once ``STATUS.DONE`` is set.
 Scan
 ----
 
-The block has 20 scan chains of 4,601 flops in all. Every flop is on a chain except the four of the two reset
-synchronizers, no chain holds more than one clock domain, and chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. ``scan_en`` high selects the scan inputs and opens every clock gate. In the ``shift`` mode both
-clocks run at the shift rate, 100 MHz on ASAP7 and 25 MHz on SG13G2, with the budgets of section Port budgets.
+Each level has 20 scan chains of 4,618 flops in all. The block has 4,633 flops, and the 15 that are on no chain are
+the four of the two reset synchronizers and the eleven spare flops, whose clock pins are tied (specification, Spare
+cells). No chain holds more than one clock domain, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` high selects the scan inputs and opens every clock gate. In the ``shift`` mode both clocks run at the
+shift rate, 100 MHz on the two ASAP7 levels and 25 MHz on SG13G2, with the budgets of section Port budgets.
 
-.. list-table:: Chains of ``midleton_cal_KIT.scan_chains.txt``
+The chains are those of the release 3.1 layouts (runs ``r31-asap7``, ``r31-asap7_fast`` and ``r31b-sg13g2``) as the
+scan view ``midleton_cal_LEVEL.scan_chains.txt`` lists them, written by ``make handoff`` in the release run of commit
+4d5afe9. The three levels have the same chain lengths, clocks and ports, and differ only in polarity.
+
+.. list-table:: Chains of release 3.1
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
-     - Polarity, ASAP7
+     - Polarity, ASAP7 and the grade
      - Polarity, SG13G2
    * - 0
      - ``ring_clk``
      - 110
      - non-inverting
      - non-inverting
-   * - 1, 2, 4, 5, 7, 8, 10, 12, 13, 15, 16, 18
-     - ``clk``
-     - 236
-     - non-inverting
-     - non-inverting
-   * - 3, 6, 9, 11, 14, 17, 19
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15, 17, 18
      - ``clk``
      - 237
      - inverting
      - non-inverting
+   * - 4, 8, 12, 16, 19
+     - ``clk``
+     - 238
+     - non-inverting
+     - non-inverting
 
 The ASAP7 scan flops have only an inverted output, so a chain of odd length delivers the inverse of what was shifted
-in. The longest chain needs 237 shift cycles, 2.37 us on ASAP7 and 9.48 us on SG13G2. The flops of each chain in
-shift order are in the flow's chain list (``build/KIT/scan_chains.tsv``), which the hand-off traced in the final
-netlist. The scan shift simulation (``make check-scan``) shifted through all 20 chains of each netlist in 759
-shifts at the shift rate and passed.
+in. The longest chains need 238 shift cycles, 2.38 us on the ASAP7 levels and 9.52 us on SG13G2. The flops of each
+chain in shift order are in the flow's chain list (``build/LEVEL/scan_chains.tsv``), which the hand-off traced in the
+final netlist. In the same release run the scan shift simulation (``make check-scan``) shifted through all 20 chains
+of each level's final netlist in 762 shifts at the shift rate and passed on all three levels.
 
 Not covered
 -----------

@@ -365,10 +365,11 @@ Clocks and scan
 
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing is a two-flop synchronizer on a single bit (request,
 acknowledge, reset state) or data held stable by a handshake. In scan shift mode both clocks run at the shift rate
-(100 MHz ASAP7, 25 MHz SG13G2) and ``scan_en`` is high. Every flop except those of the reset synchronizers is on a
-scan chain, chains hold one clock domain and at most 400 flops, and no chain ends on a synchronizer's first stage.
-The chains are stitched by location after global placement, in bands from south to north. On ASAP7 each chain then
-takes the flops of one clock leaf in a row once the tree is built, so that few scan hops cross between leaves.
+(100 MHz ASAP7, 25 MHz SG13G2) and ``scan_en`` is high. Every flop except those of the reset synchronizers and the
+spare flops (section Spare cells) is on a scan chain, chains hold one clock domain and at most 400 flops, and no chain
+ends on a synchronizer's first stage. The chains are stitched by location after global placement, in bands from
+south to north. On ASAP7 each chain then takes the flops of one clock leaf in a row once the tree is built, so that
+few scan hops cross between leaves.
 
 Latency table
 -------------

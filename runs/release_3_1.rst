@@ -358,6 +358,23 @@ Every one of the project's own checks passed on every level: scan shift, the res
 netlist, the exception reach, the spares, the lane-first read, the SLVT share on both ASAP7 levels, and TopMetal2 and
 the tie wire on SG13G2. ``--release`` leaves out the IHP deck's extra rules, which run ``r31b-sg13g2`` ran.
 
+The scan views of this run list 20 chains of 4,618 flops on each level, one more than release 3.0 (the held-write
+flag ``u_sample_regs.held``, on a ``clk`` chain). Chain 0 holds 110 flops on ``ring_clk``, chains 4, 8, 12, 16 and 19
+hold 238 and the other fourteen 237, on all three levels. The scan shift simulation passed on each final netlist:
+
+.. code-block:: text
+
+   sg13g2 scan shift: PASS in 4 s, log build/sg13g2/scan_sim/scan_shift.log
+     SCAN SHIFT PASS: 20 chains, 4618 flops, 762 shifts at 40.0 ns
+   asap7 scan shift: PASS in 2 s, log build/asap7/scan_sim/scan_shift.log
+     SCAN SHIFT PASS: 20 chains, 4618 flops, 762 shifts at 10.0 ns
+   asap7_fast scan shift: PASS in 2 s, log build/asap7_fast/scan_sim/scan_shift.log
+     SCAN SHIFT PASS: 20 chains, 4618 flops, 762 shifts at 10.0 ns
+
+The Scan section of the integration notes still gave the chains of releases 1.0 to 1.3 (4,601 flops, twelve chains
+of 236 and seven of 237, 759 shifts), so the length of every ``clk`` chain and the polarity of nine ASAP7 chains
+were wrong for this release. It now gives the chains above, taken from these views.
+
 
 What was not done
 -----------------
