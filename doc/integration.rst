@@ -861,3 +861,5 @@ Not covered
 * On ASAP7 the DRC deck covered 36 of the die's 70 windows, and LVS traced the metal without extracting devices.
 * The power figures leave out glitch power.
 * The tree delays in the Liberty views were not compared with the arrivals in section Clocks.
+* No test patterns come with the block, and no fault coverage was measured. The scan shift simulation shows that
+  every chain shifts, not what a capture cycle detects.
